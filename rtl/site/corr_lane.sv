@@ -1,7 +1,7 @@
 // One correlator lane: three delay hypotheses, one complex multiply-accumulate per cycle.
 module corr_lane #(
   parameter int LANE   = 0,
-  parameter int NLANES = 3
+  parameter int NLANES = 2
 ) (
   input  logic               clk,
 

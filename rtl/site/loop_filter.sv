@@ -1,6 +1,6 @@
 // Loop filter: frequency, phase and ramp increments of the NCO from the measured angle.
 module loop_filter #(
-  parameter int NLANES = 3
+  parameter int NLANES = 2
 ) (
   input  logic               clk,
   input  logic               rst,

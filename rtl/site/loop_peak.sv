@@ -1,6 +1,6 @@
 // Peak search over the delay hypotheses and Doppler points, one lane hypothesis at a time.
 module loop_peak #(
-  parameter int NLANES = 3
+  parameter int NLANES = 2
 ) (
   input  logic                 clk,
   input  logic                 rst,
