@@ -1,0 +1,62 @@
+# TOP LEVEL
+# The partition's views come from its own build. Until it writes them, other views can be named here.
+TOP_PARTITION_LEF ?= build/dpc_site/views/dpc_site.lef
+TOP_PARTITION_LIB ?= build/dpc_site/views/dpc_site_slow.lib
+TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TOP_PARTITION_LIB)
+TOP_FLOW = $(FLOW_COMMON) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
+
+TOP_TARGETS = top-synth top-floorplan top-global top-place top-clock top-eco top-picture top-floorplan-check
+
+.PHONY: $(TOP_TARGETS)
+
+$(TOP_TARGETS): DESIGN = dpc_top
+$(TOP_TARGETS): BUILD_DIR = build/dpc_top
+$(TOP_TARGETS): export PARTITION_LEF = $(TOP_PARTITION_LEF)
+$(TOP_TARGETS): export PARTITION_LIB = $(TOP_PARTITION_LIB)
+
+# The partition's Liberty cell takes the place of its RTL, which stays in the file list for sign-off.
+top-synth:
+	@test -n "$(RTL_FILES)" || { echo "top-synth: no RTL file list in $(DESIGN_JSON)"; exit 1; }
+	@test -f $(TOP_PARTITION_LIB) || { echo "top-synth: no partition view $(TOP_PARTITION_LIB)"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/synth
+	@printf '%s\n' $(RTL_FILES) > $(BUILD_DIR)/synth/sources.new
+	@cmp -s $(BUILD_DIR)/synth/sources.new $(BUILD_DIR)/synth/sources.f || mv $(BUILD_DIR)/synth/sources.new $(BUILD_DIR)/synth/sources.f
+	$(call run_stage,synth,$(RTL_FILES) $(BUILD_DIR)/synth/sources.f tools/synth.tcl $(SDC) $(TOP_PARTITION_LIB),\
+	    rm -rf $(BUILD_DIR)/synth/stages && \
+	    SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(BUILD_DIR)/synth SYNTH_SOURCES=$(BUILD_DIR)/synth/sources.f \
+	    SYNTH_SDC=$(SDC) SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" $(SYNTHESIS),$(BUILD_DIR)/synth/$(DESIGN).v)
+
+top-floorplan: top-synth
+	$(call run_stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v $(TOP_FLOW) flow/$(DESIGN)/floorplan.tcl,\
+	    $(ROUTER) flow/$(DESIGN)/floorplan.tcl,$(BUILD_DIR)/floorplan.odb)
+
+top-global: top-floorplan
+	$(call run_stage,global,$(BUILD_DIR)/floorplan.odb $(TOP_FLOW) flow/$(DESIGN)/place.tcl,\
+	    PLACE_STEP=global $(ROUTER) flow/$(DESIGN)/place.tcl,$(BUILD_DIR)/global.odb)
+
+top-place: top-global
+	$(call run_stage,placed,$(BUILD_DIR)/global.odb $(TOP_FLOW) flow/$(DESIGN)/place.tcl,\
+	    PLACE_STEP=repair $(ROUTER) flow/$(DESIGN)/place.tcl,$(BUILD_DIR)/placed.odb)
+
+top-clock: top-place
+	$(call run_stage,clock,$(BUILD_DIR)/placed.odb $(TOP_FLOW) flow/$(DESIGN)/clock.tcl,\
+	    $(ROUTER) flow/$(DESIGN)/clock.tcl,$(BUILD_DIR)/clock.odb)
+
+top-eco: top-clock
+	$(call run_stage,eco,$(BUILD_DIR)/clock.odb $(TOP_FLOW) flow/$(DESIGN)/eco.tcl,\
+	    $(ROUTER) flow/$(DESIGN)/eco.tcl,$(BUILD_DIR)/eco.odb)
+
+# The picture comes from OpenROAD itself, because the router draws none.
+top-picture: top-place
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE=doc/images/$(DESIGN)_placed.png \
+	    openroad -exit flow/$(DESIGN)/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/picture.log; exit 1; }
+
+top-floorplan-check: top-place
+	python3 tests/floorplan_check_top.py \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	          $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_PARTITION_LEF) \
+	    --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/placed.def --setup flow/$(DESIGN)/setup.tcl

@@ -1,0 +1,301 @@
+source flow/dpc_top/setup.tcl
+source flow/common/scan.tcl
+
+read_top_lef
+read_verilog $build/synth/$design.v
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# MACROS BY SITE
+# A partition is site K when its fh_clk pin hangs on the port fh_clkK. An SRAM belongs to the site whose
+# partition outputs reach its write data in the fewest cells.
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq "dpc_site"} {
+        lappend partitions $inst
+    } elseif {$master_name eq "fakeram_256x128"} {
+        lappend srams $inst
+    }
+}
+if {[llength $partitions] != 4 || [llength $srams] != 12} {
+    error "expected 4 partitions and 12 SRAMs, found [llength $partitions] and [llength $srams]"
+}
+
+foreach inst $partitions {
+    set net [[$inst findITerm fh_clk] getNet]
+    set port [lindex [$net getBTerms] 0]
+    if {$port eq "" || ![regexp {^fh_clk([0-3])$} [$port getName] -> k]} {
+        error "[$inst getName]: fh_clk is not on a port fh_clkK"
+    }
+    set site_of($k) $inst
+}
+
+proc feeding_partition {sram} {
+    set frontier {}
+    foreach iterm [$sram getITerms] {
+        if {[string match wd_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend frontier [$iterm getNet]
+        }
+    }
+    set seen {}
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {[[$driver getMaster] getName] eq "dpc_site"} {
+                    return $driver
+                }
+                if {[dict exists $seen [$driver getName]]} continue
+                dict set seen [$driver getName] 1
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return ""
+}
+
+for {set k 0} {$k < 4} {incr k} {
+    set group($k) {}
+}
+foreach sram $srams {
+    set partition [feeding_partition $sram]
+    if {$partition eq ""} {
+        error "[$sram getName]: no partition feeds its write data"
+    }
+    for {set k 0} {$k < 4} {incr k} {
+        if {$site_of($k) eq $partition} {
+            lappend group($k) $sram
+        }
+    }
+}
+for {set k 0} {$k < 4} {incr k} {
+    if {[llength $group($k)] != 3} {
+        error "site $k has [llength $group($k)] SRAMs, not 3"
+    }
+    set group($k) [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $group($k)]
+}
+
+# OUTLINE
+set partition_master [$site_of(0) getMaster]
+set partition_width [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
+
+set area [scan_area $block]
+set macro_area [expr {4 * $partition_width * $partition_height + 12 * $sram_width * $sram_height}]
+set core_area [expr {$area / $utilization}]
+
+# (aspect * H - 2m) (H - 2m) = core area, solved for the die height H and rounded up to whole rows.
+set m $core_margin
+set a $aspect
+set b [expr {-2 * $m * ($a + 1)}]
+set c [expr {4 * $m * $m - $core_area}]
+set height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set rows [expr {int(ceil(($height - 2 * $m) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $m}]
+set die_width [expr {$aspect * $die_height}]
+set core_width [expr {$die_width - 2 * $m}]
+set core_top [expr {$m + $core_height}]
+set core_right [expr {$m + $core_width}]
+
+puts [format "outline: cells and macros %.1f um2, of which macros %.1f um2" $area $macro_area]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, %d rows, utilization %.2f%%" \
+    $die_width $die_height $core_width $core_height $rows [expr {100 * $area / ($core_width * $core_height)}]]
+
+# The partition sits below a strip of port buffer rows, and the SRAM band below it.
+set north_strip [expr {$north_strip_rows * $row_height}]
+set partition_y [expr {$core_top - $north_strip - $tap_halo_y - $partition_height}]
+set band_gap [expr {$partition_y - $m - $sram_height}]
+puts [format "outline: %.2f um between the SRAM band and the partitions" $band_gap]
+if {$band_gap < 2 * $tap_halo_y + 2 * $row_height} {
+    error "the stack of port strip, partition and SRAM does not fit the die height"
+}
+
+set spare [expr {$core_width - 4 * $partition_width}]
+if {$spare < 0} {
+    error "four partitions do not fit the core width"
+}
+set channel [expr {floor(min($channel_limit, $spare / 5) / $site_width) * $site_width}]
+set inset [expr {floor(($spare - 3 * $channel) / 2 / $site_width) * $site_width}]
+puts [format "outline: channels %.3f um, insets %.3f um" $channel $inset]
+
+initialize_floorplan \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $m $m $core_right $core_top] \
+    -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# PARTITIONS
+for {set k 0} {$k < 4} {incr k} {
+    set x($k) [expr {$m + $inset + $k * ($partition_width + $channel)}]
+    place_macro -macro_name [$site_of($k) getName] -location [list $x($k) $partition_y] -orientation R0 -exact
+    $site_of($k) setPlacementStatus FIRM
+}
+
+# SRAMS
+# The west sites' groups are mirrored so that every pin edge faces the centre of the block. Each group
+# ends a clearance short of its partition's clock pin, beside which the trunk tap and the gate enable
+# register go. A group that would leave rows too narrow for taps at the core edge moves flush with it.
+set group_width [expr {3 * $sram_width + 2 * $sram_gap}]
+set step [expr {$sram_width + $sram_gap}]
+set previous_end $m
+for {set k 0} {$k < 4} {incr k} {
+    set clock_x [expr {$x($k) + $partition_width / 2}]
+    if {$k < 2} {
+        set orientation MY
+        set start [expr {floor(($clock_x - $tap_clearance - $group_width) / $site_width) * $site_width}]
+        if {$start - $m < $narrow_row} {
+            set start $m
+        }
+    } else {
+        set orientation R0
+        set start [expr {ceil(($clock_x + $tap_clearance) / $site_width) * $site_width}]
+        if {$core_right - ($start + $group_width) < $narrow_row} {
+            set start [expr {$core_right - $group_width}]
+        }
+    }
+    set end [expr {$start + $group_width}]
+    if {$start < $previous_end || $end > $core_right || ($clock_x > $start - $tap_clearance + 0.01 && $clock_x < $end + $tap_clearance - 0.01)} {
+        error "site $k: no room for its SRAM group beside the partition's clock pin"
+    }
+    set previous_end $end
+    set i 0
+    foreach sram $group($k) {
+        set sram_x [expr {$k < 2 ? $start + $i * $step : $end - $sram_width - $i * $step}]
+        place_macro -macro_name [$sram getName] -location [list $sram_x $m] -orientation $orientation -exact
+        $sram setPlacementStatus FIRM
+        incr i
+    }
+    puts [format "site %d: partition at %.3f, SRAMs %s over %.3f to %.3f, clock pin at %.3f" \
+        $k $x($k) $orientation $start $end $clock_x]
+}
+
+# SCAN FLOPS
+# The common swap counts the SRAMs and partitions as flops without a twin once it has swapped every flop,
+# so its count is redone here without the macros.
+if {[catch {swap_scan_flops $block} message]} {
+    puts $message
+    set left 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] \
+            && ![string match ICG* [$master getName]]} {
+            incr left
+        }
+    }
+    if {$left} {
+        error "$left flops have no scan twin"
+    }
+}
+
+# PINS
+# Each fronthaul port stands on the north edge right above the partition pin that it feeds.
+set track_pitch 0.048
+set track_offset 0.012
+set taken {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![regexp {^fh([0-3])_t|^fh_clk([0-3])$|^fh_rst_n([0-3])$} $name -> k1 k2 k3]} continue
+    set k "$k1$k2$k3"
+    set target ""
+    foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm getInst] eq $site_of($k)} {
+            set target $iterm
+        }
+    }
+    if {$target eq ""} {
+        error "$name does not reach u_site$k"
+    }
+    set box [$target getBBox]
+    set track [expr {round(([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $track_offset) / $track_pitch)}]
+    while {[dict exists $taken $track]} {
+        incr track
+    }
+    dict set taken $track 1
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list [expr {$track_offset + $track * $track_pitch}] $die_height] \
+        -force_to_die_boundary
+}
+
+set centre [expr {$die_width / 2}]
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$track_offset + round(($centre - $track_offset) / $track_pitch) * $track_pitch}] 0] \
+    -force_to_die_boundary
+
+set_io_pin_constraint -pin_names [get_ports $pins_south_centre] \
+    -region bottom:[expr {$centre - $pins_south_span / 2}]-[expr {$centre + $pins_south_span / 2}]
+set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $tap_halo_x -halo_width_y $tap_halo_y
+
+# POWER GRID
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# M7 straps cross everything. V6 cuts stand 78 nm apart, since the kit's rule deck wants 45 nm between
+# them and pdngen's default array leaves 34.
+define_pdn_grid -name core -pins $supply_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.16
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -halo {1.08 0 1.08 0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+define_pdn_grid -name partition -macro -cells dpc_site -grid_over_boundary
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# HOLD BUFFER ROOM
+# Every SRAM input is expected to take about five hold buffers once the clock tree is in.
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set cell_area [expr {$area - $macro_area}]
+set sram_inputs 0
+foreach sram $srams {
+    foreach iterm [$sram getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr sram_inputs
+        }
+    }
+}
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_area [expr {$hold_buffers_per_input * $sram_inputs * [microns [$hold_master getWidth]] * [microns [$hold_master getHeight]]}]
+set hold_share [expr {($cell_area + $hold_area) / $free_area}]
+puts [format "hold buffers: %d SRAM inputs, about %d buffers of %.1f um2, cells %.1f um2, free area %.1f um2 (%.1f%% used with them)" \
+    $sram_inputs [expr {$hold_buffers_per_input * $sram_inputs}] $hold_area $cell_area $free_area [expr {100 * $hold_share}]]
+if {$hold_share > $placement_density} {
+    error "the top's cells and the SRAM hold buffers would fill more than the placement density of the free area"
+}
+
+save_stage floorplan

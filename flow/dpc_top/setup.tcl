@@ -1,0 +1,80 @@
+set design dpc_top
+set sdc constraints/dpc_top_func.sdc
+
+# CELLS
+# Flops stay LVT and the clock gates stay as instantiated. The weakest sizes crowd the pins.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFH*_R SDFH*_SL SDFL* DHL* DLL* ICG*}
+
+source flow/common/setup.tcl
+
+# MACRO VIEWS
+# The partition's views come from its own placed database. The SRAM has a typical view only.
+set partition_lef $::env(PARTITION_LEF)
+set partition_lib $::env(PARTITION_LIB)
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $partition_lib
+
+proc read_top_lef {} {
+    read_platform_lef
+    read_lef $::platform/lef/fakeram_256x128.lef
+    read_lef $::partition_lef
+}
+
+# FLOORPLAN
+# Starting utilization counts the top's cells at their scan twins' area, the SRAMs and the partitions'
+# footprints, over the core area of a 5:1 die.
+set utilization 0.53
+set aspect 5.0
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# A margin of 2.16 um is a whole number of rows and of M4 tracks, so the SRAMs flush with the south core
+# edge have their pins on track.
+set core_margin 2.16
+set north_strip_rows 2
+set channel_limit 12.0
+
+# Each site's SRAMs stand side by side with their pins towards the centre of the block. The gap in
+# front of each pin edge takes that SRAM's hold buffers and keeps its rows wide enough for taps.
+set sram_gap 16.2
+set tap_clearance 4.32
+set narrow_row 14.0
+set hold_buffers_per_input 5
+
+# PINS
+# Vertical pins on M5 for the long edges, horizontal pins on M4 for the short ones.
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pins_south_centre {dmd_tdata* dmd_tvalid dmd_tlast dmd_tready dmd_tuser* core_rst_n}
+set pins_south_span 120.0
+set pins_west {ring_clk ring_rst_n ring_in* ring_out* scan_en scan_in* scan_out*}
+
+# TAPS
+# The partitions' obstructions reach their edges, so one row stays clear above and below each macro and
+# the port strip starts above that row.
+set tap_distance 25
+set tap_halo_x 1.08
+set tap_halo_y 0.27
+
+# POWER GRID
+set supply_layer M7
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set placement_density 0.60
+
+# SCAN
+# Bits 0 to 63 pass through to the partitions' own chains. The top's flops take bit 64 on ring_clk and
+# bits 65 to 73 on core_clk.
+set scan_chains {ring_clk {64} core_clk {65 66 67 68 69 70 71 72 73}}
+set scan_chain_limit 600
+
+# CLOCK TREE
+# LVT buffers, as the flops
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set hold_margin 10
