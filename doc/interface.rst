@@ -142,7 +142,7 @@ Ports of dpc_top
      - scan shift enable, also opens every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 74
+     - 80
      - per chain
      - west
      - scan chains (see "Scan")
@@ -566,9 +566,9 @@ Scan chains never mix clock domains. In the ``shift`` mode ``scan_en`` is 1, eve
      - Domain
    * - 0
      - ``ring_clk``
-   * - 1
+   * - 1 to 3
      - ``fh_clk``
-   * - 2 to 15
+   * - 4 to 15
      - ``core_clk``
 
-At the top, ``scan_in[16K+15:16K]`` and ``scan_out[16K+15:16K]`` carry the chains of ``u_siteK``, and bits 64 to 73 carry the top's own chains: bit 64 on ``ring_clk`` and bits 65 to 73 on ``core_clk``.
+At the top, ``scan_in[16K+15:16K]`` and ``scan_out[16K+15:16K]`` carry the chains of ``u_siteK``, and bits 64 to 79 carry the top's own chains: bit 64 on ``ring_clk`` and bits 65 to 79 on ``core_clk``. Each chain holds at most 600 flops. The ingress FIFO's storage alone fills two chains, so ``fh_clk`` has three.

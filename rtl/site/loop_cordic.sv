@@ -12,10 +12,10 @@ module loop_cordic (
   // Two iterations a cycle on one pair of stages, seven cycles for the fourteen.
   localparam int LAST_STEP = 6;
 
-  // round(65536 * atan(2^-i) / (2 pi))
-  localparam logic [15:0] STEP_ANGLE [14] = '{
+  // round(65536 * atan(2^-i) / (2 pi)). The step stops at 6, so entries 14 and 15 are never read; they keep the table free of unknowns.
+  localparam logic [15:0] STEP_ANGLE [16] = '{
     16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163,
-    16'd81, 16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1
+    16'd81, 16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1, 16'd0, 16'd0
   };
 
   logic               busy;

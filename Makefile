@@ -1,0 +1,97 @@
+DESIGN ?= dpc_site
+DESIGN_JSON ?= designs/$(DESIGN).json
+BUILD_DIR ?= build/$(DESIGN)
+THREADS ?= 4
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+
+export DESIGN THREADS PLATFORM_DIR BUILD_DIR
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+SDC = constraints/$(DESIGN)_func.sdc
+FLOW_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/$(DESIGN)/setup.tcl $(SDC)
+
+# STAGES
+# A stage runs again only when the content of its inputs or its command has changed. Its stamp holds a
+# hash of both, and a stage that fails leaves no stamp.
+define run_stage
+	@mkdir -p $(BUILD_DIR)
+	@hash=$$( { for file in $(2); do echo "$$file"; cat "$$file" || echo missing; done; echo '$(3)'; } | sha256sum | cut -c1-40); \
+	if [ -f $(BUILD_DIR)/$(1).stamp ] && [ "$$(cat $(BUILD_DIR)/$(1).stamp)" = "$$hash" ] && [ -f $(4) ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(BUILD_DIR)/$(1).stamp; \
+	    echo "$(1): running, log in $(BUILD_DIR)/$(1).log"; \
+	    start=$$(date +%s); \
+	    if ! ( $(3) ) > $(BUILD_DIR)/$(1).log 2>&1; then tail -n 25 $(BUILD_DIR)/$(1).log; echo "$(1): failed"; exit 1; fi; \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	    echo "$$hash" > $(BUILD_DIR)/$(1).stamp; \
+	fi
+endef
+
+.PHONY: synth floorplan global place picture ci-checks equivalence ci-site floorplan-check clock eco versions clean-site
+
+synth:
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL file list in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/synth
+	@printf '%s\n' $(RTL_FILES) > $(BUILD_DIR)/synth/sources.new
+	@cmp -s $(BUILD_DIR)/synth/sources.new $(BUILD_DIR)/synth/sources.f || mv $(BUILD_DIR)/synth/sources.new $(BUILD_DIR)/synth/sources.f
+	$(call run_stage,synth,$(RTL_FILES) $(BUILD_DIR)/synth/sources.f $(SYNTHESIS_SCRIPT) $(SDC),\
+	    rm -rf $(BUILD_DIR)/synth/stages && \
+	    SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(BUILD_DIR)/synth SYNTH_SOURCES=$(BUILD_DIR)/synth/sources.f \
+	    SYNTH_SDC=$(SDC) SYNTH_MACRO_LIBS="" $(SYNTHESIS),$(BUILD_DIR)/synth/$(DESIGN).v)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v $(FLOW_COMMON) flow/$(DESIGN)/floorplan.tcl,\
+	    $(ROUTER) flow/$(DESIGN)/floorplan.tcl,$(BUILD_DIR)/floorplan.odb)
+
+global: floorplan
+	$(call run_stage,global,$(BUILD_DIR)/floorplan.odb $(FLOW_COMMON) flow/$(DESIGN)/place.tcl,\
+	    PLACE_STEP=global $(ROUTER) flow/$(DESIGN)/place.tcl,$(BUILD_DIR)/global.odb)
+
+place: global
+	$(call run_stage,placed,$(BUILD_DIR)/global.odb $(FLOW_COMMON) flow/$(DESIGN)/place.tcl,\
+	    PLACE_STEP=repair $(ROUTER) flow/$(DESIGN)/place.tcl,$(BUILD_DIR)/placed.odb)
+
+clock: place
+	$(call run_stage,clock,$(BUILD_DIR)/placed.odb $(FLOW_COMMON) flow/$(DESIGN)/clock.tcl,\
+	    $(ROUTER) flow/$(DESIGN)/clock.tcl,$(BUILD_DIR)/clock.odb)
+
+eco: clock
+	$(call run_stage,eco,$(BUILD_DIR)/clock.odb $(FLOW_COMMON) flow/$(DESIGN)/eco.tcl,\
+	    $(ROUTER) flow/$(DESIGN)/eco.tcl,$(BUILD_DIR)/eco.odb)
+
+# Pictures come from OpenROAD itself, because the router draws none.
+picture: place
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE=doc/images/$(DESIGN)_placed.png \
+	    openroad -exit flow/common/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/picture.log; exit 1; }
+
+# CHECKS
+ci-checks: global
+	$(call run_stage,ci_checks,$(BUILD_DIR)/global.odb $(FLOW_COMMON) flow/common/checks.tcl $(LOG_CHECK),\
+	    CHECK_STAGE=global $(ROUTER) flow/common/checks.tcl | tee $(BUILD_DIR)/checks_router.log && \
+	    $(LOG_CHECK) $(BUILD_DIR)/checks_router.log,$(BUILD_DIR)/global.odb)
+
+equivalence: global
+	$(call run_stage,equivalence,$(BUILD_DIR)/global.v $(RTL_FILES) $(BUILD_DIR)/synth/sources.f $(EQUIVALENCE),\
+	    $(EQUIVALENCE) $(DESIGN) $(BUILD_DIR)/synth/sources.f $(BUILD_DIR)/global.v $(BUILD_DIR)/synth/stages $(BUILD_DIR)/equivalence,\
+	    $(BUILD_DIR)/global.v)
+
+ci-site: ci-checks equivalence
+
+floorplan-check: place
+	python3 tests/floorplan_check.py --lef-dir $(PLATFORM_DIR)/lef --floorplan $(BUILD_DIR)/floorplan.def \
+	    --placed $(BUILD_DIR)/placed.def --setup flow/$(DESIGN)/setup.tcl
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean-site:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,72 @@
+source flow/dpc_site/setup.tcl
+source flow/common/scan.tcl
+
+read_platform_lef
+read_verilog $build/synth/$design.v
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+
+# OUTLINE
+# The top's core holds four partitions, twelve SRAMs and its own cells at the top's utilization, on a
+# 5:1 outline. The partition takes the height that is left between the port strip and the SRAM band.
+set area [scan_area $block]
+set cell_count [llength [$block getInsts]]
+set footprint [expr {$area / $utilization}]
+set top_cell_area [expr {($top_cells + $top_hold_buffers) * $area / $cell_count}]
+set top_core_area [expr {(4 * $footprint + $sram_area + $top_cell_area) / $top_utilization}]
+set top_height [expr {sqrt($top_core_area / $top_aspect)}]
+set top_width [expr {$top_aspect * $top_height}]
+set stack_height [expr {$top_height - $sram_height - $sram_gap - $north_strip - 2 * $top_margin}]
+
+# Four partitions and three channels must also fit across the top. Where they would not, the height
+# grows until they do, and the top's outline takes the difference.
+set row_height_needed [expr {4 * $footprint / ($top_width - 3 * $channel)}]
+set core_height [expr {max($stack_height, $row_height_needed)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($footprint / $core_height / $site_width) * $site_width}]
+puts [format "outline: cells %.1f um2, footprint %.1f um2, top %.1f x %.1f um" $area $footprint $top_width $top_height]
+puts [format "outline: stack leaves %.2f um, a row of four needs %.2f um, core %.3f x %.3f um" \
+    $stack_height $row_height_needed $core_width $core_height]
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+    -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# SCAN FLOPS
+swap_scan_flops $block
+
+# PINS
+set centre [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [get_ports $pins_south_centre] -region bottom:[expr {$centre - 1.5}]-[expr {$centre + 1.5}]
+set_io_pin_constraint -pin_names [get_ports $pins_south] -region bottom:*
+set_io_pin_constraint -pin_names [get_ports $pins_north] -region top:*
+set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*
+set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# POWER GRID
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins $supply_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+pdngen
+
+save_stage floorplan

@@ -1,0 +1,40 @@
+source flow/dpc_site/setup.tcl
+
+set step $::env(PLACE_STEP)
+
+# GLOBAL PLACEMENT AND CHAINS
+if {$step eq "global"} {
+    source flow/common/scan.tcl
+    load_stage floorplan
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set block [ord::get_db_block]
+
+    global_placement -timing_driven -density $placement_density
+
+    stitch_scan_chains $block $scan_chains $scan_chain_limit
+
+    # The chains change the nets, so the placer runs again from the present places.
+    global_placement -incremental -timing_driven -density $placement_density
+    estimate_parasitics -placement
+    report_stage global
+    save_stage global
+}
+
+# REPAIR AND DETAILED PLACEMENT
+if {$step eq "repair"} {
+    load_stage global
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -placement
+
+    buffer_ports
+    repair_design
+    repair_timing -setup -repair_tns 100
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+
+    estimate_parasitics -placement
+    report_stage placed
+    save_stage placed
+    write_abstract_lef -bloat_occupied_layers $build/$design.lef
+}

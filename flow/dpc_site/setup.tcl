@@ -1,0 +1,59 @@
+set design dpc_site
+set sdc constraints/dpc_site_func.sdc
+
+# CELLS
+# Flops stay LVT and the clock gates stay as instantiated. The weakest sizes crowd the pins.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFH*_R SDFH*_SL SDFL* DHL* DLL* ICG*}
+
+source flow/common/setup.tcl
+
+# FLOORPLAN
+# The partition is sized from its synthesized area, with each flop counted at its scan twin's area.
+set utilization 0.58
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set core_margin 0.540
+
+# The height follows the top's stack: the die is 5:1 at 53% utilization, and the partition sits between
+# a two-row port strip on the north edge and the 84 um SRAMs of the south band.
+set top_utilization 0.53
+set top_aspect 5.0
+set top_cells 17000                  ;# the plan's estimate
+set top_hold_buffers 8300            ;# about five for each SRAM input
+set sram_area [expr {12 * 16.72 * 84.0}]
+set sram_height 84.0
+set sram_gap 2.0
+set top_margin 1.08
+set north_strip [expr {2 * $row_height}]
+set channel 12.0
+
+# PINS
+# Vertical pins on M5 for the long edges, horizontal pins on M4 for the short ones.
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pins_north {fh_clk fh_rst_n fh_tdata* fh_tvalid fh_tlast fh_tuser* fh_tready}
+set pins_south {sb_* ce_* st_* core_rst_n core_site_en}
+set pins_south_centre {core_clk core_gate_en}
+set pins_west {ring_clk ring_rst_n ring_in* scan_en scan_in* scan_out*}
+set pins_east {ring_out*}
+
+# POWER GRID
+set supply_layer M6
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# PLACEMENT
+set placement_density 0.68
+
+# CLOCK TREE
+# LVT buffers, as the flops
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set hold_margin 10
+
+# SCAN
+set scan_chains {ring_clk {0} fh_clk {1} core_clk {2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
+set scan_chain_limit 600
