@@ -34,7 +34,13 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # DESIGN
 set sources [split [string trim [read [open $::env(SYNTH_SOURCES)]]] "\n"]
-read_rtl -top $top {*}$sources
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+    foreach module $::env(SYNTH_BLACKBOX) {
+        lappend boxes -blackbox $module
+    }
+}
+read_rtl -top $top {*}$boxes {*}$sources
 
 # Registers keep their names and polarity, so that equivalence and the sign-off netlist check pair them.
 set_register_policy keep
