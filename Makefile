@@ -95,3 +95,6 @@ versions:
 
 clean-site:
 	rm -rf $(BUILD_DIR)
+
+# CONTINUOUS INTEGRATION
+-include flow/dpc_top.mk ci.mk
