@@ -112,12 +112,21 @@
       "tb/dpc_top_tb.sv"
     ],
     "inc": [
-      "tb/top"
+      "tb"
     ],
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=enable",
+      "+test=skew",
+      "+test=sweep",
+      "+test=late",
+      "+test=backpressure",
+      "+test=fullbuffer",
+      "+test=ring",
+      "+test=fhreset"
     ],
     "timescale": "1ns/1ps"
   },

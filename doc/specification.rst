@@ -64,7 +64,7 @@ REs enter at the north edge and leave at the south edge. The partition processes
    * - clock gates
      - the gate of the partition's ``core_clk`` and its always-enabled copy
 
-``NLANES`` is the sizing parameter of ``dmrs_corr`` (2 to 4), set once in the RTL from the first synthesis and never overridden. That synthesis at SS gave 47,208 cells for the partition at NLANES = 3, and the correlator and loop alone came to 23,919, 33,550 and 41,980 cells at 2, 3 and 4 lanes. Every value exceeds the plan's 27,000 for the whole partition, so NLANES = 2 (six delay hypotheses) comes nearest and is the default.
+``NLANES`` is the sizing parameter of ``dmrs_corr`` (2 to 4), set once in the RTL from the first synthesis and never overridden. That synthesis at SS gave 52,161 cells for the partition at NLANES = 3 (run R01), and the correlator and loop alone came to 23,919, 33,550 and 41,980 cells at 2, 3 and 4 lanes (run R00). Every value exceeds the plan's 27,000 for the whole partition, so NLANES = 2 (six delay hypotheses) comes nearest and is the default.
 
 Ingress
 ~~~~~~~

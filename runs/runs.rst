@@ -1,0 +1,63 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with 5% OCV and the specification's uncertainty; placed runs use ideal clocks unless the stage says otherwise. Hold is the worst hold slack where the run timed it. Cells are standard cells without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Source
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - R00
+     - correlator and loop
+     - working tree before de9584b
+     - synthesis, NLANES 2, 3, 4
+     - 23,919 / 33,550 / 41,980
+     - met by the synthesis estimate (11, 4, 1 ps spare)
+     - 
+     - not timed
+     - 
+     - 
+     - 
+   * - R01
+     - dpc_site
+     - working tree before e3e5315, NLANES 3
+     - detailed placement
+     - 52,161
+     - 0 (worst +8.2)
+     - 0
+     - not timed
+     - 
+     - 
+     - core 13,360, cells 7,981
+   * - R02
+     - dpc_site
+     - a2f3306, NLANES 2
+     - detailed placement
+     - 38,214
+     - 0 (worst +14.2)
+     - 0
+     - not timed
+     - 
+     - 
+     - core 10,025
+   * - R03
+     - dpc_top
+     - 03a3054, partition as an estimated view
+     - clock tree
+     - 36,051 synthesized, 41,585 placed
+     - 0 (worst +35.2 placed, +26.2 after the tree)
+     - 0
+     - 1,254 hold buffers
+     - 
+     - 
+     - die 124,318 (788.4 x 157.7)
