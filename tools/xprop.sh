@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: tools/xprop.sh LEVEL [SOURCE ...]   sources given here replace the units of the same name
 set -eu
 
 level=${1:?level name, such as dpc_site}
@@ -22,12 +21,13 @@ if [ "$level" = dpc_top ]; then
   libraries="$libraries -y $root/rtl/top"
 fi
 
+# Sources after the level's name replace the library units of the same name
 status=0
 timeout 600 poppy sim --timescale 1ns/1ps -nospecify +libext+.sv $libraries -v "$cells" \
   "$@" "$bench" --top "${level}_xprop_tb" > "$out/poppy.log" 2>&1 || status=$?
 cat "$out/poppy.log"
 
-if [ "$status" -ne 0 ] || ! grep -q "^XPROP PASS" "$out/poppy.log"; then
+if [ "$status" -ne 0 ] || ! grep -q "^control outputs known in all" "$out/poppy.log"; then
   echo "XPROP FAIL: $level (simulator exit $status)"
   exit 1
 fi
