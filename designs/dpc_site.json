@@ -73,12 +73,14 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
+      "+test=resets +seed=7 +verilator+rand+reset+2",
       "+test=reset_sweep",
       "+test=enable",
       "+test=backpressure",
       "+test=ring",
       "+test=errors",
-      "+test=doppler"
+      "+test=doppler",
+      "+test=table"
     ],
     "timescale": "1ns/1ps"
   },

@@ -413,7 +413,7 @@ The ring is 8 bits wide on ``ring_clk``. It runs from ``ring_in`` through ``ring
 
 A node that is not inside a frame takes a byte with bit 7 set as a header. If done is 0 and the hop count is 0, the node is the target: it sets done, and for a read replaces the data byte with the register's value. For a write the register takes the data byte, and the byte passes on unchanged. If done is 0 and the hop count is not 0, the node decrements the hop count. A frame with done set passes unchanged. A frame with hop count 5 to 7 therefore returns with done 0 and hop count reduced by 5. A read of an unmapped address returns 0x00. A write to an unmapped or read-only address sets done and changes nothing.
 
-A ring reset clears every node's frame state. A byte that enters while ``ring_rst_n`` is low is lost.
+A ring reset clears every node's frame state. The reset ends at the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises, when its synchronizer releases it. A byte that enters before then is lost, and a frame may start at the next edge.
 
 Registers of ring_master (position 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
