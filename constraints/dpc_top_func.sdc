@@ -73,7 +73,7 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
 # SCAN PORTS
 # Bits 16K to 16K+15 pass to u_siteK (its chain 0 on ring_clk, 1 on fh_clkK, 2 to 15 on core_clk), bit 64 is
-# the top's ring_clk chain and bits 65 to 73 its core_clk chains. In this mode they carry no data, so each
+# the top's ring_clk chain and bits 65 to 79 its core_clk chains. In this mode they carry no data, so each
 # is timed against its domain's clock with no delay outside. That leaves the whole period for the wire
 # across the block to u_site3, whose chains enter and leave on the west edge.
 set ring_scan_bits {0 16 32 48 64}
@@ -83,7 +83,7 @@ foreach base {0 16 32 48} {
         lappend core_scan_bits [expr {$base + $bit}]
     }
 }
-for {set bit 65} {$bit < 74} {incr bit} {
+for {set bit 65} {$bit < 80} {incr bit} {
     lappend core_scan_bits $bit
 }
 set ring_scan_in [lmap bit $ring_scan_bits { string cat "scan_in\[$bit\]" }]

@@ -61,7 +61,7 @@ foreach base {0 16 32 48} {
         lappend core_scan_bits [expr {$base + $bit}]
     }
 }
-for {set bit 65} {$bit < 74} {incr bit} {
+for {set bit 65} {$bit < 80} {incr bit} {
     lappend core_scan_bits $bit
 }
 set core_inputs [concat dmd_tready [lmap bit $core_scan_bits { string cat "scan_in\[$bit\]" }]]

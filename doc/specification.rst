@@ -271,7 +271,7 @@ Enabling site K opens its gate at once, releases the partition's restart, restar
 
 A site that is not active (newly enabled, dropped as late or mismatched, or restarted by a fronthaul reset) joins as follows. Its words are discarded as they reach the head of its buffer, except a word tagged symbol 0, subcarrier 0 of a slot in which it may join. It may join once it has written both DMRS symbols of one slot's estimates; it joins in the next slot. If no site is active, the joining site becomes active at that word. Otherwise ``align_ctrl``, on reaching the first RE of that slot, waits for the joining site's matching word, under the late-site timeout, and the site is active from that RE. A held word of a later slot waits until ``align_ctrl`` reaches that slot. Slots are compared modulo 20, a slot up to 9 ahead counting as later.
 
-Disabling site K makes it inactive at once. The partition is restarted, which discards its REs in flight. Its buffers are cleared, a partial word included. The gate of ``u_siteK`` closes once the partition reports idle.
+Disabling site K makes it inactive at once: every RE that ``align_ctrl`` has not yet started leaves it out, and an RE already started keeps it. The partition is restarted, which discards its REs in flight. Its buffers are cleared, a partial word included. The gate of ``u_siteK`` closes once the partition reports idle.
 
 A fronthaul reset of site K acts as a disable followed by an enable once the fronthaul domain leaves reset: ``st_restart`` rises, the top treats the site as disabled while it is high, and the site then joins as above.
 

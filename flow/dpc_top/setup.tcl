@@ -69,8 +69,8 @@ set placement_density 0.60
 
 # SCAN
 # Bits 0 to 63 pass through to the partitions' own chains. The top's flops take bit 64 on ring_clk and
-# bits 65 to 73 on core_clk.
-set scan_chains {ring_clk {64} core_clk {65 66 67 68 69 70 71 72 73}}
+# bits 65 to 79 on core_clk.
+set scan_chains {ring_clk {64} core_clk {65 66 67 68 69 70 71 72 73 74 75 76 77 78 79}}
 set scan_chain_limit 600
 
 # CLOCK TREE
