@@ -108,6 +108,7 @@ module fh_ingress_write #(
   logic take;
   logic check_ok;
   logic slot_start_fields;
+  logic after_last;
   logic start_beat;
   logic pass_beat;
   logic fail_beat;
@@ -124,13 +125,22 @@ module fh_ingress_write #(
   assign slot_start_fields = beat_symbol == 4'd0 && beat_prb == 9'd0 && !beat_pair;
 
   // A slot start that meets a full FIFO is dropped, and the ingress waits for the next one.
-  assign start_beat = take && enable_sync && waiting && slot_start_fields && !full;
+  assign start_beat = take && enable_sync && waiting && slot_start_fields && after_last && !full;
   assign pass_beat = take && enable_sync && !waiting && check_ok;
   assign fail_beat = take && enable_sync && !waiting && !check_ok;
   assign accept_beat = start_beat || pass_beat;
   assign error_beat = fail_beat || (take && enable_sync && error_mode && !start_beat);
 
   // STREAM STATE
+  // Tags carry no subcarrier within a PRB, so only a beat right after a symbol's last beat can start a slot.
+  always_ff @(posedge fh_clk) begin
+    if (in_restart) begin
+      after_last <= 1'b0;
+    end else if (take) begin
+      after_last <= fh_tlast;
+    end
+  end
+
   always_ff @(posedge fh_clk) begin
     if (in_restart || !enable_sync) begin
       waiting <= 1'b1;
