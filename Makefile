@@ -3,6 +3,7 @@ DESIGN_JSON ?= designs/$(DESIGN).json
 BUILD_DIR ?= build/$(DESIGN)
 THREADS ?= 4
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 export DESIGN THREADS PLATFORM_DIR BUILD_DIR
 
@@ -35,7 +36,8 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan global place picture ci-checks equivalence ci-site floorplan-check clock eco versions clean-site
+.PHONY: synth floorplan global place picture routed-picture ci-checks equivalence ci-site floorplan-check clock groute route eco final views \
+    versions clean-site
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL file list in $(DESIGN_JSON)"; exit 1; }
@@ -63,15 +65,46 @@ clock: place
 	$(call run_stage,clock,$(BUILD_DIR)/placed.odb $(FLOW_COMMON) flow/$(DESIGN)/clock.tcl,\
 	    $(ROUTER) flow/$(DESIGN)/clock.tcl,$(BUILD_DIR)/clock.odb)
 
-eco: clock
-	$(call run_stage,eco,$(BUILD_DIR)/clock.odb $(FLOW_COMMON) flow/$(DESIGN)/eco.tcl,\
+groute: clock
+	$(call run_stage,groute,$(BUILD_DIR)/clock.odb $(FLOW_COMMON) flow/$(DESIGN)/groute.tcl,\
+	    $(ROUTER) flow/$(DESIGN)/groute.tcl,$(BUILD_DIR)/groute.odb)
+
+route: groute
+	$(call run_stage,route,$(BUILD_DIR)/groute.odb $(FLOW_COMMON) flow/$(DESIGN)/route.tcl,\
+	    $(ROUTER) flow/$(DESIGN)/route.tcl,$(BUILD_DIR)/route.odb)
+
+eco: route
+	$(call run_stage,eco,$(BUILD_DIR)/route.odb $(FLOW_COMMON) flow/$(DESIGN)/eco.tcl,\
 	    $(ROUTER) flow/$(DESIGN)/eco.tcl,$(BUILD_DIR)/eco.odb)
+
+# The GDS merges the kit's cell layouts into the routed DEF at run time.
+FINAL_DIR = $(BUILD_DIR)/final
+final: eco
+	$(call run_stage,final,$(BUILD_DIR)/eco.odb $(FLOW_COMMON) flow/common/final.tcl flow/common/merge_gds.py,\
+	    mkdir -p $(FINAL_DIR) && FINAL_DIR=$(FINAL_DIR) $(ROUTER) flow/common/final.tcl && \
+	    $(KLAYOUT_PYTHON) flow/common/merge_gds.py --platform $(PLATFORM_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
+	        --gds $(FINAL_DIR)/$(DESIGN).gds,$(FINAL_DIR)/$(DESIGN).gds)
+
+# Each corner's Liberty view comes from a session with that corner alone.
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_CORNERS = slow:SS typical:TT fast:FF
+views: final
+	$(call run_stage,views,$(BUILD_DIR)/eco.odb $(FLOW_COMMON) flow/common/views.tcl,\
+	    mkdir -p $(VIEWS_DIR) && VIEWS_DIR=$(VIEWS_DIR) $(ROUTER) flow/common/views.tcl && \
+	    for corner in $(VIEW_CORNERS); do \
+	        VIEWS_DIR=$(VIEWS_DIR) VIEW_NAME=$${corner%%:*} VIEW_CORNER=$${corner##*:} $(ROUTER) flow/common/views.tcl || exit 1; \
+	    done,$(VIEWS_DIR)/$(DESIGN)_fast.lib)
 
 # Pictures come from OpenROAD itself, because the router draws none.
 picture: place
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE=doc/images/$(DESIGN)_placed.png \
 	    openroad -exit flow/common/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/picture.log; exit 1; }
+
+routed-picture: final
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE=doc/images/$(DESIGN)_routed.png \
+	    openroad -exit flow/common/picture.tcl > $(BUILD_DIR)/routed_picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/routed_picture.log; exit 1; }
 
 # CHECKS
 ci-checks: global

@@ -66,19 +66,22 @@ set_output_delay {*}$ring -max 5500 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
 # SCAN PORTS
-# Chain 0 runs on ring_clk, chain 1 on fh_clk and chains 2 to 15 on core_clk. In this mode they carry no
-# data and get their domain's ordinary budgets.
+# Chain 0 runs on ring_clk, chains 1 to 3 on fh_clk and chains 4 to 15 on core_clk. In this mode they carry
+# no data and get their domain's ordinary budgets.
 set_input_delay {*}$ring -max 5500 [get_ports {scan_in[0]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$ring -max 5500 [get_ports {scan_out[0]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[0]}]
-set_input_delay {*}$fh -max 1250 [get_ports {scan_in[1]}]
-set_input_delay {*}$fh -min 0 [get_ports {scan_in[1]}]
-set_output_delay {*}$fh -max 1250 [get_ports {scan_out[1]}]
-set_output_delay {*}$fh -min 0 [get_ports {scan_out[1]}]
 
-set core_scan_in [lmap chain {2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_in\[$chain\]" }]
-set core_scan_out [lmap chain {2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_out\[$chain\]" }]
+set fh_scan_in {scan_in[1] scan_in[2] scan_in[3]}
+set fh_scan_out {scan_out[1] scan_out[2] scan_out[3]}
+set_input_delay {*}$fh -max 1250 [get_ports $fh_scan_in]
+set_input_delay {*}$fh -min 0 [get_ports $fh_scan_in]
+set_output_delay {*}$fh -max 1250 [get_ports $fh_scan_out]
+set_output_delay {*}$fh -min 0 [get_ports $fh_scan_out]
+
+set core_scan_in [lmap chain {4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_in\[$chain\]" }]
+set core_scan_out [lmap chain {4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_out\[$chain\]" }]
 set_input_delay {*}$core -max 300 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 300 [get_ports $core_scan_out]
@@ -98,10 +101,12 @@ set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 888.888 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
+# fh_rst_n is bounded by one fh_clk period.
 set_input_delay {*}$fh 0 [get_ports fh_rst_n]
 set_max_delay -ignore_clock_latency 2560 -from [get_ports fh_rst_n]
 set_false_path -hold -from [get_ports fh_rst_n]
 
+# ring_rst_n is bounded by one ring_clk period.
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]

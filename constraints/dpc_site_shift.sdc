@@ -24,8 +24,8 @@ source /opt/signoff/sdc.tcl
 
 # CORE_CLK PORTS
 set core [at_mean_arrival core_clk]
-set core_scan_in [lmap chain {2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_in\[$chain\]" }]
-set core_scan_out [lmap chain {2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_out\[$chain\]" }]
+set core_scan_in [lmap chain {4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_in\[$chain\]" }]
+set core_scan_out [lmap chain {4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_out\[$chain\]" }]
 set core_inputs [concat {sb_ready core_gate_en core_site_en} $core_scan_in]
 set core_outputs [concat {sb_valid sb_data* sb_antenna* sb_tag* ce_valid ce_data* ce_antenna* ce_tag* st_idle st_restart st_error} $core_scan_out]
 set_input_delay {*}$core -max 4000 [get_ports $core_inputs]
@@ -35,10 +35,12 @@ set_output_delay {*}$core -min 0 [get_ports $core_outputs]
 
 # FH_CLK PORTS
 set fh [at_mean_arrival fh_clk]
-set_input_delay {*}$fh -max 4000 [get_ports {fh_tdata* fh_tvalid fh_tlast fh_tuser* scan_in[1]}]
-set_input_delay {*}$fh -min 0 [get_ports {fh_tdata* fh_tvalid fh_tlast fh_tuser* scan_in[1]}]
-set_output_delay {*}$fh -max 4000 [get_ports {fh_tready scan_out[1]}]
-set_output_delay {*}$fh -min 0 [get_ports {fh_tready scan_out[1]}]
+set fh_inputs {fh_tdata* fh_tvalid fh_tlast fh_tuser* scan_in[1] scan_in[2] scan_in[3]}
+set fh_outputs {fh_tready scan_out[1] scan_out[2] scan_out[3]}
+set_input_delay {*}$fh -max 4000 [get_ports $fh_inputs]
+set_input_delay {*}$fh -min 0 [get_ports $fh_inputs]
+set_output_delay {*}$fh -max 4000 [get_ports $fh_outputs]
+set_output_delay {*}$fh -min 0 [get_ports $fh_outputs]
 
 # RING_CLK PORTS
 set ring [at_mean_arrival ring_clk]
@@ -54,10 +56,12 @@ set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
+# fh_rst_n is bounded by one shift period.
 set_input_delay {*}$fh 0 [get_ports fh_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports fh_rst_n]
 set_false_path -hold -from [get_ports fh_rst_n]
 
+# ring_rst_n is bounded by one shift period.
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
@@ -68,11 +72,14 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks fh_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fh_clk] -to [get_clocks core_clk]
 
+# Read pointer, restart and enable levels, core_clk to fh_clk
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks fh_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fh_clk]
 
+# Ring register set by toggle handshake, ring_clk to core_clk
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
+# Read-only snapshot and handshake bits, core_clk to ring_clk
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -13,7 +13,7 @@ TARGETS = {
         "utilization_tolerance": 0.005,
         "top_layer": "M6",
         "supply_layer": "M6",
-        "chains": {"ring_clk": [0], "fh_clk": [1], "core_clk": list(range(2, 16))},
+        "chains": {"ring_clk": [0], "fh_clk": [1, 2, 3], "core_clk": list(range(4, 16))},
         "chain_limit": 600,
         "scan_enable": "scan_en",
         "centre": ["core_clk", "core_gate_en"],

@@ -23,11 +23,17 @@ proc scan_area {block} {
     return $area
 }
 
+# Macros and hardened blocks keep their own registers and scan, so only the kit's cells are swapped.
+proc is_kit_cell {master} {
+    return [expr {![$master isBlock] && [string match CORE* [$master getType]]}]
+}
+
 # The twin has two pins more, so each flop is rebuilt under its own name with its nets.
 proc swap_scan_flops {block} {
     set db [ord::get_db]
     set swapped 0
     foreach inst [$block getInsts] {
+        if {![is_kit_cell [$inst getMaster]]} continue
         set twin [scan_twin [[$inst getMaster] getName]]
         if {$twin eq ""} continue
         set master [$db findMaster $twin]
@@ -52,6 +58,7 @@ proc swap_scan_flops {block} {
     set left 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {![is_kit_cell $master]} continue
         if {[$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
             puts "flop without a scan twin: [$inst getName] ([$master getName])"
             incr left

@@ -4,12 +4,24 @@ set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+proc read_kit_liberty {process args} {
+    foreach vt {RVT LVT SLVT} {
+        read_liberty {*}$args $::platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty {*}$args $::platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty {*}$args $::platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty {*}$args $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+        read_liberty {*}$args $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+}
+
+# Setup is repaired at the slow corner and hold at the fast one. A timing view is written with its own
+# corner alone, because a second corner in the session leaks its clock-to-output into the view.
+if {[info exists ::env(VIEW_CORNER)]} {
+    read_kit_liberty $::env(VIEW_CORNER)
+} else {
+    define_corners slow fast
+    read_kit_liberty SS -corner slow
+    read_kit_liberty FF -corner fast
 }
 set_dont_use $dont_use
 
@@ -38,10 +50,17 @@ proc save_stage {name} {
     write_verilog $::build/$name.v
 }
 
+proc extract_stage {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/$name.spef
+    read_spef $::build/$name.spef
+}
+
 proc report_stage {name} {
     report_tns
     report_wns
     report_worst_slack -max
+    report_worst_slack -min
     report_checks -path_delay max -group_path_count 10 -format end > $::build/$name.endpoints.rpt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $::build/$name.paths.rpt
     report_design_area

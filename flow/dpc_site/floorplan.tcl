@@ -53,6 +53,49 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
+# CLOCK GATES
+# The partition's gate is the first cell inside the core_clk pin, and the always-enabled copy stands
+# beside it, so that both trees start at the pin.
+proc free_spot {block row x width} {
+    set site_width [[$row getSite] getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+    for {set step 0} {$step < 200} {incr step} {
+        set taken 0
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+            set box [$inst getBBox]
+            if {[$box yMin] <= $row_y && [$box yMax] > $row_y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+                set taken 1
+                break
+            }
+        }
+        if {!$taken} {
+            return $x
+        }
+        set x [expr {$x + $site_width}]
+    }
+    error "no free site near the core_clk pin"
+}
+
+set bottom_row [lindex [lsort -integer -index 1 [lmap row [$block getRows] { list $row [lindex [$row getOrigin] 1] }]] 0 0]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core_gate [$block findInst u_core_gate.u_icg]
+set ring_gate [$block findInst u_ring_gate.u_icg]
+set gate_width [[$core_gate getMaster] getWidth]
+
+set x [free_spot $block $bottom_row [expr {$pin_x - $gate_width / 2}] $gate_width]
+$core_gate setOrient [$bottom_row getOrient]
+$core_gate setLocation $x [lindex [$bottom_row getOrigin] 1]
+$core_gate setPlacementStatus FIRM
+set x [free_spot $block $bottom_row [expr {$x + $gate_width}] $gate_width]
+$ring_gate setOrient [$bottom_row getOrient]
+$ring_gate setLocation $x [lindex [$bottom_row getOrigin] 1]
+$ring_gate setPlacementStatus FIRM
+puts [format "clock gates at %.3f um, core_clk pin at %.3f um" [expr {double([lindex [$core_gate getLocation] 0]) / [$block getDefUnits]}] \
+    [expr {double($pin_x) / [$block getDefUnits]}]]
+
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

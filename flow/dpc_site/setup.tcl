@@ -44,6 +44,11 @@ set supply_layer M6
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
+set route_bottom_layer M2
+set route_top_layer M6
+
+# Fillers must match the threshold flavour of the cells beside them, so each flavour has its own.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # PLACEMENT
 set placement_density 0.68
@@ -55,5 +60,6 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set hold_margin 10
 
 # SCAN
-set scan_chains {ring_clk {0} fh_clk {1} core_clk {2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
+# The ingress FIFO's storage alone fills two chains, so fh_clk has three.
+set scan_chains {ring_clk {0} fh_clk {1 2 3} core_clk {4 5 6 7 8 9 10 11 12 13 14 15}}
 set scan_chain_limit 600
