@@ -117,16 +117,16 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=workload",
-      "+test=resets",
-      "+test=enable",
-      "+test=skew",
-      "+test=sweep",
-      "+test=late",
-      "+test=backpressure",
-      "+test=fullbuffer",
-      "+test=ring",
-      "+test=fhreset"
+      "+test=workload +seed=1 +verilator+quiet",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +verilator+quiet",
+      "+test=enable +seed=3 +verilator+quiet",
+      "+test=skew +seed=4 +verilator+quiet",
+      "+test=sweep +seed=5 +verilator+quiet",
+      "+test=late +seed=6 +verilator+quiet",
+      "+test=backpressure +seed=7 +verilator+quiet",
+      "+test=fullbuffer +seed=8 +verilator+quiet",
+      "+test=ring +seed=9 +verilator+quiet",
+      "+test=fhreset +seed=10 +verilator+quiet"
     ],
     "timescale": "1ns/1ps"
   },

@@ -221,6 +221,8 @@ Estimates
 
 ``cest_ctrl`` keeps its site's estimate SRAM as two banks of 128 words, bank b at addresses 128b to 128b + 127, one word per group with antenna a in bits 32a + 31 to 32a. The estimates of symbol 2 of slot n are written to bank n mod 2. Those of symbol 11 are averaged with them, h = (h_2 + h_11) >>> 1 per component, by a read, a sum and a write back. A site's REs of slot n are combined with the estimates of bank (n − 1) mod 2, the group being the subcarrier divided by 48. The combining read takes priority over the estimator's read and write.
 
+A site that runs W words ahead of ``align_ctrl`` writes the symbol 2 estimates of slot n + 1 into the bank that slot n still reads, unless the first two symbols of the slot (24 words per PRB) outlast the lead. The allocation must therefore hold more than W / 24 PRBs, which is 22 PRBs at the full 512-word lead. The carrier's 273 PRBs leave a wide margin, and nothing in the RTL guards a shorter allocation.
+
 Combiner
 ~~~~~~~~
 

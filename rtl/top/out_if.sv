@@ -56,13 +56,20 @@ module out_if (
     if (out_free) begin
       if (skid_valid) begin
         dmd_tdata <= skid_data;
-        dmd_tlast <= skid_last;
         dmd_tuser <= skid_user;
       end else begin
         dmd_tdata <= result_data;
-        dmd_tlast <= result_last;
         dmd_tuser <= result_user;
       end
+    end
+  end
+
+  // tlast is a control output, so it is reset and only set with a valid beat.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dmd_tlast <= 1'b0;
+    end else if (out_free) begin
+      dmd_tlast <= skid_valid ? skid_last : result_valid && result_last;
     end
   end
 
