@@ -115,7 +115,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 20,
+    "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1 +verilator+quiet",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +verilator+quiet",

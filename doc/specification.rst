@@ -290,7 +290,7 @@ Every ``core_clk`` flop of a region is behind its gate, except the ring node's, 
 Ring crossing
 -------------
 
-The ring registers live on ``ring_clk``. Their ``core_clk`` copies are loaded by a toggle handshake that carries all of a node's registers at once. The ring side sends the set after any write, and again whenever the ``core_clk`` side asks for it. The ``core_clk`` side asks for one full transfer each time either side leaves reset. A ``core_clk`` reset alone therefore restores every setting, and a ``ring_clk`` reset alone sets every register to its reset value, which disables every site. While the ``ring_clk`` domain is in reset, the ``core_clk`` copies hold their reset values.
+The ring registers live on ``ring_clk``. Their ``core_clk`` copies are loaded by a toggle handshake that carries all of a node's registers at once. The ring side sends the set after any write, and again whenever the ``core_clk`` side asks for it. The ``core_clk`` side asks for one full transfer each time either side leaves reset. A site stays in restart after a ``core_clk`` reset until its own node's transfer has arrived, because the top's transfer of ``SITE_ENABLE`` can arrive first and the NCO would then load the seed's reset value. A ``core_clk`` reset alone therefore restores every setting, and a ``ring_clk`` reset alone sets every register to its reset value, which disables every site. While the ``ring_clk`` domain is in reset, the ``core_clk`` copies hold their reset values.
 
 Read-only values cross the other way by a second toggle handshake that repeats continuously.
 

@@ -208,6 +208,18 @@ module ring_node (
   assign {seed_flag, cfg_nid, cfg_seed, cfg_ki, cfg_kp} = core_settings;
   assign seed_event = settings_loaded && seed_flag;
 
+  // After a core reset the top's enable can return before this node's settings do. The site waits for
+  // them, so that the NCO never loads the reset value of the seed.
+  logic settings_valid;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      settings_valid <= 1'b0;
+    end else if (settings_loaded) begin
+      settings_valid <= 1'b1;
+    end
+  end
+
   // RESTART CONTROL
   localparam logic [2:0] ENTER    = 3'd0;
   localparam logic [2:0] ARM      = 3'd1;
@@ -275,7 +287,7 @@ module ring_node (
       pass_enable <= 1'b0;
     end else begin
       state <= state_next;
-      site_enabled <= core_site_en;
+      site_enabled <= core_site_en && settings_valid;
       rst_gated <= state_next != RUN;
       fifo_restart <= state_next == ENTER || state_next == ARM;
       if (state_next == ENTER || state_next == DISABLED) begin
