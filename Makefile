@@ -130,4 +130,4 @@ clean-site:
 	rm -rf $(BUILD_DIR)
 
 # CONTINUOUS INTEGRATION
--include flow/dpc_top.mk ci.mk
+-include flow/dpc_top.mk ci.mk signoff.mk tests/checks.mk

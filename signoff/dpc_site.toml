@@ -70,3 +70,57 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["fh_tuser[19]", "fh_tuser[20]", "fh_tuser[21]", "fh_tuser[22]", "fh_tuser[23]"]
+reason = "reserved bits of the fronthaul tags, which the interface note says are ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_ring_node.u_core_reset.u_sync.stage", "u_ring_node.u_ring_core_reset.u_sync.stage"]
+reason = "the core reset port, synchronized in core_clk and, for the ring side of the handshakes, in ring_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fh_rst_n"]
+to = ["u_ingress.u_write.u_reset.u_sync.stage"]
+reason = "the fronthaul reset port, synchronized in fh_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_node.u_ring_reset.u_sync.stage"]
+reason = "the ring reset port, synchronized in ring_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_ring_node.u_settings.ring_alive"]
+reason = "the ring side's reset state; synchronized into core_clk it holds the core copies at their reset values"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_write.write_restart", "u_ingress.u_write.write_enabled", "u_ring_node.fifo_restart", "u_ring_node.pass_enable", "u_ring_node.u_settings.acknowledge", "u_ring_node.u_settings.ask", "u_ring_node.u_settings.request", "u_ring_node.u_snapshot.acknowledge", "u_ring_node.u_snapshot.request"]
+reason = "restart levels and handshake toggles, one bit each through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_read.read_pointer", "u_ingress.u_write.write_pointer", "u_ingress.u_write.error_count"]
+reason = "Gray-coded FIFO pointers and the Gray-coded count of dropped beats, each bit through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_write.entry_tag", "u_ingress.u_write.entry_high", "u_ingress.u_write.entry_low", "u_ingress.u_write.entry_half"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_settings.held", "u_ring_node.u_snapshot.held"]
+reason = "register sets held on one side while the toggle handshake crosses, loaded on the other side after the synchronized request"
