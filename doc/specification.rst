@@ -319,6 +319,68 @@ Minimum lengths, each counted in cycles of the slowest clock that the reset must
 
 No port accepts a transfer while the logic behind it is in reset: ``fh_tready`` is low, ``sb_ready`` is low, and ``dmd_tvalid`` is low. The first transfer after a reset ends is accepted in the first cycle that the port shows ready.
 
+Floorplan
+---------
+
+The block's outline is a 5:1 rectangle whose north edge abuts the Ethernet port block and whose south edge abuts the demodulator. Data flows from north to south: the fronthaul ports sit above their partitions, each site's three SRAMs stand in the south band under it, and the centre of the south band holds ``align_ctrl``, the combiner, ``out_if`` and ``site_ctrl`` at the ``dmd_`` ports and the ``core_clk`` entry.
+
+Sizes are derived from the synthesized netlists, with every flop counted at its scan twin's area, so that the starting utilization holds after the scan swap.
+
+- Partition. Its core area is its cell area over 58%. Its height is what the top leaves between the two-row port strip along the north edge, the SRAM band (84 um and a 2 um gap) and the margins, and its width follows from the area. Four partitions and three channels of 12 um must fit across the top, which they do with room to spare, so the height comes from the stack.
+- Top. Its core area is the sum of its own cells (including about 8,300 SRAM hold buffers, five per SRAM input), the 12 SRAMs and the four partitions' footprints, over 53%. The outline is the 5:1 rectangle of that area with a margin, rounded up to whole rows.
+- The partitions sit in a row along the north edge with channels of at most 12 um, their origins on the M4 track and site grids so that their pins land on the top's tracks. The two west sites' SRAMs are mirrored (MY) and the two east sites' are R0, so that every SRAM's pins face the centre. Each group is offset from its partition's centre, which leaves room beside it for the trunk tap and the gate enable register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition (run R05)
+     - Top (run R06)
+   * - cell area at scan size (um2)
+     - 5,808
+     - 5,740 own cells, 16,854 SRAMs, 4 partitions
+   * - starting utilization
+     - 58.0%
+     - 52.8%
+   * - core (um)
+     - 159.192 x 62.910
+     - 782.730 x 153.090
+   * - die (um)
+     - 160.272 x 63.990
+     - 787.050 x 157.410
+   * - channels and end insets (um)
+     - 
+     - 11.664 and 52.704
+
+The plan estimated a 660 x 132 um die from a 27,000-cell partition. The partition's real size (about 38,000 cells) makes the die 787 x 157 um.
+
+Routing stops at M6 in the partition and at M7 at the top. The partition's grid has M1 and M2 rails and M5 and M6 straps with its pins on M6. The top adds M7 straps over everything and joins the partitions' M6 pins from them.
+
+Clock plan
+----------
+
+``core_clk`` enters at the south midpoint and drives an H-shaped trunk along the length on M6 and M7, routed with a non-default rule of double spacing and 0.16 um width (the kit's width table has no double width). The trunk has equal wire to five taps: one at each partition's ``core_clk`` pin (south edge, centre) and one at the centre for the top gate. The top gate's output feeds local trees at each SRAM group and at the centre, and the SRAM clock pins join these register trees after the tree is built.
+
+Inside the partition the pin drives the partition's gate directly, so the gate is the first cell on the net. Beside it an always-enabled copy of the gate cell, behind two balancing buffers, clocks the ring node's ``core_clk`` registers. The five gate enable registers of ``ring_master`` sit beside their partitions' pins on always-enabled branches, balanced to the gated flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit (ps)
+   * - trunk, pin to tap
+     - 250
+   * - partition gate and tree
+     - 300
+   * - spare
+     - 50
+   * - insertion delay
+     - 600
+   * - skew block-wide, within a partition
+     - 100, 80
+
+The enable of each gate is registered in the top and captured by the gate's latch earlier than the gated flops see the clock. The hop from the enable register to the gate leaves about 430 ps (888.9 less 27 of uncertainty, 300 of skew, 42 of gate setup, 60 of clock-to-output and 30 of OCV) for a few micrometres of wire. The trunk plan report gives the insertion delay and skew of each region at SS and FF from flat timing.
+
 Modes
 -----
 

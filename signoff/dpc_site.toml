@@ -113,7 +113,8 @@ reason = "restart levels and handshake toggles, one bit each through two flops"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.u_read.read_pointer", "u_ingress.u_write.write_pointer", "u_ingress.u_write.error_count"]
-reason = "Gray-coded FIFO pointers and the Gray-coded count of dropped beats, each bit through two flops"
+gated_by = ["u_ingress.u_write.u_control.stage", "u_ring_node.rst_gated"]
+reason = "Gray-coded FIFO pointers and the Gray-coded count of dropped beats, each bit through two flops that the FIFO's restart clears"
 
 [[crossing]]
 scheme = "qualified"

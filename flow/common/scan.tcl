@@ -115,32 +115,44 @@ proc clock_root {iterm} {
     return ""
 }
 
-# A flop whose D comes from another domain or from a reset port is a synchronizer's first stage.
+# A flop whose D cone reaches, within a few gates, a flop of another domain or a reset port is treated as a
+# synchronizer's first stage. The cone is searched rather than one driver followed, because a
+# synchronizer's clear puts a gate in front of its first stage.
 proc is_first_stage {inst domain} {
-    set iterm [$inst findITerm D]
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return 0
+    set frontier [list [$inst findITerm D]]
+    for {set depth 0} {$depth < 6 && [llength $frontier] > 0 && [llength $frontier] < 200} {incr depth} {
+        set next {}
+        foreach iterm $frontier {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                continue
+            }
+            lassign $driver kind object
+            if {$kind eq "port"} {
+                if {[string match *rst_n* $object]} {
+                    return 1
+                }
+                continue
+            }
+            set source [$object getInst]
+            set master_name [[$source getMaster] getName]
+            if {[string match SDFH* $master_name] || [string match DFF* $master_name]} {
+                if {[clock_root [$source findITerm CLK]] ne $domain} {
+                    return 1
+                }
+                continue
+            }
+            foreach input [$source getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend next $input
+                }
+            }
         }
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            return 0
-        }
-        lassign $driver kind object
-        if {$kind eq "port"} {
-            return [string match *rst_n $object]
-        }
-        set source [$object getInst]
-        set master_name [[$source getMaster] getName]
-        if {[regexp {^(BUF|HB)} $master_name]} {
-            set iterm [$source findITerm A]
-            continue
-        }
-        if {[string match SDFH* $master_name] || [string match DFF* $master_name]} {
-            return [expr {[clock_root [$source findITerm CLK]] ne $domain}]
-        }
-        return 0
+        set frontier $next
     }
     return 0
 }
