@@ -61,3 +61,36 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 
      - 
      - die 124,318 (788.4 x 157.7)
+   * - R04
+     - dpc_site
+     - 0555c6c
+     - whole sign-off, FAIL (structure, crossings, rtl, record)
+     - 37,892
+     - +26.9
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - die 10,180
+   * - R05
+     - dpc_site
+     - 0555c6c and the settings wait, --record
+     - whole sign-off, FAIL (crossings)
+     - 38,234
+     - +23.3
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - die 10,256
+   * - R07
+     - dpc_site
+     - 791a438, --record
+     - whole sign-off, PASS
+     - 38,234
+     - +20.8
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - die 10,256

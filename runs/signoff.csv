@@ -1,0 +1,16 @@
+name,figure,value
+dpc_site,bench_loop_latency_cycles,25
+dpc_site,bench_re_interval_cycles,3
+dpc_site,cell_area_um2,6093.99
+dpc_site,core_area_um2,10014.8
+dpc_site,die_area_um2,10255.8
+dpc_site,excepted_endpoints,776
+dpc_site,exceptions,30
+dpc_site,hold_slack_ns,0.012923
+dpc_site,max_delays_ns,13.4489
+dpc_site,period_ns,0.888888
+dpc_site,power_mw,16.1591
+dpc_site,setup_slack_ns,0.020814
+dpc_site,synth_cells,38234
+dpc_site,timed_endpoints,27068
+dpc_site,wire_length_um,162981
