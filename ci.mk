@@ -4,7 +4,7 @@
 # checks. Each signoff run has its own folder, because a run empties its folder first.
 
 CI_OUT = build/ci
-SIGNOFF_FUNCTION = lock,design,bench
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function-site ci-function-top ci-flow ci-early-site ci-early-top ci-own
 
