@@ -72,14 +72,14 @@ set_output_delay {*}$ring -max 5000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
 # SCAN PORTS
-# Bits 16K to 16K+15 pass to u_siteK (its chain 0 on ring_clk, 1 on fh_clkK, 2 to 15 on core_clk), bit 64 is
-# the top's ring_clk chain and bits 65 to 79 its core_clk chains. In this mode they carry no data, so each
+# Bits 16K to 16K+15 pass to u_siteK (its chain 0 on ring_clk, 1 to 3 on fh_clkK, 4 to 15 on core_clk), bit
+# 64 is the top's ring_clk chain and bits 65 to 79 its core_clk chains. In this mode they carry no data, so each
 # is timed against its domain's clock with no delay outside. That leaves the whole period for the wire
 # across the block to u_site3, whose chains enter and leave on the west edge.
 set ring_scan_bits {0 16 32 48 64}
 set core_scan_bits {}
 foreach base {0 16 32 48} {
-    for {set bit 2} {$bit < 16} {incr bit} {
+    for {set bit 4} {$bit < 16} {incr bit} {
         lappend core_scan_bits [expr {$base + $bit}]
     }
 }
@@ -95,21 +95,24 @@ set_input_delay {*}$ring 0 [get_ports $ring_scan_in]
 set_output_delay {*}$ring 0 [get_ports $ring_scan_out]
 set_input_delay {*}$core 0 [get_ports $core_scan_in]
 set_output_delay {*}$core 0 [get_ports $core_scan_out]
-set_input_delay {*}$fh0 0 [get_ports {scan_in[1]}]
-set_output_delay {*}$fh0 0 [get_ports {scan_out[1]}]
-set_input_delay {*}$fh1 0 [get_ports {scan_in[17]}]
-set_output_delay {*}$fh1 0 [get_ports {scan_out[17]}]
-set_input_delay {*}$fh2 0 [get_ports {scan_in[33]}]
-set_output_delay {*}$fh2 0 [get_ports {scan_out[33]}]
-set_input_delay {*}$fh3 0 [get_ports {scan_in[49]}]
-set_output_delay {*}$fh3 0 [get_ports {scan_out[49]}]
+set_input_delay {*}$fh0 0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$fh0 0 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$fh1 0 [get_ports {scan_in[17] scan_in[18] scan_in[19]}]
+set_output_delay {*}$fh1 0 [get_ports {scan_out[17] scan_out[18] scan_out[19]}]
+set_input_delay {*}$fh2 0 [get_ports {scan_in[33] scan_in[34] scan_in[35]}]
+set_output_delay {*}$fh2 0 [get_ports {scan_out[33] scan_out[34] scan_out[35]}]
+set_input_delay {*}$fh3 0 [get_ports {scan_in[49] scan_in[50] scan_in[51]}]
+set_output_delay {*}$fh3 0 [get_ports {scan_out[49] scan_out[50] scan_out[51]}]
 
 # The scan enable reaches registers of both top domains. The flow times it against core_clk alone, so that
 # its buffer tree is built for the fastest, and with no delay outside, since it only changes between
 # shift and capture at the tester's pace. A delay on ring_clk as well would make its core_clk paths
 # crossings and hold them to the crossing bound below.
+# The partitions' scan enable pins also check setup against fh_clk and ring_clk, which have no common
+# period with core_clk, so those checks are left out of the flow.
 if {[info exists ::flow_scan_en_free]} {
     set_input_delay {*}$core 0 [get_ports scan_en]
+    set_false_path -from [get_ports scan_en] -to [get_clocks {fh_clk0 fh_clk1 fh_clk2 fh_clk3 ring_clk}]
 }
 
 # RESETS
@@ -136,3 +139,13 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The read-only snapshot returns to ring_clk by the second toggle handshake, held steady in the same way.
 set_max_delay -ignore_clock_latency 888.888 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Each partition's ingress FIFO crosses between its fronthaul clock and core_clk: Gray pointers and single
+# bits through two synchronizer flops, and a word is read only once the pointer that covers it has passed
+# them. Timed flat, the partitions keep their own bound of one core_clk period on these paths.
+set_max_delay -ignore_clock_latency 888.888 -from [get_clocks {fh_clk0 fh_clk1 fh_clk2 fh_clk3}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks {fh_clk0 fh_clk1 fh_clk2 fh_clk3}] -to [get_clocks core_clk]
+
+# The same bound from core_clk back to each fronthaul clock.
+set_max_delay -ignore_clock_latency 888.888 -from [get_clocks core_clk] -to [get_clocks {fh_clk0 fh_clk1 fh_clk2 fh_clk3}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {fh_clk0 fh_clk1 fh_clk2 fh_clk3}]

@@ -31,33 +31,33 @@ source /opt/signoff/sdc.tcl
 
 # FRONTHAUL PORTS
 set fh0 [at_mean_arrival fh_clk0]
-set_input_delay {*}$fh0 -max 4000 [get_ports {fh0_tdata* fh0_tvalid fh0_tlast fh0_tuser* scan_in[1]}]
-set_input_delay {*}$fh0 -min 0 [get_ports {fh0_tdata* fh0_tvalid fh0_tlast fh0_tuser* scan_in[1]}]
-set_output_delay {*}$fh0 -max 4000 [get_ports {fh0_tready scan_out[1]}]
-set_output_delay {*}$fh0 -min 0 [get_ports {fh0_tready scan_out[1]}]
+set_input_delay {*}$fh0 -max 4000 [get_ports {fh0_tdata* fh0_tvalid fh0_tlast fh0_tuser* scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$fh0 -min 0 [get_ports {fh0_tdata* fh0_tvalid fh0_tlast fh0_tuser* scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$fh0 -max 4000 [get_ports {fh0_tready scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$fh0 -min 0 [get_ports {fh0_tready scan_out[1] scan_out[2] scan_out[3]}]
 
 set fh1 [at_mean_arrival fh_clk1]
-set_input_delay {*}$fh1 -max 4000 [get_ports {fh1_tdata* fh1_tvalid fh1_tlast fh1_tuser* scan_in[17]}]
-set_input_delay {*}$fh1 -min 0 [get_ports {fh1_tdata* fh1_tvalid fh1_tlast fh1_tuser* scan_in[17]}]
-set_output_delay {*}$fh1 -max 4000 [get_ports {fh1_tready scan_out[17]}]
-set_output_delay {*}$fh1 -min 0 [get_ports {fh1_tready scan_out[17]}]
+set_input_delay {*}$fh1 -max 4000 [get_ports {fh1_tdata* fh1_tvalid fh1_tlast fh1_tuser* scan_in[17] scan_in[18] scan_in[19]}]
+set_input_delay {*}$fh1 -min 0 [get_ports {fh1_tdata* fh1_tvalid fh1_tlast fh1_tuser* scan_in[17] scan_in[18] scan_in[19]}]
+set_output_delay {*}$fh1 -max 4000 [get_ports {fh1_tready scan_out[17] scan_out[18] scan_out[19]}]
+set_output_delay {*}$fh1 -min 0 [get_ports {fh1_tready scan_out[17] scan_out[18] scan_out[19]}]
 
 set fh2 [at_mean_arrival fh_clk2]
-set_input_delay {*}$fh2 -max 4000 [get_ports {fh2_tdata* fh2_tvalid fh2_tlast fh2_tuser* scan_in[33]}]
-set_input_delay {*}$fh2 -min 0 [get_ports {fh2_tdata* fh2_tvalid fh2_tlast fh2_tuser* scan_in[33]}]
-set_output_delay {*}$fh2 -max 4000 [get_ports {fh2_tready scan_out[33]}]
-set_output_delay {*}$fh2 -min 0 [get_ports {fh2_tready scan_out[33]}]
+set_input_delay {*}$fh2 -max 4000 [get_ports {fh2_tdata* fh2_tvalid fh2_tlast fh2_tuser* scan_in[33] scan_in[34] scan_in[35]}]
+set_input_delay {*}$fh2 -min 0 [get_ports {fh2_tdata* fh2_tvalid fh2_tlast fh2_tuser* scan_in[33] scan_in[34] scan_in[35]}]
+set_output_delay {*}$fh2 -max 4000 [get_ports {fh2_tready scan_out[33] scan_out[34] scan_out[35]}]
+set_output_delay {*}$fh2 -min 0 [get_ports {fh2_tready scan_out[33] scan_out[34] scan_out[35]}]
 
 set fh3 [at_mean_arrival fh_clk3]
-set_input_delay {*}$fh3 -max 4000 [get_ports {fh3_tdata* fh3_tvalid fh3_tlast fh3_tuser* scan_in[49]}]
-set_input_delay {*}$fh3 -min 0 [get_ports {fh3_tdata* fh3_tvalid fh3_tlast fh3_tuser* scan_in[49]}]
-set_output_delay {*}$fh3 -max 4000 [get_ports {fh3_tready scan_out[49]}]
-set_output_delay {*}$fh3 -min 0 [get_ports {fh3_tready scan_out[49]}]
+set_input_delay {*}$fh3 -max 4000 [get_ports {fh3_tdata* fh3_tvalid fh3_tlast fh3_tuser* scan_in[49] scan_in[50] scan_in[51]}]
+set_input_delay {*}$fh3 -min 0 [get_ports {fh3_tdata* fh3_tvalid fh3_tlast fh3_tuser* scan_in[49] scan_in[50] scan_in[51]}]
+set_output_delay {*}$fh3 -max 4000 [get_ports {fh3_tready scan_out[49] scan_out[50] scan_out[51]}]
+set_output_delay {*}$fh3 -min 0 [get_ports {fh3_tready scan_out[49] scan_out[50] scan_out[51]}]
 
 # CORE_CLK PORTS
 set core_scan_bits {}
 foreach base {0 16 32 48} {
-    for {set bit 2} {$bit < 16} {incr bit} {
+    for {set bit 4} {$bit < 16} {incr bit} {
         lappend core_scan_bits [expr {$base + $bit}]
     }
 }
@@ -104,5 +104,14 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
+# The same bound from core_clk back to ring_clk.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# The partitions' ingress FIFOs cross between each fronthaul clock and core_clk in the same way.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks {fh_clk0 fh_clk1 fh_clk2 fh_clk3}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks {fh_clk0 fh_clk1 fh_clk2 fh_clk3}] -to [get_clocks core_clk]
+
+# The same bound from core_clk back to each fronthaul clock.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks {fh_clk0 fh_clk1 fh_clk2 fh_clk3}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {fh_clk0 fh_clk1 fh_clk2 fh_clk3}]

@@ -248,14 +248,20 @@ Combining latency. It is counted from the cycle in which the top takes the last 
      - 2
    * - start decision
      - 1
+   * - selection of the site's word and estimate
+     - 1
    * - four sites through the multipliers
      - 4 + 2
-   * - sum and rounding
+   * - sum over the antennas
+     - 1
+   * - sum over the sites and rounding
      - 1
    * - output register
      - 1
    * - spare
-     - 4
+     - 2
+
+The selection and the sum over the antennas each got a register stage of their own after the top's first sign-off timing (run R08) missed setup at SS by 17.7 ps from the centre registers into the operand adders and by 3.9 ps in the site sum, which took two of the four spare cycles.
 
 ``ring_master`` records the most recent interval in ``COMBINE_LATENCY``, and an RTL assertion fails above 16 cycles.
 

@@ -27,6 +27,49 @@ module combiner (
   output logic         busy
 );
 
+  // SELECTION
+  // The site's word and estimate are registered before any arithmetic, because the select across the
+  // four centre registers and the operand adders missed the clock together at SS.
+  logic                      select_valid;
+  logic                      select_first;
+  logic                      select_last;
+  logic [3:0]                select_sites;
+  logic [21:0]               select_tag;
+  logic [7:0]                select_age;
+  logic                      select_held;
+  logic signed [15:0]        select_y_i [4];
+  logic signed [15:0]        select_y_q [4];
+  logic signed [15:0]        select_h_i [4];
+  logic signed [15:0]        select_h_q [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= step_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_first <= step_first;
+    select_last <= step_last;
+    if (step_valid && step_first) begin
+      select_sites <= re_sites;
+      select_tag <= re_tag;
+      select_age <= re_age == 8'd255 ? re_age : re_age + 8'd1;
+      select_held <= re_held;
+    end
+  end
+
+  for (genvar a = 0; a < 4; a++) begin : selection
+    always_ff @(posedge clk) begin
+      select_y_i[a] <= step_include ? step_word[32*a +: 16] : 16'sd0;
+      select_y_q[a] <= step_include ? step_word[32*a+16 +: 16] : 16'sd0;
+      select_h_i[a] <= step_include ? step_estimate[32*a +: 16] : 16'sd0;
+      select_h_q[a] <= step_include ? step_estimate[32*a+16 +: 16] : 16'sd0;
+    end
+  end
+
   // OPERANDS
   // The complex product uses three multipliers: k1 = yI (hI - hQ), k2 = hI (yQ - yI), k3 = hQ (yI + yQ).
   logic                      operand_valid;
@@ -47,39 +90,29 @@ module combiner (
     if (rst) begin
       operand_valid <= 1'b0;
     end else begin
-      operand_valid <= step_valid;
+      operand_valid <= select_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    operand_first <= step_first;
-    operand_last <= step_last;
-    if (step_valid && step_first) begin
-      operand_sites <= re_sites;
-      operand_tag <= re_tag;
-      operand_age <= re_age == 8'd255 ? re_age : re_age + 8'd1;
-      operand_held <= re_held;
+    operand_first <= select_first;
+    operand_last <= select_last;
+    if (select_valid && select_first) begin
+      operand_sites <= select_sites;
+      operand_tag <= select_tag;
+      operand_age <= select_age == 8'd255 ? select_age : select_age + 8'd1;
+      operand_held <= select_held;
     end
   end
 
   for (genvar a = 0; a < 4; a++) begin : operand
-    logic signed [15:0] y_i;
-    logic signed [15:0] y_q;
-    logic signed [15:0] h_i;
-    logic signed [15:0] h_q;
-
-    assign y_i = step_include ? step_word[32*a +: 16] : 16'sd0;
-    assign y_q = step_include ? step_word[32*a+16 +: 16] : 16'sd0;
-    assign h_i = step_include ? step_estimate[32*a +: 16] : 16'sd0;
-    assign h_q = step_include ? step_estimate[32*a+16 +: 16] : 16'sd0;
-
     always_ff @(posedge clk) begin
-      operand_y_i[a] <= y_i;
-      operand_h_i[a] <= h_i;
-      operand_h_q[a] <= h_q;
-      operand_h_difference[a] <= 17'(h_i) - 17'(h_q);
-      operand_y_difference[a] <= 17'(y_q) - 17'(y_i);
-      operand_y_sum[a] <= 17'(y_i) + 17'(y_q);
+      operand_y_i[a] <= select_y_i[a];
+      operand_h_i[a] <= select_h_i[a];
+      operand_h_q[a] <= select_h_q[a];
+      operand_h_difference[a] <= 17'(select_h_i[a]) - 17'(select_h_q[a]);
+      operand_y_difference[a] <= 17'(select_y_q[a]) - 17'(select_y_i[a]);
+      operand_y_sum[a] <= 17'(select_y_i[a]) + 17'(select_y_q[a]);
     end
   end
 
@@ -150,31 +183,67 @@ module combiner (
     end
   end
 
+  // SUM OVER THE ANTENNAS
+  // Each site's sum is registered before the sum over the sites, because the two adder trees together
+  // missed the clock at SS.
+  logic                 site_valid;
+  logic                 site_first;
+  logic                 site_last;
+  logic [3:0]           site_sites;
+  logic [21:0]          site_tag;
+  logic [7:0]           site_age;
+  logic                 site_held;
+  logic signed [36:0]   site_sum_real;
+  logic signed [36:0]   site_sum_imag;
+  logic [35:0]          site_sum_gain;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      sum_done <= 1'b0;
+      site_valid <= 1'b0;
     end else begin
-      sum_done <= product_valid && product_last;
+      site_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      if (product_first) begin
-        sum_real <= site_real;
-        sum_imag <= site_imag;
-        sum_gain <= site_gain;
-        sum_sites <= product_sites;
-        sum_tag <= product_tag;
-        sum_held <= product_held;
+    site_first <= product_first;
+    site_last <= product_last;
+    site_sum_real <= site_real;
+    site_sum_imag <= site_imag;
+    site_sum_gain <= site_gain;
+    if (product_valid && product_first) begin
+      site_sites <= product_sites;
+      site_tag <= product_tag;
+      site_age <= product_age == 8'd255 ? product_age : product_age + 8'd1;
+      site_held <= product_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_done <= 1'b0;
+    end else begin
+      sum_done <= site_valid && site_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (site_valid) begin
+      if (site_first) begin
+        sum_real <= site_sum_real;
+        sum_imag <= site_sum_imag;
+        sum_gain <= site_sum_gain;
+        sum_sites <= site_sites;
+        sum_tag <= site_tag;
+        sum_held <= site_held;
       end else begin
-        sum_real <= sum_real + site_real;
-        sum_imag <= sum_imag + site_imag;
-        sum_gain <= sum_gain + site_gain;
+        sum_real <= sum_real + site_sum_real;
+        sum_imag <= sum_imag + site_sum_imag;
+        sum_gain <= sum_gain + site_sum_gain;
       end
     end
-    if (product_valid && product_first) begin
-      sum_age <= product_age == 8'd255 ? product_age : product_age + 8'd1;
+    if (site_valid && site_first) begin
+      sum_age <= site_age == 8'd255 ? site_age : site_age + 8'd1;
     end else begin
       sum_age <= sum_age == 8'd255 ? sum_age : sum_age + 8'd1;
     end
@@ -215,6 +284,6 @@ module combiner (
     end
   end
 
-  assign busy = operand_valid || product_valid || sum_done || result_valid;
+  assign busy = select_valid || operand_valid || product_valid || site_valid || sum_done || result_valid;
 
 endmodule
