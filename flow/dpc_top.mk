@@ -2,17 +2,21 @@
 # The partition's views come from its own build. Until it writes them, other views can be named here.
 TOP_PARTITION_LEF ?= build/dpc_site/views/dpc_site.lef
 TOP_PARTITION_LIB ?= build/dpc_site/views/dpc_site_slow.lib
+TOP_PARTITION_LIB_FAST ?= build/dpc_site/views/dpc_site_fast.lib
 TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TOP_PARTITION_LIB)
-TOP_FLOW = $(FLOW_COMMON) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
+TOP_FLOW = $(FLOW_COMMON) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_PARTITION_LIB_FAST)
 
-TOP_TARGETS = top-synth top-floorplan top-global top-place top-clock top-eco top-picture top-floorplan-check
+TOP_TARGETS = top-synth top-floorplan top-global top-place top-clock top-groute top-route top-eco top-final top-picture \
+    top-routed-picture top-floorplan-check
 
 .PHONY: $(TOP_TARGETS)
 
 $(TOP_TARGETS): DESIGN = dpc_top
+$(TOP_TARGETS): DESIGN_JSON = design.json
 $(TOP_TARGETS): BUILD_DIR = build/dpc_top
 $(TOP_TARGETS): export PARTITION_LEF = $(TOP_PARTITION_LEF)
 $(TOP_TARGETS): export PARTITION_LIB = $(TOP_PARTITION_LIB)
+$(TOP_TARGETS): export PARTITION_LIB_FAST = $(TOP_PARTITION_LIB_FAST)
 
 # The partition's Liberty cell takes the place of its RTL, which stays in the file list for sign-off.
 top-synth:
@@ -42,15 +46,38 @@ top-clock: top-place
 	$(call run_stage,clock,$(BUILD_DIR)/placed.odb $(TOP_FLOW) flow/$(DESIGN)/clock.tcl,\
 	    $(ROUTER) flow/$(DESIGN)/clock.tcl,$(BUILD_DIR)/clock.odb)
 
-top-eco: top-clock
-	$(call run_stage,eco,$(BUILD_DIR)/clock.odb $(TOP_FLOW) flow/$(DESIGN)/eco.tcl,\
+top-groute: top-clock
+	$(call run_stage,groute,$(BUILD_DIR)/clock.odb $(TOP_FLOW) flow/$(DESIGN)/groute.tcl,\
+	    $(ROUTER) flow/$(DESIGN)/groute.tcl,$(BUILD_DIR)/groute.odb)
+
+top-route: top-groute
+	$(call run_stage,route,$(BUILD_DIR)/groute.odb $(TOP_FLOW) flow/$(DESIGN)/route.tcl,\
+	    $(ROUTER) flow/$(DESIGN)/route.tcl,$(BUILD_DIR)/route.odb)
+
+top-eco: top-route
+	$(call run_stage,eco,$(BUILD_DIR)/route.odb $(TOP_FLOW) flow/$(DESIGN)/eco.tcl,\
 	    $(ROUTER) flow/$(DESIGN)/eco.tcl,$(BUILD_DIR)/eco.odb)
+
+# The GDS takes the kit's cell layouts and the partition's GDS at run time and copies neither. The kit has
+# no layout for the SRAM, whose cell stays empty.
+TOP_PARTITION_GDS ?= build/dpc_site/final/dpc_site.gds
+top-final: top-eco
+	$(call run_stage,final,$(BUILD_DIR)/eco.odb $(TOP_FLOW) flow/common/final.tcl flow/$(DESIGN)/merge_gds.py $(TOP_PARTITION_GDS),\
+	    mkdir -p $(FINAL_DIR) && FINAL_DIR=$(FINAL_DIR) $(ROUTER) flow/common/final.tcl && \
+	    $(KLAYOUT_PYTHON) flow/$(DESIGN)/merge_gds.py --platform $(PLATFORM_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
+	        --partition-lef $(TOP_PARTITION_LEF) --partition-gds $(TOP_PARTITION_GDS) --gds $(FINAL_DIR)/$(DESIGN).gds,\
+	    $(FINAL_DIR)/$(DESIGN).gds)
 
 # The picture comes from OpenROAD itself, because the router draws none.
 top-picture: top-place
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE=doc/images/$(DESIGN)_placed.png \
 	    openroad -exit flow/$(DESIGN)/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/picture.log; exit 1; }
+
+top-routed-picture: top-final
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE=doc/images/$(DESIGN)_routed.png \
+	    openroad -exit flow/$(DESIGN)/picture.tcl > $(BUILD_DIR)/routed_picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/routed_picture.log; exit 1; }
 
 top-floorplan-check: top-place
 	python3 tests/floorplan_check_top.py \
@@ -60,3 +87,33 @@ top-floorplan-check: top-place
 	          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	          $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_PARTITION_LEF) \
 	    --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/placed.def --setup flow/$(DESIGN)/setup.tcl
+
+# FLAT TIMING
+# The routed top and four copies of the routed partition, each with its own parasitics, one corner and
+# one mode a session.
+FLAT_DIR = build/dpc_top/flat
+FLAT_TOP_NETLIST ?= build/dpc_top/final/dpc_top.v
+FLAT_TOP_SPEF ?= build/dpc_top/eco.spef
+FLAT_PARTITION_NETLIST ?= build/dpc_site/final/dpc_site.v
+FLAT_PARTITION_SPEF ?= build/dpc_site/eco.spef
+FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+    FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)
+
+.PHONY: top-flat-timing top-trunk-report
+
+top-flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	    $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=$(FLAT_DIR)/timing_$${mode}_$$corner.rpt \
+	        $(ROUTER) tests/flat/flat_timing.tcl > $(FLAT_DIR)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(flat timing|FAIL)' $(FLAT_DIR)/timing_$${mode}_$$corner.log || { echo "flat timing $$mode $$corner: no result"; status=1; }; \
+	done; done; exit $$status
+
+top-trunk-report:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for corner in SS FF; do \
+	    $(FLAT_ENV) FLAT_CORNER=$$corner TRUNK_REPORT=$(FLAT_DIR)/trunk_$$corner.rpt \
+	        $(ROUTER) tests/clock/trunk_report.tcl > $(FLAT_DIR)/trunk_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(trunk report|FAIL)' $(FLAT_DIR)/trunk_$$corner.log || { echo "trunk report $$corner: no result"; status=1; }; \
+	    cat $(FLAT_DIR)/trunk_$$corner.rpt 2>/dev/null | sed -n '2,8p'; \
+	done; exit $$status

@@ -10,10 +10,11 @@ ASPECT = 5.0
 CHANNEL_LIMIT = 12.0
 NORTH_STRIP_ROWS = 2
 ROW_HEIGHT = 0.27
+TRACK_PITCH = 0.048
 TOP_LAYER = "M7"
 CHAIN_LIMIT = 600
-TOP_CHAINS = {64: "ring_clk", **{bit: "core_clk" for bit in range(65, 74)}}
-PARTITION_CHAINS = {0: "ring_clk", 1: "fh_clk", **{bit: "core_clk" for bit in range(2, 16)}}
+TOP_CHAINS = {64: "ring_clk", **{bit: "core_clk" for bit in range(65, 80)}}
+PARTITION_CHAINS = {0: "ring_clk", **{bit: "fh_clk" for bit in range(1, 4)}, **{bit: "core_clk" for bit in range(4, 16)}}
 SRAM = "fakeram_256x128"
 PARTITION = "dpc_site"
 
@@ -242,7 +243,7 @@ def check(args):
         x0, y0, x1, y1 = box(name)
         if design.components[name]["orient"] != "N":
             failures.append(f"u_site{k} is {design.components[name]['orient']}, not R0")
-        if abs((core_y1 - y1) - strip) > 0.001:
+        if not -0.001 < (core_y1 - y1) - strip < TRACK_PITCH:
             failures.append(f"u_site{k} top is {core_y1 - y1:.3f} um below the core, not {strip:.2f} um for the port strip")
         if k:
             channel = x0 - box(partitions[k - 1])[2]

@@ -3,72 +3,431 @@ source flow/dpc_top/setup.tcl
 load_stage placed
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers
-# around them, and every SRAM input would then need hold buffers. Their clock pins leave the net for the
-# tree and join the leaf net of the nearest register on the same clock after it.
-set sram_clock {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-    set iterm [$inst findITerm clk]
-    dict set sram_clock [$inst getName] [[$iterm getNet] getName]
-    $iterm disconnect
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
 }
 
-# CLOCK TREE
-# The tree is routed on M5 and above, whose resistance is far below the platform's clock estimate.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable
-
-proc clock_source_net {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
+proc find_icg {prefix} {
+    foreach inst [$::block getInsts] {
+        if {[string match "$prefix.*" [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
         }
-        if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
-            return $net
-        }
-        set net [[$driver findITerm A] getNet]
     }
+    error "no clock gate under $prefix"
+}
+
+proc make_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+    }
+    $net setSigType CLOCK
     return $net
 }
 
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    set source [[clock_source_net $clock_pin] getName]
-    lassign [$inst getLocation] x y
-    dict lappend leaves $source [list $x $y [$clock_pin getNet]]
+# Places a cell at a point given in microns, on the nearest site of a row. Legalisation follows later.
+proc place_near {inst x y} {
+    set x [expr {round($x / $::site_width) * $::site_width}]
+    set y [expr {round(($y - $::core_margin) / $::row_height) * $::row_height + $::core_margin}]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
 }
 
-dict for {name source} $sram_clock {
-    set sram [$block findInst $name]
-    if {![dict exists $leaves $source]} {
-        error "no register shares the clock net $source of $name"
+proc clock_buffer {name master x y input output} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    place_near $inst $x $y
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set centre [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+
+set partitions {}
+set sram_top 0
+set srams {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq "dpc_site"} {
+        lappend partitions $inst
+    } elseif {$master_name eq "fakeram_256x128"} {
+        lappend srams $inst
+        set sram_top [expr {max($sram_top, [microns [[$inst getBBox] yMax]])}]
     }
-    set pin [[$sram findITerm clk] getBBox]
+}
+set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
+set partition_bottom [microns [[[lindex $partitions 0] getBBox] yMin]]
+for {set k 0} {$k < 4} {incr k} {
+    set pin [[[lindex $partitions $k] findITerm core_clk] getBBox]
+    set pin_x($k) [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+}
+
+# The trunk runs in the rows between the SRAM band and the partitions, and the second trunk four rows
+# below it.
+set trunk_y [expr {($sram_top + $partition_bottom) / 2}]
+set second_y [expr {$trunk_y - 4 * $row_height}]
+puts [format "trunk: rows at %.3f and %.3f um, SRAM band to %.3f um, partitions from %.3f um" \
+    $trunk_y $second_y $sram_top $partition_bottom]
+
+# SRAM CLOCK PINS
+# The SRAMs leave the top gate's net for the tree and join the leaf net of the nearest register after it.
+# Left in, they would get a macro tree of their own, clocked well ahead of the registers around them.
+set core_port_net [[$block findBTerm core_clk] getNet]
+set top_gate [find_icg u_top_gate]
+set top_clock_net [[$top_gate findITerm GCLK] getNet]
+foreach sram $srams {
+    set iterm [$sram findITerm clk]
+    if {[$iterm getNet] ne $top_clock_net} {
+        error "[$sram getName]: clock pin is not behind the top gate"
+    }
+    $iterm disconnect
+}
+
+# CORE_CLK TRUNK
+# The west and east branch points sit halfway between their two partition pins and the centre point
+# halfway between those, so that the wire from the centre to each partition tap is the same.
+set west_x [expr {($pin_x(0) + $pin_x(1)) / 2}]
+set east_x [expr {($pin_x(2) + $pin_x(3)) / 2}]
+set middle_x [expr {($west_x + $east_x) / 2}]
+foreach {name length} [list west [expr {abs($middle_x - $west_x) + abs($pin_x(1) - $west_x)}] \
+                            east [expr {abs($east_x - $middle_x) + abs($pin_x(2) - $east_x)}]] {
+    puts [format "trunk: %s partition taps at %.3f um of wire from the centre point" $name $length]
+}
+
+set root_net [make_net trunk_root_clock]
+set centre_net [make_net trunk_centre_clock]
+set west_net [make_net trunk_west_clock]
+set east_net [make_net trunk_east_clock]
+
+set port_loads [$core_port_net getITerms]
+foreach iterm $port_loads {
+    $iterm disconnect
+}
+
+clock_buffer clock_trunk_entry $trunk_buffer $centre [expr {$core_margin + 2 * $row_height}] $core_port_net $root_net
+clock_buffer clock_trunk_middle $trunk_buffer $middle_x $trunk_y $root_net $centre_net
+clock_buffer clock_trunk_west $trunk_buffer $west_x $trunk_y $centre_net $west_net
+clock_buffer clock_trunk_east $trunk_buffer $east_x $trunk_y $centre_net $east_net
+
+set trunk_nets [list $root_net $centre_net $west_net $east_net]
+for {set k 0} {$k < 4} {incr k} {
+    set tap_net [make_net tap_site${k}_clock]
+    set branch [expr {$k < 2 ? $west_net : $east_net}]
+    clock_buffer clock_tap_site$k $tap_buffer $pin_x($k) $trunk_y $branch $tap_net
+    [[lindex $partitions $k] findITerm core_clk] connect $tap_net
+    set enable_gate [find_icg u_enable_gate_site$k]
+    [$enable_gate findITerm CLK] connect $tap_net
+    place_near $enable_gate [expr {$pin_x($k) + 24 * $site_width}] $trunk_y
+}
+
+set centre_tap_net [make_net tap_centre_clock]
+clock_buffer clock_tap_centre $tap_buffer $middle_x [expr {$trunk_y + $row_height}] $centre_net $centre_tap_net
+foreach prefix {u_top_gate u_enable_gate_top u_master_gate} offset {0 1.5 3.0} {
+    set gate [find_icg $prefix]
+    [$gate findITerm CLK] connect $centre_tap_net
+    place_near $gate [expr {$middle_x + $offset}] [expr {$trunk_y + 2 * $row_height}]
+}
+foreach iterm $port_loads {
+    if {[$iterm getNet] eq "NULL"} {
+        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] lost its clock"
+    }
+}
+
+# ENABLE REGISTERS
+# Each gate enable register stands beside its gate, and so beside the partition's clock pin.
+foreach prefix {u_enable_gate_site0 u_enable_gate_site1 u_enable_gate_site2 u_enable_gate_site3 u_enable_gate_top} {
+    set gate [find_icg $prefix]
+    set net [[$gate findITerm GCLK] getNet]
+    lassign [$gate getLocation] x y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            place_near [$iterm getInst] [expr {[microns $x] + 2.0}] [microns $y]
+        }
+    }
+    dict set enable_nets $prefix $net
+}
+
+# SECOND TRUNK
+# The top gate's output feeds a tap at each SRAM group and one at the centre. Each register behind the gate
+# goes to the nearest tap, and each tap stands at the centre of its registers.
+set band_y [expr {$core_margin + ($sram_top - $core_margin) / 2}]
+set seeds {}
+for {set k 0} {$k < 4} {incr k} {
+    set group_x {}
+    foreach sram $srams {
+        set box [$sram getBBox]
+        set middle [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set box_partition [[lindex $partitions $k] getBBox]
+        if {$middle >= [microns [$box_partition xMin]] && $middle <= [microns [$box_partition xMax]]} {
+            lappend group_x [microns [expr {$k < 2 ? [$box xMax] : [$box xMin]}]]
+        }
+    }
+    set edge [expr {$k < 2 ? [tcl::mathfunc::max {*}$group_x] : [tcl::mathfunc::min {*}$group_x]}]
+    lappend seeds group$k $edge
+}
+lappend seeds centre $middle_x
+
+set gated {}
+foreach iterm [$top_clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend gated $iterm
+    }
+}
+set gated_names [lmap iterm $gated { [$iterm getInst] getName }]
+foreach {name x} $seeds {
+    set members($name) {}
+}
+foreach iterm $gated {
+    lassign [[$iterm getInst] getLocation] x y
+    set x [microns $x]
+    set y [microns $y]
     set best ""
-    set best_distance 0
-    foreach leaf [dict get $leaves $source] {
-        lassign $leaf x y net
+    foreach {name seed_x} $seeds {
+        set distance [expr {abs($x - $seed_x) + abs($y - $band_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    lappend members($best) $iterm
+}
+
+set second_root [make_net second_root_clock]
+set second_west [make_net second_west_clock]
+set second_east [make_net second_east_clock]
+set second_centre [make_net second_centre_clock]
+foreach iterm [$top_clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+    }
+}
+clock_buffer clock_second_root $trunk_buffer $middle_x $second_y $top_clock_net $second_root
+
+foreach {name x} $seeds {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members($name) {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + [microns $x]}]
+        set sum_y [expr {$sum_y + [microns $y]}]
+    }
+    set count [llength $members($name)]
+    if {$count == 0} {
+        error "no register behind the top gate is nearest to tap $name"
+    }
+    set tap_x($name) [expr {$sum_x / $count}]
+    set tap_y($name) [expr {$sum_y / $count}]
+    puts [format "second trunk: tap %s at (%.1f, %.1f) um for %d registers" $name $tap_x($name) $tap_y($name) $count]
+}
+
+set west_branch_x [expr {($tap_x(group0) + $tap_x(group1)) / 2}]
+set east_branch_x [expr {($tap_x(group2) + $tap_x(group3)) / 2}]
+clock_buffer clock_second_west $trunk_buffer $west_branch_x $second_y $second_root $second_west
+clock_buffer clock_second_east $trunk_buffer $east_branch_x $second_y $second_root $second_east
+clock_buffer clock_second_centre $trunk_buffer $middle_x [expr {$second_y - $row_height}] $second_root $second_centre
+lappend trunk_nets $second_root $second_west $second_east $second_centre
+
+set leaf_nets {}
+foreach {name x} $seeds {
+    switch -glob $name {
+        group0 - group1 { set branch $second_west }
+        group2 - group3 { set branch $second_east }
+        default { set branch $second_centre }
+    }
+    set net [make_net leaf_${name}_clock]
+    clock_buffer clock_leaf_$name $tap_buffer $tap_x($name) $tap_y($name) $branch $net
+    foreach iterm $members($name) {
+        $iterm connect $net
+    }
+    lappend leaf_nets $net
+}
+
+# The ring master's always-enabled registers get a tree of their own behind their gate, and ring_clk and
+# the fronthaul clocks get theirs from the ports.
+set master_net [[[find_icg u_master_gate] findITerm GCLK] getNet]
+set master_registers {}
+foreach iterm [$master_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend master_registers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+set tree_nets [concat $leaf_nets [list $master_net]]
+foreach port {ring_clk fh_clk0 fh_clk1 fh_clk2 fh_clk3} {
+    lappend tree_nets [[$block findBTerm $port] getNet]
+}
+
+# TRUNK RULE
+# The kit allows only 0.032, 0.16, 0.288 um and wider on M6 and M7, and the router tapers a wire of any
+# other width back to 0.032. The trunk therefore takes 0.16 um, the next width above double, at double
+# spacing. The layer range for clock nets that reach no register keeps it on M6 and M7.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# LOCAL TREES
+# The trees take no spacing rule of their own. With it, the fronthaul clock's root net overflowed the
+# gcell at its partition pin, among the fronthaul data pins.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \
+    -clk_nets [lmap net $tree_nets { $net getName }]
+
+# BALANCE
+# The trees below the taps are built apart, so the branches are evened out afterwards by delay buffers at
+# their inputs, one at a time, at the slow corner. The partitions' registers count with the clock tree
+# delay that their Liberty view gives at the pin's slew.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc mean_arrival {pins offset} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [arrival $pin]}]
+    }
+    return [expr {$total / [llength $pins] + $offset}]
+}
+
+proc tree_path_table {lib_file type} {
+    set file [open $lib_file]
+    set text [read $file]
+    close $file
+    set start [string first {pin("core_clk")} $text]
+    set start [string first "timing_type : $type" $text $start]
+    if {$start < 0 || ![regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"} $text -> template values]} {
+        error "$lib_file: no $type on core_clk"
+    }
+    if {![regexp [format {lu_table_template\(%s\)[^\}]*index_1\("([^"]*)"} $template] $text -> index]} {
+        error "$lib_file: no template $template"
+    }
+    return [list [split $index ,] [split $values ,]]
+}
+
+proc interpolate {table x} {
+    lassign $table index values
+    for {set i 1} {$i < [llength $index] - 1 && $x > [lindex $index $i]} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+proc partition_tree_delay {k} {
+    set slew [get_property [get_pins u_site$k/core_clk] slew_max_rise]
+    set early [interpolate [tree_path_table $::partition_lib min_clock_tree_path] $slew]
+    set late [interpolate [tree_path_table $::partition_lib max_clock_tree_path] $slew]
+    return [expr {($early + $late) / 2}]
+}
+
+# Delays the branch into load_pin until the registers measured there arrive within half a step of target.
+# No buffer goes in once limit_pin, if given, would pass limit.
+proc delay_branch {load_pin measure offset target {limit_pin ""} {limit 0}} {
+    set inst [[ord::get_db_block] findInst [file dirname $load_pin]]
+    lassign [$inst getLocation] x y
+    regsub -all {[^A-Za-z0-9_]} $load_pin _ name
+    set added 0
+    while {[mean_arrival $measure $offset] < $target - $::balance_step / 2 && $added < $::balance_limit} {
+        if {$limit_pin ne "" && [arrival $limit_pin] + $::balance_step > $limit} break
+        insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list $load_pin] \
+            -location [list [microns $x] [microns $y]] -buffer_name ${name}_delay -net_name ${name}_delay
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "balance: %s at %.1f ps against %.1f after %d buffers" $load_pin [mean_arrival $measure $offset] $target $added]
+}
+
+# Registers behind the top gate, by tap
+set latest 0.0
+foreach {name x} $seeds {
+    set sample($name) [lmap iterm [lrange $members($name) 0 $balance_sample] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    set latest [expr {max($latest, [mean_arrival $sample($name) 0])}]
+}
+foreach {name x} $seeds {
+    delay_branch clock_leaf_$name/A $sample($name) 0 $latest
+}
+set all_sample [concat {*}[lmap {name x} $seeds { set sample($name) }]]
+set top_mean [mean_arrival $all_sample 0]
+puts [format "balance: registers behind the top gate at %.1f ps" $top_mean]
+
+# Partitions, within the trunk's budget
+for {set k 0} {$k < 4} {incr k} {
+    delay_branch clock_tap_site$k/A [list u_site$k/core_clk] [partition_tree_delay $k] $top_mean \
+        u_site$k/core_clk $trunk_limit
+}
+
+# The ring master's registers sit one gate from the centre tap and talk to the registers behind the top
+# gate, so their gate's clock is delayed to match.
+delay_branch [[find_icg u_master_gate] getName]/CLK [lrange $master_registers 0 $balance_sample] 0 $top_mean
+
+# Each gate enable register is brought to the registers behind the top gate, which launch the long paths
+# into it.
+dict for {prefix net} $enable_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set register [[$iterm getInst] getName]/CLK
+        }
+    }
+    delay_branch $register [list $register] 0 $top_mean
+}
+
+# SRAM CLOCKS
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the leaf buffer
+# of its nearest register. Hung straight on that register's leaf net, two SRAMs and their wire made that
+# leaf 75 ps later than the rest of its tree.
+set leaf_points {}
+foreach name $gated_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend leaf_points [list $x $y [[$inst findITerm CLK] getNet]]
+}
+foreach sram $srams {
+    set clock_pin [$sram findITerm clk]
+    set pin [$clock_pin getBBox]
+    set best ""
+    foreach point $leaf_points {
+        lassign $point x y net
         set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
         }
     }
-    [$sram findITerm clk] connect $best
-    puts [format "%s: clock from %s, %.1f um from its register" $name [$best getName] [expr {double($best_distance) / [$block getDefUnits]}]]
+    set leaf_buffer ""
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+        }
+    }
+    if {$leaf_buffer eq "" || [$leaf_buffer findITerm A] eq "NULL"} {
+        error "[$sram getName]: the leaf net [$best getName] has no buffer driving it"
+    }
+    regsub -all {[^A-Za-z0-9_]} [$sram getName] _ name
+    set net [make_net ${name}_clock]
+    set box [$sram getBBox]
+    set side [expr {[$pin xMin] > ([$box xMin] + [$box xMax]) / 2 ? 1.0 : -1.0}]
+    clock_buffer ${name}_clock_buffer [[$leaf_buffer getMaster] getName] [expr {[microns [$pin xMin]] + $side}] \
+        [microns [$pin yMin]] [[$leaf_buffer findITerm A] getNet] $net
+    $clock_pin connect $net
+    puts [format "%s: own leaf buffer beside %s, its register %.1f um away" [$sram getName] [$leaf_buffer getName] \
+        [microns $best_distance]]
 }
-set_propagated_clock [all_clocks]
+
+detailed_placement
+check_placement -verbose
 
 # Port budgets follow the built tree, so the constraints are read again.
+set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement

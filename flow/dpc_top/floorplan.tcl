@@ -123,7 +123,7 @@ puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, %d rows, utiliza
 
 # The partition sits below a strip of port buffer rows, and the SRAM band below it.
 set north_strip [expr {$north_strip_rows * $row_height}]
-set partition_y [expr {$core_top - $north_strip - $tap_halo_y - $partition_height}]
+set partition_y [expr {floor(($core_top - $north_strip - $tap_halo_y - $partition_height) / $macro_grid_y + 1e-6) * $macro_grid_y}]
 set band_gap [expr {$partition_y - $m - $sram_height}]
 puts [format "outline: %.2f um between the SRAM band and the partitions" $band_gap]
 if {$band_gap < 2 * $tap_halo_y + 2 * $row_height} {
@@ -134,9 +134,12 @@ set spare [expr {$core_width - 4 * $partition_width}]
 if {$spare < 0} {
     error "four partitions do not fit the core width"
 }
-set channel [expr {floor(min($channel_limit, $spare / 5) / $site_width) * $site_width}]
-set inset [expr {floor(($spare - 3 * $channel) / 2 / $site_width) * $site_width}]
-puts [format "outline: channels %.3f um, insets %.3f um" $channel $inset]
+# A partition's pins stand on its own M4 and M5 tracks, so its origin must fall on a common multiple of
+# the track pitch and the site width, or the router finds no access to them. Rounding each origin down
+# keeps every channel within the limit.
+set channel [expr {floor(min($channel_limit, $spare / 5) / $macro_grid) * $macro_grid}]
+set inset [expr {floor(($spare - 3 * $channel) / 2 / $macro_grid) * $macro_grid}]
+puts [format "outline: channels %.3f um at most, insets %.3f um" $channel $inset]
 
 initialize_floorplan \
     -die_area [list 0 0 $die_width $die_height] \
@@ -146,7 +149,7 @@ source $platform/openRoad/make_tracks.tcl
 
 # PARTITIONS
 for {set k 0} {$k < 4} {incr k} {
-    set x($k) [expr {$m + $inset + $k * ($partition_width + $channel)}]
+    set x($k) [expr {floor(($m + $inset + $k * ($partition_width + $channel)) / $macro_grid + 1e-6) * $macro_grid}]
     place_macro -macro_name [$site_of($k) getName] -location [list $x($k) $partition_y] -orientation R0 -exact
     $site_of($k) setPlacementStatus FIRM
 }
@@ -190,31 +193,27 @@ for {set k 0} {$k < 4} {incr k} {
 }
 
 # SCAN FLOPS
-# The common swap counts the SRAMs and partitions as flops without a twin once it has swapped every flop,
-# so its count is redone here without the macros.
-if {[catch {swap_scan_flops $block} message]} {
-    puts $message
-    set left 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] \
-            && ![string match ICG* [$master getName]]} {
-            incr left
-        }
-    }
-    if {$left} {
-        error "$left flops have no scan twin"
-    }
-}
+swap_scan_flops $block
 
 # PINS
-# Each fronthaul port stands on the north edge right above the partition pin that it feeds.
+# Each fronthaul port stands on the north edge right above the partition pin that it feeds. The clock
+# ports go first and keep the tracks beside them free, because their nets leave the edge for M6 and M7 and
+# the data pins packed around them overflowed one gcell edge there.
 set track_pitch 0.048
 set track_offset 0.012
 set taken {}
+set fronthaul_ports {}
 foreach port [$block getBTerms] {
     set name [$port getName]
-    if {![regexp {^fh([0-3])_t|^fh_clk([0-3])$|^fh_rst_n([0-3])$} $name -> k1 k2 k3]} continue
+    if {[regexp {^fh_clk[0-3]$} $name]} {
+        set fronthaul_ports [linsert $fronthaul_ports 0 $port]
+    } elseif {[regexp {^fh[0-3]_t|^fh_rst_n[0-3]$} $name]} {
+        lappend fronthaul_ports $port
+    }
+}
+foreach port $fronthaul_ports {
+    set name [$port getName]
+    regexp {^fh([0-3])_t|^fh_clk([0-3])$|^fh_rst_n([0-3])$} $name -> k1 k2 k3
     set k "$k1$k2$k3"
     set target ""
     foreach iterm [[$port getNet] getITerms] {
@@ -231,6 +230,12 @@ foreach port [$block getBTerms] {
         incr track
     }
     dict set taken $track 1
+    if {[string match fh_clk* $name]} {
+        for {set i 1} {$i <= $clock_pin_clearance} {incr i} {
+            dict set taken [expr {$track - $i}] 1
+            dict set taken [expr {$track + $i}] 1
+        }
+    }
     place_pin -pin_name $name -layer $pin_layer_vertical -location [list [expr {$track_offset + $track * $track_pitch}] $die_height] \
         -force_to_die_boundary
 }

@@ -8,11 +8,15 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFH*_R SDFH*_SL SDFL* DHL* DLL* ICG
 source flow/common/setup.tcl
 
 # MACRO VIEWS
-# The partition's views come from its own placed database. The SRAM has a typical view only.
+# The partition's views come from its routed database, one Liberty view a corner. The SRAM has a typical
+# view only, which serves both corners.
 set partition_lef $::env(PARTITION_LEF)
 set partition_lib $::env(PARTITION_LIB)
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $partition_lib
+set partition_lib_fast $::env(PARTITION_LIB_FAST)
+read_liberty -corner slow $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty -corner fast $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty -corner slow $partition_lib
+read_liberty -corner fast $partition_lib_fast
 
 proc read_top_lef {} {
     read_platform_lef
@@ -35,6 +39,11 @@ set core_margin 2.16
 set north_strip_rows 2
 set channel_limit 12.0
 
+# Partition origins fall on the M4 and M5 track grid, so that its pins lie on the top's tracks. In x the
+# grid is also a whole number of sites.
+set macro_grid 0.432
+set macro_grid_y 0.048
+
 # Each site's SRAMs stand side by side with their pins towards the centre of the block. The gap in
 # front of each pin edge takes that SRAM's hold buffers and keeps its rows wide enough for taps.
 set sram_gap 16.2
@@ -46,6 +55,7 @@ set hold_buffers_per_input 5
 # Vertical pins on M5 for the long edges, horizontal pins on M4 for the short ones.
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
+set clock_pin_clearance 4
 set pins_south_centre {dmd_tdata* dmd_tvalid dmd_tlast dmd_tready dmd_tuser* core_rst_n}
 set pins_south_span 120.0
 set pins_west {ring_clk ring_rst_n ring_in* ring_out* scan_en scan_in* scan_out*}
@@ -61,8 +71,12 @@ set tap_halo_y 0.27
 set supply_layer M7
 
 # ROUTING
+# Clock nets that reach no register keep to M6 and M7, which gives the trunk its layers.
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
+set route_bottom_layer M2
+set route_top_layer M7
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # PLACEMENT
 set placement_density 0.60
@@ -77,4 +91,17 @@ set scan_chain_limit 600
 # LVT buffers, as the flops
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+# The trunk is held 35 ps inside its budget of 250 ps. Flat timing of the routed trunk read up to 25 ps
+# more than the placement estimate that the balance uses.
+set trunk_limit 215
+set balance_step 15
+set balance_limit 16
+set balance_sample 300
 set hold_margin 10
+
+# ROUTED ECO
+# Flat timing read the worst setup path up to 11 ps below the router's own extracted figure.
+set setup_margin 25
