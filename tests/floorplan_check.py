@@ -159,7 +159,7 @@ class Netlist:
                 master = self.master(owner) if owner != "PIN" else ""
                 if re.match(r"(BUF|HB)", master) and pin == "A":
                     stack.append((self.net_of.get((owner, "Y")), inverted))
-                elif re.match(r"INV", master) and pin == "A":
+                elif re.match(r"(INV|CKINV)", master) and pin == "A":
                     stack.append((self.net_of.get((owner, "Y")), 1 - inverted))
                 elif want(owner, pin):
                     found.append((owner, pin, inverted))
@@ -178,7 +178,7 @@ class Netlist:
             master = self.master(owner)
             if master.startswith("ICG"):
                 pin = (owner, "CLK")
-            elif re.match(r"(BUF|INV|HB)", master):
+            elif re.match(r"(BUF|INV|CKINV|HB)", master):
                 pin = (owner, "A")
             else:
                 return None
