@@ -94,3 +94,25 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 10,256
+   * - R06
+     - dpc_top
+     - working tree after 5fa8f81, real partition views
+     - detailed route, ECO, GDS
+     - 62,460 placed
+     - +0.7 router, -0.9 flat
+     - 
+     - +12.5
+     - 0
+     - 0
+     - cells 66,448
+   * - R08
+     - dpc_top
+     - working tree after 5fa8f81, partition of R07
+     - detailed route, ECO, GDS, timing subset of sign-off
+     - 
+     - -17.7 sign-off, -3.9 flat
+     - -276 sign-off
+     - +25.1 router
+     - 0
+     - 0
+     - die 123,889, cells 67,475

@@ -41,3 +41,42 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
+
+# CROSSINGS
+# The partitions' own crossings lie inside their layouts and are judged at their level.
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_ring_master.u_core_reset.u_sync.stage", "u_ring_master.u_ring_core_reset.u_sync.stage"]
+reason = "the core reset port, synchronized in core_clk and, for the ring side of the handshakes, in ring_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_master.u_ring_reset.u_sync.stage"]
+reason = "the ring reset port, synchronized in ring_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_ring_master.u_settings.ring_alive"]
+reason = "the ring side's reset state; synchronized into core_clk it holds the core copies at their reset values"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.u_settings.acknowledge", "u_ring_master.u_settings.ask", "u_ring_master.u_settings.request", "u_ring_master.u_snapshot.acknowledge", "u_ring_master.u_snapshot.request"]
+reason = "handshake toggles, one bit each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.u_settings.held", "u_ring_master.u_snapshot.held"]
+reason = "register sets held on one side while the toggle handshake crosses, loaded on the other side after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n", "fh_rst_n*"]
+to = ["u_site*.core_rst_n", "u_site*.ring_rst_n", "u_site*.fh_rst_n"]
+reason = "the reset ports go straight to each partition's reset pins, and the partition synchronizes each in its own domain; its sign-off judges those synchronizers"
