@@ -126,7 +126,9 @@
       "+test=backpressure +seed=7 +verilator+quiet",
       "+test=fullbuffer +seed=8 +verilator+quiet",
       "+test=ring +seed=9 +verilator+quiet",
-      "+test=fhreset +seed=10 +verilator+quiet"
+      "+test=fhreset +seed=10 +verilator+quiet",
+      "+test=mismatch +seed=11 +verilator+quiet",
+      "+test=held +seed=12 +verilator+quiet"
     ],
     "timescale": "1ns/1ps"
   },
