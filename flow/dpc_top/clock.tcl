@@ -440,6 +440,9 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
+# Cells added since the floorplan, the SRAM leaf buffers among them, join the supply nets here.
+global_connect
+
 estimate_parasitics -placement
 report_stage clock
 report_cell_usage

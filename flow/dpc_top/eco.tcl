@@ -36,6 +36,9 @@ if {$setup_slack < $setup_margin || $hold_slack < $eco_hold_margin || $drc_count
     file copy -force $build/eco_start.spef $build/eco.spef
 }
 
+# Buffers of the ECO join the supply nets
+global_connect
+
 # REPORTS
 foreach corner {slow fast} {
     report_clock_skew -corner $corner
