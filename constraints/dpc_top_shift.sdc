@@ -107,11 +107,3 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The same bound from core_clk back to ring_clk.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-
-# The partitions' ingress FIFOs cross between each fronthaul clock and core_clk in the same way.
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks {fh_clk0 fh_clk1 fh_clk2 fh_clk3}] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks {fh_clk0 fh_clk1 fh_clk2 fh_clk3}] -to [get_clocks core_clk]
-
-# The same bound from core_clk back to each fronthaul clock.
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks {fh_clk0 fh_clk1 fh_clk2 fh_clk3}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {fh_clk0 fh_clk1 fh_clk2 fh_clk3}]

@@ -33,15 +33,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# PORT BUDGETS OF THE SCAN PORTS, FUNCTIONAL MODE
-# In the functional mode scan_en holds every chain in capture, so scan_in carries nothing that is timed and
-# scan_out only repeats a register. The constraints give them no outside delay there.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
-
 # CROSSINGS
 # The partitions' own crossings lie inside their layouts and are judged at their level.
 [[crossing]]

@@ -3,6 +3,7 @@ source tests/flat/flat_design.tcl
 set mode $::env(FLAT_MODE)
 set report $::env(FLAT_REPORT)
 read_mode constraints/dpc_top_$mode.sdc
+read_sdc constraints/dpc_top_flat_$mode.sdc
 
 set missing [annotation_gaps $report.annotation]
 
