@@ -340,25 +340,25 @@ Sizes are derived from the synthesized netlists, with every flop counted at its 
    :header-rows: 1
 
    * - Figure
-     - Partition (run R05)
-     - Top (run R06)
+     - Partition (run R07)
+     - Top (run R09)
    * - cell area at scan size (um2)
      - 5,808
-     - 5,740 own cells, 16,854 SRAMs, 4 partitions
+     - 5,854 own cells, 57,877 SRAMs and partitions
    * - starting utilization
      - 58.0%
      - 52.8%
    * - core (um)
      - 159.192 x 62.910
-     - 782.730 x 153.090
+     - 785.430 x 153.630
    * - die (um)
      - 160.272 x 63.990
-     - 787.050 x 157.410
+     - 789.750 x 157.950
    * - channels and end insets (um)
      - 
-     - 11.664 and 52.704
+     - 11.664 and 54.432
 
-The plan estimated a 660 x 132 um die from a 27,000-cell partition. The partition's real size (about 38,000 cells) makes the die 787 x 157 um.
+The plan estimated a 660 x 132 um die from a 27,000-cell partition. The partition's real size (about 38,000 cells) makes the die 790 x 158 um.
 
 Routing stops at M6 in the partition and at M7 at the top. The partition's grid has M1 and M2 rails and M5 and M6 straps with its pins on M6. The top adds M7 straps over everything and joins the partitions' M6 pins from them.
 

@@ -116,3 +116,25 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 123,889, cells 67,475
+   * - R09
+     - dpc_top
+     - 6303b16 (registered combiner stages)
+     - GDS, timing subset, flat timing, trunk report
+     - 35,821 synthesized, 74,925 placed
+     - +13.7 sign-off, +15.2 flat
+     - 0
+     - +5.6 sign-off, +13.3 flat at FF
+     - 0
+     - 0
+     - die 124,741
+   * - R10
+     - dpc_top
+     - layout of R09, --record
+     - whole sign-off, FAIL (mutants, grid, ir, sdc, exceptions)
+     - 35,821
+     - +13.7
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - die 124,741

@@ -4,11 +4,11 @@ Hardwood-DPC is the Doppler-compensating uplink receiver block of a high-speed-r
 
 ![Routed top: four partitions along the north edge, each site's SRAMs under it, the combining logic at the centre of the south edge](doc/images/dpc_top_routed.png)
 
-**Status: not signed off.** SIGNOFF_STATUS_LINE
+**Status: not signed off.** The partition `dpc_site` is signed off (SIGNOFF PASS, run R07). The top `dpc_top` is not: its whole sign-off (run R10) passed 24 checks and failed five. Three of those (grid, ir, exceptions) are fixed in the flow and constraints and wait for the next whole run, one (mutants) passes with the committed bench in its own run, and one (sdc, the scan ports' functional budget) is open. Every miss stands in signoff/pending with its cause.
 
 ## Targets and results
 
-Figures come from commit FIGURE_COMMIT and the runs named in the last column (see runs/runs.rst).
+Figures come from commit 6303b16 for the top's layout and 791a438 for the partition's, with the benches of dcc4d57 and the runs named in the last column (see runs/runs.rst).
 
 | Target | Limit | dpc_site | dpc_top | Source |
 |---|---|---|---|---|
@@ -24,10 +24,10 @@ Figures come from commit FIGURE_COMMIT and the runs named in the last column (se
 | Starting utilization | 58% partition, 53% top | 58.0% | 52.8% | floorplan logs, R07 and R09 |
 | Channels between partitions | <= 12 um | | 11.664 um | floorplan check, R09 |
 | Routing layers | M6 partition, M7 top | M6 | M7 | sign-off routing (R07), floorplan check (R09) |
-| SLVT share | <= 35% of cells | SLVT_SITE | SLVT_TOP | SLVT check, R07 and R09 layouts |
-| Static IR drop | 0.5% partition, 1.5% top, SRAM 3 mW | 0.24% | IR_TOP | R07, R10 |
-| Cells | plan 27,000 and 17,000 | 38,234 synthesized | CELLS_TOP | R07, R09 |
-| Sign-off verdict | SIGNOFF PASS | PASS | VERDICT_TOP | R07, R10 |
+| SLVT share | <= 35% of cells | 11.3% | 11.7% of the top's own cells, 10.3% of the whole block | SLVT check, R07 and R09 layouts |
+| Static IR drop | 0.5% partition, 1.5% top, SRAM 3 mW | 0.24% | not computed in R10 (30 buffers off the supply nets, fixed since) | R07, R10 |
+| Cells | plan 27,000 and 17,000 | 38,234 synthesized | 35,821 synthesized (74,925 placed with taps), 188,267 with the partitions | R07, R09 |
+| Sign-off verdict | SIGNOFF PASS | PASS | FAIL: 24 passed, 5 failed (see Open) | R07, R10 |
 
 
 ## What is closed and what is open
@@ -40,11 +40,18 @@ Closed:
 - The flow from synthesis to GDS for both levels: designed floorplans, scan swap and stitching per domain, the partition's gate as the first cell on its clock pin, the top's H-shaped core_clk trunk, routing to M6 and M7 with no overflow and no DRC violation, partition views per corner.
 - `dpc_site` is signed off: SIGNOFF PASS in run R07.
 - The project's own checks on the routed netlists: scan shift through every chain (16 and 80), reset after shift, gate coverage, SLVT share, floorplan and scan targets, flat timing of the hierarchy in both modes at SS and FF, and the trunk plan report.
-- RTL freeze at commit FREEZE_COMMIT. Later RTL changes need a reason from a report, a review or a failing test. The outline at freeze is 787.050 x 157.410 um (123,889 um2): the top's own cells at scan size (5,740 um2) and its macros (57,572 um2, the 12 SRAMs and the four partitions) over the 53% starting utilization (52.8% after rounding), on a 5:1 rectangle rounded up to whole rows.
+- RTL freeze at commit 9003d5b. Later RTL changes need a reason from a report, a review or a failing test. The outline at freeze is 789.750 x 157.950 um (124,741 um2): the top's own cells at scan size (5,854 um2) and its macros (57,877 um2, the 12 SRAMs and the four partitions) over the 53% starting utilization (52.8% after rounding to whole rows), on a 5:1 rectangle rounded up to whole rows.
 
 Open:
 
-OPEN_LIST
+- `dpc_top` whole sign-off: grid and ir failed on 30 SRAM leaf clock buffers that missed the supply connection, and exceptions on eight partition crossing bounds that match no path at the top. Both are fixed (commits after R10) but not yet judged by a whole run. mutants failed in R10 (25 of 30) on the bench of that moment; the committed bench passes both bars in its own run.
+- `dpc_top` sdc: the scan ports have no functional budget, because the wire from `u_site3`'s chains to the west edge takes the whole period. Moving those chains' pins or adding a pipeline flop is left open.
+- The top's sustained workload carries the full 273-PRB carrier only in the DMRS symbols of its first two slots and in one more symbol, and 2 PRBs elsewhere, because the mutant check repeats each run under a 10 s processor limit. The throughput figure is measured on a full-carrier symbol; the partition's workload runs the full carrier throughout.
+- The plan's trunk of double-width wire: the kit has no double width on M6 and M7, so the trunk uses 0.16 um at double spacing, and the centre tap sits at the trunk's midpoint rather than at an equal wire length.
+- Sizes: the partition synthesizes to 38,234 cells and the top to 35,821, against the plan's 27,000 and 17,000 (both inside the locked size bar). The die is 790 x 158 um against the plan's 660 x 132 um.
+- Remaining mutant survivors and checks that are weak, in the run records: a one-cycle window of the combiner's busy flag, bit 5 of LOOP_LATE_COUNT, a CORDIC load repeat thought equivalent, the core reset's copy on the ring side, which no port shows at the specified clocks, and the late timer's exact count.
+- SRAM timing is the kit's typical-only fakeram view, so figures that rest on it (the top's timing into and out of the SRAMs, its power) are estimates. The SRAMs have no layout in the kit, so their cells in the GDS are empty and DRC takes them by their LEF pins.
+- ASAP7 has no LVS deck: sign-off traced the GDS's metal to the cells' pins and extracted no device.
 
 
 ## Building
