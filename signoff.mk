@@ -23,6 +23,7 @@ own-top: views top-final
 	    CHECK_TOP_NETLIST=build/dpc_top/final/dpc_top.v CHECK_TOP_DEF=build/dpc_top/final/dpc_top.def \
 	    CHECK_PARTITION_LEF=build/dpc_site/views/dpc_site.lef
 	$(MAKE) top-floorplan-check top-flat-timing top-trunk-report
+	python3 tests/ir/ir_share.py --site build/signoff/dpc_site/report.json --top build/signoff/dpc_top/report.json
 
 # HAND-OFF VIEWS
 # The top's abstract and one Liberty view per corner, each corner from a session of its own, beside the
