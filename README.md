@@ -4,7 +4,7 @@ Hardwood-DPC is the Doppler-compensating uplink receiver block of a high-speed-r
 
 ![Routed top: four partitions along the north edge, each site's SRAMs under it, the combining logic at the centre of the south edge](doc/images/dpc_top_routed.png)
 
-**Status: not signed off.** The partition `dpc_site` is signed off (SIGNOFF PASS, run R07). The top `dpc_top` is not: its whole sign-off (run R10) passed 24 checks and failed five. Three of those (grid, ir, exceptions) are fixed in the flow and constraints and wait for the next whole run, one (mutants) passes with the committed bench in its own run, and one (sdc, the scan ports' functional budget) is open. Every miss stands in signoff/pending with its cause.
+**Status: not signed off.** The partition `dpc_site` is signed off (SIGNOFF PASS, run R07). The top `dpc_top` is not: its whole sign-off (run R10) passed 24 checks and failed five. Three of those (grid, ir, exceptions) are fixed in the flow and constraints and wait for the next whole run, one (mutants) passes with the committed bench in its own run, and one (sdc, the scan ports' functional budget) is open and stands in signoff/pending with its cause. A second whole run of the top (R11) on the rebuilt layout was still in progress when these figures were written.
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ Closed:
 - The flow from synthesis to GDS for both levels: designed floorplans, scan swap and stitching per domain, the partition's gate as the first cell on its clock pin, the top's H-shaped core_clk trunk, routing to M6 and M7 with no overflow and no DRC violation, partition views per corner.
 - `dpc_site` is signed off: SIGNOFF PASS in run R07.
 - The project's own checks on the routed netlists: scan shift through every chain (16 and 80), reset after shift, gate coverage, SLVT share, floorplan and scan targets, flat timing of the hierarchy in both modes at SS and FF, and the trunk plan report.
-- RTL freeze at commit 9003d5b. Later RTL changes need a reason from a report, a review or a failing test. The outline at freeze is 789.750 x 157.950 um (124,741 um2): the top's own cells at scan size (5,854 um2) and its macros (57,877 um2, the 12 SRAMs and the four partitions) over the 53% starting utilization (52.8% after rounding to whole rows), on a 5:1 rectangle rounded up to whole rows.
+- RTL freeze at commit 9003d5b. Later RTL changes need a reason from a report, a review or a failing test. The outline at freeze is 789.750 x 157.950 um (124,741 um2): the top's own cells at scan size (5,854 um2) and its macros (57,877 um2, the 12 SRAMs and the four partitions) over the 53% starting utilization, on a 5:1 rectangle rounded up to whole rows (52.8%).
 
 Open:
 
@@ -49,7 +49,9 @@ Open:
 - The top's sustained workload carries the full 273-PRB carrier only in the DMRS symbols of its first two slots and in one more symbol, and 2 PRBs elsewhere, because the mutant check repeats each run under a 10 s processor limit. The throughput figure is measured on a full-carrier symbol; the partition's workload runs the full carrier throughout.
 - The plan's trunk of double-width wire: the kit has no double width on M6 and M7, so the trunk uses 0.16 um at double spacing, and the centre tap sits at the trunk's midpoint rather than at an equal wire length.
 - Sizes: the partition synthesizes to 38,234 cells and the top to 35,821, against the plan's 27,000 and 17,000 (both inside the locked size bar). The die is 790 x 158 um against the plan's 660 x 132 um.
-- Remaining mutant survivors and checks that are weak, in the run records: a one-cycle window of the combiner's busy flag, bit 5 of LOOP_LATE_COUNT, a CORDIC load repeat thought equivalent, the core reset's copy on the ring side, which no port shows at the specified clocks, and the late timer's exact count.
+- The IR drop shared between the levels (tests/ir/ir_share.py: each level within its share and 2% together) is not judged, because R10 computed no drop for the top. It stands in signoff/pending.
+- Mutant survivors that no short test reaches: a one-cycle window of the combiner's busy flag, bit 5 of LOOP_LATE_COUNT, a CORDIC load repeat thought equivalent, the core reset's copy on the ring side (which no port shows at the specified clocks), the late timer's exact count and the middle Doppler point of one site.
+- Shorter allocations than 22 PRBs at the full 512-word lead let a site's estimates overwrite the bank still in use. The specification states the limit and the RTL does not guard it.
 - SRAM timing is the kit's typical-only fakeram view, so figures that rest on it (the top's timing into and out of the SRAMs, its power) are estimates. The SRAMs have no layout in the kit, so their cells in the GDS are empty and DRC takes them by their LEF pins.
 - ASAP7 has no LVS deck: sign-off traced the GDS's metal to the cells' pins and extracted no device.
 
