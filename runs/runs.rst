@@ -138,3 +138,14 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 124,741
+   * - R11
+     - dpc_top
+     - layout of R09 rebuilt with the supply fix, --record
+     - whole sign-off, OPEN (sdc)
+     - 35,821
+     - +13.7
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - die 124,741

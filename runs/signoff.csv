@@ -20,7 +20,7 @@ dpc_top,cell_area_um2,9275.59
 dpc_top,core_area_um2,120666
 dpc_top,die_area_um2,124741
 dpc_top,excepted_endpoints,232
-dpc_top,exceptions,30
+dpc_top,exceptions,22
 dpc_top,hold_slack_ns,0.005595
 dpc_top,max_delays_ns,13.4489
 dpc_top,period_ns,0.888888

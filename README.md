@@ -4,11 +4,11 @@ Hardwood-DPC is the Doppler-compensating uplink receiver block of a high-speed-r
 
 ![Routed top: four partitions along the north edge, each site's SRAMs under it, the combining logic at the centre of the south edge](doc/images/dpc_top_routed.png)
 
-**Status: not signed off.** The partition `dpc_site` is signed off (SIGNOFF PASS, run R07). The top `dpc_top` is not: its whole sign-off (run R10) passed 24 checks and failed five. Three of those (grid, ir, exceptions) are fixed in the flow and constraints and wait for the next whole run, one (mutants) passes with the committed bench in its own run, and one (sdc, the scan ports' functional budget) is open and stands in signoff/pending with its cause. A second whole run of the top (R11) on the rebuilt layout was still in progress when these figures were written.
+**Status: not signed off.** The partition `dpc_site` is signed off (SIGNOFF PASS, run R07). The top `dpc_top` is SIGNOFF OPEN (run R11): 28 checks passed, and the one open check, sdc, stands in signoff/pending with its cause (the scan ports have no budget in the functional mode).
 
 ## Targets and results
 
-Figures come from commit 6303b16 for the top's layout and 791a438 for the partition's, with the benches of dcc4d57 and the runs named in the last column (see runs/runs.rst).
+Figures come from commit 791a438 for the partition's layout and from the top's flow of commit 6303b16 with the supply fix of cf2cdb7 for the top's, with the benches of dcc4d57 and the runs named in the last column (see runs/runs.rst).
 
 | Target | Limit | dpc_site | dpc_top | Source |
 |---|---|---|---|---|
@@ -25,9 +25,9 @@ Figures come from commit 6303b16 for the top's layout and 791a438 for the partit
 | Channels between partitions | <= 12 um | | 11.664 um | floorplan check, R09 |
 | Routing layers | M6 partition, M7 top | M6 | M7 | sign-off routing (R07), floorplan check (R09) |
 | SLVT share | <= 35% of cells | 11.3% | 11.7% of the top's own cells, 10.3% of the whole block | SLVT check, R07 and R09 layouts |
-| Static IR drop | 0.5% partition, 1.5% top, SRAM 3 mW | 0.24% | not computed in R10 (30 buffers off the supply nets, fixed since) | R07, R10 |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together, SRAM 3 mW | 0.24% | 0.64%, 0.88% with the partition's | R07, R11, IR share check |
 | Cells | plan 27,000 and 17,000 | 38,234 synthesized | 35,821 synthesized (74,925 placed with taps), 188,267 with the partitions | R07, R09 |
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL: 24 passed, 5 failed (see Open) | R07, R10 |
+| Sign-off verdict | SIGNOFF PASS | PASS | OPEN: 28 passed, sdc open (see Open) | R07, R11 |
 
 
 ## What is closed and what is open
@@ -44,12 +44,10 @@ Closed:
 
 Open:
 
-- `dpc_top` whole sign-off: grid and ir failed on 30 SRAM leaf clock buffers that missed the supply connection, and exceptions on eight partition crossing bounds that match no path at the top. Both are fixed (commits after R10) but not yet judged by a whole run. mutants failed in R10 (25 of 30) on the bench of that moment; the committed bench passes both bars in its own run.
 - `dpc_top` sdc: the scan ports have no functional budget, because the wire from `u_site3`'s chains to the west edge takes the whole period. Moving those chains' pins or adding a pipeline flop is left open.
 - The top's sustained workload carries the full 273-PRB carrier only in the DMRS symbols of its first two slots and in one more symbol, and 2 PRBs elsewhere, because the mutant check repeats each run under a 10 s processor limit. The throughput figure is measured on a full-carrier symbol; the partition's workload runs the full carrier throughout.
 - The plan's trunk of double-width wire: the kit has no double width on M6 and M7, so the trunk uses 0.16 um at double spacing, and the centre tap sits at the trunk's midpoint rather than at an equal wire length.
 - Sizes: the partition synthesizes to 38,234 cells and the top to 35,821, against the plan's 27,000 and 17,000 (both inside the locked size bar). The die is 790 x 158 um against the plan's 660 x 132 um.
-- The IR drop shared between the levels (tests/ir/ir_share.py: each level within its share and 2% together) is not judged, because R10 computed no drop for the top. It stands in signoff/pending.
 - Mutant survivors that no short test reaches: a one-cycle window of the combiner's busy flag, bit 5 of LOOP_LATE_COUNT, a CORDIC load repeat thought equivalent, the core reset's copy on the ring side (which no port shows at the specified clocks), the late timer's exact count and the middle Doppler point of one site.
 - Shorter allocations than 22 PRBs at the full 512-word lead let a site's estimates overwrite the bank still in use. The specification states the limit and the RTL does not guard it.
 - SRAM timing is the kit's typical-only fakeram view, so figures that rest on it (the top's timing into and out of the SRAMs, its power) are estimates. The SRAMs have no layout in the kit, so their cells in the GDS are empty and DRC takes them by their LEF pins.
