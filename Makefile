@@ -16,7 +16,7 @@ SHELL = /bin/bash
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 SDC = constraints/$(DESIGN)_func.sdc
-FLOW_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/$(DESIGN)/setup.tcl $(SDC)
+FLOW_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/common/extract.tcl flow/$(DESIGN)/setup.tcl $(SDC)
 
 # STAGES
 # A stage runs again only when the content of its inputs or its command has changed. Its stamp holds a

@@ -50,9 +50,24 @@ proc save_stage {name} {
     write_verilog $::build/$name.v
 }
 
+# The router's own extraction gave a long clock net 812 ohm where OpenROAD's, which sign-off uses, gave
+# 2,904 ohm, and the fast corner's hold read 40 ps better than at sign-off. OpenROAD extracts the stage's
+# DEF instead, with the kit's via resistances.
 proc extract_stage {name} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::build/$name.spef
+    set def $::build/$name.extract.def
+    write_def $def
+    set lefs [list $::platform/lef/asap7_tech_1x_201209.lef]
+    foreach vt {R L SL} {
+        lappend lefs $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    if {[info exists ::macro_lefs]} {
+        lappend lefs {*}$::macro_lefs
+    }
+    set ::env(EXTRACT_LEFS) $lefs
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $::build/$name.spef
+    exec openroad -exit -no_splash -threads $::env(THREADS) flow/common/extract.tcl >& $::build/$name.extract.log
+    file delete $def
     read_spef $::build/$name.spef
 }
 

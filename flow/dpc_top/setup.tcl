@@ -18,10 +18,13 @@ read_liberty -corner fast $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty -corner slow $partition_lib
 read_liberty -corner fast $partition_lib_fast
 
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $partition_lef]
+
 proc read_top_lef {} {
     read_platform_lef
-    read_lef $::platform/lef/fakeram_256x128.lef
-    read_lef $::partition_lef
+    foreach lef $::macro_lefs {
+        read_lef $lef
+    }
 }
 
 # FLOORPLAN
