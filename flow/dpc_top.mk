@@ -109,11 +109,19 @@ top-flat-timing:
 	    grep -E '^(flat timing|FAIL)' $(FLAT_DIR)/timing_$${mode}_$$corner.log || { echo "flat timing $$mode $$corner: no result"; status=1; }; \
 	done; done; exit $$status
 
+# The four trunk reports run side by side with one thread each, and the summary judges them together. A
+# report left from an earlier run is removed first, so that a session that stops early leaves none.
+TRUNK_REPORTS = $(foreach corner,SS FF,$(foreach mode,func shift,$(FLAT_DIR)/trunk_$(mode)_$(corner).rpt))
+
 top-trunk-report:
 	@mkdir -p $(FLAT_DIR)
-	@status=0; for corner in SS FF; do \
-	    $(FLAT_ENV) FLAT_CORNER=$$corner TRUNK_REPORT=$(FLAT_DIR)/trunk_$$corner.rpt \
-	        $(ROUTER) tests/clock/trunk_report.tcl > $(FLAT_DIR)/trunk_$$corner.log 2>&1 || status=1; \
-	    grep -E '^(trunk report|FAIL)' $(FLAT_DIR)/trunk_$$corner.log || { echo "trunk report $$corner: no result"; status=1; }; \
-	    cat $(FLAT_DIR)/trunk_$$corner.rpt 2>/dev/null | sed -n '2,8p'; \
-	done; exit $$status
+	@rm -f $(TRUNK_REPORTS) $(FLAT_DIR)/trunk_summary.rpt
+	@for corner in SS FF; do for mode in func shift; do \
+	    ( $(FLAT_ENV) THREADS=1 FLAT_CORNER=$$corner FLAT_MODE=$$mode TRUNK_REPORT=$(FLAT_DIR)/trunk_$${mode}_$$corner.rpt \
+	        $(ROUTER) tests/clock/trunk_report.tcl > $(FLAT_DIR)/trunk_$${mode}_$$corner.log 2>&1 ) & \
+	done; done; wait
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	    grep -E '^trunk report' $(FLAT_DIR)/trunk_$${mode}_$$corner.log || { echo "trunk report $$mode $$corner: no result"; status=1; }; \
+	done; done; \
+	tclsh tests/clock/trunk_summary.tcl $(FLAT_DIR)/trunk_summary.rpt $(TRUNK_REPORTS) > $(FLAT_DIR)/trunk_summary.log || status=1; \
+	cat $(FLAT_DIR)/trunk_summary.rpt 2>/dev/null || cat $(FLAT_DIR)/trunk_summary.log; exit $$status

@@ -1,92 +1,344 @@
 source tests/flat/flat_design.tcl
 
+set mode $::env(FLAT_MODE)
 set report $::env(TRUNK_REPORT)
-read_mode constraints/dpc_top_func.sdc
+read_mode constraints/dpc_top_$mode.sdc
+read_sdc constraints/dpc_top_flat_$mode.sdc
 
-# Budgets of the architecture plan, section Clock plan, in ps
+# TARGETS
+# Limits in ps, from the Hardwood-DPC specification, section Clock plan
 set insertion_limit 600
-set trunk_limit 250
-set partition_tree_limit 300
 set block_skew_limit 100
 set partition_skew_limit 80
+set trunk_limit 250
+set tree_limit 300
+
+set failures {}
+
+# CONNECTIVITY
+# Pins are collected across the partition boundary, so that a net inside a partition and the top net on
+# its port count as one.
+proc connected_pins {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return {}
+    }
+    set pins {}
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set connected [$iterator next]
+        if {![get_property $connected is_hierarchical]} {
+            lappend pins $connected
+        }
+    }
+    $iterator finish
+    return $pins
+}
+
+proc driver_of {pin} {
+    foreach connected [connected_pins $pin] {
+        set direction [get_property $connected direction]
+        if {[get_property $connected is_port] ? $direction eq "input" : $direction eq "output"} {
+            return $connected
+        }
+    }
+    return ""
+}
+
+proc input_of {cell name} {
+    return [get_pins -of_objects $cell -filter "direction == input && name == $name"]
+}
+
+proc is_repeater {cell} {
+    set library_cell [get_property $cell liberty_cell]
+    return [expr {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]}]
+}
+
+proc source_through_repeaters {pin} {
+    set driver [driver_of $pin]
+    while {$driver ne "" && ![get_property $driver is_port] && [is_repeater [get_cells -of_objects $driver]]} {
+        set driver [driver_of [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+    }
+    return $driver
+}
+
+# PARTITIONS
+# The netlists link with the partition copies as the only hierarchical cells of the top.
+set partitions [lsort [lmap cell [get_cells -quiet -filter "is_hierarchical" *] { get_full_name $cell }]]
+if {[llength $partitions] == 0} {
+    lappend failures "no partition in the flat netlist"
+}
+
+proc partition_of {name} {
+    if {[regexp {^([^/]+)/} $name -> head] && $head in $::partitions} {
+        return $head
+    }
+    return top
+}
+
+# CLOCK GATES
+# A gate whose enable is tied high is an always-enabled copy. Every other gate is regional, and its enable
+# must come from a register through buffers alone.
+set registers {}
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+set enable_registers {}
+foreach gate [get_cells -quiet -hierarchical -filter "is_clock_gate" *] {
+    set name [get_full_name $gate]
+    set gate_cell($name) $gate
+    set enable [input_of $gate ENA]
+    set source [source_through_repeaters $enable]
+    set kind($name) regional
+    if {$source eq ""} {
+        lappend failures "$name: enable has no driver"
+    } elseif {[get_property $source is_port]} {
+        lappend failures "$name: enable comes from port [get_full_name $source]"
+    } else {
+        set source_cell [get_full_name [get_cells -of_objects $source]]
+        set function [get_property [get_property $source liberty_port] function]
+        if {$function eq "1"} {
+            set kind($name) always
+        } elseif {[dict exists $registers $source_cell]} {
+            dict set enable_registers $source_cell $name
+        } else {
+            lappend failures "$name: enable comes from $source_cell, not from a register"
+        }
+    }
+}
+set regional_gates {}
+foreach name [lsort [array names kind]] {
+    if {$kind($name) eq "regional"} {
+        lappend regional_gates $name
+    }
+}
+if {[llength $regional_gates] == 0} {
+    lappend failures "no regional clock gate found"
+}
+
+# TAPS
+# The trunk ends at the nets that feed the regional gates. Every load of such a net is a tap, also for the
+# always-enabled branches beside the gate.
+set taps {}
+foreach name $regional_gates {
+    foreach pin [connected_pins [input_of $gate_cell($name) CLK]] {
+        if {[get_property $pin direction] eq "input"} {
+            dict set taps $pin 1
+        }
+    }
+}
+
+# Walks from a clock pin towards the port and returns the gates passed, nearest first, and the tap.
+proc trace_clock {pin} {
+    if {[dict exists $::taps $pin]} {
+        return [list {} $pin]
+    }
+    set driver [driver_of $pin]
+    if {$driver eq "" || [get_property $driver is_port]} {
+        return {{} {}}
+    }
+    if {[info exists ::traced($driver)]} {
+        return $::traced($driver)
+    }
+    set cell [get_cells -of_objects $driver]
+    set library_cell [get_property $cell liberty_cell]
+    if {[get_property $library_cell is_clock_gate]} {
+        lassign [trace_clock [input_of $cell CLK]] gates tap
+        set result [list [linsert $gates 0 [get_full_name $cell]] $tap]
+    } elseif {[is_repeater $cell]} {
+        set result [trace_clock [get_pins -of_objects $cell -filter "direction == input"]]
+    } else {
+        lappend ::failures "clock passes through [get_full_name $cell] ([get_property $cell ref_name])"
+        set result {{} {}}
+    }
+    set ::traced($driver) $result
+    return $result
+}
 
 # REGIONS
-# A register belongs to the partition copy whose path its name starts with, and otherwise to the top.
-set regions {u_site0 u_site1 u_site2 u_site3 top}
-foreach region $regions {
-    set arrivals($region) {}
+# Each sink goes to the region of the gate nearest the trunk on its path. The SRAM clock pins form a
+# region of their own, and each partition also counts as a whole.
+set region_names {}
+foreach partition $partitions {
+    lappend region_names "$partition gated" "$partition ring node"
 }
-foreach pin [get_pins [all_registers -clock core_clk -clock_pins]] {
+lappend region_names "top gated" "top ring node" "gate enable registers" "SRAM clock pins"
+set whole_names [concat [lmap partition $partitions { string cat $partition " whole" }] block]
+foreach region [concat $region_names $whole_names] {
+    set sinks($region) {}
+    set roots($region) {}
+    set tap_of($region) {}
+}
+
+# The SRAMs count as registers too, so each pin is taken once.
+set sink_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    dict set sink_pins $pin 0
+}
+set sram_count 0
+foreach sram [get_cells -quiet -hierarchical -filter "is_memory" *] {
+    incr sram_count
+    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+        if {[get_property [get_property $pin liberty_port] is_clock]} {
+            dict set sink_pins $pin 1
+        }
+    }
+}
+
+set ungated 0
+set untapped 0
+dict for {pin is_sram} $sink_pins {
     set name [get_full_name $pin]
-    set region top
-    regexp {^(u_site[0-3])/} $name -> region
-    lappend arrivals($region) [get_property $pin arrival_max_rise]
-}
-
-# Trunk ends: the first cells on each partition's core_clk pin, and the top gate's clock pin.
-proc earliest {pins} {
-    set times [lmap pin $pins { get_property $pin arrival_max_rise }]
-    return [tcl::mathfunc::min {*}$times]
-}
-foreach region {u_site0 u_site1 u_site2 u_site3} {
-    set trunk($region) [earliest [get_pins -of_objects [get_nets $region/core_clk] -filter "direction == input"]]
-}
-set trunk(top) [earliest [get_pins -of_objects [get_cells u_top_gate.*] -filter "direction == input && name == CLK"]]
-
-# REPORT
-set failures [lmap gap [annotation_gaps $report.annotation] { string cat "parasitics incomplete: " $gap }]
-set file [open $report w]
-puts $file [format "trunk plan report, corner %s, func mode, flat timing through the routed netlists" $corner]
-puts $file [format "%-8s %9s %8s %8s %8s %8s %8s %10s" region registers trunk tree_min tree_max insertion skew mean]
-set everything {}
-foreach region $regions {
-    set times $arrivals($region)
-    if {[llength $times] == 0} {
-        lappend failures "no core_clk registers in region $region"
+    lassign [trace_clock $pin] gates tap
+    if {[llength $gates] == 0} {
+        incr ungated
         continue
     }
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set skew [expr {$high - $low}]
-    lappend everything {*}$times
-    puts $file [format "%-8s %9d %8.1f %8.1f %8.1f %8.1f %8.1f %10.1f" $region [llength $times] $trunk($region) \
-        [expr {$low - $trunk($region)}] [expr {$high - $trunk($region)}] $high $skew $mean]
-    if {$high > $insertion_limit} {
-        lappend failures [format "%s: insertion delay %.1f ps over %d" $region $high $insertion_limit]
+    if {$tap eq ""} {
+        incr untapped
+        continue
     }
-    if {$trunk($region) > $trunk_limit} {
-        lappend failures [format "%s: trunk %.1f ps over %d" $region $trunk($region) $trunk_limit]
+    set arrival [get_property $pin arrival_max_rise]
+    set trunk [get_property $tap arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6 || ![string is double -strict $trunk]} {
+        lappend failures "$name: no core_clk arrival"
+        continue
     }
-    if {$region ne "top"} {
-        if {$high - $trunk($region) > $partition_tree_limit} {
-            lappend failures [format "%s: gate and tree %.1f ps over %d" $region [expr {$high - $trunk($region)}] $partition_tree_limit]
+    set root [lindex $gates end]
+    set partition [partition_of $root]
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {$is_sram} {
+        set region "SRAM clock pins"
+    } elseif {[dict exists $enable_registers $cell]} {
+        set region "gate enable registers"
+        if {$kind($root) ne "always"} {
+            lappend failures "$cell: gate enable register behind regional gate $root"
         }
-        if {$skew > $partition_skew_limit} {
-            lappend failures [format "%s: skew %.1f ps over %d" $region $skew $partition_skew_limit]
-        }
+    } elseif {$kind($root) eq "always"} {
+        set region "$partition ring node"
+    } else {
+        set region "$partition gated"
+    }
+    set sample [list $arrival $trunk]
+    lappend sinks($region) $sample
+    lappend sinks(block) $sample
+    if {$partition ne "top"} {
+        set whole "$partition whole"
+        lappend sinks($whole) $sample
+    }
+    if {$root ni $roots($region)} {
+        lappend roots($region) $root
+    }
+    set tap_name [get_full_name $tap]
+    if {$tap_name ni $tap_of($region)} {
+        lappend tap_of($region) $tap_name
     }
 }
-if {[llength $everything]} {
-    set low [tcl::mathfunc::min {*}$everything]
-    set high [tcl::mathfunc::max {*}$everything]
-    puts $file [format "%-8s %9d %8s %8s %8s %8.1f %8.1f" block [llength $everything] - - - $high [expr {$high - $low}]]
-    if {$high - $low > $block_skew_limit} {
-        lappend failures [format "block: skew %.1f ps over %d" [expr {$high - $low}] $block_skew_limit]
+if {$ungated} {
+    lappend failures "$ungated core_clk sinks behind no clock gate"
+}
+if {$untapped} {
+    lappend failures "$untapped core_clk sinks reached without passing a tap"
+}
+if {$sram_count == 0} {
+    lappend failures "no SRAM found"
+}
+set missing_registers [expr {[llength $regional_gates] - [dict size $enable_registers]}]
+if {$missing_registers} {
+    lappend failures "$missing_registers regional gates without an enable register of their own"
+}
+
+# FIGURES
+# A region is judged on its insertion delay, its skew and the split at its tap. A partition as a whole
+# and the block are judged on insertion delay and skew alone.
+set parasitic_gaps [annotation_gaps $report.annotation]
+foreach gap $parasitic_gaps {
+    lappend failures "parasitics incomplete: $gap"
+}
+
+set rows {}
+foreach region [concat $region_names $whole_names] {
+    set samples $sinks($region)
+    if {[llength $samples] == 0} {
+        lappend failures "$region: no pins found"
+        lappend rows [format "%-24s %6d  no pins found" $region 0]
+        continue
+    }
+    set arrivals [lmap sample $samples { lindex $sample 0 }]
+    set least [tcl::mathfunc::min {*}$arrivals]
+    set most [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set skew [expr {$most - $least}]
+    set skew_limit $block_skew_limit
+    if {[lindex $region 0] in $partitions} {
+        set skew_limit $partition_skew_limit
+    }
+    set checks [list insertion $most $insertion_limit skew $skew $skew_limit]
+    if {$region in $region_names} {
+        set trunk [tcl::mathfunc::max {*}[lmap sample $samples { lindex $sample 1 }]]
+        set trees [lmap sample $samples { expr {[lindex $sample 0] - [lindex $sample 1]} }]
+        set tree_least [tcl::mathfunc::min {*}$trees]
+        set tree_most [tcl::mathfunc::max {*}$trees]
+        lappend checks trunk $trunk $trunk_limit
+        # The plan budgets the gate and tree of a partition only; the top's tree is balanced to the
+        # partitions' whole insertion and is judged by that.
+        if {[lindex $region 0] in $partitions} {
+            lappend checks "gate and tree" $tree_most $tree_limit
+        }
+    }
+    set marks {}
+    foreach {figure value limit} $checks {
+        if {$value <= $limit} {
+            lappend marks PASS
+        } else {
+            lappend marks FAIL
+            lappend failures [format "%s: %s %.1f ps over %d" $region $figure $value $limit]
+        }
+    }
+    set row [format "%-24s %6d %7.1f %7.1f %7.1f %-4s %7.1f %5d %-4s" $region [llength $samples] \
+        $least $mean $most [lindex $marks 0] $skew $skew_limit [lindex $marks 1]]
+    if {$region in $region_names} {
+        set tree_mark [expr {[llength $marks] > 3 ? [lindex $marks 3] : "-"}]
+        append row [format " %7.1f %-4s %7.1f %7.1f %-4s" $trunk [lindex $marks 2] $tree_least $tree_most $tree_mark]
+    }
+    lappend rows [string trimright $row]
+}
+
+# REPORT
+set file [open $report w]
+puts $file "trunk plan report, mode $mode, corner $corner"
+puts $file "flat timing of the routed top with the routed partition in each of [llength $partitions] places"
+puts $file ""
+puts $file [format "%-24s %6s %-28s %-18s %-12s %-20s" "" "" "      insertion delay" "      skew" "   trunk" "     gate and tree"]
+puts $file [format "%-24s %6s %7s %7s %7s %-4s %7s %5s %-4s %7s %-4s %7s %7s %-4s" \
+    region pins least mean most $insertion_limit ps limit "" ps $trunk_limit least most $tree_limit]
+foreach row $rows {
+    puts $file $row
+}
+puts $file ""
+puts $file "Figures in ps are late rising clock arrivals at the sinks, with the constraints' derates and without"
+puts $file "uncertainty or CRPR. The trunk ends at the tap, the load on the net that feeds a regional gate where"
+puts $file "the sink's path leaves it. Gate and tree is the rest of the insertion delay. Each verdict compares"
+puts $file "the figure to its left with the limit in the heading."
+puts $file ""
+puts $file [format "%-24s %s" region "gates nearest the trunk, and taps"]
+foreach region $region_names {
+    if {[llength $roots($region)]} {
+        puts $file [format "%-24s %s" $region [join $roots($region) " "]]
+        puts $file [format "%-24s %s" "" [join $tap_of($region) " "]]
     }
 }
 puts $file ""
-puts $file "Arrivals are the late rising clock arrivals at register clock pins, uncertainty and CRPR left out."
 foreach failure $failures {
     puts $file "FAIL $failure"
 }
+puts $file "result: [expr {[llength $failures] ? "failed" : "passed"}]"
 close $file
-report_clock_skew -clock core_clk >> $report
 
 foreach failure $failures {
     puts "FAIL $failure"
 }
-puts "trunk report $corner: [expr {[llength $failures] ? "failed" : "passed"}], see $report"
+puts "trunk report $mode $corner: [expr {[llength $failures] ? "failed" : "passed"}], see $report"
 if {[llength $failures]} {
     exit 1
 }

@@ -15,6 +15,29 @@ puts $file [format "flat timing, mode %s, corner %s" $mode $corner]
 puts $file [format "worst setup slack %.2f ps, total negative %.2f ps" $setup [sta::total_negative_slack -max]]
 puts $file [format "worst hold slack %.2f ps, total negative %.2f ps" $hold [sta::total_negative_slack -min]]
 puts $file "annotation: [expr {[llength $missing] ? [join $missing {, }] : {complete}}]"
+
+# SCAN PORTS
+# In the functional mode the scan ports carry no data but are still timed at zero outside delay.
+foreach delay {max min} {
+    set worst {}
+    set where {}
+    foreach path [concat [find_timing_paths -from [get_ports scan_in*] -path_delay $delay -group_path_count 1000 -endpoint_path_count 1] \
+                         [find_timing_paths -to [get_ports scan_out*] -path_delay $delay -group_path_count 1000 -endpoint_path_count 1]] {
+        set slack [get_property $path slack]
+        if {$worst eq {} || $slack < $worst} {
+            set worst $slack
+            set where "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+        }
+    }
+    if {$worst eq {}} {
+        puts $file "scan ports $delay: no timed path"
+        puts "FAIL scan ports $delay: no timed path"
+        set scan_failed 1
+    } else {
+        puts $file [format "scan ports %s: worst slack %.2f ps (%s)" $delay $worst $where]
+        puts [format "flat timing %s %s: scan ports %s slack %.2f ps (%s)" $mode $corner $delay $worst $where]
+    }
+}
 close $file
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 2 >> $report
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 2 >> $report
@@ -22,7 +45,7 @@ report_checks -path_delay max -group_path_count 20 -format end >> $report
 report_checks -path_delay min -group_path_count 20 -format end >> $report
 
 puts [format "flat timing %s %s: setup %.2f ps, hold %.2f ps" $mode $corner $setup $hold]
-set failed 0
+set failed [info exists scan_failed]
 if {[llength $missing]} {
     puts "FAIL parasitics incomplete: [join $missing {, }]"
     set failed 1

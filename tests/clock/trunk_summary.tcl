@@ -1,0 +1,140 @@
+set summary [lindex $argv 0]
+set reports [lrange $argv 1 end]
+set failures {}
+if {[llength $reports] == 0} {
+    lappend failures "no trunk report given"
+}
+
+# READ REPORTS
+# Every line of the table must parse, and each report must end with its result.
+set number {(-?[0-9]+\.[0-9])}
+set verdict {(PASS|FAIL)}
+set region_pattern "^(.+?) +(\[0-9\]+) +$number +$number +$number +$verdict +$number +(\[0-9\]+) +$verdict"
+set split_pattern " +$number +$verdict +$number +$number +(PASS|FAIL|-)\$"
+set regions {}
+set columns {}
+foreach path $reports {
+    if {[catch {open $path} file]} {
+        lappend failures "$path: unreadable"
+        continue
+    }
+    set lines [split [read $file] \n]
+    close $file
+    if {![regexp {^trunk plan report, mode (\S+), corner (\S+)$} [lindex $lines 0] -> mode corner]} {
+        lappend failures "$path: no title line"
+        continue
+    }
+    set column "$corner $mode"
+    if {$column in $columns} {
+        lappend failures "$path: a second report of $column"
+        continue
+    }
+    lappend columns $column
+    set path_of($column) $path
+    set status($column) ""
+    set section head
+    foreach line $lines {
+        if {$section eq "head"} {
+            if {[regexp {^region +pins } $line]} {
+                set section table
+            }
+            continue
+        }
+        if {$section eq "table"} {
+            if {$line eq ""} {
+                set section tail
+                continue
+            }
+            if {[regexp {^(.+?) +0  no pins found$} $line -> region]} {
+                set figures($column,$region) {0 - - - - FAIL}
+            } elseif {[regexp "$region_pattern\$" $line -> region pins least mean most insertion_mark skew limit skew_mark]} {
+                set marks [list $insertion_mark $skew_mark]
+                set figures($column,$region) [list $pins $most $skew - - $marks]
+            } elseif {[regexp "$region_pattern$split_pattern" $line -> region pins least mean most insertion_mark \
+                    skew limit skew_mark trunk trunk_mark tree_least tree_most tree_mark]} {
+                set marks [list $insertion_mark $skew_mark $trunk_mark $tree_mark]
+                set figures($column,$region) [list $pins $most $skew $trunk $tree_most $marks]
+            } else {
+                lappend failures "$path: table line not understood: $line"
+                continue
+            }
+            if {$region ni $regions} {
+                lappend regions $region
+            }
+            continue
+        }
+        if {[regexp {^FAIL (.*)$} $line -> failure]} {
+            lappend failures "$column: $failure"
+        } elseif {[regexp {^result: (passed|failed)$} $line -> result]} {
+            set status($column) $result
+        }
+    }
+    if {$section ne "tail"} {
+        lappend failures "$path: no complete table"
+    }
+    if {$status($column) eq ""} {
+        lappend failures "$path: no result line"
+    }
+}
+
+# SUMMARY
+set file [open $summary w]
+puts $file "trunk plan summary of [llength $reports] reports"
+puts $file ""
+puts $file [format "%-12s %-8s %s" report result file]
+foreach column $columns {
+    puts $file [format "%-12s %-8s %s" $column $status($column) [file tail $path_of($column)]]
+}
+puts $file ""
+set heading [format "%-24s" ""]
+set names [format "%-24s" region]
+foreach column $columns {
+    append heading [format " %-15s" $column]
+    append names [format " %7s %7s" most skew]
+}
+append heading [format " %-20s" " worst of all"]
+append names [format " %7s %7s %-4s" trunk tree result]
+puts $file $heading
+puts $file $names
+foreach region $regions {
+    set line [format "%-24s" $region]
+    set result PASS
+    set trunks {}
+    set trees {}
+    foreach column $columns {
+        if {![info exists figures($column,$region)]} {
+            append line [format " %7s %7s" - -]
+            set result FAIL
+            lappend failures "$column: no row for $region"
+            continue
+        }
+        lassign $figures($column,$region) pins most skew trunk tree marks
+        append line [format " %7s %7s" $most $skew]
+        if {"FAIL" in $marks} {
+            set result FAIL
+        }
+        if {$trunk ne "-"} {
+            lappend trunks $trunk
+            lappend trees $tree
+        }
+    }
+    set trunk [expr {[llength $trunks] ? [tcl::mathfunc::max {*}$trunks] : "-"}]
+    set tree [expr {[llength $trees] ? [tcl::mathfunc::max {*}$trees] : "-"}]
+    append line [format " %7s %7s %-4s" $trunk $tree $result]
+    puts $file $line
+}
+puts $file ""
+puts $file "Figures in ps from each report. Most is the largest insertion delay of the region, and the result"
+puts $file "fails where any report fails one of its figures."
+puts $file ""
+foreach failure $failures {
+    puts $file "FAIL $failure"
+}
+puts $file "result: [expr {[llength $failures] ? "failed" : "passed"}]"
+close $file
+
+foreach failure $failures {
+    puts "FAIL $failure"
+}
+puts "trunk summary: [expr {[llength $failures] ? "failed" : "passed"}], see $summary"
+exit [expr {[llength $failures] ? 1 : 0}]
