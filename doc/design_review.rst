@@ -113,7 +113,7 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - A site stays in restart until its own settings have arrived.
      - partition bench run ``reset_sweep``: a seed written during a core reset, enable returned first (passes)
    * - R3-3
-     - A site that runs 512 words ahead writes slot n + 1's first estimates into the bank that slot n still reads, when the allocation is under 22 PRBs.
-     - minor
-     - None in the RTL. The specification states the shortest allocation for a given lead.
-     - top bench runs ``skew`` and ``fullbuffer`` use 24 PRBs; no run checks the shorter case
+     - A site that runs 512 words ahead writes slot n + 1's first estimates into the bank that slot n still reads, when the allocation is under 22 PRBs, and the combined REs are silently wrong.
+     - serious
+     - Each bank records the slot that it holds. A combining read that finds a newer slot marks the estimates stale, and an active site is dropped on them and counted in ``OVERRUN_COUNT`` (specification, section "Estimates").
+     - top bench run ``overrun``: 10 PRBs at the full lead (failed on the design before the change, passes after it)

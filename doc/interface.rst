@@ -461,6 +461,11 @@ Registers of ring_master (position 0)
      - RO
      - 0x00
      - number of times a site was dropped on a tag mismatch, modulo 256
+   * - 0x07
+     - ``OVERRUN_COUNT``
+     - RO
+     - 0x00
+     - number of times a site was dropped because its estimate bank held a newer slot, modulo 256
 
 Registers of each site (positions 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -549,6 +554,8 @@ Requests that meet
      - The read goes first and the write waits in the write buffer. A read of the address whose write is waiting returns the waiting data.
    * - Estimate SRAM: second DMRS read-modify-write against a combining read
      - The combining read goes first. The write waits; a combining read of that word returns the new value.
+   * - Estimate write of slot n + 1 into the bank that slot n still reads (a site running ahead by more than two symbols)
+     - The site is dropped at its first word that reads the overwritten bank, and ``OVERRUN_COUNT`` counts it. No RE is combined with the newer slot's estimates. The site rejoins as in the specification, section "Site enable and joining".
    * - ``SEED_HI`` write and a loop update in the same slot
      - At the next slot start the seed replaces the loop's frequency. The loop's phase correction is kept.
    * - Fronthaul reset of a site during traffic

@@ -221,7 +221,9 @@ Estimates
 
 ``cest_ctrl`` keeps its site's estimate SRAM as two banks of 128 words, bank b at addresses 128b to 128b + 127, one word per group with antenna a in bits 32a + 31 to 32a. The estimates of symbol 2 of slot n are written to bank n mod 2. Those of symbol 11 are averaged with them, h = (h_2 + h_11) >>> 1 per component, by a read, a sum and a write back. A site's REs of slot n are combined with the estimates of bank (n − 1) mod 2, the group being the subcarrier divided by 48. The combining read takes priority over the estimator's read and write.
 
-A site that runs W words ahead of ``align_ctrl`` writes the symbol 2 estimates of slot n + 1 into the bank that slot n still reads, unless the first two symbols of the slot (24 words per PRB) outlast the lead. The allocation must therefore hold more than W / 24 PRBs, which is 22 PRBs at the full 512-word lead. The carrier's 273 PRBs leave a wide margin, and nothing in the RTL guards a shorter allocation.
+A site that runs W words ahead of ``align_ctrl`` writes the symbol 2 estimates of slot n + 1 into the bank that slot n still reads, unless the first two symbols of the slot (24 words per PRB) outlast the lead. With the full 512-word lead this happens for allocations of 21 PRBs or fewer. The carrier's 273 PRBs leave a wide margin, but shorter allocations are allowed, so the case has a defined outcome.
+
+Estimate overrun. A bank belongs to the slot whose first estimate word it took last. Every combining read compares that slot with the slot of the word being read. If the bank holds a slot 1 to 9 slots newer than n − 1, modulo 20, the estimates are stale. They travel with the word to the centre register as a stale flag. An active site whose word arrives with the flag is dropped in that cycle, before the word can start an RE, and ``OVERRUN_COUNT`` counts the drop. The RE is combined from the other active sites. The dropped site rejoins as described under Site enable and joining, and is dropped again if its lead persists. A joining site never joins on stale estimates, because its complete slot is withdrawn as soon as a newer slot starts to overwrite that bank. A bank counts as overwritten from the newer slot's first word on, so a read of a group that is not yet overwritten is also marked stale.
 
 Combiner
 ~~~~~~~~
@@ -277,7 +279,7 @@ Site enable and joining
 
 Enabling site K opens its gate at once, releases the partition's restart, restarts both sides of its ingress FIFO and loads the NCO from the seed. The ingress drops beats until a slot start. The top's ``sbuf_ctrl``, ``cest_ctrl`` and centre register of site K start empty.
 
-A site that is not active (newly enabled, dropped as late or mismatched, or restarted by a fronthaul reset) joins as follows. Its words are discarded as they reach the head of its buffer, except a word tagged symbol 0, subcarrier 0 of a slot in which it may join. It may join once it has written both DMRS symbols of one slot's estimates; it joins in the next slot. If no site is active, the joining site becomes active at that word. Otherwise ``align_ctrl``, on reaching the first RE of that slot, waits for the joining site's matching word, under the late-site timeout, and the site is active from that RE. A held word of a later slot waits until ``align_ctrl`` reaches that slot. Slots are compared modulo 20, a slot up to 9 ahead counting as later.
+A site that is not active (newly enabled, dropped as late, mismatched or on an estimate overrun, or restarted by a fronthaul reset) joins as follows. Its words are discarded as they reach the head of its buffer, except a word tagged symbol 0, subcarrier 0 of a slot in which it may join. It may join once it has written both DMRS symbols of one slot's estimates; it joins in the next slot. If no site is active, the joining site becomes active at that word. Otherwise ``align_ctrl``, on reaching the first RE of that slot, waits for the joining site's matching word, under the late-site timeout, and the site is active from that RE. A held word of a later slot waits until ``align_ctrl`` reaches that slot. Slots are compared modulo 20, a slot up to 9 ahead counting as later.
 
 Disabling site K makes it inactive at once: every RE that ``align_ctrl`` has not yet started leaves it out, and an RE already started keeps it. The partition is restarted, which discards its REs in flight. Its buffers are cleared, a partial word included. The gate of ``u_siteK`` closes once the partition reports idle.
 
@@ -419,6 +421,9 @@ Each level has a self-checking testbench written from this specification and the
    * - late
      - top
      - a 10 us outage of one site, drop and rejoin at the next slot
+   * - overrun
+     - top
+     - 10 PRBs with sites at the full lead, stale estimate banks, drop, ``OVERRUN_COUNT`` and rejoin
    * - backpressure
      - both
      - ``sb_ready`` and ``dmd_tready`` low at random, and the last site disabled under backpressure

@@ -20,7 +20,9 @@ module cest_ctrl (
   // combining read, answered in the next cycle
   input  logic         read,
   input  logic [7:0]   read_address,
+  input  logic [4:0]   read_slot,           // slot of the word whose estimates are read
   output logic [127:0] read_data,
+  output logic         read_stale,          // the bank already holds a newer slot
 
   // newest slot whose bank holds both DMRS symbols
   output logic         ready_valid,
@@ -108,6 +110,47 @@ module cest_ctrl (
   end
 
   assign read_data = read_hit ? lane : sram_read_data;
+
+  // BANK OWNERS
+  // A bank belongs to the slot whose first estimate word it took last. A read for slot n expects slot
+  // n - 1 there, and a slot 1 to 9 slots newer means the site ran ahead of the combining by more than
+  // the bank's reuse distance, so the estimates read are marked stale.
+  logic [1:0]      bank_taken;
+  logic [1:0][4:0] bank_slot;
+  logic [1:0]      owner_taken;
+  logic [1:0][4:0] owner_slot;
+  logic            read_bank;
+  logic [5:0]      owner_difference;
+  logic [4:0]      owner_distance;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      bank_taken <= '0;
+    end else if (first_symbol_word) begin
+      bank_taken[ce_tag[8]] <= 1'b1;
+      bank_slot[ce_tag[8]] <= ce_tag[12:8];
+    end
+  end
+
+  // A first word taken in the read's own cycle already counts, because the read can be answered from it.
+  always_comb begin
+    owner_taken = bank_taken;
+    owner_slot = bank_slot;
+    if (first_symbol_word) begin
+      owner_taken[ce_tag[8]] = 1'b1;
+      owner_slot[ce_tag[8]] = ce_tag[12:8];
+    end
+  end
+
+  assign read_bank = read_address[7];
+  assign owner_difference = {1'b0, owner_slot[read_bank]} - {1'b0, read_slot};
+  assign owner_distance = owner_difference[5] ? owner_difference[4:0] + 5'd20 : owner_difference[4:0];
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_stale <= owner_taken[read_bank] && owner_distance <= 5'd8;
+    end
+  end
 
   // BANK COMPLETION
   // Groups must arrive in order from 0 in both DMRS symbols, or the slot is not offered for joining.

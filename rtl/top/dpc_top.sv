@@ -94,10 +94,12 @@ module dpc_top (
   logic [3:0][4:0]      ready_slot;
   logic [7:0]           late_count;
   logic [7:0]           mismatch_count;
+  logic [7:0]           overrun_count;
 
   logic [3:0]           arrive_valid;
   logic [3:0][127:0]    arrive_word;
   logic [3:0][127:0]    arrive_estimate;
+  logic [3:0]           arrive_stale;
   logic [3:0][21:0]     arrive_tag;
   logic [3:0][7:0]      arrive_age;
   logic [3:0]           arrive_direct;
@@ -198,6 +200,7 @@ module dpc_top (
     .site_active       (active),
     .late_count        (late_count),
     .mismatch_count    (mismatch_count),
+    .overrun_count     (overrun_count),
     .latency_valid     (latency_valid),
     .latency           (latency)
   );
@@ -349,6 +352,8 @@ module dpc_top (
     logic [127:0]       estimate_read_data;
     logic               estimate_read;
     logic [7:0]         estimate_read_address;
+    logic [4:0]         estimate_read_slot;
+    logic               estimate_stale;
     logic [127:0]       estimate;
     logic               word_valid;
     logic [127:0]       word;
@@ -373,6 +378,7 @@ module dpc_top (
       .sram_read_data   (symbol_read_data),
       .estimate_read    (estimate_read),
       .estimate_address (estimate_read_address),
+      .estimate_slot    (estimate_read_slot),
       .word_valid       (word_valid),
       .word             (word),
       .word_tag         (word_tag),
@@ -414,7 +420,9 @@ module dpc_top (
       .sram_read_data  (estimate_read_data),
       .read            (estimate_read),
       .read_address    (estimate_read_address),
+      .read_slot       (estimate_read_slot),
       .read_data       (estimate),
+      .read_stale      (estimate_stale),
       .ready_valid     (ready_valid[k]),
       .ready_slot      (ready_slot[k])
     );
@@ -435,12 +443,14 @@ module dpc_top (
       .word_valid_in  (word_valid),
       .word_in        (word),
       .estimate_in    (estimate),
+      .stale_in       (estimate_stale),
       .tag_in         (word_tag),
       .age_in         (word_age),
       .direct_in      (word_direct),
       .word_valid_out (arrive_valid[k]),
       .word_out       (arrive_word[k]),
       .estimate_out   (arrive_estimate[k]),
+      .stale_out      (arrive_stale[k]),
       .tag_out        (arrive_tag[k]),
       .age_out        (arrive_age[k]),
       .direct_out     (arrive_direct[k]),
@@ -466,12 +476,14 @@ module dpc_top (
     .join_now              (join_now),
     .mismatch_drop     (mismatch_drop),
     .waiting           (waiting),
+    .stale_arrival     (arrive_valid & arrive_stale),
     .combine_busy      (align_busy || combiner_busy),
     .output_holding    (output_holding),
     .site_gate_request (site_gate_request),
     .top_gate_request  (top_gate_request),
     .late_count        (late_count),
-    .mismatch_count    (mismatch_count)
+    .mismatch_count    (mismatch_count),
+    .overrun_count     (overrun_count)
   );
 
   // ALIGNMENT

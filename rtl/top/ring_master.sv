@@ -23,6 +23,7 @@ module ring_master (
   input  logic [3:0] site_active,
   input  logic [7:0] late_count,
   input  logic [7:0] mismatch_count,
+  input  logic [7:0] overrun_count,
   input  logic       latency_valid,
   input  logic [7:0] latency
 );
@@ -36,6 +37,7 @@ module ring_master (
   localparam logic [7:0] ADDRESS_COMBINE_LATENCY = 8'h04;
   localparam logic [7:0] ADDRESS_GATE_STATUS     = 8'h05;
   localparam logic [7:0] ADDRESS_MISMATCH_COUNT  = 8'h06;
+  localparam logic [7:0] ADDRESS_OVERRUN_COUNT   = 8'h07;
 
   logic ring_rst;
   logic ring_core_rst;
@@ -149,16 +151,19 @@ module ring_master (
   logic [7:0] ring_combine_latency;
   logic [4:0] ring_gate_closed;
   logic [7:0] ring_mismatch_count;
+  logic [7:0] ring_overrun_count;
 
   ring_crossing_snapshot #(
-    .WIDTH (33)
+    .WIDTH (41)
   ) u_snapshot (
     .core_clk    (core_clk),
     .core_rst    (rst),
-    .core_values ({mismatch_count, ~{top_gate_enable, site_gate_enable}, combine_latency, late_count, site_active}),
+    .core_values ({overrun_count, mismatch_count, ~{top_gate_enable, site_gate_enable}, combine_latency, late_count,
+                   site_active}),
     .ring_clk    (ring_clk),
     .ring_rst    (ring_rst),
-    .ring_values ({ring_mismatch_count, ring_gate_closed, ring_combine_latency, ring_late_count, ring_site_active})
+    .ring_values ({ring_overrun_count, ring_mismatch_count, ring_gate_closed, ring_combine_latency, ring_late_count,
+                   ring_site_active})
   );
 
   // REGISTER READ
@@ -171,6 +176,7 @@ module ring_master (
       ADDRESS_COMBINE_LATENCY: register_read_data = ring_combine_latency;
       ADDRESS_GATE_STATUS:     register_read_data = {3'd0, ~ring_gate_closed};
       ADDRESS_MISMATCH_COUNT:  register_read_data = ring_mismatch_count;
+      ADDRESS_OVERRUN_COUNT:   register_read_data = ring_overrun_count;
       default:                 register_read_data = 8'd0;
     endcase
   end

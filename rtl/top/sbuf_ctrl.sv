@@ -21,6 +21,7 @@ module sbuf_ctrl (
   // estimate read for the word sent to the centre, answered in the next cycle
   output logic               estimate_read,
   output logic [7:0]         estimate_address,
+  output logic [4:0]         estimate_slot,
 
   // word to the centre and the notice that the centre used it
   output logic               word_valid,
@@ -39,7 +40,7 @@ module sbuf_ctrl (
   logic              symbol_start;
   logic [2:0][31:0]  lane;
   logic [11:0]       first_subcarrier;
-  logic              first_slot_odd;
+  logic [4:0]        first_slot;
   logic [6:0]        first_group;
 
   logic [8:0]        write_pointer;
@@ -81,7 +82,7 @@ module sbuf_ctrl (
     end
     if (take && sb_antenna == 2'd0) begin
       first_subcarrier <= sb_tag[11:0];
-      first_slot_odd <= sb_tag[16];
+      first_slot <= sb_tag[20:16];
     end
     first_group <= 7'(first_subcarrier / 12'd48);
   end
@@ -239,8 +240,9 @@ module sbuf_ctrl (
 
   // ESTIMATE READ
   assign estimate_read = direct_now || refill_now;
-  assign estimate_address = direct_now ? {!first_slot_odd, first_group}
+  assign estimate_address = direct_now ? {!first_slot[0], first_group}
                                        : {!record_slot[record_head][0], head_group};
+  assign estimate_slot = direct_now ? first_slot : record_slot[record_head];
 
   // WRITE BUFFER AND SRAM PORTS
   // Words complete at most once in 12 cycles, so one buffer serves both SRAMs.

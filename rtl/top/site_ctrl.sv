@@ -21,6 +21,7 @@ module site_ctrl (
   input  logic [3:0]      join_now,
   input  logic [3:0]      mismatch_drop,
   input  logic [3:0]      waiting,
+  input  logic [3:0]      stale_arrival,
 
   // top logic still working
   input  logic            combine_busy,
@@ -32,7 +33,8 @@ module site_ctrl (
 
   // status
   output logic [7:0]      late_count,
-  output logic [7:0]      mismatch_count
+  output logic [7:0]      mismatch_count,
+  output logic [7:0]      overrun_count
 );
 
   localparam logic [12:0] LATE_LIMIT = 13'd6400;
@@ -40,6 +42,7 @@ module site_ctrl (
   logic [3:0]      usable;
   logic [3:0]      combined;
   logic [3:0]      late_drop;
+  logic [3:0]      overrun_drop;
   logic [3:0]      restart_pending;
   logic [3:0]      ready_seen_valid;
   logic [3:0][4:0] ready_seen_slot;
@@ -84,6 +87,10 @@ module site_ctrl (
     assign late_drop[k] = waiting[k] && waited == LATE_LIMIT - 13'd1;
   end
 
+  // ESTIMATE OVERRUN
+  // A combined site whose word arrives with stale estimates leaves before the word reaches a start.
+  assign overrun_drop = stale_arrival & combined;
+
   // ACTIVE SET
   // A site dropped as late may not wait again for the same slot, until its estimates of a newer slot are complete.
   always_ff @(posedge clk) begin
@@ -92,7 +99,7 @@ module site_ctrl (
       join_blocked <= '0;
       ready_seen_valid <= '0;
     end else begin
-      combined <= usable & site_enable & (combined | join_now) & ~mismatch_drop & ~late_drop;
+      combined <= usable & site_enable & (combined | join_now) & ~mismatch_drop & ~late_drop & ~overrun_drop;
       ready_seen_valid <= ready_valid;
       ready_seen_slot <= ready_slot;
       for (int k = 0; k < 4; k++) begin
@@ -110,10 +117,13 @@ module site_ctrl (
     if (rst) begin
       late_count <= '0;
       mismatch_count <= '0;
+      overrun_count <= '0;
     end else begin
       late_count <= late_count + 8'(late_drop[0]) + 8'(late_drop[1]) + 8'(late_drop[2]) + 8'(late_drop[3]);
       mismatch_count <= mismatch_count + 8'(mismatch_drop[0]) + 8'(mismatch_drop[1])
                       + 8'(mismatch_drop[2]) + 8'(mismatch_drop[3]);
+      overrun_count <= overrun_count + 8'(overrun_drop[0]) + 8'(overrun_drop[1]) + 8'(overrun_drop[2])
+                     + 8'(overrun_drop[3]);
     end
   end
 

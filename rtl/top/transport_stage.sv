@@ -8,12 +8,14 @@ module transport_stage (
   input  logic         word_valid_in,
   input  logic [127:0] word_in,
   input  logic [127:0] estimate_in,
+  input  logic         stale_in,
   input  logic [21:0]  tag_in,
   input  logic [7:0]   age_in,
   input  logic         direct_in,
   output logic         word_valid_out,
   output logic [127:0] word_out,
   output logic [127:0] estimate_out,
+  output logic         stale_out,
   output logic [21:0]  tag_out,
   output logic [7:0]   age_out,
   output logic         direct_out,
@@ -36,6 +38,7 @@ module transport_stage (
   always_ff @(posedge clk) begin
     word_out <= word_in;
     estimate_out <= estimate_in;
+    stale_out <= stale_in;
     tag_out <= tag_in;
     age_out <= age_in == 8'd255 ? age_in : age_in + 8'd1;
     direct_out <= direct_in;
