@@ -1,13 +1,15 @@
 # SIGN-OFF
 # Both levels are rebuilt from the committed files, the partition first because the top reads its views.
-# Run as `make -k signoff`, so that every check runs and each failure is reported.
+# Run as `make -k signoff`, so that every check runs and each failure is reported. A release run adds
+# SIGNOFF_FLAGS=--record, which renews runs/signoff.csv from its figures.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-site signoff-top own-site own-top handoff
 
 signoff: signoff-site own-site signoff-top own-top handoff
 
 signoff-site: views routed-picture
-	signoff run signoff/dpc_site.toml -j $(THREADS)
+	signoff run signoff/dpc_site.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 own-site: final
 	$(MAKE) checks CHECK_BUILD=build/checks/final CHECK_SITE_NETLIST=build/dpc_site/final/dpc_site.v \
@@ -16,7 +18,7 @@ own-site: final
 	    --placed build/dpc_site/final/dpc_site.def --setup flow/dpc_site/setup.tcl
 
 signoff-top: views top-final top-routed-picture
-	signoff run signoff/dpc_top.toml -j $(THREADS)
+	signoff run signoff/dpc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 own-top: views top-final
 	$(MAKE) checks-top CHECK_BUILD=build/checks/final CHECK_SITE_NETLIST=build/dpc_site/final/dpc_site.v \
@@ -26,22 +28,92 @@ own-top: views top-final
 	python3 tests/ir/ir_share.py --site build/signoff/dpc_site/report.json --top build/signoff/dpc_top/report.json
 
 # HAND-OFF VIEWS
-# The top's abstract and one Liberty view per corner, each corner from a session of its own, beside the
-# GDS, netlist, parasitics and constraints. The kit has one set of RC rules, so one SPEF serves every corner.
-HANDOFF_DIR = build/handoff
+# The views come from the routed databases of both levels, and each corner's timing view from a session
+# of its own. The kit has one set of RC rules, so the three corners' parasitics of a level are one
+# extraction: the sign-off's where it was made on the same DEF, the router's otherwise. SPEF_SOURCES.txt
+# says which. The constraints are regenerated and must equal the committed ones in constraints/handoff/.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_MODES = func shift
+HANDOFF_PARTITION_VIEWS = $(dir $(TOP_PARTITION_LEF))
+HANDOFF_STA = sta
+HANDOFF_DEMO_DIR ?= build/handoff_fail_demo
+HANDOFF_CHECK = $(KLAYOUT_PYTHON) tests/handoff/check_views.py --platform $(PLATFORM_DIR) \
+    --partition-views $(HANDOFF_PARTITION_VIEWS) --sta $(HANDOFF_STA) --jobs $(THREADS)
+
+.PHONY: handoff-fail-demo
 
 handoff: export DESIGN = dpc_top
+handoff: export BUILD_DIR = build/dpc_top
 handoff: export PARTITION_LEF = $(TOP_PARTITION_LEF)
 handoff: export PARTITION_LIB = $(TOP_PARTITION_LIB)
+handoff: export PARTITION_LIB_FAST = $(TOP_PARTITION_LIB_FAST)
 handoff: top-final
-	@mkdir -p $(HANDOFF_DIR) build/dpc_top/views
-	VIEWS_DIR=build/dpc_top/views $(ROUTER) flow/common/views.tcl > build/dpc_top/views.log 2>&1
-	for corner in $(VIEW_CORNERS); do \
-	    VIEWS_DIR=build/dpc_top/views VIEW_NAME=$${corner%%:*} VIEW_CORNER=$${corner##*:} \
-	        $(ROUTER) flow/common/views.tcl >> build/dpc_top/views.log 2>&1 || exit 1; \
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_LOGS)
+	for level in dpc_top dpc_site; do \
+	    HANDOFF_DB=build/$$level/eco.odb HANDOFF_NETLIST=$(HANDOFF_DIR)/$$level.v \
+	        $(ROUTER) flow/dpc_top/handoff_views.tcl > $(HANDOFF_LOGS)/$$level.v.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$$level.v.log; exit 1; }; \
 	done
-	cp build/dpc_top/final/dpc_top.gds build/dpc_top/final/dpc_top.v build/dpc_top/final/dpc_top.def $(HANDOFF_DIR)/
-	cp build/dpc_top/views/dpc_top.lef build/dpc_top/views/dpc_top_*.lib $(HANDOFF_DIR)/
-	cp build/dpc_top/eco.spef $(HANDOFF_DIR)/dpc_top.spef
-	cp constraints/dpc_top_func.sdc constraints/dpc_top_shift.sdc $(HANDOFF_DIR)/
+	@echo "The kit has one set of RC rules (rcx_patterns.rules), so the slow, typical and fast SPEF of a level hold one extraction." \
+	    > $(HANDOFF_DIR)/SPEF_SOURCES.txt
+	@for level in dpc_top dpc_site; do \
+	    signed=build/signoff/$$level; \
+	    if [ -f $$signed/parasitics/SS.spef ] && cmp -s $$signed/layout/final.def build/$$level/final/$$level.def; then \
+	        for corner in $(VIEW_CORNERS); do \
+	            cp $$signed/parasitics/$${corner##*:}.spef $(HANDOFF_DIR)/$${level}_$${corner%%:*}.spef || exit 1; \
+	            echo "$${level}_$${corner%%:*}.spef: the sign-off's extraction $$signed/parasitics/$${corner##*:}.spef (OpenROAD extract_parasitics with rcx_patterns.rules and the vias' resistance), made on a DEF identical to build/$$level/final/$$level.def" \
+	                >> $(HANDOFF_DIR)/SPEF_SOURCES.txt; \
+	        done; \
+	    else \
+	        for corner in $(VIEW_CORNERS); do \
+	            cp build/$$level/eco.spef $(HANDOFF_DIR)/$${level}_$${corner%%:*}.spef || exit 1; \
+	            echo "$${level}_$${corner%%:*}.spef: the flow's extraction build/$$level/eco.spef of the routed ECO stage (OpenROAD extract_parasitics with rcx_patterns.rules and the platform's via resistances, flow/common/extract.tcl), because no sign-off extraction of build/$$level/final/$$level.def was found" \
+	                >> $(HANDOFF_DIR)/SPEF_SOURCES.txt; \
+	        done; \
+	    fi; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	    view=$${corner%%:*}; \
+	    HANDOFF_DB=build/dpc_top/eco.odb HANDOFF_CORNER=$$view HANDOFF_PROCESS=$${corner##*:} \
+	        HANDOFF_PARTITION_LIB=$(HANDOFF_PARTITION_VIEWS)dpc_site_$$view.lib HANDOFF_SPEF=$(HANDOFF_DIR)/dpc_top_$$view.spef \
+	        HANDOFF_CONSTRAINTS=constraints/dpc_top_func.sdc HANDOFF_LIBERTY=$(HANDOFF_DIR)/dpc_top_$$view.lib \
+	        $(ROUTER) flow/dpc_top/handoff_views.tcl > $(HANDOFF_LOGS)/dpc_top_$$view.lib.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/dpc_top_$$view.lib.log; exit 1; }; \
+	done
+	VIEWS_DIR=$(HANDOFF_DIR) $(ROUTER) flow/common/views.tcl > $(HANDOFF_LOGS)/dpc_top.lef.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/dpc_top.lef.log; exit 1; }
+	$(KLAYOUT_PYTHON) flow/dpc_top/sram_abstract.py --gds build/dpc_top/final/dpc_top.gds --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	    --macro fakeram_256x128 --partition dpc_site --out $(HANDOFF_DIR)/dpc_top.gds
+	for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_CONSTRAINTS=constraints/dpc_top_$$mode.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/dpc_top_slow.spef HANDOFF_SDC=$(HANDOFF_DIR)/dpc_top_$$mode.sdc \
+	        $(ROUTER) scripts/write_handoff_sdc.tcl > $(HANDOFF_LOGS)/dpc_top_$$mode.sdc.log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/dpc_top_$$mode.sdc.log; exit 1; }; \
+	    tail -n 1 $(HANDOFF_LOGS)/dpc_top_$$mode.sdc.log; \
+	done
+	@status=0; for mode in $(HANDOFF_MODES); do \
+	    diff constraints/handoff/dpc_top_$$mode.sdc $(HANDOFF_DIR)/dpc_top_$$mode.sdc > $(HANDOFF_LOGS)/dpc_top_$$mode.sdc.diff || { \
+	        echo "handoff: $(HANDOFF_DIR)/dpc_top_$$mode.sdc differs from constraints/handoff/dpc_top_$$mode.sdc (see $(HANDOFF_LOGS)/dpc_top_$$mode.sdc.diff); review it and commit the new file"; \
+	        status=1; }; \
+	done; exit $$status
+	$(HANDOFF_CHECK) --handoff $(HANDOFF_DIR) --work $(HANDOFF_LOGS)/check | tee $(HANDOFF_LOGS)/check_views.log
+	@{ \
+	    echo "dpc_top.gds: build/dpc_top/final/dpc_top.gds, which holds the kit's cells and build/dpc_site/final/dpc_site.gds, with the outline and pins of the kit's fakeram_256x128 abstract drawn into its empty cell"; \
+	    echo "dpc_top.lef: abstract of build/dpc_top/eco.odb by flow/common/views.tcl, pins on the edges and obstructions on M1 to M7"; \
+	    for corner in $(VIEW_CORNERS); do \
+	        echo "dpc_top_$${corner%%:*}.lib: timing model of build/dpc_top/eco.odb with dpc_top_$${corner%%:*}.spef, the kit's $${corner##*:} cells, $(HANDOFF_PARTITION_VIEWS)dpc_site_$${corner%%:*}.lib and constraints/dpc_top_func.sdc (scan enable free, no driving cell), in a session of its own"; \
+	    done; \
+	    echo "dpc_top.v: build/dpc_top/eco.odb, the database of build/dpc_top/final, without fill and tap cells"; \
+	    echo "dpc_site.v: build/dpc_site/eco.odb, the database of build/dpc_site/final, without fill and tap cells"; \
+	    for level in dpc_top dpc_site; do for corner in $(VIEW_CORNERS); do \
+	        echo "$${level}_$${corner%%:*}.spef: the extraction that SPEF_SOURCES.txt names"; \
+	    done; done; \
+	    for mode in $(HANDOFF_MODES); do \
+	        echo "dpc_top_$$mode.sdc: constraints/dpc_top_$$mode.sdc by scripts/write_handoff_sdc.tcl on build/dpc_top/eco.odb and dpc_top_slow.spef, equal to constraints/handoff/dpc_top_$$mode.sdc"; \
+	    done; \
+	    echo "SPEF_SOURCES.txt: the extraction behind each SPEF"; \
+	    echo "logs/: the sessions' logs and the report of tests/handoff/check_views.py"; \
+	} > $(HANDOFF_DIR)/MANIFEST
 	@ls -l $(HANDOFF_DIR)
+
+# The check is run on copies of the views in which a LEF pin, a SPEF net and an SDC port have been broken,
+# and must fail on exactly those.
+handoff-fail-demo:
+	tests/handoff/break_view.sh $(HANDOFF_DIR) $(HANDOFF_DEMO_DIR) $(HANDOFF_CHECK)
