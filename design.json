@@ -128,7 +128,6 @@
       "+test=ring +seed=9 +verilator+quiet",
       "+test=fhreset +seed=10 +verilator+quiet",
       "+test=mismatch +seed=11 +verilator+quiet",
-      "+test=held +seed=12 +verilator+quiet",
       "+test=overrun +seed=13 +verilator+quiet"
     ],
     "timescale": "1ns/1ps"

@@ -367,9 +367,9 @@ Routing stops at M6 in the partition and at M7 at the top. The partition's grid 
 Clock plan
 ----------
 
-``core_clk`` enters at the south midpoint and drives an H-shaped trunk along the length on M6 and M7, routed with a non-default rule of double spacing and 0.16 um width (the kit's width table has no double width). The trunk has equal wire to five taps: one at each partition's ``core_clk`` pin (south edge, centre) and one at the centre for the top gate. The top gate's output feeds local trees at each SRAM group and at the centre, and the SRAM clock pins join these register trees after the tree is built.
+``core_clk`` enters at the south midpoint and drives an H-shaped trunk along the length on M6 and M7, routed with a non-default rule of double spacing and 0.16 um width (the kit's width table has no double width). The trunk has equal wire to the four partition taps, one at each partition's ``core_clk`` pin (south edge, centre), and a fifth tap at its centre point for the top gate. The top gate's output runs on a second trunk, laid beside the first, to local trees at each SRAM group and at the centre. The SRAM clock pins join these trees after they are built, each through a leaf buffer of its own beside the pin.
 
-Inside the partition the pin drives the partition's gate directly, so the gate is the first cell on the net. Beside it an always-enabled copy of the gate cell, behind two balancing buffers, clocks the ring node's ``core_clk`` registers. The five gate enable registers of ``ring_master`` sit beside their partitions' pins on always-enabled branches, balanced to the gated flops.
+Inside the partition the pin drives the partition's gate directly, so the gate is the first cell on the net. Beside it an always-enabled copy of the gate cell, behind the tree's buffers, clocks the ring node's ``core_clk`` registers, so that they are balanced with the gated flops. The five gate enable registers of ``ring_master`` sit on always-enabled branches beside their gates, four at the partitions' pins and one at the top gate. Each is balanced to the registers behind the top gate, which launch the long paths into it.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +388,137 @@ Inside the partition the pin drives the partition's gate directly, so the gate i
      - 100, 80
 
 The enable of each gate is registered in the top and captured by the gate's latch earlier than the gated flops see the clock. The hop from the enable register to the gate leaves about 430 ps (888.9 less 27 of uncertainty, 300 of skew, 42 of gate setup, 60 of clock-to-output and 30 of OCV) for a few micrometres of wire. The trunk plan report gives the insertion delay and skew of each region at SS and FF from flat timing.
+
+As built
+~~~~~~~~
+
+The H is laid flat in one row at y = 88.560 um, in the 4.8 um between the SRAM band and the partitions, and the second trunk runs four rows lower at y = 87.480 um. From the entry buffer at the pin the trunk rises on M7 to the centre point, then runs on M6 to a branch point halfway between each pair of partition pins and on to the four partition taps, which the clock script places at 257.904 um of wire from the centre point. The centre tap stands at the centre point itself. The registers behind the top gate are the reference of the balance, so the top's path spends little on the trunk and more in the second trunk and its leaf trees, and each partition tap has two delay buffers in front of it to match. The second trunk runs on M6 along its row and drops on M7 to its leaf buffers in the south band.
+
+The eight nets of the two trunks carry the rule ``clock_trunk``, 0.160 um wide at 0.064 um spacing on M6 and M7, and so do the short nets of the delay buffers in front of the partition taps and the leaf buffers. From each partition tap a few micrometres of wire at the default rule, on M2 to M5, reach the partition's pin and the always-enabled gate of its enable register. The trunk buffers are BUFx16f_ASAP7_75t_L, the tap and leaf buffers BUFx12f_ASAP7_75t_L, the delay buffers BUFx2_ASAP7_75t_L and every gate ICGx1_ASAP7_75t_R.
+
+Positions are the lower left corners of the cells in the routed DEF of run R13, in um from the die's origin. The partitions stand at y = 90.960 and x = 56.592, 228.528, 400.464 and 572.400, and their ``core_clk`` pins at x = 135.228, 307.164, 479.100 and 651.036.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Position (um)
+     - Note
+   * - ``clock_trunk_entry``
+     - 394.902, 2.700
+     - above the ``core_clk`` pin at x = 394.860
+   * - ``clock_trunk_middle``
+     - 393.120, 88.560
+     - centre point
+   * - ``clock_trunk_west``, ``clock_trunk_east``
+     - x = 221.184 and 565.056, y = 88.560
+     - branch points
+   * - ``clock_tap_site0`` to ``clock_tap_site3``
+     - x = 135.216, 307.152, 479.088 and 651.294, y = 88.020 to 88.830
+     - partition taps, two delay buffers each
+   * - ``clock_tap_centre``
+     - 393.120, 88.830
+     - top tap
+   * - ``u_core_gate.u_icg`` in each partition
+     - partition origin + (78.138, 0.540)
+     - the partition's gate, first cell on its pin
+   * - ``u_ring_gate.u_icg`` in each partition
+     - partition origin + (79.110, 0.540)
+     - always enabled, behind three tree buffers
+   * - ``u_top_gate.u_icg``
+     - 393.336, 89.100
+     - top gate
+   * - ``u_master_gate.u_icg``
+     - 396.360, 89.100
+     - always enabled, for ``ring_master``'s ``core_clk`` registers, behind 11 delay buffers
+   * - ``u_enable_gate_site0`` to ``u_enable_gate_site3``
+     - x = 136.512, 307.692, 480.276 and 650.538, y = 87.480 to 88.560
+     - always enabled, on the partition taps
+   * - ``u_enable_gate_top``
+     - 394.632, 89.100
+     - always enabled, on the centre tap
+   * - ``site_gate[0].enable`` to ``site_gate[3].enable``
+     - x = 138.726, 313.902, 482.598 and 652.266, y = 88.290 to 88.830
+     - gate enable registers, 12 delay buffers each
+   * - ``top_gate_enable``
+     - 397.494, 89.100
+     - gate enable register, 16 delay buffers
+   * - ``clock_second_root``, ``clock_second_west``, ``clock_second_east``, ``clock_second_centre``
+     - x = 393.120, 204.336, 573.102 and 393.120, y = 87.210 to 87.480
+     - second trunk
+   * - ``clock_leaf_group0`` to ``clock_leaf_group3``, ``clock_leaf_centre``
+     - (133.866, 34.020), (282.150, 50.490), (482.760, 47.790), (654.696, 35.100), (392.904, 39.690)
+     - leaf taps at the centre of the registers that each serves, with one, one, none, none and three delay buffers
+
+Insertion delay and skew per region in run R13, from the trunk plan report. Figures in ps are late rising arrivals with the constraints' derates and without uncertainty, at SS and FF. The trunk ends at the tap, and gate and tree is the rest of the insertion delay. Both modes give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Sinks
+     - Latest arrival, SS / FF
+     - Skew, SS / FF
+     - Trunk, SS / FF
+     - Gate and tree, SS / FF
+   * - ``u_site0``
+     - 5,252
+     - 448.0 / 278.6
+     - 7.3 / 7.4
+     - 239.5 / 155.0
+     - 208.6 / 123.5
+   * - ``u_site1``
+     - 5,252
+     - 447.3 / 277.9
+     - 7.3 / 7.4
+     - 238.7 / 154.4
+     - 208.6 / 123.5
+   * - ``u_site2``
+     - 5,252
+     - 446.7 / 277.4
+     - 7.3 / 7.4
+     - 238.0 / 153.8
+     - 208.7 / 123.6
+   * - ``u_site3``
+     - 5,252
+     - 444.3 / 275.5
+     - 7.3 / 7.4
+     - 235.6 / 151.9
+     - 208.7 / 123.6
+   * - top, behind the top gate
+     - 7,497
+     - 483.0 / 299.4
+     - 69.3 / 64.5
+     - 105.7 / 62.7
+     - 377.3 / 236.7
+   * - top, ``ring_master``'s always-enabled registers
+     - 64
+     - 445.7 / 253.4
+     - 1.6 / 1.5
+     - 105.8 / 62.8
+     - 339.9 / 190.6
+   * - gate enable registers
+     - 5
+     - 490.5 / 292.2
+     - 63.5 / 52.8
+     - 239.1 / 154.6
+     - 321.3 / 176.6
+   * - SRAM clock pins
+     - 12
+     - 490.7 / 303.0
+     - 32.3 / 17.1
+     - 105.7 / 62.7
+     - 385.0 / 240.3
+   * - block
+     - 28,586
+     - 490.7 / 303.0
+     - 77.0 / 68.1
+     - 
+     - 
+
+A partition's row covers its gated flops and its ring node, with the worse of the two in the trunk and tree columns. Every partition is inside its budgets at both corners, with at most 239.5 ps of trunk against 250, 208.7 ps of gate and tree against 300 and 7.4 ps of skew against 80. The latest sink of the block, an SRAM clock pin, sees 490.7 ps against the 600 ps insertion limit, which leaves 109.3 ps where the plan kept 50, and the block-wide skew is 77.0 ps against 100.
+
+The top's regions do not follow the partition's split. Their trunk ends at the centre tap after 105.7 ps, and their gate and tree takes the rest, up to 377.3 ps behind the top gate and 385.0 ps at the SRAM clock pins. The plan gives the top no gate and tree budget of its own, and these paths stay within the insertion limit. The spread behind the top gate (69.3 ps) is most of the block-wide skew.
 
 Modes
 -----
@@ -423,7 +554,7 @@ Each level has a self-checking testbench written from this specification and the
      - a 10 us outage of one site, drop and rejoin at the next slot
    * - overrun
      - top
-     - 10 PRBs with sites at the full lead, stale estimate banks, drop, ``OVERRUN_COUNT`` and rejoin
+     - 10 PRBs with sites at the full lead, stale estimate banks, drop, ``OVERRUN_COUNT`` and rejoin, then streams that end on a held RE and its ``COMBINE_LATENCY``
    * - backpressure
      - both
      - ``sb_ready`` and ``dmd_tready`` low at random, and the last site disabled under backpressure
