@@ -1,15 +1,17 @@
 # SIGN-OFF
 # Both levels are rebuilt from the committed files, the partition first because the top reads its views.
 # Run as `make -k signoff`, so that every check runs and each failure is reported. A release run adds
-# SIGNOFF_FLAGS=--record, which renews runs/signoff.csv from its figures.
+# SIGNOFF_FLAGS=--record, which renews runs/signoff.csv from its figures. The sign-off's own jobs don't
+# change its results, so they may use more cores than the layout's pinned thread count.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: signoff signoff-site signoff-top own-site own-top handoff
 
 signoff: signoff-site own-site signoff-top own-top handoff
 
 signoff-site: views routed-picture
-	signoff run signoff/dpc_site.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/dpc_site.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-site: final
 	$(MAKE) checks CHECK_BUILD=build/checks/final CHECK_SITE_NETLIST=build/dpc_site/final/dpc_site.v \
@@ -18,7 +20,7 @@ own-site: final
 	    --placed build/dpc_site/final/dpc_site.def --setup flow/dpc_site/setup.tcl
 
 signoff-top: views top-final top-routed-picture
-	signoff run signoff/dpc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/dpc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-top: views top-final
 	$(MAKE) checks-top CHECK_BUILD=build/checks/final CHECK_SITE_NETLIST=build/dpc_site/final/dpc_site.v \
