@@ -1,6 +1,10 @@
 include = "signoff/dpc_top.limits.toml"
 design = "design.json"
 
+# The workload carries a whole slot of the full carrier, and the gate-level runs of the flat netlist take
+# several minutes each.
+patience = 2
+
 [files]
 synth = "build/dpc_top/synth/dpc_top.v"
 def = "build/dpc_top/final/dpc_top.def"
