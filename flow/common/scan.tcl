@@ -117,12 +117,14 @@ proc clock_root {iterm} {
 
 # A flop whose D cone reaches, within a few gates, a flop of another domain or a reset port is treated as a
 # synchronizer's first stage. The cone is searched rather than one driver followed, because a
-# synchronizer's clear puts a gate in front of its first stage.
+# synchronizer's clear puts a gate in front of its first stage. Buffers and inverters count as no gate,
+# because repair can put a long string of them between a reset port and its synchronizer.
 proc is_first_stage {inst domain} {
     set frontier [list [$inst findITerm D]]
     for {set depth 0} {$depth < 6 && [llength $frontier] > 0 && [llength $frontier] < 200} {incr depth} {
         set next {}
-        foreach iterm $frontier {
+        for {set index 0} {$index < [llength $frontier]} {incr index} {
+            set iterm [lindex $frontier $index]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
                 continue
@@ -144,6 +146,10 @@ proc is_first_stage {inst domain} {
                 if {[clock_root [$source findITerm CLK]] ne $domain} {
                     return 1
                 }
+                continue
+            }
+            if {[regexp {^(BUF|INV|HB)} $master_name]} {
+                lappend frontier [$source findITerm A]
                 continue
             }
             foreach input [$source getITerms] {
