@@ -76,8 +76,11 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 # 64 is the top's ring_clk chain and bits 65 to 79 its core_clk chains. In this mode they carry no data, so each
 # is timed against its domain's clock with no delay outside. That leaves the whole period for the wire
 # across the block to u_site3, whose chains enter and leave on the west edge. A maximum of 0 ps came out
-# below the 0 ns budget when counted from the mean clock arrival at SS (run R13), so the maximum is 1 ps,
-# which leaves the block 1 ps less.
+# below the 0 ns budget when counted from the mean clock arrival at SS (run R13), so sign-off reads a
+# maximum of 1 ps, which leaves the block 1 ps less. The flow keeps 0 ps: the layout it gave with 1 ps
+# left the router with 14 spacing violations that it did not clear (run R15), and the scan ports keep
+# over 50 ps of slack either way.
+set scan_max [expr {[info exists ::flow_scan_en_free] ? 0 : 1}]
 set ring_scan_bits {0 16 32 48 64}
 set core_scan_bits {}
 foreach base {0 16 32 48} {
@@ -93,29 +96,29 @@ set ring_scan_out [lmap bit $ring_scan_bits { string cat "scan_out\[$bit\]" }]
 set core_scan_in [lmap bit $core_scan_bits { string cat "scan_in\[$bit\]" }]
 set core_scan_out [lmap bit $core_scan_bits { string cat "scan_out\[$bit\]" }]
 
-set_input_delay {*}$ring -max 1 [get_ports $ring_scan_in]
+set_input_delay {*}$ring -max $scan_max [get_ports $ring_scan_in]
 set_input_delay {*}$ring -min 0 [get_ports $ring_scan_in]
-set_output_delay {*}$ring -max 1 [get_ports $ring_scan_out]
+set_output_delay {*}$ring -max $scan_max [get_ports $ring_scan_out]
 set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
-set_input_delay {*}$core -max 1 [get_ports $core_scan_in]
+set_input_delay {*}$core -max $scan_max [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 1 [get_ports $core_scan_out]
+set_output_delay {*}$core -max $scan_max [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$fh0 -max 1 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$fh0 -max $scan_max [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$fh0 -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$fh0 -max 1 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$fh0 -max $scan_max [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$fh0 -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$fh1 -max 1 [get_ports {scan_in[17] scan_in[18] scan_in[19]}]
+set_input_delay {*}$fh1 -max $scan_max [get_ports {scan_in[17] scan_in[18] scan_in[19]}]
 set_input_delay {*}$fh1 -min 0 [get_ports {scan_in[17] scan_in[18] scan_in[19]}]
-set_output_delay {*}$fh1 -max 1 [get_ports {scan_out[17] scan_out[18] scan_out[19]}]
+set_output_delay {*}$fh1 -max $scan_max [get_ports {scan_out[17] scan_out[18] scan_out[19]}]
 set_output_delay {*}$fh1 -min 0 [get_ports {scan_out[17] scan_out[18] scan_out[19]}]
-set_input_delay {*}$fh2 -max 1 [get_ports {scan_in[33] scan_in[34] scan_in[35]}]
+set_input_delay {*}$fh2 -max $scan_max [get_ports {scan_in[33] scan_in[34] scan_in[35]}]
 set_input_delay {*}$fh2 -min 0 [get_ports {scan_in[33] scan_in[34] scan_in[35]}]
-set_output_delay {*}$fh2 -max 1 [get_ports {scan_out[33] scan_out[34] scan_out[35]}]
+set_output_delay {*}$fh2 -max $scan_max [get_ports {scan_out[33] scan_out[34] scan_out[35]}]
 set_output_delay {*}$fh2 -min 0 [get_ports {scan_out[33] scan_out[34] scan_out[35]}]
-set_input_delay {*}$fh3 -max 1 [get_ports {scan_in[49] scan_in[50] scan_in[51]}]
+set_input_delay {*}$fh3 -max $scan_max [get_ports {scan_in[49] scan_in[50] scan_in[51]}]
 set_input_delay {*}$fh3 -min 0 [get_ports {scan_in[49] scan_in[50] scan_in[51]}]
-set_output_delay {*}$fh3 -max 1 [get_ports {scan_out[49] scan_out[50] scan_out[51]}]
+set_output_delay {*}$fh3 -max $scan_max [get_ports {scan_out[49] scan_out[50] scan_out[51]}]
 set_output_delay {*}$fh3 -min 0 [get_ports {scan_out[49] scan_out[50] scan_out[51]}]
 
 # The scan enable reaches registers of both top domains. The flow times it against core_clk alone, so that
