@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviews that had only the requirements and the plan, each working concrete cases through it. A second review of the plan added cases R2-1 to R2-4. Every finding below is fixed in the specification. The last column names the test or run that covers it, and its state at the commit that carries this file. Later work added cases found while building the design: R3-1 to R3-3.
+The plan was reviewed before design work by reviews that had only the requirements and the plan, each working concrete cases through it. A second review of the plan added cases R2-1 to R2-4. Every finding below is fixed in the specification. The last column names the test or run that covers it, and its state at the commit that carries this file. Later work added cases found while building the design (R3-1 to R3-3) and cases from a review of the first routed and signed-off design (R4-1 to R4-3).
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,18 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - serious
      - Each bank records the slot that it holds. A combining read that finds a newer slot marks the estimates stale, and an active site is dropped on them and counted in ``OVERRUN_COUNT`` (specification, section "Estimates").
      - top bench run ``overrun``: 10 PRBs at the full lead (failed on the design before the change, passes after it)
+   * - R4-1
+     - The scan ports have no outside delay in the functional mode, and ``scan_out[60]`` kept only 1.1 ps of slack there after a wire across the whole top (run R08).
+     - minor
+     - The specification's limits now time the scan ports in the functional mode at zero outside delay. Flat timing reports their worst slack, so that a long chain net shows before sign-off.
+     - flat timing of run R13 at SS, functional mode: worst scan port slack +77.6 ps (``scan_out[68]``) against the 10 ps asked for
+   * - R4-2
+     - The top's sustained workload carried the full carrier in three symbols only, so the power figure rested on partial activity.
+     - minor
+     - The workload carries the full 273-PRB carrier in every symbol of the combined slot and in the DMRS symbols of the slot before it, at 7.5 s of processor time.
+     - top bench run ``workload`` (passes); power of run R13
+   * - R4-3
+     - The top signed off with 5.6 ps of hold at FF (run R11), because the flow's extraction gave long clock nets a quarter of their resistance and its hold repair aimed at optimistic figures.
+     - minor
+     - The routed stages and the views are extracted by OpenROAD with the kit's via resistances, as at sign-off, and the routed repair aims at 15 ps.
+     - sign-off hold at FF of run R13; the endpoints within 10 ps are listed in its run record

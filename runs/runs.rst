@@ -149,3 +149,58 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 124,741
+   * - R12
+     - both
+     - working tree of b1afa5d with the extraction change, 4 threads
+     - GDS of both levels, sign-off slack only, flat timing, trunk report
+     - 38,234 / 36,137
+     - +20.8 partition, +25.3 top (sign-off)
+     - 0
+     - +13.1 partition, +14.5 top (sign-off)
+     - 0
+     - 0
+     - die 10,256 and 124,741
+   * - R13
+     - both
+     - clean checkout of 0bd9e89, --record
+     - whole sign-off of both levels, own checks, hand-off; partition PASS, top FAIL (crossings) and OPEN (sdc)
+     - 38,234 / 36,137
+     - +20.8 / +25.3
+     - 0
+     - +13.1 / +14.5
+     - 0
+     - 0
+     - die 10,256 and 124,741
+   * - R14
+     - both
+     - clean checkout of 8002921, --record
+     - partition: whole sign-off, PASS; top: layout and part of its sign-off, stopped for the sdc change
+     - 38,234
+     - +20.8
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - die 10,256
+   * - R15
+     - dpc_top
+     - R14's checkout moved to f2be826
+     - detailed route, stopped: the router did not converge (14 to 86 violations after 60 passes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R16
+     - dpc_top
+     - R14's checkout moved to c40277c, --record
+     - whole sign-off, own checks, hand-off (release 1.0)
+     - 36,137 synthesized, 73,031 placed
+     - +11.1 sign-off, +10.9 flat
+     - 0
+     - +15.1 sign-off, +13.2 flat at FF
+     - 0
+     - 0
+     - die 124,741

@@ -54,34 +54,50 @@ set_output_delay -clock fh_clk3 -max 1150 [get_ports fh3_tready]
 set_output_delay -clock fh_clk3 -min 0 [get_ports fh3_tready]
 
 # DEMODULATOR INTERFACE
-set_input_delay -clock core_clk -reference_pin [get_pins {buffers[3].u_transport.estimate_out[32]$_DFF_P_/CLK}] -max 355 [get_ports dmd_tready]
-set_input_delay -clock core_clk -reference_pin [get_pins {buffers[3].u_transport.estimate_out[32]$_DFF_P_/CLK}] -min 0 [get_ports dmd_tready]
-set_output_delay -clock core_clk -reference_pin [get_pins {buffers[3].u_transport.estimate_out[32]$_DFF_P_/CLK}] -max 355 [get_ports {dmd_tdata* dmd_tvalid dmd_tlast dmd_tuser*}]
-set_output_delay -clock core_clk -reference_pin [get_pins {buffers[3].u_transport.estimate_out[32]$_DFF_P_/CLK}] -min 0 [get_ports {dmd_tdata* dmd_tvalid dmd_tlast dmd_tuser*}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_out_if.skid_age[4]$_DFFE_PP_/CLK}] -max 355 [get_ports dmd_tready]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_out_if.skid_age[4]$_DFFE_PP_/CLK}] -min 0 [get_ports dmd_tready]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_out_if.skid_age[4]$_DFFE_PP_/CLK}] -max 355 [get_ports {dmd_tdata* dmd_tvalid dmd_tlast dmd_tuser*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_out_if.skid_age[4]$_DFFE_PP_/CLK}] -min 0 [get_ports {dmd_tdata* dmd_tvalid dmd_tlast dmd_tuser*}]
 
 # RING INTERFACE
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_stage.ring_out[7]$_DFF_P_/CLK}] -max 5000 [get_ports ring_in*]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_stage.ring_out[7]$_DFF_P_/CLK}] -min 0 [get_ports ring_in*]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_stage.ring_out[7]$_DFF_P_/CLK}] -max 5000 [get_ports ring_out*]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_stage.ring_out[7]$_DFF_P_/CLK}] -min 0 [get_ports ring_out*]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_stage.reg_address[7]$_DFFE_PP_/CLK}] -max 5000 [get_ports ring_in*]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_stage.reg_address[7]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_in*]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_stage.reg_address[7]$_DFFE_PP_/CLK}] -max 5000 [get_ports ring_out*]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_stage.reg_address[7]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_out*]
 
 # SCAN PORTS
 # Bits 16K to 16K+15 pass to u_siteK (its chain 0 on ring_clk, 1 to 3 on fh_clkK, 4 to 15 on core_clk), bit
 # 64 is the top's ring_clk chain and bits 65 to 79 its core_clk chains. In this mode they carry no data, so each
 # is timed against its domain's clock with no delay outside. That leaves the whole period for the wire
-# across the block to u_site3, whose chains enter and leave on the west edge.
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_stage.ring_out[7]$_DFF_P_/CLK}] 0 [get_ports {scan_in[0] scan_in[16] scan_in[32] scan_in[48] scan_in[64]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_stage.ring_out[7]$_DFF_P_/CLK}] 0 [get_ports {scan_out[0] scan_out[16] scan_out[32] scan_out[48] scan_out[64]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {buffers[3].u_transport.estimate_out[32]$_DFF_P_/CLK}] 0 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42] scan_in[43] scan_in[44] scan_in[45] scan_in[46] scan_in[47] scan_in[52] scan_in[53] scan_in[54] scan_in[55] scan_in[56] scan_in[57] scan_in[58] scan_in[59] scan_in[60] scan_in[61] scan_in[62] scan_in[63] scan_in[65] scan_in[66] scan_in[67] scan_in[68] scan_in[69] scan_in[70] scan_in[71] scan_in[72] scan_in[73] scan_in[74] scan_in[75] scan_in[76] scan_in[77] scan_in[78] scan_in[79]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {buffers[3].u_transport.estimate_out[32]$_DFF_P_/CLK}] 0 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42] scan_out[43] scan_out[44] scan_out[45] scan_out[46] scan_out[47] scan_out[52] scan_out[53] scan_out[54] scan_out[55] scan_out[56] scan_out[57] scan_out[58] scan_out[59] scan_out[60] scan_out[61] scan_out[62] scan_out[63] scan_out[65] scan_out[66] scan_out[67] scan_out[68] scan_out[69] scan_out[70] scan_out[71] scan_out[72] scan_out[73] scan_out[74] scan_out[75] scan_out[76] scan_out[77] scan_out[78] scan_out[79]}]
-set_input_delay -clock fh_clk0 0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay -clock fh_clk0 0 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay -clock fh_clk1 0 [get_ports {scan_in[17] scan_in[18] scan_in[19]}]
-set_output_delay -clock fh_clk1 0 [get_ports {scan_out[17] scan_out[18] scan_out[19]}]
-set_input_delay -clock fh_clk2 0 [get_ports {scan_in[33] scan_in[34] scan_in[35]}]
-set_output_delay -clock fh_clk2 0 [get_ports {scan_out[33] scan_out[34] scan_out[35]}]
-set_input_delay -clock fh_clk3 0 [get_ports {scan_in[49] scan_in[50] scan_in[51]}]
-set_output_delay -clock fh_clk3 0 [get_ports {scan_out[49] scan_out[50] scan_out[51]}]
+# across the block to u_site3, whose chains enter and leave on the west edge. A maximum of 0 ps came out
+# below the 0 ns budget when counted from the mean clock arrival at SS (run R13), so sign-off reads a
+# maximum of 1 ps, which leaves the block 1 ps less. The flow keeps 0 ps: the layout it gave with 1 ps
+# left the router with 14 spacing violations that it did not clear (run R15), and the scan ports keep
+# over 50 ps of slack either way.
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_stage.reg_address[7]$_DFFE_PP_/CLK}] -max 1 [get_ports {scan_in[0] scan_in[16] scan_in[32] scan_in[48] scan_in[64]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_stage.reg_address[7]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[16] scan_in[32] scan_in[48] scan_in[64]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_stage.reg_address[7]$_DFFE_PP_/CLK}] -max 1 [get_ports {scan_out[0] scan_out[16] scan_out[32] scan_out[48] scan_out[64]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_stage.reg_address[7]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[16] scan_out[32] scan_out[48] scan_out[64]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_out_if.skid_age[4]$_DFFE_PP_/CLK}] -max 1 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42] scan_in[43] scan_in[44] scan_in[45] scan_in[46] scan_in[47] scan_in[52] scan_in[53] scan_in[54] scan_in[55] scan_in[56] scan_in[57] scan_in[58] scan_in[59] scan_in[60] scan_in[61] scan_in[62] scan_in[63] scan_in[65] scan_in[66] scan_in[67] scan_in[68] scan_in[69] scan_in[70] scan_in[71] scan_in[72] scan_in[73] scan_in[74] scan_in[75] scan_in[76] scan_in[77] scan_in[78] scan_in[79]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_out_if.skid_age[4]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42] scan_in[43] scan_in[44] scan_in[45] scan_in[46] scan_in[47] scan_in[52] scan_in[53] scan_in[54] scan_in[55] scan_in[56] scan_in[57] scan_in[58] scan_in[59] scan_in[60] scan_in[61] scan_in[62] scan_in[63] scan_in[65] scan_in[66] scan_in[67] scan_in[68] scan_in[69] scan_in[70] scan_in[71] scan_in[72] scan_in[73] scan_in[74] scan_in[75] scan_in[76] scan_in[77] scan_in[78] scan_in[79]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_out_if.skid_age[4]$_DFFE_PP_/CLK}] -max 1 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42] scan_out[43] scan_out[44] scan_out[45] scan_out[46] scan_out[47] scan_out[52] scan_out[53] scan_out[54] scan_out[55] scan_out[56] scan_out[57] scan_out[58] scan_out[59] scan_out[60] scan_out[61] scan_out[62] scan_out[63] scan_out[65] scan_out[66] scan_out[67] scan_out[68] scan_out[69] scan_out[70] scan_out[71] scan_out[72] scan_out[73] scan_out[74] scan_out[75] scan_out[76] scan_out[77] scan_out[78] scan_out[79]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_out_if.skid_age[4]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42] scan_out[43] scan_out[44] scan_out[45] scan_out[46] scan_out[47] scan_out[52] scan_out[53] scan_out[54] scan_out[55] scan_out[56] scan_out[57] scan_out[58] scan_out[59] scan_out[60] scan_out[61] scan_out[62] scan_out[63] scan_out[65] scan_out[66] scan_out[67] scan_out[68] scan_out[69] scan_out[70] scan_out[71] scan_out[72] scan_out[73] scan_out[74] scan_out[75] scan_out[76] scan_out[77] scan_out[78] scan_out[79]}]
+set_input_delay -clock fh_clk0 -max 1 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay -clock fh_clk0 -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay -clock fh_clk0 -max 1 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay -clock fh_clk0 -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay -clock fh_clk1 -max 1 [get_ports {scan_in[17] scan_in[18] scan_in[19]}]
+set_input_delay -clock fh_clk1 -min 0 [get_ports {scan_in[17] scan_in[18] scan_in[19]}]
+set_output_delay -clock fh_clk1 -max 1 [get_ports {scan_out[17] scan_out[18] scan_out[19]}]
+set_output_delay -clock fh_clk1 -min 0 [get_ports {scan_out[17] scan_out[18] scan_out[19]}]
+set_input_delay -clock fh_clk2 -max 1 [get_ports {scan_in[33] scan_in[34] scan_in[35]}]
+set_input_delay -clock fh_clk2 -min 0 [get_ports {scan_in[33] scan_in[34] scan_in[35]}]
+set_output_delay -clock fh_clk2 -max 1 [get_ports {scan_out[33] scan_out[34] scan_out[35]}]
+set_output_delay -clock fh_clk2 -min 0 [get_ports {scan_out[33] scan_out[34] scan_out[35]}]
+set_input_delay -clock fh_clk3 -max 1 [get_ports {scan_in[49] scan_in[50] scan_in[51]}]
+set_input_delay -clock fh_clk3 -min 0 [get_ports {scan_in[49] scan_in[50] scan_in[51]}]
+set_output_delay -clock fh_clk3 -max 1 [get_ports {scan_out[49] scan_out[50] scan_out[51]}]
+set_output_delay -clock fh_clk3 -min 0 [get_ports {scan_out[49] scan_out[50] scan_out[51]}]
 
 # RESETS
 # Each reset is asynchronous at its port and enters a two-flop synchronizer of its own domain, at the top
