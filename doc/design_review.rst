@@ -121,14 +121,14 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - The scan ports have no outside delay in the functional mode, and ``scan_out[60]`` kept only 1.1 ps of slack there after a wire across the whole top (run R08).
      - minor
      - The specification's limits now time the scan ports in the functional mode at zero outside delay. Flat timing reports their worst slack, so that a long chain net shows before sign-off.
-     - flat timing of run R13 at SS, functional mode: worst scan port slack +77.6 ps (``scan_out[68]``) against the 10 ps asked for
+     - flat timing of run R16 at SS, functional mode: worst scan port slack +80.2 ps (``scan_in[6]``) against the 10 ps asked for
    * - R4-2
      - The top's sustained workload carried the full carrier in three symbols only, so the power figure rested on partial activity.
      - minor
      - The workload carries the full 273-PRB carrier in every symbol of the combined slot and in the DMRS symbols of the slot before it, at 7.5 s of processor time.
-     - top bench run ``workload`` (passes); power of run R13
+     - top bench run ``workload`` (passes); power of run R16 (161.5 mW)
    * - R4-3
      - The top signed off with 5.6 ps of hold at FF (run R11), because the flow's extraction gave long clock nets a quarter of their resistance and its hold repair aimed at optimistic figures.
      - minor
      - The routed stages and the views are extracted by OpenROAD with the kit's via resistances, as at sign-off, and the routed repair aims at 15 ps.
-     - sign-off hold at FF of run R13; the endpoints within 10 ps are listed in its run record
+     - sign-off hold at FF of run R16, +15.1 ps, with no endpoint within 10 ps (run record R14 to R16)
