@@ -68,7 +68,42 @@ proc swap_scan_flops {block} {
         error "$left flops have no scan twin"
     }
     puts "scan swap: $swapped flops"
+    connect_gate_test_enables $block
     return $swapped
+}
+
+# FINE CLOCK GATES
+# Synthesis infers the fine gates with their test enable tied low. Each takes scan_en instead, so that
+# shift runs with every gate open, as the instantiated gates do.
+proc connect_gate_test_enables {block} {
+    set scan_en [[$block findBTerm scan_en] getNet]
+    if {$scan_en eq "NULL"} {
+        error "the scan_en port has no net"
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set se [$inst findITerm SE]
+        set old [$se getNet]
+        if {$old eq $scan_en} continue
+        $se disconnect
+        $se connect $scan_en
+        if {$old ne "NULL"} {
+            remove_dead_driver $old
+        }
+        incr moved
+    }
+    set left 0
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_en} {
+            incr left
+        }
+    }
+    if {$left} {
+        error "$left clock gates have a test enable other than scan_en"
+    }
+    puts "scan: $moved clock gates now take scan_en as their test enable"
+    return $moved
 }
 
 # CLOCK DOMAINS
