@@ -389,6 +389,7 @@ module dpc_top (
 
     sram_256x128 u_sram_even (
       .clk        (top_clk),
+      .test_enable (scan_en),
       .enable     (symbol_enable[0]),
       .write      (symbol_write[0]),
       .address    (symbol_address[0]),
@@ -398,6 +399,7 @@ module dpc_top (
 
     sram_256x128 u_sram_odd (
       .clk        (top_clk),
+      .test_enable (scan_en),
       .enable     (symbol_enable[1]),
       .write      (symbol_write[1]),
       .address    (symbol_address[1]),
@@ -429,6 +431,7 @@ module dpc_top (
 
     sram_256x128 u_sram_estimate (
       .clk        (top_clk),
+      .test_enable (scan_en),
       .enable     (estimate_enable),
       .write      (estimate_write),
       .address    (estimate_address),
