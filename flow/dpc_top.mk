@@ -99,7 +99,7 @@ FLAT_PARTITION_SPEF ?= build/dpc_site/eco.spef
 FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
     FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)
 
-.PHONY: top-flat-timing top-trunk-report
+.PHONY: top-flat-timing top-trunk-report top-trunk-fail-demo
 
 top-flat-timing:
 	@mkdir -p $(FLAT_DIR)
@@ -125,3 +125,10 @@ top-trunk-report:
 	done; done; \
 	tclsh tests/clock/trunk_summary.tcl $(FLAT_DIR)/trunk_summary.rpt $(TRUNK_REPORTS) > $(FLAT_DIR)/trunk_summary.log || status=1; \
 	cat $(FLAT_DIR)/trunk_summary.rpt 2>/dev/null || cat $(FLAT_DIR)/trunk_summary.log; exit $$status
+
+# The report is run on copies of the netlists with one fault each, at SS in the functional mode, and must
+# report each fault that the unchanged netlists don't show. The summary is given two damaged reports.
+top-trunk-fail-demo:
+	python3 tests/clock/fail_demo.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	    --partition-netlist $(FLAT_PARTITION_NETLIST) --partition-spef $(FLAT_PARTITION_SPEF) --router "$(ROUTER)" \
+	    --jobs $(THREADS) --work $(FLAT_DIR)/trunk_demo

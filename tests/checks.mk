@@ -13,6 +13,9 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 # LIMITS
 SLVT_LIMIT = 0.35
 
+# The top's fine gate cases need a top with fine gates.
+GATING_TOP_CASES ?= sram
+
 # PDK VIEWS
 CHECK_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(CHECK_PARTITION_LEF)
@@ -25,9 +28,10 @@ CHECK_SITE_SCAN = --netlist $(CHECK_SITE_NETLIST) --lef $(CHECK_LEFS)
 CHECK_TOP_SCAN = --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_SITE_NETLIST) --lef $(CHECK_TOP_LEFS)
 CHECK_TOP_RESETS = core_clk ring_clk fh_clk0 fh_clk1 fh_clk2 fh_clk3
 
-.PHONY: checks checks-top scan-site scan-top scan-reset-site scan-reset-top gating-site gating-top vt-site vt-top
+.PHONY: checks checks-top scan-site scan-top scan-reset-site scan-reset-top gating-site gating-top vt-site vt-top \
+    gating-fail-demo gating-fail-demo-top
 
-checks: scan-site scan-reset-site gating-site vt-site
+checks: scan-site scan-reset-site gating-site vt-site xprop-site-netlist
 
 checks-top: scan-top scan-reset-top gating-top vt-top
 
@@ -67,13 +71,24 @@ scan-reset-top: scan-top
 	    $(call scan_reset,dpc_top,$(clock),$(CHECK_TOP_SCAN),$(CHECK_SITE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_TOP_DESIGN)))
 
 # GATE COVERAGE
+GATING_SITE = --lef $(CHECK_LEFS) --gate u_core_gate --exempt u_ring_node --first
+GATING_TOP = --lef $(CHECK_TOP_LEFS) --gate u_top_gate --exempt u_ring_master --memory fakeram_256x128
+
 gating-site:
-	python3 tests/gating/gate_coverage.py --netlist $(CHECK_SITE_NETLIST) --lef $(CHECK_LEFS) \
-	    --gate u_core_gate --exempt u_ring_node --first
+	python3 tests/gating/gate_coverage.py --netlist $(CHECK_SITE_NETLIST) $(GATING_SITE)
 
 gating-top:
-	python3 tests/gating/gate_coverage.py --netlist $(CHECK_TOP_NETLIST) --lef $(CHECK_TOP_LEFS) \
-	    --gate u_top_gate --exempt u_ring_master
+	python3 tests/gating/gate_coverage.py --netlist $(CHECK_TOP_NETLIST) $(GATING_TOP)
+
+# The check is run on copies of the netlists with one fault each, and must report exactly that fault.
+# Where the top has no SRAM gates yet, its copies get them in place of the SRAMs' leaf buffers.
+gating-fail-demo:
+	python3 tests/gating/fail_demo.py --netlist $(CHECK_SITE_NETLIST) $(GATING_SITE) --cases fine \
+	    --work $(CHECK_BUILD)/gating_demo/dpc_site
+
+gating-fail-demo-top:
+	python3 tests/gating/fail_demo.py --netlist $(CHECK_TOP_NETLIST) $(GATING_TOP) --cases $(GATING_TOP_CASES) \
+	    --work $(CHECK_BUILD)/gating_demo/dpc_top
 
 # SLVT SHARE
 vt-site:
@@ -82,3 +97,16 @@ vt-site:
 vt-top:
 	python3 tests/vt/slvt_share.py --def $(CHECK_TOP_DEF) --lef $(CHECK_TOP_LEFS) --limit $(SLVT_LIMIT) \
 	    --partition dpc_site $(CHECK_SITE_DEF)
+
+# FOUR-STATE RUN OF THE NETLIST
+# The partition's four-state run, on the netlist in which the fine clock gates stand. The demo holds every
+# fine gate closed, so that flops behind them never see their reset, and must fail.
+.PHONY: xprop-site-netlist xprop-fail-demo
+
+xprop-site-netlist: scan-site
+	tools/xprop.sh dpc_site $(CHECK_BUILD)/dpc_site/cells.v $(CHECK_SITE_NETLIST)
+
+xprop-fail-demo: scan-site
+	python3 tests/xprop/close_gates.py --netlist $(CHECK_SITE_NETLIST) --out $(CHECK_BUILD)/dpc_site/closed_gates.v
+	! tools/xprop.sh dpc_site $(CHECK_BUILD)/dpc_site/cells.v $(CHECK_BUILD)/dpc_site/closed_gates.v
+	@echo "XPROP FAIL DEMO PASS: the four-state run fails with the fine gates closed"

@@ -77,43 +77,99 @@ proc partition_of {name} {
 }
 
 # CLOCK GATES
-# A gate whose enable is tied high is an always-enabled copy. Every other gate is regional, and its enable
-# must come from a register through buffers alone.
+# Gates are classed by their depth on core_clk. The gates nearest the port stand at the trunk taps: a
+# regional gate for the top and one for each partition, and the always-enabled branches beside them.
+# Below a regional gate sit the fine gates, the SRAM gates and the always-enabled copies that balance
+# the ungated sinks. Only a regional gate's enable must come from a register through buffers alone.
+proc gates_above {pin} {
+    set gates {}
+    set driver [driver_of $pin]
+    while {$driver ne "" && ![get_property $driver is_port]} {
+        set cell [get_cells -of_objects $driver]
+        if {[get_property [get_property $cell liberty_cell] is_clock_gate]} {
+            lappend gates [get_full_name $cell]
+            set driver [driver_of [input_of $cell CLK]]
+        } elseif {[is_repeater $cell]} {
+            set driver [driver_of [get_pins -of_objects $cell -filter "direction == input"]]
+        } else {
+            return [list $gates "" [get_full_name $cell]]
+        }
+    }
+    return [list $gates [expr {$driver eq "" ? "" : [get_full_name $driver]}] ""]
+}
+
+proc is_tied_high {pin} {
+    set source [source_through_repeaters $pin]
+    return [expr {$source ne "" && ![get_property $source is_port] &&
+        [get_property [get_property $source liberty_port] function] eq "1"}]
+}
+
 set registers {}
 foreach cell [all_registers -cells] {
     dict set registers [get_full_name $cell] 1
 }
-set enable_registers {}
+set other_clock_gates 0
+set deeper {}
 foreach gate [get_cells -quiet -hierarchical -filter "is_clock_gate" *] {
     set name [get_full_name $gate]
     set gate_cell($name) $gate
-    set enable [input_of $gate ENA]
-    set source [source_through_repeaters $enable]
-    set kind($name) regional
-    if {$source eq ""} {
-        lappend failures "$name: enable has no driver"
-    } elseif {[get_property $source is_port]} {
-        lappend failures "$name: enable comes from port [get_full_name $source]"
+    lassign [gates_above [input_of $gate CLK]] above root blocker
+    if {$blocker ne ""} {
+        lappend failures "$name: clock passes through $blocker"
+        continue
+    }
+    if {$root ne "core_clk"} {
+        incr other_clock_gates
+        continue
+    }
+    set tied($name) [is_tied_high [input_of $gate ENA]]
+    if {[llength $above] == 0} {
+        set kind($name) [expr {$tied($name) ? "always" : "regional"}]
     } else {
-        set source_cell [get_full_name [get_cells -of_objects $source]]
-        set function [get_property [get_property $source liberty_port] function]
-        if {$function eq "1"} {
-            set kind($name) always
-        } elseif {[dict exists $registers $source_cell]} {
-            dict set enable_registers $source_cell $name
-        } else {
-            lappend failures "$name: enable comes from $source_cell, not from a register"
-        }
+        lappend deeper [list $name [lindex $above end]]
     }
 }
+
+foreach entry $deeper {
+    lassign $entry name head
+    if {$kind($head) eq "regional"} {
+        set kind($name) [expr {$tied($name) ? "copy" : "fine"}]
+    } elseif {$tied($name)} {
+        set kind($name) copy
+    } else {
+        set kind($name) misplaced
+        lappend failures "$name: gate with a live enable below always-enabled $head"
+    }
+}
+
 set regional_gates {}
 foreach name [lsort [array names kind]] {
     if {$kind($name) eq "regional"} {
         lappend regional_gates $name
     }
 }
-if {[llength $regional_gates] == 0} {
-    lappend failures "no regional clock gate found"
+foreach region [concat top $partitions] {
+    set found [llength [lsearch -all [lmap name $regional_gates { partition_of $name }] $region]]
+    if {$found != 1} {
+        lappend failures "$region: $found regional gates at a trunk tap, not one"
+    }
+}
+
+set enable_registers {}
+foreach name $regional_gates {
+    set source [source_through_repeaters [input_of $gate_cell($name) ENA]]
+    if {$source eq ""} {
+        lappend failures "$name: enable has no driver"
+    } elseif {[get_property $source is_port]} {
+        lappend failures "$name: enable comes from port [get_full_name $source]"
+    } else {
+        set source_cell [get_full_name [get_cells -of_objects $source]]
+        if {[dict exists $registers $source_cell]} {
+            dict set enable_registers $source_cell $name
+        } else {
+            lappend failures "$name: enable comes from $source_cell, not from a register"
+        }
+    }
 }
 
 # TAPS
@@ -207,6 +263,13 @@ dict for {pin is_sram} $sink_pins {
     set root [lindex $gates end]
     set partition [partition_of $root]
     set cell [get_full_name [get_cells -of_objects $pin]]
+    foreach gate [lrange $gates 0 end-1] {
+        lappend behind($gate) [list $is_sram $arrival]
+    }
+    set nearest [lindex $gates 0]
+    if {$is_sram && [llength $gates] > 1 && [info exists kind($nearest)] && $kind($nearest) in {fine copy}} {
+        set kind($nearest) SRAM
+    }
     if {$is_sram} {
         set region "SRAM clock pins"
     } elseif {[dict exists $enable_registers $cell]} {
@@ -246,6 +309,98 @@ if {$sram_count == 0} {
 set missing_registers [expr {[llength $regional_gates] - [dict size $enable_registers]}]
 if {$missing_registers} {
     lappend failures "$missing_registers regional gates without an enable register of their own"
+}
+
+# GATES BELOW THE REGIONAL GATES
+# Every fine gate and copy must drive a core_clk sink. An SRAM gate is the nearest gate of an SRAM clock
+# pin and takes the place of that SRAM's leaf buffer, so it drives that pin alone. The SRAM pins must
+# arrive no later than in release 1.0, whose latest SRAM pin saw 476.7 ps at SS (runs R14 and R16), and
+# are compared at the 0.1 ps of that figure.
+set sram_limit(SS) 476.7
+set gate_rows {}
+foreach region [concat $partitions top] {
+    foreach class {fine copy SRAM} {
+        set members($region,$class) {}
+    }
+}
+foreach name [lsort [array names kind]] {
+    if {$kind($name) ni {fine copy SRAM}} {
+        continue
+    }
+    if {![info exists behind($name)]} {
+        lappend failures "$name: $kind($name) gate drives no core_clk sink"
+        continue
+    }
+    set pins [llength $behind($name)]
+    set srams [llength [lsearch -all -index 0 $behind($name) 1]]
+    if {$kind($name) eq "SRAM" && ($pins != 1 || $srams != 1)} {
+        lappend failures "$name: SRAM gate drives $srams SRAM clock pins and [expr {$pins - $srams}] flops"
+    }
+    set output [get_pins -of_objects $gate_cell($name) -filter "direction == output"]
+    set out_arrival [get_property $output arrival_max_rise]
+    set in_arrival [get_property [input_of $gate_cell($name) CLK] arrival_max_rise]
+    if {![string is double -strict $out_arrival] || abs($out_arrival) > 1e6 || ![string is double -strict $in_arrival]} {
+        lappend failures "$name: no core_clk arrival at the gate"
+        continue
+    }
+    lappend members([partition_of $name],$kind($name)) [list $name $out_arrival [expr {$out_arrival - $in_arrival}]]
+}
+
+proc figure {value} {
+    return [expr {$value eq "-" ? "-" : [format %.1f $value]}]
+}
+
+set class_names {fine "fine gates" copy "always-enabled copies" SRAM "SRAM gates"}
+foreach region [concat $partitions top] {
+    foreach class {fine copy SRAM} {
+        if {$class eq "SRAM" && $region ne "top" && [llength $members($region,$class)] == 0} {
+            continue
+        }
+        set gates $members($region,$class)
+        set pins {}
+        foreach gate $gates {
+            foreach sample $behind([lindex $gate 0]) {
+                lappend pins [lindex $sample 1]
+            }
+        }
+        # The SRAM row judges every SRAM clock pin, gated or not.
+        if {$class eq "SRAM"} {
+            set pins [lmap sample $sinks(SRAM clock pins) { lindex $sample 0 }]
+        }
+        set out_least -
+        set out_most -
+        set stage -
+        set least -
+        set mean -
+        set most -
+        if {[llength $gates]} {
+            set out_least [tcl::mathfunc::min {*}[lmap gate $gates { lindex $gate 1 }]]
+            set out_most [tcl::mathfunc::max {*}[lmap gate $gates { lindex $gate 1 }]]
+            set stage [tcl::mathfunc::max {*}[lmap gate $gates { lindex $gate 2 }]]
+        }
+        if {[llength $pins]} {
+            set least [tcl::mathfunc::min {*}$pins]
+            set mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+            set most [tcl::mathfunc::max {*}$pins]
+        }
+        set limit -
+        set mark -
+        if {$class eq "SRAM" && [info exists sram_limit($corner)]} {
+            set limit $sram_limit($corner)
+            if {$most eq "-"} {
+                set mark FAIL
+                lappend failures "$region SRAM gates: no SRAM clock pin"
+            } elseif {[format %.1f $most] <= $limit} {
+                set mark PASS
+            } else {
+                set mark FAIL
+                lappend failures [format "%s SRAM gates: SRAM clock pin at %.1f ps, later than %.1f" $region $most $limit]
+            }
+        }
+        lappend gate_rows [format "%-30s %6d %6d %7s %7s %7s %7s %7s %7s %7s %-4s" \
+            "$region [dict get $class_names $class]" [llength $gates] [llength $pins] [figure $out_least] [figure $out_most] \
+            [figure $stage] [figure $least] [figure $mean] [figure $most] [figure $limit] $mark]
+    }
 }
 
 # FIGURES
@@ -320,6 +475,18 @@ puts $file "Figures in ps are late rising clock arrivals at the sinks, with the 
 puts $file "uncertainty or CRPR. The trunk ends at the tap, the load on the net that feeds a regional gate where"
 puts $file "the sink's path leaves it. Gate and tree is the rest of the insertion delay. Each verdict compares"
 puts $file "the figure to its left with the limit in the heading."
+puts $file ""
+puts $file [format "%-30s %6s %6s %-15s %7s %-23s %s" "" "" "" "   gate output" "stage" "     behind the gates" "  SRAM limit"]
+puts $file [format "%-30s %6s %6s %7s %7s %7s %7s %7s %7s %7s %-4s" class gates pins least most most least mean most limit ""]
+foreach row $gate_rows {
+    puts $file [string trimright $row]
+}
+puts $file ""
+puts $file "Gate output is the late arrival at the outputs of the gates of the class, stage the largest delay from"
+puts $file "a gate's clock input to its output. Behind the gates are the sinks that any gate of the class clocks."
+puts $file "The SRAM row takes every SRAM clock pin and compares the latest with its limit, which is set at SS only."
+puts $file "[llength $regional_gates] regional gates: [join $regional_gates { }]"
+puts $file "$other_clock_gates clock gates on other clocks are not part of the trunk plan."
 puts $file ""
 puts $file [format "%-24s %s" region "gates nearest the trunk, and taps"]
 foreach region $region_names {

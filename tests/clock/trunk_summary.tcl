@@ -11,7 +11,10 @@ set number {(-?[0-9]+\.[0-9])}
 set verdict {(PASS|FAIL)}
 set region_pattern "^(.+?) +(\[0-9\]+) +$number +$number +$number +$verdict +$number +(\[0-9\]+) +$verdict"
 set split_pattern " +$number +$verdict +$number +$number +(PASS|FAIL|-)\$"
+set figure {(-?[0-9]+\.[0-9]|-)}
+set gate_pattern "^(.+?) +(\[0-9\]+) +(\[0-9\]+) +$figure +$figure +$figure +$figure +$figure +$figure +$figure +(PASS|FAIL|-)\$"
 set regions {}
+set classes {}
 set columns {}
 foreach path $reports {
     if {[catch {open $path} file]} {
@@ -37,6 +40,23 @@ foreach path $reports {
         if {$section eq "head"} {
             if {[regexp {^region +pins } $line]} {
                 set section table
+            }
+            continue
+        }
+        if {$section eq "tail" && [regexp {^class +gates +pins } $line]} {
+            set section gates
+            continue
+        }
+        if {$section eq "gates"} {
+            if {$line eq ""} {
+                set section end
+            } elseif {[regexp $gate_pattern $line -> class gates pins out_least out_most stage least mean most limit mark]} {
+                set gate_figures($column,$class) [list $gates $pins $out_most $stage $most $mark]
+                if {$class ni $classes} {
+                    lappend classes $class
+                }
+            } else {
+                lappend failures "$path: gate table line not understood: $line"
             }
             continue
         }
@@ -69,8 +89,8 @@ foreach path $reports {
             set status($column) $result
         }
     }
-    if {$section ne "tail"} {
-        lappend failures "$path: no complete table"
+    if {$section ne "end"} {
+        lappend failures "$path: no complete region and gate tables"
     }
     if {$status($column) eq ""} {
         lappend failures "$path: no result line"
@@ -124,8 +144,43 @@ foreach region $regions {
     puts $file $line
 }
 puts $file ""
+
+# GATES BELOW THE REGIONAL GATES
+set heading [format "%-30s" ""]
+set names [format "%-30s" class]
+foreach column $columns {
+    append heading [format " %-27s" $column]
+    append names [format " %5s %5s %7s %7s" gates pins output sinks]
+}
+append names [format " %-4s" result]
+puts $file $heading
+puts $file $names
+foreach class $classes {
+    set line [format "%-30s" $class]
+    set result -
+    foreach column $columns {
+        if {![info exists gate_figures($column,$class)]} {
+            append line [format " %5s %5s %7s %7s" - - - -]
+            set result FAIL
+            lappend failures "$column: no gate row for $class"
+            continue
+        }
+        lassign $gate_figures($column,$class) gates pins out_most stage most mark
+        append line [format " %5s %5s %7s %7s" $gates $pins $out_most $most]
+        if {$mark eq "FAIL"} {
+            set result FAIL
+        } elseif {$mark eq "PASS" && $result ne "FAIL"} {
+            set result PASS
+        }
+    }
+    append line [format " %-4s" $result]
+    puts $file [string trimright $line]
+}
+puts $file ""
 puts $file "Figures in ps from each report. Most is the largest insertion delay of the region, and the result"
-puts $file "fails where any report fails one of its figures."
+puts $file "fails where any report fails one of its figures. In the gate table, output is the latest arrival at"
+puts $file "the outputs of the class's gates and sinks the latest arrival at the pins behind them, and the result"
+puts $file "is that of the reports that judge the class."
 puts $file ""
 foreach failure $failures {
     puts $file "FAIL $failure"
