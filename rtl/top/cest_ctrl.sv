@@ -20,7 +20,9 @@ module cest_ctrl (
   // combining read, answered in the next cycle
   input  logic         read,
   input  logic [7:0]   read_address,
-  input  logic [4:0]   read_slot,           // slot of the word whose estimates are read
+  input  logic         read_direct,         // the read is for a direct word, else for a refill
+  input  logic [4:0]   read_slot_direct,    // slot of the word whose estimates are read
+  input  logic [4:0]   read_slot_refill,
   output logic [127:0] read_data,
   output logic         read_stale,          // the bank already holds a newer slot
 
@@ -119,9 +121,8 @@ module cest_ctrl (
   logic [1:0][4:0] bank_slot;
   logic [1:0]      owner_taken;
   logic [1:0][4:0] owner_slot;
-  logic            read_bank;
-  logic [5:0]      owner_difference;
-  logic [4:0]      owner_distance;
+  logic [1:0][4:0] candidate_slot;
+  logic [1:0]      candidate_stale;
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -142,13 +143,25 @@ module cest_ctrl (
     end
   end
 
-  assign read_bank = read_address[7];
-  assign owner_difference = {1'b0, owner_slot[read_bank]} - {1'b0, read_slot};
-  assign owner_distance = owner_difference[5] ? owner_difference[4:0] + 5'd20 : owner_difference[4:0];
+  // The comparison is made for both possible reads, and the late choice between a direct word and a
+  // refill only selects the result. Slot n reads bank (n - 1) mod 2.
+  assign candidate_slot[0] = read_slot_direct;
+  assign candidate_slot[1] = read_slot_refill;
+
+  for (genvar r = 0; r < 2; r++) begin : candidate
+    logic       bank;
+    logic [5:0] difference;
+    logic [4:0] distance;
+
+    assign bank = !candidate_slot[r][0];
+    assign difference = {1'b0, owner_slot[bank]} - {1'b0, candidate_slot[r]};
+    assign distance = difference[5] ? difference[4:0] + 5'd20 : difference[4:0];
+    assign candidate_stale[r] = owner_taken[bank] && distance <= 5'd8;
+  end
 
   always_ff @(posedge clk) begin
     if (read) begin
-      read_stale <= owner_taken[read_bank] && owner_distance <= 5'd8;
+      read_stale <= read_direct ? candidate_stale[0] : candidate_stale[1];
     end
   end
 

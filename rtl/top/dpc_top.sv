@@ -352,7 +352,9 @@ module dpc_top (
     logic [127:0]       estimate_read_data;
     logic               estimate_read;
     logic [7:0]         estimate_read_address;
-    logic [4:0]         estimate_read_slot;
+    logic               estimate_read_direct;
+    logic [4:0]         estimate_read_slot_direct;
+    logic [4:0]         estimate_read_slot_refill;
     logic               estimate_stale;
     logic [127:0]       estimate;
     logic               word_valid;
@@ -378,7 +380,9 @@ module dpc_top (
       .sram_read_data   (symbol_read_data),
       .estimate_read    (estimate_read),
       .estimate_address (estimate_read_address),
-      .estimate_slot    (estimate_read_slot),
+      .estimate_direct      (estimate_read_direct),
+      .estimate_slot_direct (estimate_read_slot_direct),
+      .estimate_slot_refill (estimate_read_slot_refill),
       .word_valid       (word_valid),
       .word             (word),
       .word_tag         (word_tag),
@@ -422,7 +426,9 @@ module dpc_top (
       .sram_read_data  (estimate_read_data),
       .read            (estimate_read),
       .read_address    (estimate_read_address),
-      .read_slot       (estimate_read_slot),
+      .read_direct      (estimate_read_direct),
+      .read_slot_direct (estimate_read_slot_direct),
+      .read_slot_refill (estimate_read_slot_refill),
       .read_data       (estimate),
       .read_stale      (estimate_stale),
       .ready_valid     (ready_valid[k]),

@@ -21,7 +21,9 @@ module sbuf_ctrl (
   // estimate read for the word sent to the centre, answered in the next cycle
   output logic               estimate_read,
   output logic [7:0]         estimate_address,
-  output logic [4:0]         estimate_slot,
+  output logic               estimate_direct,
+  output logic [4:0]         estimate_slot_direct,
+  output logic [4:0]         estimate_slot_refill,
 
   // word to the centre and the notice that the centre used it
   output logic               word_valid,
@@ -242,7 +244,9 @@ module sbuf_ctrl (
   assign estimate_read = direct_now || refill_now;
   assign estimate_address = direct_now ? {!first_slot[0], first_group}
                                        : {!record_slot[record_head][0], head_group};
-  assign estimate_slot = direct_now ? first_slot : record_slot[record_head];
+  assign estimate_direct = direct_now;
+  assign estimate_slot_direct = first_slot;
+  assign estimate_slot_refill = record_slot[record_head];
 
   // WRITE BUFFER AND SRAM PORTS
   // Words complete at most once in 12 cycles, so one buffer serves both SRAMs.
