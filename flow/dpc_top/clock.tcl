@@ -50,6 +50,7 @@ set centre [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 set partitions {}
 set sram_top 0
 set srams {}
+set sram_gate_names {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {$master_name eq "dpc_site"} {
@@ -73,18 +74,28 @@ set second_y [expr {$trunk_y - 4 * $row_height}]
 puts [format "trunk: rows at %.3f and %.3f um, SRAM band to %.3f um, partitions from %.3f um" \
     $trunk_y $second_y $sram_top $partition_bottom]
 
-# SRAM CLOCK PINS
-# The SRAMs leave the top gate's net for the tree and join the leaf net of the nearest register after it.
-# Left in, they would get a macro tree of their own, clocked well ahead of the registers around them.
+# SRAM CLOCK GATES
+# Each SRAM's gate leaves the top gate's net for the tree and later joins the net that feeds the leaf
+# buffer of the nearest register, in that buffer's place. Left in, the gates would get a tree of their
+# own, clocked well ahead of the registers around them.
 set core_port_net [[$block findBTerm core_clk] getNet]
 set top_gate [find_icg u_top_gate]
 set top_clock_net [[$top_gate findITerm GCLK] getNet]
 foreach sram $srams {
-    set iterm [$sram findITerm clk]
+    set gate [$block findInst [file rootname [$sram getName]].u_gate.u_icg]
+    if {$gate eq "NULL"} {
+        error "[$sram getName]: no clock gate in its wrapper"
+    }
+    if {[[$gate findITerm GCLK] getNet] ne [[$sram findITerm clk] getNet]} {
+        error "[$sram getName]: clock pin is not driven by its gate [$gate getName]"
+    }
+    set iterm [$gate findITerm CLK]
     if {[$iterm getNet] ne $top_clock_net} {
-        error "[$sram getName]: clock pin is not behind the top gate"
+        error "[$gate getName]: clock pin is not behind the top gate"
     }
     $iterm disconnect
+    set sram_gate([$sram getName]) $gate
+    lappend sram_gate_names [$gate getName]
 }
 
 # CORE_CLK TRUNK
@@ -287,6 +298,29 @@ proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
 
+# Register clock pins at the end of a net, through the tree's buffers and the fine gates
+proc register_pins {net limit} {
+    set pins {}
+    set frontier [list $net]
+    while {[llength $frontier] > 0 && [llength $pins] < $limit} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master_name [[$inst getMaster] getName]
+                if {[string match SDFH* $master_name] || [string match DFF* $master_name]} {
+                    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+                } elseif {[regexp {^(BUF|ICG)} $master_name] && [[$iterm getMTerm] getName] in {A CLK}} {
+                    lappend next [[$inst findITerm [expr {[string match ICG* $master_name] ? "GCLK" : "Y"}]] getNet]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [lrange $pins 0 [expr {$limit - 1}]]
+}
+
 proc mean_arrival {pins offset} {
     set total 0.0
     foreach pin $pins {
@@ -347,9 +381,10 @@ proc delay_branch {load_pin measure offset target {limit_pin ""} {limit 0}} {
 # Registers behind the top gate, by tap
 set latest 0.0
 foreach {name x} $seeds {
-    set sample($name) [lmap iterm [lrange $members($name) 0 $balance_sample] {
-        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-    }]
+    set sample($name) [register_pins [$block findNet leaf_${name}_clock] $balance_sample]
+    if {[llength $sample($name)] == 0} {
+        error "no register behind tap $name"
+    }
     set latest [expr {max($latest, [mean_arrival $sample($name) 0])}]
 }
 foreach {name x} $seeds {
@@ -381,9 +416,9 @@ dict for {prefix net} $enable_nets {
 }
 
 # SRAM CLOCKS
-# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the leaf buffer
-# of its nearest register. Hung straight on that register's leaf net, two SRAMs and their wire made that
-# leaf 75 ps later than the rest of its tree.
+# Each SRAM's gate takes the place of a leaf buffer of its own beside the clock pin, fed from the net that
+# feeds the leaf buffer of its nearest register. It is sized like that buffer by its delay and slew at
+# the pin, so the SRAM is clocked no later than a buffer would clock it.
 set leaf_points {}
 foreach name $gated_names {
     set inst [$block findInst $name]
@@ -412,15 +447,54 @@ foreach sram $srams {
     if {$leaf_buffer eq "" || [$leaf_buffer findITerm A] eq "NULL"} {
         error "[$sram getName]: the leaf net [$best getName] has no buffer driving it"
     }
-    regsub -all {[^A-Za-z0-9_]} [$sram getName] _ name
-    set net [make_net ${name}_clock]
+    set gate $sram_gate([$sram getName])
     set box [$sram getBBox]
     set side [expr {[$pin xMin] > ([$box xMin] + [$box xMax]) / 2 ? 1.0 : -1.0}]
-    clock_buffer ${name}_clock_buffer [[$leaf_buffer getMaster] getName] [expr {[microns [$pin xMin]] + $side}] \
-        [microns [$pin yMin]] [[$leaf_buffer findITerm A] getNet] $net
-    $clock_pin connect $net
-    puts [format "%s: own leaf buffer beside %s, its register %.1f um away" [$sram getName] [$leaf_buffer getName] \
-        [microns $best_distance]]
+    place_near $gate [expr {[microns [$pin xMin]] + $side}] [microns [$pin yMin]]
+    [$gate findITerm CLK] connect [[$leaf_buffer findITerm A] getNet]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    set sram_leaf([$sram getName]) $leaf_buffer
+    puts [format "%s: gate beside the clock pin, fed as %s, its register %.1f um away" [$sram getName] \
+        [$leaf_buffer getName] [microns $best_distance]]
+}
+
+# Gate sizes, smallest first. A gate is slower than a buffer of its drive, so each gate may also be fed one
+# tree level higher. It takes the first feed and size that clock its SRAM no later than its leaf buffer
+# clocks the registers, with a sharp edge.
+estimate_parasitics -placement
+foreach sram $srams {
+    set gate $sram_gate([$sram getName])
+    set leaf_buffer $sram_leaf([$sram getName])
+    set target [arrival [$leaf_buffer getName]/Y]
+    set feeds [list [[$leaf_buffer findITerm A] getNet]]
+    foreach iterm [[lindex $feeds 0] getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend feeds [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    set sram_pin [$sram getName]/clk
+    set chosen ""
+    foreach feed $feeds {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $feed
+        foreach master $sram_gate_cells {
+            $gate swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set late [expr {[arrival $sram_pin] - $target}]
+            set slew [get_property [get_pins $sram_pin] slew_max_rise]
+            if {$late <= $sram_gate_late && $slew <= $sram_gate_slew} {
+                set chosen $master
+                break
+            }
+        }
+        if {$chosen ne ""} break
+    }
+    if {$chosen eq ""} {
+        error [format "%s: no gate size clocks it within %.1f ps of its leaf (%.1f ps late, %.1f ps slew)" \
+            [$sram getName] $sram_gate_late $late $slew]
+    }
+    puts [format "%s: %s fed from %s, %.1f ps after its leaf buffer, %.1f ps slew" [$sram getName] $chosen \
+        [[[$gate findITerm CLK] getNet] getName] $late $slew]
 }
 
 detailed_placement

@@ -103,6 +103,12 @@ set trunk_limit 215
 set balance_step 15
 set balance_limit 16
 set balance_sample 300
+
+# SRAM clock gates, smallest first, with how late after its leaf buffer and at what slew each may clock
+# its SRAM's pin
+set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set sram_gate_late 5
+set sram_gate_slew 60
 set hold_margin 10
 
 # ROUTED ECO
