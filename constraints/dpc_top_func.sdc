@@ -74,13 +74,11 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 # SCAN PORTS
 # Bits 16K to 16K+15 pass to u_siteK (its chain 0 on ring_clk, 1 to 3 on fh_clkK, 4 to 15 on core_clk), bit
 # 64 is the top's ring_clk chain and bits 65 to 79 its core_clk chains. In this mode they carry no data, so each
-# is timed against its domain's clock with no delay outside. That leaves the whole period for the wire
-# across the block to u_site3, whose chains enter and leave on the west edge. A maximum of 0 ps came out
-# below the 0 ns budget when counted from the mean clock arrival at SS (run R13), so sign-off reads a
-# maximum of 1 ps, which leaves the block 1 ps less. The flow keeps 0 ps: the layout it gave with 1 ps
-# left the router with 14 spacing violations that it did not clear (run R15), and the scan ports keep
-# over 50 ps of slack either way.
-set scan_max [expr {[info exists ::flow_scan_en_free] ? 0 : 1}]
+# is timed against its domain's clock with almost no delay outside. That leaves nearly the whole period for
+# the wire across the block to u_site3, whose chains enter and leave on the west edge. The maximum is 1 ps
+# rather than 0, because a maximum of 0 ps came out below the 0 ns budget when counted from the mean clock
+# arrival at SS (run R13).
+set scan_max 1
 set ring_scan_bits {0 16 32 48 64}
 set core_scan_bits {}
 foreach base {0 16 32 48} {

@@ -250,8 +250,49 @@ set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
 
 # TAPS
-tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $tap_halo_x -halo_width_y $tap_halo_y
+# The row cut drops a band of fewer than four rows between a macro and the core edge, which took the
+# port strip above the partitions and sent their port buffers into the channel corners. Rows clear of
+# every macro and its halo are put back whole before the end caps and taps go in.
+set clear_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set clear 1
+    foreach inst [concat $partitions $srams] {
+        set macro [$inst getBBox]
+        if {[$box yMax] > [$macro yMin] - $tap_halo_y * $dbu && [$box yMin] < [$macro yMax] + $tap_halo_y * $dbu} {
+            set clear 0
+            break
+        }
+    }
+    if {$clear} {
+        lappend clear_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] [$row getSiteCount] [$row getSpacing]]
+    }
+}
+
+cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $tap_halo_x -halo_width_y $tap_halo_y
+
+set restored 0
+foreach clear $clear_rows {
+    lassign $clear name site origin_x origin_y orient sites spacing
+    set pieces {}
+    foreach row [$block getRows] {
+        if {[lindex [$row getOrigin] 1] == $origin_y} {
+            lappend pieces $row
+        }
+    }
+    if {[llength $pieces] == 1 && [[lindex $pieces 0] getSiteCount] == $sites} {
+        continue
+    }
+    foreach row $pieces {
+        odb::dbRow_destroy $row
+    }
+    odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $spacing
+    incr restored
+}
+puts "taps: $restored rows put back whole after the row cut"
+
+place_endcaps -left_edge TAPCELL_ASAP7_75t_R -right_edge TAPCELL_ASAP7_75t_R
+place_tapcells -master TAPCELL_ASAP7_75t_R -distance $tap_distance
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
