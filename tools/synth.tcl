@@ -56,11 +56,13 @@ set ::flow_scan_en_free 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # FINE CLOCK GATES
-# Register groups of eight bits or more that share an enable get a clock gate of the kit below their
-# region's gate, up to 64 bits behind one gate; the layout builds the tree behind each. The ring node and
-# the ring master, which holds the gate enable registers, stay on their always-enabled branches.
-set gate_except [dict get {dpc_site {u_ring_node.*} dpc_top {u_ring_master.*}} $top]
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 64 -except $gate_except
+# Register groups of eight bits or more that share an enable get a clock gate of the kit below the
+# partition's gate, up to 64 bits behind one gate, and the layout builds the tree behind each. The ring
+# node stays on its always-enabled branch. The top builds its trees net by net below its own trunk, where
+# the tree builder does not balance gated branches against the rest, so its registers keep their enables.
+if {$top eq "dpc_site"} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 64 -except {u_ring_node.*}
+}
 
 # SYNTHESIS
 synthesize -stages $out/stages
