@@ -321,6 +321,36 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# PORT STRIP
+# Over the port strip above each partition the M5 straps are stubs of two rows, whose ends stand 0.18 um
+# above the partition's pins. Wires into those pins then broke spacing to the stubs, and the router did
+# not clear it. The stubs and their vias go; the strip's rails are fed from the straps in the channels.
+set removed 0
+set die_top [[$block getDieArea] yMax]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                set top_layer [[$via getTopLayer] getName]
+            } else {
+                set top_layer [[$sbox getTechLayer] getName]
+            }
+            if {$top_layer ni {M3 M4 M5}} continue
+            foreach inst $partitions {
+                set macro [$inst getBBox]
+                if {[$sbox xMin] >= [$macro xMin] && [$sbox xMax] <= [$macro xMax] && [$sbox yMin] >= [$macro yMax] \
+                        && [$sbox yMax] <= $die_top} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "power grid: $removed strap and via shapes taken out of the port strip"
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # HOLD BUFFER ROOM
