@@ -295,6 +295,13 @@ The top's ``core_clk`` has five regional gates: one at each partition's ``core_c
 
 Every ``core_clk`` flop of a region is behind its gate, except the ring node's, which sits on an always-enabled copy of the gate cell. ``site_ctrl`` is behind the top gate. The gate enable registers themselves sit on always-enabled copies beside each partition's pin.
 
+Below the regional gates there are two more kinds of gate, both the kit's integrated clock gate with ``scan_en`` as test enable, so that shift runs with every gate open:
+
+- Fine gates, in the partition only. Synthesis gives each group of 8 to 64 flops that share an enable a gate of its own, below the partition's gate and outside the ring node. Synthesis derives a group's enable from the flops' own next-state logic, so the gate opens in every cycle in which one of them can change, synchronous resets and restarts included, and a gated flop still clears in the cycle that a site disable, a core reset or an ingress restart asks for. The equivalence check of the netlist against the RTL proves it. The top's registers keep their enables (see Power).
+- SRAM gates, one in each SRAM's wrapper. Its enable is the SRAM's chip enable, so the SRAM sees a clock edge only in a cycle that reads or writes it.
+
+The requirement that a gate's enable is a registered output of ``ring_master`` binds the five regional gates. A fine gate's enable is logic of its own unit, and an SRAM gate's is the access request.
+
 Ring crossing
 -------------
 
@@ -367,9 +374,9 @@ Routing stops at M6 in the partition and at M7 at the top. The partition's grid 
 Clock plan
 ----------
 
-``core_clk`` enters at the south midpoint and drives an H-shaped trunk along the length on M6 and M7, routed with a non-default rule of double spacing and 0.16 um width (the kit's width table has no double width). The trunk has equal wire to the four partition taps, one at each partition's ``core_clk`` pin (south edge, centre), and a fifth tap at its centre point for the top gate. The top gate's output runs on a second trunk, laid beside the first, to local trees at each SRAM group and at the centre. The SRAM clock pins join these trees after they are built, each through a leaf buffer of its own beside the pin.
+``core_clk`` enters at the south midpoint and drives an H-shaped trunk along the length on M6 and M7, routed with a non-default rule of double spacing and 0.16 um width (the kit's width table has no double width). The trunk has equal wire to the four partition taps, one at each partition's ``core_clk`` pin (south edge, centre), and a fifth tap at its centre point for the top gate. The top gate's output runs on a second trunk, laid beside the first, to local trees at each SRAM group and at the centre. The SRAM clock pins join these trees after they are built, each through its SRAM gate, which stands beside the pin in the place of a leaf buffer.
 
-Inside the partition the pin drives the partition's gate directly, so the gate is the first cell on the net. Beside it an always-enabled copy of the gate cell, behind the tree's buffers, clocks the ring node's ``core_clk`` registers, so that they are balanced with the gated flops. The five gate enable registers of ``ring_master`` sit on always-enabled branches beside their gates, four at the partitions' pins and one at the top gate. Each is balanced to the registers behind the top gate, which launch the long paths into it.
+Inside the partition the pin drives the partition's gate directly, so the gate is the first cell on the net. Beside it an always-enabled copy of the gate cell, behind the tree's buffers, clocks the ring node's ``core_clk`` registers, so that they are balanced with the gated flops. Below the partition's gate the tree builder builds one tree over the fine gates and the ungated flops, and balances the branches behind the fine gates against the rest, so the sinks below a regional gate do not all pass the same number of gates. The trunk plan report shows the balance per region at SS and FF. The five gate enable registers of ``ring_master`` sit on always-enabled branches beside their gates, four at the partitions' pins and one at the top gate. Each is balanced to the registers behind the top gate, which launch the long paths into it.
 
 .. list-table::
    :header-rows: 1
@@ -380,12 +387,20 @@ Inside the partition the pin drives the partition's gate directly, so the gate i
      - 250
    * - partition gate and tree
      - 300
+   * - of which the regional gate
+     - 40
+   * - of which a fine gate
+     - 70
+   * - of which the tree's buffers
+     - 190
    * - spare
      - 50
    * - insertion delay
      - 600
    * - skew block-wide, within a partition
      - 100, 80
+
+The partition's 300 ps of gate and tree now hold a fine-gate stage. Release 1.0 spent 208.7 ps there at SS (run R13), with the regional gate at the pin and about 170 ps of buffers. A fine gate drives at most 64 flops, so its own tree is one or two buffers, and the gate itself (ICGx1 of the kit with its tree's input as load) takes 30 to 70 ps at SS. The fine stage therefore gets 70 ps, and the tree's buffers keep 190 ps, as in 1.0 with some margin. The ungated branches are delayed by the tree builder to match. An SRAM gate replaces a buffer of the top's tree and so adds no stage, and its delay must not exceed that buffer's.
 
 The enable of each gate is registered in the top and captured by the gate's latch earlier than the gated flops see the clock. The hop from the enable register to the gate leaves about 430 ps (888.9 less 27 of uncertainty, 300 of skew, 42 of gate setup, 60 of clock-to-output and 30 of OCV) for a few micrometres of wire. The trunk plan report gives the insertion delay and skew of each region at SS and FF from flat timing.
 
@@ -519,6 +534,94 @@ Insertion delay and skew per region in run R13, from the trunk plan report. Figu
 A partition's row covers its gated flops and its ring node, with the worse of the two in the trunk and tree columns. Every partition is inside its budgets at both corners, with at most 239.5 ps of trunk against 250, 208.7 ps of gate and tree against 300 and 7.4 ps of skew against 80. The latest sink of the block, an SRAM clock pin, sees 490.7 ps against the 600 ps insertion limit, which leaves 109.3 ps where the plan kept 50, and the block-wide skew is 77.0 ps against 100.
 
 The top's regions do not follow the partition's split. Their trunk ends at the centre tap after 105.7 ps, and their gate and tree takes the rest, up to 377.3 ps behind the top gate and 385.0 ps at the SRAM clock pins. The plan gives the top no gate and tree budget of its own, and these paths stay within the insertion limit. The spread behind the top gate (69.3 ps) is most of the block-wide skew.
+
+Power
+-----
+
+Power is judged by the sign-off's power check on each level's sustained workload (the bench run ``workload``): the routed netlist runs the workload, every pin's activity is annotated, and the power is computed at TT with the extracted parasitics. The top counts each partition at its own run's figure and each SRAM at 3 mW plus the view's clock-pin energy. The view has a typical corner only and charges 1.345 pJ at every clock edge, read or not, so SRAM figures are estimates.
+
+Release 1.0 had no clock gate below the five regional gates. The partition took 16.16 mW (run R14), of which 8.47 mW in flip-flops, 3.39 mW in the clock tree, 4.30 mW in logic and 0.07 mW in leakage. About 5,000 of its 6,733 flops were enable flops built as a feedback multiplexer and clocked every cycle, though the partition takes one RE every 3 cycles and the correlator and loop work only in the two DMRS symbols of 14. The top took 161.5 mW (run R16): its own cells 23.1 mW, the four partitions 64.6 mW and the twelve SRAMs 73.8 mW.
+
+Release 1.1 targets, on the same workloads and with every requirement kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0
+     - Target
+   * - ``dpc_site``
+     - 16.16 mW
+     - at most 12.9 mW (20% less)
+   * - ``dpc_top``, its own cells and the four partitions
+     - 87.7 mW
+     - at most 70 mW (20% less)
+   * - ``dpc_top``, the SRAMs and the total
+     - 73.8 mW, 161.5 mW
+     - reported as estimates
+
+Gating plan
+~~~~~~~~~~~
+
+The gating plan comes from the activity of the partition's workload. Synthesis groups the registers by shared enable and gives each group of 8 to 64 flops a fine gate. The table gives the groups per unit, measured on the first gated partition (run R18): the enable duty is the static probability of the gate's enable on the workload, and the expected saving is the group's flop power in release 1.0 times one less the duty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Behind fine gates
+     - Gates
+     - Enable duty
+     - Expected saving (mW)
+   * - ``dmrs_corr``
+     - 2,777
+     - 2,544
+     - 40
+     - 0.024 and below
+     - 3.44
+   * - ``fh_ingress`` (``fh_clk``)
+     - 1,369
+     - 1,314
+     - 30
+     - 0.03 for the FIFO's entries, up to 0.33
+     - 0.62
+   * - ``derotator``
+     - 769
+     - 288
+     - 8
+     - up to 0.33
+     - 0.35
+   * - ``chan_est``
+     - 466
+     - 236
+     - 6
+     - up to 0.33
+     - 0.31
+   * - ``freq_loop`` and ``dmrs_pilot``
+     - 989
+     - 223
+     - 7
+     - 0.01 and below
+     - 0.31
+   * - ``ring_node``
+     - 363
+     - none
+     - none
+     - always enabled
+     - 
+   * - partition
+     - 6,733
+     - 4,605 (68%)
+     - 91
+     - 85 gates below 0.1, 6 from 0.1 to 0.5
+     - 5.03
+
+The flops left ungated are single bits and small groups, registers whose value changes every cycle (pipelines of the derotator and loop), the ring node, and the synchronizers. The ingress FIFO's storage sits on ``fh_clk``, below no regional gate, and takes fine gates of its own.
+
+The top's registers keep their enables. The top builds its trees net by net below its own trunk, and the tree builder does not balance gated branches against the rest there: with fine gates the top's first layout clocked the gated flops at 474 to 687 ps and the others at 415 to 490 ps (run R19). The partitions alone meet the top's target.
+
+Each SRAM gets a gate in its wrapper, enabled by its access. On the release 1.0 workload the symbol SRAMs are accessed in 4 to 8% of cycles and the estimate SRAMs in 8%, so the gates remove about 33.5 mW of the view's clock-pin energy from the SRAM estimate. That figure is a property of the view, not of the design.
 
 Modes
 -----
