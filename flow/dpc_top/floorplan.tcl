@@ -323,10 +323,31 @@ pdngen
 
 # PORT STRIP
 # Over the port strip above each partition the M5 straps are stubs of two rows, whose ends stand 0.18 um
-# above the partition's pins. Wires into those pins then broke spacing to the stubs, and the router did
-# not clear it. The stubs and their vias go; the strip's rails are fed from the straps in the channels.
-set removed 0
+# above the partition's pins. Wires into those pins broke spacing to the stubs, and the router did not
+# clear it (run R21). The stubs within 0.5 um of a pin along the edge go with their vias. The rest stay,
+# because the strip's rails carry the port buffers and the fronthaul clock roots, and fed from the channels
+# alone their drop reached 1.85% (run R24).
+set pin_clearance [expr {round(0.5 * $dbu)}]
 set die_top [[$block getDieArea] yMax]
+set pin_spans {}
+foreach inst $partitions {
+    if {[$inst getOrient] ne "R0"} {
+        error "[$inst getName]: the port strip assumes an unrotated partition"
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    set master [$inst getMaster]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box yMax] < [$master getHeight] - $dbu} continue
+                lappend pin_spans [list [expr {$origin_x + [$box xMin] - $pin_clearance}] \
+                    [expr {$origin_x + [$box xMax] + $pin_clearance}] [expr {$origin_y + [$master getHeight]}]]
+            }
+        }
+    }
+}
+set removed 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach sbox [$swire getWires] {
@@ -337,10 +358,9 @@ foreach net_name {VDD VSS} {
                 set top_layer [[$sbox getTechLayer] getName]
             }
             if {$top_layer ni {M3 M4 M5}} continue
-            foreach inst $partitions {
-                set macro [$inst getBBox]
-                if {[$sbox xMin] >= [$macro xMin] && [$sbox xMax] <= [$macro xMax] && [$sbox yMin] >= [$macro yMax] \
-                        && [$sbox yMax] <= $die_top} {
+            foreach span $pin_spans {
+                lassign $span low high edge
+                if {[$sbox xMax] > $low && [$sbox xMin] < $high && [$sbox yMin] >= $edge && [$sbox yMax] <= $die_top} {
                     odb::dbSBox_destroy $sbox
                     incr removed
                     break
@@ -349,7 +369,7 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-puts "power grid: $removed strap and via shapes taken out of the port strip"
+puts "power grid: $removed strap and via shapes taken out over [llength $pin_spans] partition pins in the port strip"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
