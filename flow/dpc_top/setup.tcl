@@ -39,7 +39,7 @@ set site_width 0.054
 # A margin of 2.16 um is a whole number of rows and of M4 tracks, so the SRAMs flush with the south core
 # edge have their pins on track.
 set core_margin 2.16
-set north_strip_rows 2
+set north_strip_rows 3
 set channel_limit 12.0
 
 # Partition origins fall on the M4 and M5 track grid, so that its pins lie on the top's tracks. In x the
