@@ -309,8 +309,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.16
 # Over the port strip the core's M6 pitch leaves a VSS strap and no VDD one, so the strip's VDD rails were
-# fed from the channels alone and dropped 1.85% (run R24). A narrower VDD strap of its own runs between that
-# VSS strap and the partitions.
+# fed from the channels alone and dropped 1.55% (run R25). The strip takes a third row, and a VDD strap of
+# its own runs between that VSS strap and the partitions.
 set strip_vdd_y [expr {$partition_y + $partition_height + 0.25}]
 add_pdn_stripe -grid core -layer M6 -nets VDD -width 0.288 -pitch 4.32 -number_of_straps 1 -offset [expr {$strip_vdd_y - $m}]
 add_pdn_connect -grid core -layers {M1 M2}
@@ -321,7 +321,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name sram -macro -cells fakeram_256x128 -halo {1.08 0 1.08 0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
-define_pdn_grid -name partition -macro -cells dpc_site -grid_over_boundary -halo {0 0 0 0}
+define_pdn_grid -name partition -macro -cells dpc_site -grid_over_boundary
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
