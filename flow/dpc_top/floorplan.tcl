@@ -311,8 +311,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offs
 # Over the port strip the core's M6 pitch leaves a VSS strap and no VDD one, so the strip's VDD rails were
 # fed from the channels alone and dropped 1.55% (run R25). The strip takes a third row, and a VDD strap of
 # its own runs between that VSS strap and the partitions.
-set strip_vdd_y [expr {$partition_y + $partition_height + 0.25}]
-add_pdn_stripe -grid core -layer M6 -nets VDD -width 0.288 -pitch 4.32 -number_of_straps 1 -offset [expr {$strip_vdd_y - $m}]
+# It stands halfway between them, so that signal wires on M6 keep tracks on either side. Placed 0.09 um
+# above the partitions, it left the router 51 shorts against their edges (run R26).
+set strip_vss_bottom [expr {$m + 1.08 + floor(($core_top - $m - 1.08) / 4.32) * 4.32 - 0.144}]
+set strip_vdd_y [expr {($partition_y + $partition_height + $strip_vss_bottom) / 2}]
+add_pdn_stripe -grid core -layer M6 -nets VDD -width 0.16 -pitch 4.32 -number_of_straps 1 -offset [expr {$strip_vdd_y - $m}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
