@@ -77,9 +77,9 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 # is timed against its domain's clock with almost no delay outside. That leaves nearly the whole period for
 # the wire across the block to u_site3, whose chains enter and leave on the west edge. Sign-off reads a
 # maximum of 1 ps, because 0 ps came out below the 0 ns budget when counted from the mean clock arrival at
-# SS (run R13). The flow keeps 0 ps, with which the ports stay out of its endpoint reports. With 1 ps the
-# repair stalled on them, 55.7 ps short on scan_out[37] and the combiner behind it (run R22), where the same
-# layout with 0 ps closed and flat timing gives the ports 40.2 ps at SS with 1 ps (run R23).
+# SS (run R13). The flow keeps 0 ps, with which the ports stay out of its endpoint reports. A layout made
+# with 1 ps ended 55.7 ps short on scan_out[37] (run R22), but layouts with 0 ps varied as much with small
+# floorplan changes (runs R23 and R26), so the 1 ps was not shown to be the cause.
 set scan_max [expr {[info exists ::flow_scan_en_free] ? 0 : 1}]
 set ring_scan_bits {0 16 32 48 64}
 set core_scan_bits {}
@@ -127,9 +127,15 @@ set_output_delay {*}$fh3 -min 0 [get_ports {scan_out[49] scan_out[50] scan_out[5
 # crossings and hold them to the crossing bound below.
 # The partitions' scan enable pins also check setup against fh_clk and ring_clk, which have no common
 # period with core_clk, so those checks are left out of the flow.
+# The partitions' fine clock gates take scan_en at their test enables, checked against the gates' early
+# clock, and in one period the port's wire to u_site3 came out 160 ps short (run R27). Timing repair then
+# stopped on it for the whole top. Sign-off holds scan_en at 0 in the functional mode and times its changes
+# in the shift mode at 10 ns, so the flow gives it two periods of core_clk.
 if {[info exists ::flow_scan_en_free]} {
     set_input_delay {*}$core 0 [get_ports scan_en]
     set_false_path -from [get_ports scan_en] -to [get_clocks {fh_clk0 fh_clk1 fh_clk2 fh_clk3 ring_clk}]
+    set_multicycle_path 2 -setup -from [get_ports scan_en]
+    set_multicycle_path 1 -hold -from [get_ports scan_en]
 }
 
 # RESETS

@@ -378,47 +378,11 @@ proc delay_branch {load_pin measure offset target {limit_pin ""} {limit 0}} {
     puts [format "balance: %s at %.1f ps against %.1f after %d buffers" $load_pin [mean_arrival $measure $offset] $target $added]
 }
 
-# Registers behind the top gate, by tap
-set latest 0.0
-foreach {name x} $seeds {
-    set sample($name) [register_pins [$block findNet leaf_${name}_clock] $balance_sample]
-    if {[llength $sample($name)] == 0} {
-        error "no register behind tap $name"
-    }
-    set latest [expr {max($latest, [mean_arrival $sample($name) 0])}]
-}
-foreach {name x} $seeds {
-    delay_branch clock_leaf_$name/A $sample($name) 0 $latest
-}
-set all_sample [concat {*}[lmap {name x} $seeds { set sample($name) }]]
-set top_mean [mean_arrival $all_sample 0]
-puts [format "balance: registers behind the top gate at %.1f ps" $top_mean]
-
-# Partitions, within the trunk's budget
-for {set k 0} {$k < 4} {incr k} {
-    delay_branch clock_tap_site$k/A [list u_site$k/core_clk] [partition_tree_delay $k] $top_mean \
-        u_site$k/core_clk $trunk_limit
-}
-
-# The ring master's registers sit one gate from the centre tap and talk to the registers behind the top
-# gate, so their gate's clock is delayed to match.
-delay_branch [[find_icg u_master_gate] getName]/CLK [lrange $master_registers 0 $balance_sample] 0 $top_mean
-
-# Each gate enable register is brought to the registers behind the top gate, which launch the long paths
-# into it.
-dict for {prefix net} $enable_nets {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set register [[$iterm getInst] getName]/CLK
-        }
-    }
-    delay_branch $register [list $register] 0 $top_mean
-}
-
 # SRAM CLOCKS
 # Each SRAM's gate takes the place of a leaf buffer of its own beside the clock pin, fed from the net that
 # feeds the leaf buffer of its nearest register. It is sized like that buffer by its delay and slew at
-# the pin, so the SRAM is clocked no later than a buffer would clock it.
+# the pin, so the SRAM is clocked no later than a buffer would clock it. The gates go in ahead of the
+# balance, which then counts their load on the leaf trees.
 set leaf_points {}
 foreach name $gated_names {
     set inst [$block findInst $name]
@@ -495,6 +459,43 @@ foreach sram $srams {
     }
     puts [format "%s: %s fed from %s, %.1f ps after its leaf buffer, %.1f ps slew" [$sram getName] $chosen \
         [[[$gate findITerm CLK] getNet] getName] $late $slew]
+}
+
+# Registers behind the top gate, by tap
+set latest 0.0
+foreach {name x} $seeds {
+    set sample($name) [register_pins [$block findNet leaf_${name}_clock] $balance_sample]
+    if {[llength $sample($name)] == 0} {
+        error "no register behind tap $name"
+    }
+    set latest [expr {max($latest, [mean_arrival $sample($name) 0])}]
+}
+foreach {name x} $seeds {
+    delay_branch clock_leaf_$name/A $sample($name) 0 $latest
+}
+set all_sample [concat {*}[lmap {name x} $seeds { set sample($name) }]]
+set top_mean [mean_arrival $all_sample 0]
+puts [format "balance: registers behind the top gate at %.1f ps" $top_mean]
+
+# Partitions, within the trunk's budget
+for {set k 0} {$k < 4} {incr k} {
+    delay_branch clock_tap_site$k/A [list u_site$k/core_clk] [partition_tree_delay $k] $top_mean \
+        u_site$k/core_clk $trunk_limit
+}
+
+# The ring master's registers sit one gate from the centre tap and talk to the registers behind the top
+# gate, so their gate's clock is delayed to match.
+delay_branch [[find_icg u_master_gate] getName]/CLK [lrange $master_registers 0 $balance_sample] 0 $top_mean
+
+# Each gate enable register is brought to the registers behind the top gate, which launch the long paths
+# into it.
+dict for {prefix net} $enable_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set register [[$iterm getInst] getName]/CLK
+        }
+    }
+    delay_branch $register [list $register] 0 $top_mean
 }
 
 detailed_placement
