@@ -75,12 +75,10 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 # Bits 16K to 16K+15 pass to u_siteK (its chain 0 on ring_clk, 1 to 3 on fh_clkK, 4 to 15 on core_clk), bit
 # 64 is the top's ring_clk chain and bits 65 to 79 its core_clk chains. In this mode they carry no data, so each
 # is timed against its domain's clock with almost no delay outside. That leaves nearly the whole period for
-# the wire across the block to u_site3, whose chains enter and leave on the west edge. Sign-off reads a
-# maximum of 1 ps, because 0 ps came out below the 0 ns budget when counted from the mean clock arrival at
-# SS (run R13). The flow keeps 0 ps, with which the ports stay out of its endpoint reports. A layout made
-# with 1 ps ended 55.7 ps short on scan_out[37] (run R22), but layouts with 0 ps varied as much with small
-# floorplan changes (runs R23 and R26), so the 1 ps was not shown to be the cause.
-set scan_max [expr {[info exists ::flow_scan_en_free] ? 0 : 1}]
+# the wire across the block to u_site3, whose chains enter and leave on the west edge. The maximum is 1 ps
+# rather than 0, because a maximum of 0 ps came out below the 0 ns budget when counted from the mean clock
+# arrival at SS (run R13).
+set scan_max 1
 set ring_scan_bits {0 16 32 48 64}
 set core_scan_bits {}
 foreach base {0 16 32 48} {
