@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviews that had only the requirements and the plan, each working concrete cases through it. A second review of the plan added cases R2-1 to R2-4. Every finding below is fixed in the specification. The last column names the test or run that covers it, and its state at the commit that carries this file. Later work added cases found while building the design (R3-1 to R3-3) and cases from a review of the first routed and signed-off design (R4-1 to R4-3).
+The plan was reviewed before design work by reviews that had only the requirements and the plan, each working concrete cases through it. A second review of the plan added cases R2-1 to R2-4. Every finding below is fixed in the specification. The last column names the test or run that covers it, and its state at the commit that carries this file. Later work added cases found while building the design (R3-1 to R3-3) and cases from a review of the first routed and signed-off design (R4-1 to R4-3). Release 1.1 added the findings of a review of its power plan against the requirements (R5-1 to R5-5) and of a reading of release 1.0 as landed (R6-1 to R6-4).
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,48 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - minor
      - The routed stages and the views are extracted by OpenROAD with the kit's via resistances, as at sign-off, and the routed repair aims at 15 ps.
      - sign-off hold at FF of run R16, +15.1 ps, with no endpoint within 10 ps (run record R14 to R16)
+   * - R5-1
+     - An SRAM clock gate adds a stage to the latest sinks of the block. An ICGx1 ahead of the leaf buffer adds about 45 to 50 ps, and one driving the pin directly takes about 180 ps with 350 ps of slew.
+     - serious
+     - The gate takes the place of the SRAM's leaf buffer. The flow sizes it and, where a gate of the largest size is still slower than the buffer, feeds it one tree level higher (in run R29 every SRAM gate is an ICGx5 fed one level higher, reaching its pin 31 ps ahead to 1.6 ps after its leaf buffer). Its enable is the SRAM's access.
+     - trunk plan report of run R29, SRAM gates row: latest SRAM clock pin 483.2 ps at SS, 6.5 ps later than 1.0's 476.7 ps (fails, open); sign-off electrical and slack checks of R29 (pass)
+   * - R5-2
+     - A fine gate enabled only by its group's load condition misses the one-cycle clear of a site disable or a core reset, and the word tags are rebuilt from a stale index after re-enable.
+     - serious
+     - Synthesis derives each fine gate's enable from its flops' own next-state logic, synchronous resets and restarts included, and the equivalence check proves the netlist against the RTL.
+     - four-state run on the gated partition netlist (passes; fails with every fine gate held closed, ``make xprop-fail-demo``); the sign-off's gate-level bench runs, among them ``resets`` and ``enable``, and the scan check's reset after shift in run R29 (pass)
+   * - R5-3
+     - Gates under only some sinks break the skew limits, since a fine ICGx1 takes 61 to 98 ps at SS.
+     - serious
+     - In the partition one tree below the partition's gate holds the fine gates and the ungated flops, and the tree builder balances the gated branches (R18: 238 to 256 ps at the clock stage). The top, whose trees are built net by net and did not balance (R19), keeps its registers' enables. The budget gives the fine stage 70 ps.
+     - trunk plan report of run R29 per region at SS and FF: 22.2 ps within each partition at SS (14.8 at FF), 75.7 ps block-wide at SS, insertion at most 488.8 ps (pass)
+   * - R5-4
+     - The top's power target rested on the SRAM view, whose clock-pin energy does not depend on access.
+     - minor
+     - The binding target is the top's own cells plus the partitions (87.7 mW in 1.0, at most 70 mW). The SRAM term and the total are reported beside it as estimates.
+     - run record R29: own cells and partitions 60.0 mW against 70; SRAMs 40.3 mW and total 100.3 mW as estimates
+   * - R5-5
+     - The trunk plan report takes every gate with a live enable as a regional gate, demands a registered enable of it and counts loads on its input net as taps.
+     - minor
+     - The report classes gates by depth, keeps the registered-enable rule for the five regional gates and gives the fine, always-enabled and SRAM gates rows of their own.
+     - trunk plan report of run R29 (passes); ``make top-trunk-fail-demo``, 8 bad inputs caught
+   * - R6-1
+     - The top's detailed route is on an edge: with the sign-off's 1 ps on the scan ports the router did not converge (R15).
+     - serious
+     - The port strip above the partitions had no rows, because the tap step drops bands of fewer than four rows, so the port buffers crowded the channel corners (R17). The floorplan puts those rows back, with three rows and straps that keep clear of the partitions' pins (R21 to R27). A later miss at 1 ps came from ``scan_en``, whose buffer tree the flow now times over two periods (R28). The flow reads the sign-off's 1 ps, and the constraints lost the split.
+     - R17: 1 ps on release 1.0's inputs routed to zero in 8 passes; R28 and the release run R29: the top at 1 ps routed to zero in 7 passes
+   * - R6-2
+     - The README names a tag that did not land.
+     - minor
+     - The README names release 1.0 by its commit, 5b02ae0.
+     - the README
+   * - R6-3
+     - The top's worst setup path ran from ``u_site3/sb_valid`` to ``buffers[3].u_cest_ctrl.read_stale`` (+11.1 ps at SS), and the estimate SRAM's gate enable joins the same path.
+     - minor
+     - The stale comparison is made for the direct and the refill read in parallel from registers, and the late choice between them only selects the result.
+     - sign-off setup of the top in run R29: +25.2 ps at SS; the worst core_clk path now ends at ``buffers[3].u_cest_ctrl.ready_slot[1]``, not at the stale flag (pass)
+   * - R6-4
+     - A one-cycle-late overrun drop survives the mutants, and neither the ``OVERRUN_COUNT`` wrap nor an overrun of every site at once is run.
+     - minor
+     - The testbench is locked during release 1.1, so these wait for a later bench change.
+     - the README's open items (not covered)

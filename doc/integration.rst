@@ -1,19 +1,26 @@
 Integration notes
 =================
 
-Hardwood-DPC is delivered as the hard block ``dpc_top``, 789.750 x 157.950 um in ASAP7. It holds four placed copies of the hardened partition ``dpc_site`` in a row along its north edge, each site's three SRAMs in a band under its partition, and the combining logic at the centre of the south edge. It runs on ``core_clk`` at 1.125 GHz. Ports and registers are in the Hardwood-DPC interface note, and every rule behind them is in the Hardwood-DPC specification. Release 1.0 is built by runs R14 (partition) and R16 (top), and every figure below comes from that run unless its paragraph names another.
+Hardwood-DPC is delivered as the hard block ``dpc_top``, 762.750 x 152.550 um in ASAP7. It holds four placed copies of the hardened partition ``dpc_site`` in a row along its north edge, each site's three SRAMs in a band under its partition, and the combining logic at the centre of the south edge. It runs on ``core_clk`` at 1.125 GHz. Ports and registers are in the Hardwood-DPC interface note, and every rule behind them is in the Hardwood-DPC specification.
+
+Release 1.1 cuts the block's power with clock gates below the five regional gates: fine gates on the partition's registers and a gate at every SRAM clock pin (see "Clock gates"). The partition is smaller, so the die shrank from 789.750 x 157.950 um. Every figure below comes from run R29, built from a clean checkout, unless its paragraph names another run. In R29 both levels signed off (SIGNOFF PASS, with 27 checks passed for the partition and 29 for the top), and the partition passed every one of the project's own checks. At the top the scan shift simulation, the reset after shift, the gate coverage check, the SLVT share and flat timing passed. Two of the top's own checks failed:
+
+- The trunk plan report. Two SRAM clock pins arrive later than the latest did in release 1.0 (see "Clocks").
+- The top's floorplan check. It expects the top of each partition 0.81 um below the core edge, under a port strip of three rows, and finds it 1.098 um below. It also finds each site's estimate SRAM outside its partition's span, where it expects all three of the site's SRAMs.
+
+The run's own checks of the top stopped at these two, before the IR share. The IR share was run afterwards on R29's sign-off reports and passed (see "Power").
 
 Placement in the SoC
 --------------------
 
 The block is placed as drawn (R0). Its north edge abuts the Ethernet port block and its south edge the uplink demodulator, with no channel between them. Every signal pin stands on an edge, on M5 along the two long edges and on M4 along the west edge. The east edge has no pin. The neighbours' pins must meet ours at the same positions, which dpc_top.lef gives for every bit.
 
-- North. The fronthaul ports of site K stand directly above ``u_siteK``, in the port block's order from west to east, so that each site's wires drop straight into a two-row strip of port buffers above its partition.
-- South. ``dmd_`` and ``core_rst_n`` sit between 13 and 47 um west of the midpoint, and ``core_clk`` at the midpoint itself. The SoC's clock and the demodulator's stream therefore both cross the shared edge with the demodulator.
+- North. The fronthaul ports of site K stand directly above ``u_siteK``, in the port block's order from west to east, so that each site's wires drop straight into a three-row strip of port buffers above its partition.
+- South. ``dmd_`` and ``core_rst_n`` sit between 11 and 49 um west of the midpoint, and ``core_clk`` at the midpoint itself. The SoC's clock and the demodulator's stream therefore both cross the shared edge with the demodulator.
 - West. The ring ports, ``scan_en`` and the 160 scan pins. This edge is not abutted and is reached through the SoC's own routing.
 - Signals route on M2 to M7 inside the block, and the abstract blocks M1 to M7 over its whole area. M8 and above are free for the SoC, which joins the block's M7 supply straps from there.
 
-The pin map of run R13 (its layout is the release's up to the scan stitching), with the budget that the SDC of the functional mode and the sign-off limits give each interface outside the block:
+The pin map of run R29 (pin centres in its routed DEF), with the budget that the SDC of the functional mode and the sign-off limits give each interface outside the block:
 
 .. list-table::
    :header-rows: 1
@@ -27,67 +34,67 @@ The pin map of run R13 (its layout is the release's up to the scan stitching), w
    * - north
      - ``fh0_t*``, ``fh_clk0``, ``fh_rst_n0``
      - M5
-     - x 57.660 to 97.308
+     - x 52.908 to 89.292
      - ``fh_clk0``
      - 1,150 ps input and output
    * - north
      - ``fh1_t*``, ``fh_clk1``, ``fh_rst_n1``
      - M5
-     - x 229.596 to 269.244
+     - x 220.092 to 256.476
      - ``fh_clk1``
      - 1,150 ps input and output
    * - north
      - ``fh2_t*``, ``fh_clk2``, ``fh_rst_n2``
      - M5
-     - x 401.532 to 441.180
+     - x 387.708 to 424.092
      - ``fh_clk2``
      - 1,150 ps input and output
    * - north
      - ``fh3_t*``, ``fh_clk3``, ``fh_rst_n3``
      - M5
-     - x 573.468 to 613.116
+     - x 555.324 to 591.708
      - ``fh_clk3``
      - 1,150 ps input and output
    * - south
      - ``dmd_tdata``, ``dmd_tuser``, ``dmd_tvalid``, ``dmd_tlast``, ``dmd_tready``
      - M5
-     - x 348.396 to 381.612
+     - x 332.652 to 370.284
      - ``core_clk``
      - 355 ps input and output
    * - south
      - ``core_rst_n``, ``core_clk``
      - M5
-     - x 363.468 and 394.860
+     - x 353.484 and 381.372
      - 
      - asynchronous reset, clock
    * - west
      - ``ring_in``, ``ring_out``
      - M4
-     - y 80.748 to 81.420 and 129.708 to 131.148
+     - y 85.068 to 85.740 and 124.140 to 124.812
      - ``ring_clk``
      - 5 ns input and output
    * - west
      - ``ring_clk``, ``ring_rst_n``, ``scan_en``
      - M4
-     - y 86.892, 129.516 and 89.292
+     - y 90.540, 122.412 and 92.364
      - 
      - clock, asynchronous reset, static in the functional mode
    * - west
      - ``scan_in``, ``scan_out``
      - M4
-     - y 1.068 to 156.108
+     - y 1.068 to 151.404
      - each chain's own (see "Scan")
-     - none in the functional mode
+     - 1 ps in the functional mode (see "Scan")
    * - over the block
      - ``VDD``, ``VSS``
      - M7
-     - 73 straps of each, y 2.151 to 155.799
+     - 70 and 71 straps, y 2.151 to 150.399
      - 
      - see "Power"
 
 In the ``shift`` mode every port has 4 ns outside the block for input and for output, against its domain's clock at 10 ns. The minimum delay outside is 0 on every port in both modes. Every input is timed from a BUFx4_ASAP7_75t_R driver and every output into 4 fF.
 
-A budget counts from the clock edge as it reaches a reference register of the top, the one nearest the mean arrival over the top's own registers at SS and FF. That register is ``buffers[3].u_transport.estimate_out[32]`` for ``core_clk`` and ``u_ring_master.u_ring_stage.ring_out[7]`` for ``ring_clk``. The fronthaul clocks reach no register of the top, so their budgets count from the ``fh_clkK`` pin.
+A budget counts from the clock edge as it reaches a reference register of the top, the one nearest the mean arrival over the top's own registers at SS and FF. The hand-off SDC names that register for each clock, ``u_out_if.skid_user[5]`` for ``core_clk`` and ``u_ring_master.u_snapshot.u_to_ring.stage[1]`` for ``ring_clk``. R29's hand-off wrote both SDCs again on its routed top and found them equal to the committed files. The fronthaul clocks reach no register of the top, so their budgets count from the ``fh_clkK`` pin.
 
 Clocks
 ------
@@ -112,7 +119,51 @@ The six clocks are mutually asynchronous, and the SoC must constrain them so, ea
 
 Every clock carries 27 ps of setup uncertainty and 8 ps of hold uncertainty. Timing uses 5% OCV on cells and wires, and 10% on the SRAMs' own delays because their view is typical only.
 
-From its pin to the block's 28,586 sinks ``core_clk`` takes 413.7 to 490.7 ps at SS, 444.5 ps on average, and 234.9 to 303.0 ps at FF, 273.9 ps on average (run R13 (its layout is the release's up to the scan stitching), trunk plan report, late arrivals with the 5% derate). The SoC's tree must take the pin as a sink with this insertion delay and balance it against the demodulator's registers, so that both sides of the ``dmd_`` interface work from the same edge. The Liberty views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin. The figures of each region are in the specification, section "Clock plan".
+From its pin to the block's 28,586 sinks ``core_clk`` takes 413.0 to 488.8 ps at SS, 461.0 ps on average, and 234.7 to 303.6 ps at FF, 281.4 ps on average (run R29, trunk plan report, late arrivals with the 5% derate). The skew is 75.7 ps at SS and 68.8 ps at FF block-wide, and at most 22.2 ps within a partition. The latest sink is a register behind the top gate. The SRAM clock pins arrive at 458.9 to 483.2 ps at SS. Two of them, those of the estimate SRAM and the even symbol SRAM of site 2 (``buffers[2]``), arrive at 483.2 and 481.0 ps, later than the latest SRAM pin of release 1.0 (476.7 ps). The trunk plan report takes that figure as the limit, so it fails in R29. The cause has not been traced. The sign-off's timing includes these arrivals and passed (see "Timing"). The SoC's tree must take the pin as a sink with this insertion delay and balance it against the demodulator's registers, so that both sides of the ``dmd_`` interface work from the same edge. The Liberty views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin. The figures of each region are in the specification, section "Clock plan".
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate of the block is the kit's integrated clock gate with ``scan_en`` on its test enable. In the routed netlists of R29 the test enable of each of the 93 gates of the partition and the 19 of the top is driven from the ``scan_en`` port through buffers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Cell
+     - Number
+     - Enable
+     - Clocks
+   * - regional
+     - ICGx1_ASAP7_75t_R
+     - 5, one at each partition's ``core_clk`` pin and one for the top's logic
+     - registered output of ``ring_master``
+     - every ``core_clk`` flop of its region except the ring node's
+   * - fine, ``core_clk``
+     - ICGx1_ASAP7_75t_L
+     - 62 in each partition, below its regional gate
+     - logic of the group's own unit, inferred by synthesis
+     - 3,347 of the partition's 5,091 flops behind its regional gate
+   * - fine, ``fh_clkK``
+     - ICGx1_ASAP7_75t_L
+     - 29 in each partition
+     - as above
+     - 1,258 of the partition's 1,279 ``fh_clk`` flops
+   * - SRAM
+     - ICGx5_ASAP7_75t_L
+     - 12, one beside each SRAM's clock pin in place of a leaf buffer
+     - the SRAM's access (its chip enable)
+     - one SRAM clock pin
+
+The remaining gates are always enabled and balance the ring nodes, ``ring_master`` and the gate enable registers. The top's own registers keep their enables and have no fine gate. ``core_clk`` propagates through every gate, so the SoC's constraints need no clock beyond the six port clocks.
+
+In the functional mode a fine gate opens in every cycle in which one of its flops can change, its resets and restarts included, so the ports behave as in release 1.0. The sign-off's equivalence check compares each netlist with the RTL at ``scan_en`` = 0 and passed at both levels in R29. A fine gate adds at most 32.8 ps to the partition's clock path at SS, and an SRAM gate at most 63.6 ps.
+
+An SRAM's clock pin sees an edge only in a cycle that reads or writes it. On the testbench's sustained workload the symbol SRAMs are accessed in 4.1 to 7.7% of cycles and the estimate SRAMs in 8.3% (measured on the activity of release 1.0, run R14). This matters outside the block in three ways:
+
+- Test. The SRAMs are in no chain. In shift every SRAM gate is open, and the enables follow the shifting flops, so an SRAM can be read or written at any shift edge and its contents must be taken as lost after a scan load. In capture (``scan_en`` at 0) an SRAM is clocked only when the loaded state requests an access in that cycle. The SoC's test generation must therefore model the gates, and a pattern that tests a path into or out of an SRAM must set that SRAM's access. The block is signed off only in ``func`` and in ``shift`` at 10 ns, with ``scan_en`` constant in each. A capture at speed is timed by the ``func`` mode once ``scan_en`` is at 0, but the sign-off times no switching of ``scan_en`` (see "Scan").
+- Memory test. A gate's enable is the wrapper's access input, the same signal that drives the SRAM's chip enable. A test collar that drives the SRAM's pins directly, below the wrapper, must also open the gate (by ``scan_en`` or the wrapper's enable), or the SRAM will see no clock.
+- Views. Each SRAM gate was sized against the clock pin of the kit's ``fakeram_256x128``. A real memory with another clock pin load must be timed again at its gate, and the SRAM's clock-pin energy in any power view scales with the access rate, not with the clock.
 
 Resets and bring-up
 -------------------
@@ -148,11 +199,13 @@ A ``core_clk`` reset alone restores every ring setting by a full transfer, and a
 Scan
 ----
 
-``scan_en`` at 1 selects the shift path of every chain and opens every clock gate through its test enable. Shift runs at 100 MHz, with the tester driving ``core_clk``, ``fh_clk0`` to ``fh_clk3`` and ``ring_clk`` at 10 ns. Chains never mix clock domains.
+``scan_en`` at 1 selects the shift path of every chain and opens every clock gate through its test enable: the regional gates, the fine gates and the SRAM gates. Shift runs at 100 MHz, with the tester driving ``core_clk``, ``fh_clk0`` to ``fh_clk3`` and ``ring_clk`` at 10 ns. Chains never mix clock domains.
 
-In the functional mode ``scan_en`` must be held at 0, and the SoC holds the scan inputs static. Those ports are timed there with no delay outside the block and carry no data. Each ``scan_out`` follows the last flop of its chain, so the SoC leaves it to its test logic and times nothing from it.
+In the functional mode ``scan_en`` must be held at 0, and the SoC holds the scan inputs static. Those ports carry no data there, and both the sign-off and the layout flow time them with at most 1 ps outside the block and a minimum of 0. Each ``scan_out`` follows the last flop of its chain, so the SoC leaves it to its test logic and times nothing from it.
 
-The chains of run R13 (its layout is the release's up to the scan stitching), as the layout stitched them and as traced in the hand-off netlists:
+The Liberty views carry the setup and hold of ``scan_en`` against each clock, and the SoC must meet them where it switches ``scan_en``. Against ``core_clk`` the setup is longer than one period, 921.6 to 979.7 ps in R29's slow view. The layout flow times ``scan_en`` against two ``core_clk`` periods, and its buffer tree to the farthest scan flops of the top takes about 1.3 ns at SS. The SoC must therefore switch ``scan_en`` at least the view's setup time before the first ``core_clk`` edge that must see the new value.
+
+The chains of run R29, as the layout stitched them and as traced in its routed netlists. In R29 the shift simulation passed on every chain of both levels (16 in the partition and 80 at the top), and so did the reset after shift in each clock domain.
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +252,59 @@ Each partition holds 6,733 scan flops and the top 7,649, which makes 34,581 in t
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its pins are 73 M7 straps of each net, running north to south over the whole block, 0.544 um wide, in pairs 0.16 um apart at a pitch of 10.8 um. The SoC's grid joins them from M8. Inside, the partitions' grids use M1 and M2 rails and M5 and M6 straps with their pins on M6, and the top's M7 straps join those pins.
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are 70 M7 straps of ``VDD`` and 71 of ``VSS``, running north to south over the whole block, 0.544 um wide, in pairs 0.16 um apart at a pitch of 10.8 um. The SoC's grid joins them from M8. Inside, the partitions' grids use M1 and M2 rails and M5 and M6 straps with their pins on M6, and the top's M7 straps join those pins.
 
-The 2% static IR drop per rail is shared between the levels, since their drops add. A partition has 0.5% and the top 1.5%, each measured from that level's own supply pins with every SRAM taken as 3 mW. The last whole sign-offs measured 0.241% in the partition (run R14) and 0.642% at the top, 0.882% for the two levels together. The SoC's own drop down to the block's M7 pins comes on top of these. The top's power on the testbench's sustained workload was 161.5 mW (run R16). It is an estimate, because it rests on the 3 mW per SRAM.
+The 2% static IR drop per rail is shared between the levels, since their drops add. A partition has 0.5% and the top 1.5%, each measured from that level's own supply pins with every SRAM taken as 3 mW. The SoC's own drop down to the block's M7 pins comes on top of these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+   * - ``dpc_site``
+     - 0.5%
+     - 0.237%
+     - 0.230%
+   * - ``dpc_top``
+     - 1.5%
+     - 0.510%
+     - 0.519%
+
+Taking the worse rail of each level, the two levels drop 0.757% together in R29, within the 2%.
+
+Power on the testbench's sustained workload at TT, from the sign-off's power check. The top counts each partition at its own run's figure and each SRAM at 3 mW plus its view's clock-pin energy, so the SRAM term and the total are estimates. The targets are release 1.1's (specification, section "Power").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Release 1.0 (R14, R16)
+     - Release 1.1 (R29)
+     - Target
+   * - ``dpc_site``
+     - 16.16
+     - 9.52
+     - at most 12.9
+   * - ``dpc_top``, its own cells
+     - 23.1
+     - 21.96
+     - 
+   * - ``dpc_top``, its own cells and the four partitions
+     - 87.7
+     - 60.04
+     - at most 70
+   * - SRAMs, estimate
+     - 73.8
+     - 40.28
+     - reported
+   * - ``dpc_top`` total, estimate
+     - 161.5
+     - 100.33
+     - reported
+
+Of the SRAM term, 36.0 mW is the fixed 3 mW per SRAM. Another 2.7 mW is the view's clock-pin energy, which was 36.1 mW in release 1.0 and now counts only the edges of access cycles.
 
 Views
 -----
@@ -235,16 +338,16 @@ Views
 
 Every figure that rests on the SRAM's typical-only view is an estimate. That covers the timing into and out of the SRAMs at every corner and the power.
 
-The kit has one set of RC rules, so the slow, typical and fast SPEF of a level hold one extraction, made by OpenROAD's ``extract_parasitics`` with the kit's rcx_patterns.rules and the vias' resistances. The hand-off takes the sign-off's extraction where that was made on a DEF identical to the routed one, and the flow's extraction of the routed ECO stage otherwise. SPEF_SOURCES.txt in the hand-off names the source of each file. On the layout of run R13 (its layout is the release's up to the scan stitching) the two extractions of each level are identical but for their date line.
+The kit has one set of RC rules, so the slow, typical and fast SPEF of a level hold one extraction, made by OpenROAD's ``extract_parasitics`` with the kit's rcx_patterns.rules and the vias' resistances. The hand-off takes the sign-off's extraction where that was made on a DEF identical to the routed one, and the flow's extraction of the routed ECO stage otherwise. SPEF_SOURCES.txt in the hand-off names the source of each file.
 
 For flat analysis with ``dpc_site.v`` linked in, the SoC adds constraints/dpc_top_flat_func.sdc or constraints/dpc_top_flat_shift.sdc to that mode's SDC. They bound the partitions' ingress FIFO crossings, which the partitions' Liberty views hide at the top.
 
-The hand-off check reads every view back against the others (pins of the LEF, GDS, Liberty and netlist, each SDC on the netlist, and the nets of each SPEF), and passed its 14 checks in run R13 (its layout is the release's up to the scan stitching).
+The hand-off check reads every view back against the others (pins of the LEF, GDS, Liberty and netlist, each SDC on the netlist, and the nets of each SPEF). It passed its 14 checks on release 1.0 (run R16) and its 14 checks on the views of R29.
 
 Timing
 ------
 
-Slack in runs R14 and R16, with extracted parasitics, 5% OCV and the uncertainty above. Setup is worst at SS and hold at FF.
+Slack in run R29, with extracted parasitics, 5% OCV and the uncertainty above. Setup is worst at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -255,29 +358,29 @@ Slack in runs R14 and R16, with extracted parasitics, 5% OCV and the uncertainty
      - Setup, ``shift`` (ps)
      - Hold, ``shift`` (ps)
    * - ``dpc_site`` sign-off
-     - +20.8
-     - +13.1
-     - +5,184.9
-     - +13.1
+     - +25.6
+     - +10.1
+     - +5,275.0
+     - +10.1
    * - ``dpc_top`` sign-off, partitions by their views
-     - +11.1
-     - +15.1
-     - +4,476.1
-     - +15.1
+     - +25.2
+     - +14.6
+     - +3,716.2
+     - +14.6
    * - flat timing, four partitions in place
-     - +10.9
-     - +13.2
-     - +4,455.2
-     - +13.2
+     - +24.9
+     - +10.1
+     - +3,602.2
+     - +10.1
 
-The worst hold path of the top and of the flat timing starts at a scan input, timed with no delay outside the block.
+The worst setup path of the top's sign-off runs from the ``ce_valid`` output of ``u_site3`` into the estimate controller of site 3, and its worst hold path is a scan path inside the alignment controller. In flat timing the worst hold path lies inside the partitions, on the same path as in the partition's own sign-off (into ``u_derotator.data_2[30]``). The worst flat setup path runs from a setting register of ``ring_master`` to the site controller. The scan ports keep +31.4 ps at SS in flat timing with the sign-off's 1 ps outside the block. In the ``shift`` mode the worst setup path of both the top's sign-off and flat timing is ``ring_out[2]``, which leaves the ring node of ``u_site3`` and crosses the block to the west edge.
 
 Limits of the kit
 -----------------
 
 The sign-off had to accept these limits of the ASAP7 kit:
 
-- ``fakeram_256x128`` has typical timing only and no layout. Timing uses its typical view at SS and FF with twice the derate, and DRC takes the SRAMs by their LEF pins. The SoC's sign-off needs a real memory's views in their place.
+- ``fakeram_256x128`` has typical timing only and no layout. Timing uses its typical view at SS and FF with twice the derate, and DRC takes the SRAMs by their LEF pins. The SoC's sign-off needs a real memory's views in their place, and its SRAM gates must be timed again with them (see "Clock gates").
 - The kit has no LVS deck. The sign-off traced the GDS's metal to the cells' pins and extracted no device.
 - M6 and M7 allow widths of 0.032, 0.16, 0.288 um and wider, so there is no double width. The ``core_clk`` trunk uses 0.16 um at double spacing.
 - The fast-corner Liberty of four RVT cells (XOR2x1, XOR2x2, XNOR2x1 and XNOR2x2) does not match the slow one's arc groups from A to Y. It holds a non-unate group that the slow view lacks. The timer loads the slow view first, passes that group by at FF (warning STA-1122), and times those arcs at FF with the groups that both views share.

@@ -341,7 +341,7 @@ The block's outline is a 5:1 rectangle whose north edge abuts the Ethernet port 
 
 Sizes are derived from the synthesized netlists, with every flop counted at its scan twin's area, so that the starting utilization holds after the scan swap.
 
-- Partition. Its core area is its cell area over 58%. Its height is what the top leaves between the two-row port strip along the north edge, the SRAM band (84 um and a 2 um gap) and the margins, and its width follows from the area. Four partitions and three channels of 12 um must fit across the top, which they do with room to spare, so the height comes from the stack.
+- Partition. Its core area is its cell area over 58%. Its height is what the top leaves between a two-row port strip along the north edge, the SRAM band (84 um and a 2 um gap) and the margins, and its width follows from the area. The top then lays the strip three rows deep, for its own VDD strap on M6, and takes the third row from the gap above the SRAM band. Four partitions and three channels of 12 um must fit across the top, which they do with room to spare, so the height comes from the stack.
 - Top. Its core area is the sum of its own cells (including about 8,300 SRAM hold buffers, five per SRAM input), the 12 SRAMs and the four partitions' footprints, over 53%. The outline is the 5:1 rectangle of that area with a margin, rounded up to whole rows.
 - The partitions sit in a row along the north edge with channels of at most 12 um, their origins on the M4 track and site grids so that their pins land on the top's tracks. The two west sites' SRAMs are mirrored (MY) and the two east sites' are R0, so that every SRAM's pins face the centre. Each group is offset from its partition's centre, which leaves room beside it for the trunk tap and the gate enable register.
 

@@ -204,3 +204,147 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 124,741
+   * - R17
+     - dpc_top
+     - 5b02ae0 with the flow at 1 ps on the scan ports, then the strip rows put back
+     - detailed route, stopped at 13 violations; with the rows routed to zero in 8 passes
+     - 
+     - +25.0 routed ECO (with the rows)
+     - 0
+     - +15.0 routed ECO
+     - 0 after 4 extra passes (24 edges before)
+     - 0
+     - die 124,741
+   * - R18
+     - dpc_site
+     - ef2db19's partition (fine gates), sign-off power check alone
+     - GDS, power 9.52 mW
+     - 32,251 synthesized
+     - +25.6 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - die 9,173
+   * - R19
+     - dpc_top
+     - fine gates at the top as well
+     - detailed route; gated flops 474 to 687 ps against 415 to 490 ps
+     - 
+     - -28.6 (routed)
+     - -74.3
+     - -18.6
+     - 0
+     - 
+     - 
+   * - R20
+     - dpc_top
+     - SRAM gates, top without fine gates, flow at 0 ps, no strip
+     - routed ECO
+     - 
+     - +25.7 (flow)
+     - 0
+     - +17.0 (flow)
+     - 0
+     - 
+     - 
+   * - R21
+     - dpc_top
+     - R20 with the strip rows and 1 ps in the flow
+     - routed ECO, 40 violations left at the strip's M5 stubs
+     - 
+     - +6.3 (flow)
+     - 0
+     - +16.8 (flow)
+     - 0
+     - 40
+     - die 116,358
+   * - R22
+     - dpc_top
+     - 97f22ad (stubs removed, 1 ps in the flow)
+     - routed ECO, router clean, timing open
+     - 
+     - -55.7 (flow)
+     - 
+     - +11.9 (flow)
+     - 0
+     - 0
+     - die 116,358
+   * - R23
+     - dpc_top
+     - R22 with 0 ps in the flow; R22 without the strip rows
+     - routed ECO / detailed route stopped after 64 passes
+     - 
+     - +25.0 (flow), +7.8 flat, scan ports +40.2 flat
+     - 0
+     - +15.7 (flow)
+     - 0
+     - 0 / not converging
+     - die 116,358
+   * - R24
+     - both
+     - clean checkout of 683ebf2, --record (first release run of 1.1)
+     - partition: whole sign-off, PASS; top: sign-off FAIL (ir 1.85% VDD, 2.73% VSS), last checks cut off when the checkout was replaced
+     - 32,251 / 36,124
+     - +25.6 / +25.3
+     - 0
+     - +10.1 / +13.5
+     - 0
+     - 0
+     - die 9,173 and 116,358
+   * - R25
+     - dpc_top
+     - 41d2d7d, sign-off power and ir checks alone
+     - GDS; ir 1.55% VDD, 0.52% VSS
+     - 
+     - +25.4 (flow)
+     - 0
+     - +15.2 (flow)
+     - 0
+     - 0
+     - die 116,358
+   * - R26
+     - dpc_top
+     - 81f2c2e (VDD strap 0.09 um above the partitions)
+     - routed ECO, 51 violations left; release run stopped
+     - 
+     - +25.5 (flow)
+     - 0
+     - +15.0 (flow)
+     - 0
+     - 51
+     - die 116,358
+   * - R27
+     - dpc_top
+     - 3eb7485 (VDD strap halfway)
+     - routed ECO, router clean, timing open; release run stopped
+     - 
+     - -64.9 (flow)
+     - 
+     - +13.9 (flow)
+     - 0
+     - 0
+     - die 116,358
+   * - R28
+     - dpc_top
+     - R27's layout with the SRAM gates ahead of the balance, with a higher price on delay, then with scan_en over two periods at 0 ps and at 1 ps
+     - routed ECO; closed once scan_en had two periods
+     - 
+     - -64.9, -109.8 at global route, +26.3, +24.9 (flow)
+     - 0
+     - +14.9 and +14.6 (flow)
+     - 0
+     - 0
+     - die 116,358
+
+   * - R29
+     - both
+     - clean checkout of b104c2f, --record (release 1.1)
+     - whole sign-off of both levels, PASS; own top checks: trunk report (SRAM pin 483.2 ps) and floorplan check failed; hand-off 14 of 14
+     - 32,251 / 36,108
+     - +25.6 / +25.2, +24.9 flat
+     - 0
+     - +10.1 / +14.6, +10.1 flat
+     - 0
+     - 0
+     - die 9,173 and 116,358

@@ -4,44 +4,50 @@ Hardwood-DPC is the Doppler-compensating uplink receiver block of a high-speed-r
 
 ![Routed top: four partitions along the north edge, each site's SRAMs under it, the combining logic at the centre of the south edge](doc/images/dpc_top_routed.png)
 
-**Release 1.0: SIGNOFF PASS at both levels.** `dpc_site` passed in run R14 and `dpc_top` in run R16, with every project check passing and nothing pending.
+**Release 1.1 (power recovery): SIGNOFF PASS at both levels, with two of the project's own top checks failing (see Open).** Both levels were rebuilt and signed off in run R29, a clean checkout of commit b104c2f beside the project with an empty build folder (`make -k signoff THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`). Release 1.0 is commit 5b02ae0 and stays buildable there.
 
 ## Targets and results
 
-Every figure comes from the release run: R14 for the partition (a clean checkout of commit 8002921 with an empty build folder) and R16 for the top (the same checkout moved to commit c40277c, which changed only the top's constraints, so make rebuilt the top alone). runs/R14_R16_release.rst records both, and runs/excerpts/ holds the sign-off summaries.
+Every figure comes from run R29. runs/R29_release.rst records it, and runs/excerpts/ holds the sign-off summaries, the flat timing and the trunk plan report.
 
 | Target | Limit | dpc_site | dpc_top | Source |
 |---|---|---|---|---|
-| Setup, SS with 5% OCV, func | slack >= 0 | +20.8 ps | +11.1 ps (top), +10.9 ps flat | R14, R16 |
-| Hold, FF, func and shift | slack >= 0 | +13.1 ps | +15.1 ps (top), +13.2 ps flat | R14, R16 |
-| core_clk insertion delay | <= 600 ps | | 481.0 ps at SS, 294.8 ps at FF | R16 trunk report |
-| core_clk skew | <= 80 ps in a partition, <= 100 ps block-wide | 7.3 ps | 67.6 ps block-wide at SS | R16 trunk report |
-| Loop: last DMRS RE to new phase | <= 27 cycles | 25 | | bench, R14 |
-| Combining: last site's RE to output | <= 16 cycles | | 14 | bench, R16 |
-| RE interval / output interval | <= 3 / <= 12 cycles | 3 | 12 | bench, R14 and R16 |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | 0.241% | 0.642%, 0.882% together | R14, R16, IR share check |
-| Power on the workload | estimate | 16.2 mW | 161.5 mW (138.4 mW SRAMs and partitions) | R14, R16 |
-| Die area goal | <= 10,256 and 124,742 um2 | 10,256 | 124,741 | R14, R16 |
-| Synthesized cells | plan 27,000 and 17,000 | 38,234 | 36,137 | R14, R16 |
-| Sign-off verdict | SIGNOFF PASS | PASS (26 passed) | PASS (28 passed) | R14, R16 |
+| Power on the workload, release 1.1 target | partition at most 12.9 mW; top's own cells and partitions at most 70 mW | 9.52 mW (16.16 in 1.0) | 60.0 (own cells 22.0, partitions 38.1) mW (87.7 in 1.0) | power check, R29 |
+| Power with the SRAMs | estimate | | 100.3 mW, of which SRAMs 40.3 mW (161.5 and 73.8 in 1.0) | power check, R29 |
+| Setup, SS with 5% OCV, func | slack >= 0 | +25.6 ps | +25.2 ps (top), +24.9 ps flat | R29 |
+| Hold, FF, func and shift | slack >= 0 | +10.1 ps | +14.6 ps (top), +10.1 ps flat | R29 |
+| core_clk insertion delay | <= 600 ps | | 488.8 ps at SS, 303.6 ps at FF | R29 trunk report |
+| core_clk skew | <= 80 ps in a partition, <= 100 ps block-wide | 22.2 ps | 75.7 ps block-wide at SS | R29 trunk report |
+| Loop: last DMRS RE to new phase | <= 27 cycles | 25 | | bench, R29 |
+| Combining: last site's RE to output | <= 16 cycles | | 14 | bench, R29 |
+| RE interval / output interval | <= 3 / <= 12 cycles | 3 | 12 | bench, R29 |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | 0.237% | 0.519%, 0.757% together | R29, IR share check |
+| Die area goal | <= 10,256 and 124,742 um2 | 9,173 | 116,358 | R29 |
+| Synthesized cells | plan 27,000 and 17,000 | 32,251 | 36,108 | R29 |
+| Flops behind a fine clock gate | | 4,605 of 6,733 behind 91 gates, 85 of them enabled under 10% of cycles | registers keep their enables; 12 SRAM gates | R29, scripts/gating_power.py |
+| Sign-off verdict | SIGNOFF PASS | PASS (27 passed) | PASS (29 passed) | R29 |
+
+The power targets are this release's, not the specification's requirements. The SRAM view has a typical corner only, and charges its clock-pin energy at every edge whether the SRAM is accessed or not, so the SRAM term and the total are estimates, and most of their fall is a property of that view.
 
 ## What is closed and what is open
 
-Closed:
+Closed in release 1.1:
 
-- Specification, interface note, integration notes and review table (DR-1 to DR-14, R2-1 to R2-4, R3-1 to R3-3, R4-1 to R4-3).
-- Estimate overrun (R3-3): a site whose estimate bank already holds a newer slot is dropped and counted in `OVERRUN_COUNT`. The top bench run `overrun` failed on the earlier design with 612 wrong REs and passes now.
-- Both levels signed off from one clean checkout: `dpc_site` SIGNOFF PASS (R14), `dpc_top` SIGNOFF PASS (R16). signoff/pending is gone.
-- The flow's extraction now matches the sign-off's (OpenROAD with via resistances), which lifted the top's hold at FF from +5.6 ps to +15.1 ps. No endpoint is within 10 ps of zero.
-- The top's workload carries the full 273-PRB carrier through a whole combined slot (7.5 s of processor time per run).
-- Hand-off views with a read-back check, stand-alone integration SDC, the trunk plan report per region, and the flat timing's scan port slack (+80.2 ps at SS).
+- Fine clock gates in the partition, inferred by synthesis on groups of 8 to 64 flops with `scan_en` as their test enable, and a gate in each SRAM's wrapper, enabled by the access. The partition's power fell by 41%, and the top's own cells and partitions by 32%.
+- The specification's gating plan, measured per unit on the workload, and the clock budget with a fine-gate stage (specification, sections "Gates", "Clock plan" and "Power").
+- The gate coverage check counts fine, always-enabled and SRAM gates per region, and the trunk plan report classes gates by depth with the registered-enable rule for the five regional gates only. Both, and the four-state run of the gated partition netlist, are shown failing on bad inputs (`make gating-fail-demo gating-fail-demo-top top-trunk-fail-demo xprop-fail-demo`).
+- The estimate overrun's stale comparison is computed for both possible reads ahead of the late choice (R6-3).
+- The top's detailed route at the sign-off's 1 ps on the scan ports (R6-1): the port strip above the partitions now has rows, whose absence caused the router's trouble in R15, with straps over it that keep clear of the partitions' pins (R17, R21 to R27). The flow times `scan_en` over two periods, since the fine gates' test enables left it short and stalled repair (R28). The flow now reads the sign-off's 1 ps, and the constraints lost the split.
+- Review findings R5-1 to R5-5 and R6-1 to R6-4 are in doc/design_review.rst with the run or test that covers each.
 
 Open:
 
-- The scan ports' functional budget: sign-off reads a 1 ps maximum outside delay, because a written 0 ps counted below the 0 ns budget (R13). The flow keeps 0 ps, because the layout made with 1 ps did not route (R15). Both are in constraints/dpc_top_func.sdc.
-- Mutant survivors that no short test reaches, among them a one-cycle-late overrun drop, bit 5 of LOOP_LATE_COUNT and the late timer's exact count. The `OVERRUN_COUNT` wrap and an overrun of every site at once are not exercised.
-- The trunk uses 0.16 um at double spacing (no double width on M6 and M7). The top's tree after its tap takes up to 369 ps, over the partitions' 300 ps budget, which the plan sets for partitions only, and within the 600 ps insertion limit.
-- Sizes exceed the plan (cells above), inside the locked size bars.
+- Two of the project's own top checks fail in R29, and release 1.1 is not closed on them. The trunk plan report puts the latest SRAM clock pin at 483.2 ps at SS, 6.5 ps later than release 1.0's 476.7 ps that R5-1 asks the SRAM gates to keep (block insertion and skew are inside their limits). The top floorplan check still holds the release 1.0 plan: it wants the partitions 0.81 um below the core edge, where the strip is now three rows (1.098 um), and each site's three SRAMs under its partition, where the estimate SRAM now stands west of the smaller partition. The check was not updated, and the SRAM placement was not changed. Both lines are in runs/excerpts/R29_trunk_summary.txt and R29_top_floorplan_check.txt. The IR share check, which make ran after them, was run by hand on R29's reports and passed (0.757%).
+- The top's own registers keep their enable multiplexers. With fine gates the top's net-by-net trees left gated flops up to 200 ps late (R19), and the partitions alone meet the target.
+- Bench gaps (R6-4): a one-cycle-late overrun drop survives the mutants, and neither the `OVERRUN_COUNT` wrap nor an overrun of every site at once is run. The testbench is locked in this release.
+- The specification's "As built" positions and region table describe release 1.0's layout (R13). Release 1.1's per-region figures are in runs/excerpts/R29_trunk_summary.txt.
+- The top's power grid leaves 109 M4 to M5 vias out over the SRAMs' supply pins (PDN-0110), since the die shrank with the partition; the sign-off's grid and IR checks pass with them missing.
+- Sizes exceed the plan (cells above), inside the locked size bars. The trunk uses 0.16 um at double spacing (no double width on M6 and M7).
 - fakeram_256x128 is typical-only and has no layout, so SRAM timing and power are estimates. ASAP7 has no LVS deck; sign-off traced metal to pins.
 
 ## Tools
@@ -51,8 +57,9 @@ The project needs the machine's sign-off command `signoff`, which is its sign-of
 ## Building
 
 - `make ci` (run by `.ci/run`, the test command): the functional sign-off subsets of both levels (lock, design, bench, coverage and mutants), the partition's flow through global placement with its checks and the equivalence proof of that netlist, the early sign-off of both levels, the floorplan check, and the project's own four-state and table checks.
-- `make -k signoff THREADS=4`: rebuilds both levels from the committed files to GDS, runs the whole sign-off of each, then the project's own checks on the routed netlists (scan shift, reset after shift, gate coverage, SLVT share, floorplan, flat timing, trunk plan report, IR share) and the hand-off. A release adds `SIGNOFF_FLAGS=--record`; `SIGNOFF_JOBS` sets the sign-off's parallel jobs.
+- `make -k signoff THREADS=4`: rebuilds both levels from the committed files to GDS, runs the whole sign-off of each, then the project's own checks on the routed netlists (scan shift, reset after shift, gate coverage, the four-state run of the gated partition, SLVT share, floorplan, flat timing, trunk plan report, IR share) and the hand-off. A release adds `SIGNOFF_FLAGS=--record`; `SIGNOFF_JOBS` sets the sign-off's parallel jobs.
 - `make handoff`: the views for chip integration in build/handoff/ (see below), read back by tests/handoff/check_views.py. `make handoff-fail-demo` shows that check failing on broken views.
+- `python3 scripts/gating_power.py build/signoff/dpc_site --before OTHER_RUN`: power by class, the fine gates' enable duties and the SRAM clock terms from a sign-off folder.
 - Each stage reruns only when the content of its inputs changes. The flow repeats exactly at a fixed thread count, and the release used four.
 
 Make `build/` a link to a scratch folder before a long run. CI and a release start from an empty one.
@@ -61,14 +68,15 @@ Make `build/` a link to a scratch folder before a long run. CI and a release sta
 
 `make handoff` writes build/handoff/ with a MANIFEST: the top's GDS (the kit's cells, the four partitions and the SRAM abstracts), its LEF abstract with pins by edge and obstructions through M7, Liberty at SS, TT and FF (each corner from a session of its own), the netlists of both levels, SPEF per corner for both levels with SPEF_SOURCES.txt, and the stand-alone integration SDC of each mode, which scripts/write_handoff_sdc.tcl generates into constraints/handoff/ with plain values and a reason for each exception. doc/integration.rst says what each view rests on.
 
-## Release 1.0
+## Releases
 
-Release 1.0 was built and signed off from commit c40277c (R14 for the partition from 8002921, whose partition inputs are the same, and R16 for the top). The later commits add only the regenerated integration SDC, the records, pictures and documents. The tag `v1.0` marks the commit that carries them.
+- Release 1.1, commit b104c2f: power recovery by clock gating, signed off in run R29.
+- Release 1.0, commit 5b02ae0: both levels signed off in runs R14 and R16 (runs/R14_R16_release.rst).
 
 ## Documents
 
-- doc/specification.rst: the specification, with rates, number formats, every unit's arithmetic and cycle budget, memories, ring, resets, modes, floorplan and the clock plan as built.
+- doc/specification.rst: the specification, with rates, number formats, every unit's arithmetic and cycle budget, memories, ring, resets, modes, floorplan, the clock plan and power.
 - doc/interface.rst: ports, stream formats, ring frames and registers, and the outcome where requests meet.
-- doc/integration.rst: what chip integration needs, from abutment and pins to clocks, resets, scan, power and the views.
+- doc/integration.rst: what chip integration needs, from abutment and pins to clocks, clock gates, resets, scan, power and the views.
 - doc/design_review.rst: the review findings and the test or run that covers each.
 - runs/: the run table and a record of each run that decided something.
