@@ -7,7 +7,8 @@ TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TOP_PARTITION_LI
 TOP_FLOW = $(FLOW_COMMON) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_PARTITION_LIB_FAST)
 
 TOP_TARGETS = top-synth top-floorplan top-global top-place top-clock top-groute top-route top-eco top-final top-picture \
-    top-routed-picture top-floorplan-check
+    top-routed-picture top-floorplan-check top-supply-vias-fail-demo \
+    top-floorplan-fail-demo
 
 .PHONY: $(TOP_TARGETS)
 
@@ -30,9 +31,18 @@ top-synth:
 	    SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(BUILD_DIR)/synth SYNTH_SOURCES=$(BUILD_DIR)/synth/sources.f \
 	    SYNTH_SDC=$(SDC) SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" $(SYNTHESIS),$(BUILD_DIR)/synth/$(DESIGN).v)
 
+# The stage fails where the grid generator left a via out (PDN-0110), besides the floorplan's own count of
+# the SRAMs' supply vias.
 top-floorplan: top-synth
-	$(call run_stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v $(TOP_FLOW) flow/$(DESIGN)/floorplan.tcl,\
-	    $(ROUTER) flow/$(DESIGN)/floorplan.tcl,$(BUILD_DIR)/floorplan.odb)
+	$(call run_stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v $(TOP_FLOW) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/supply_vias.tcl,\
+	    $(ROUTER) flow/$(DESIGN)/floorplan.tcl && \
+	    if grep -q 'PDN-0110' $(BUILD_DIR)/floorplan.log; then echo "floorplan: the grid generator left vias out (PDN-0110)"; exit 1; fi,\
+	    $(BUILD_DIR)/floorplan.odb)
+
+# The floorplan's via count is run on the floorplan database as built and with one via taken out.
+top-supply-vias-fail-demo: top-floorplan
+	DEMO_FLOORPLAN=$(BUILD_DIR)/floorplan.odb $(ROUTER) tests/floorplan/supply_vias_demo.tcl > $(BUILD_DIR)/supply_vias_demo.log 2>&1; \
+	    status=$$?; grep -E 'DEMO|short' $(BUILD_DIR)/supply_vias_demo.log; exit $$status
 
 top-global: top-floorplan
 	$(call run_stage,global,$(BUILD_DIR)/floorplan.odb $(TOP_FLOW) flow/$(DESIGN)/place.tcl,\
@@ -79,13 +89,19 @@ top-routed-picture: top-final
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE=doc/images/$(DESIGN)_routed.png \
 	    openroad -exit flow/$(DESIGN)/picture.tcl > $(BUILD_DIR)/routed_picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/routed_picture.log; exit 1; }
 
+TOP_CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_PARTITION_LEF)
+
 top-floorplan-check: top-place
-	python3 tests/floorplan_check_top.py \
-	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	          $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_PARTITION_LEF) \
+	python3 tests/floorplan_check_top.py --lef $(TOP_CHECK_LEFS) \
+	    --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/placed.def --setup flow/$(DESIGN)/setup.tcl
+
+# The check is run on the placed DEF and on copies with one floorplan fault each.
+top-floorplan-fail-demo: top-place
+	python3 tests/floorplan/fail_demo_top.py --lef $(TOP_CHECK_LEFS) --work $(BUILD_DIR)/floorplan_demo \
 	    --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/placed.def --setup flow/$(DESIGN)/setup.tcl
 
 # FLAT TIMING

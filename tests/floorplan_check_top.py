@@ -8,7 +8,8 @@ UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 5.0
 CHANNEL_LIMIT = 12.0
-NORTH_STRIP_ROWS = 2
+# The specification's Floorplan section: a port strip of three rows above the partitions.
+NORTH_STRIP_ROWS = 3
 ROW_HEIGHT = 0.27
 TRACK_PITCH = 0.048
 TOP_LAYER = "M7"
@@ -16,6 +17,8 @@ CHAIN_LIMIT = 600
 TOP_CHAINS = {64: "ring_clk", **{bit: "core_clk" for bit in range(65, 80)}}
 PARTITION_CHAINS = {0: "ring_clk", **{bit: "fh_clk" for bit in range(1, 4)}, **{bit: "core_clk" for bit in range(4, 16)}}
 SRAM = "fakeram_256x128"
+# The trunk tap and the gate enable register stand beside the partition's clock pin, this far from any SRAM.
+CLOCK_PIN_CLEARANCE = 4.32
 PARTITION = "dpc_site"
 
 
@@ -23,6 +26,7 @@ class Lef:
     def __init__(self, paths):
         self.size = {}
         self.directions = defaultdict(dict)
+        self.pin_boxes = defaultdict(list)
         for path in paths:
             self.read(path)
 
@@ -41,6 +45,10 @@ class Lef:
                 pin = words[1]
             elif macro and pin and words[0] == "DIRECTION":
                 self.directions[macro][pin] = words[1]
+            elif words[0] == "OBS" or (words[0] == "END" and len(words) > 1 and words[1] == pin):
+                pin = None
+            elif macro and pin and words[0] == "RECT":
+                self.pin_boxes[(macro, pin)].append(tuple(float(value) for value in words[1:5]))
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
                 pin = None
@@ -111,9 +119,11 @@ class Netlist:
         self.lef = lef
         self.net_of = {}
         self.driver = {}
+        self.pins_of = defaultdict(list)
         for net, connections in design.nets.items():
             for component, pin in connections:
                 self.net_of[(component, pin)] = net
+                self.pins_of[component].append((pin, net))
                 if component == "PIN":
                     if self.pin_direction(pin) == "INPUT":
                         self.driver[net] = ("PIN", pin)
@@ -150,6 +160,29 @@ class Netlist:
                 else:
                     found.append((component, pin))
         return found
+
+    def feeding_partitions(self, component, prefix, partitions, depth_limit=16):
+        """The partitions whose outputs reach the component's input pins named prefix* in the fewest cells."""
+        frontier = {net for pin, net in self.pins_of[component] if pin.startswith(prefix)}
+        seen = set()
+        for _ in range(depth_limit):
+            found = set()
+            following = set()
+            for net in frontier:
+                driver = self.driver.get(net)
+                if driver is None or driver[0] == "PIN" or driver[0] in seen:
+                    continue
+                seen.add(driver[0])
+                if driver[0] in partitions:
+                    found.add(driver[0])
+                    continue
+                for pin, input_net in self.pins_of[driver[0]]:
+                    if self.direction(driver[0], pin) == "INPUT":
+                        following.add(input_net)
+            if found:
+                return found
+            frontier = following
+        return set()
 
     def clock_root(self, component):
         pin = "CLK"
@@ -251,17 +284,27 @@ def check(args):
             if channel < 0 or channel > CHANNEL_LIMIT:
                 failures.append(f"channel between u_site{k - 1} and u_site{k} is {channel:.3f} um")
 
+    # Each SRAM belongs to the site whose partition outputs reach its write data in the fewest cells, and
+    # stands wholly within that partition's span.
     centre = (die_x0 + die_x1) / 2
     partition_bottom = min(box(partitions[k])[1] for k in range(4))
+    site_of = {partitions[k]: k for k in range(4)}
     below = defaultdict(int)
     for name in srams:
         x0, y0, x1, y1 = box(name)
-        middle = (x0 + x1) / 2
-        under = [k for k in range(4) if box(partitions[k])[0] <= middle <= box(partitions[k])[2]]
-        if under:
-            below[under[0]] += 1
+        feeding = netlist.feeding_partitions(name, "wd_in", site_of)
+        if len(feeding) != 1:
+            failures.append(f"{unescape(name)}: its write data come from {len(feeding)} partitions, not one")
+            continue
+        k = site_of[feeding.pop()]
+        px0, _, px1, _ = box(partitions[k])
+        if px0 - 0.001 <= x0 and x1 <= px1 + 0.001:
+            below[k] += 1
         else:
-            failures.append(f"{unescape(name)} stands under no partition")
+            others = [j for j in range(4) if box(partitions[j])[0] < x1 and x0 < box(partitions[j])[2]]
+            where = "under " + " and ".join(f"u_site{j}" for j in others) if others else "under no partition"
+            failures.append(f"{unescape(name)} of u_site{k} spans {x0:.3f} to {x1:.3f} um, {where}, "
+                            f"not within u_site{k} ({px0:.3f} to {px1:.3f})")
         orient = design.components[name]["orient"]
         facing = "FN" if (x0 + x1) / 2 < centre else "N"
         if orient != facing:
@@ -270,8 +313,18 @@ def check(args):
             failures.append(f"{unescape(name)} is not flush in the south band")
 
     for k in range(4):
+        boxes = lef.pin_boxes.get((PARTITION, "core_clk"))
+        if not boxes or design.components[partitions[k]]["orient"] != "N":
+            failures.append(f"u_site{k}: no core_clk pin in the partition's LEF or the partition is not R0")
+            continue
+        clock_x = box(partitions[k])[0] + (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2
+        for name in srams:
+            x0, _, x1, _ = box(name)
+            if x0 - CLOCK_PIN_CLEARANCE < clock_x < x1 + CLOCK_PIN_CLEARANCE:
+                failures.append(f"{unescape(name)} stands within {CLOCK_PIN_CLEARANCE} um of u_site{k}'s clock pin at {clock_x:.3f}")
+        print(f"u_site{k}: {below[k]} of its SRAMs within its span, clock pin at {clock_x:.3f} um")
         if below[k] != 3:
-            failures.append(f"{below[k]} SRAMs stand under u_site{k}, not 3")
+            failures.append(f"{below[k]} of u_site{k}'s SRAMs stand within its span, not 3")
 
     # PINS
     half_width = die_width / 2

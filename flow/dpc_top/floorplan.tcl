@@ -155,41 +155,53 @@ for {set k 0} {$k < 4} {incr k} {
 }
 
 # SRAMS
-# The west sites' groups are mirrored so that every pin edge faces the centre of the block. Each group
-# ends a clearance short of its partition's clock pin, beside which the trunk tap and the gate enable
-# register go. A group that would leave rows too narrow for taps at the core edge moves flush with it.
-set group_width [expr {3 * $sram_width + 2 * $sram_gap}]
-set step [expr {$sram_width + $sram_gap}]
+# Each site's three SRAMs stand under its partition, where its write data leaves the partition's south
+# edge. The west sites' SRAMs are mirrored so that every pin edge faces the centre of the block. The
+# partition's clock pin stands in the middle of a pin gap, a clearance from the SRAMs on either side,
+# which leaves room for the trunk tap and the gate enable register: two SRAMs on the outer side of the
+# pin and one on the inner side. Every SRAM's x falls on the M5 strap grid, halfway between two strap
+# pairs, and the step from SRAM to SRAM is a whole number of strap pitches.
+set pair_width [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+set pair_start [expr {$m + $m5_strap_offset - $m5_strap_width / 2}]
+set sram_origin [expr {round(($pair_start + $pair_width + ($m5_strap_pitch - $pair_width) / 2) / $site_width) * $site_width}]
+set step [expr {ceil(($sram_width + $sram_gap) / $m5_strap_pitch - 1e-6) * $m5_strap_pitch}]
+proc sram_grid {x direction} {
+    set units [expr {($x - $::sram_origin) / $::m5_strap_pitch}]
+    set units [expr {$direction < 0 ? floor($units + 1e-6) : ceil($units - 1e-6)}]
+    return [expr {$::sram_origin + $units * $::m5_strap_pitch}]
+}
+set clock_box [[$partition_master findMTerm core_clk] getBBox]
+set clock_offset [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
 set previous_end $m
 for {set k 0} {$k < 4} {incr k} {
-    set clock_x [expr {$x($k) + $partition_width / 2}]
+    set clock_x [expr {$x($k) + $clock_offset}]
     if {$k < 2} {
         set orientation MY
-        set start [expr {floor(($clock_x - $tap_clearance - $group_width) / $site_width) * $site_width}]
-        if {$start - $m < $narrow_row} {
-            set start $m
-        }
+        set pin_side [sram_grid [expr {$clock_x - $tap_clearance - $sram_width}] -1]
+        set positions [list [expr {$pin_side - $step}] $pin_side [expr {$pin_side + $step}]]
     } else {
         set orientation R0
-        set start [expr {ceil(($clock_x + $tap_clearance) / $site_width) * $site_width}]
-        if {$core_right - ($start + $group_width) < $narrow_row} {
-            set start [expr {$core_right - $group_width}]
+        set pin_side [sram_grid [expr {$clock_x + $tap_clearance}] 1]
+        set positions [list [expr {$pin_side + $step}] $pin_side [expr {$pin_side - $step}]]
+    }
+    set start [tcl::mathfunc::min {*}$positions]
+    set end [expr {[tcl::mathfunc::max {*}$positions] + $sram_width}]
+    set clear 1
+    foreach sram_x $positions {
+        if {$clock_x > $sram_x - $tap_clearance - 1e-6 && $clock_x < $sram_x + $sram_width + $tap_clearance + 1e-6} {
+            set clear 0
         }
     }
-    set end [expr {$start + $group_width}]
-    if {$start < $previous_end || $end > $core_right || ($clock_x > $start - $tap_clearance + 0.01 && $clock_x < $end + $tap_clearance - 0.01)} {
-        error "site $k: no room for its SRAM group beside the partition's clock pin"
+    if {!$clear || $start < $x($k) - 1e-6 || $end > $x($k) + $partition_width + 1e-6 || $start < $previous_end} {
+        error "site $k: its SRAMs do not fit under the partition with the clock pin clear of them"
     }
     set previous_end $end
-    set i 0
-    foreach sram $group($k) {
-        set sram_x [expr {$k < 2 ? $start + $i * $step : $end - $sram_width - $i * $step}]
+    foreach sram $group($k) sram_x $positions {
         place_macro -macro_name [$sram getName] -location [list $sram_x $m] -orientation $orientation -exact
         $sram setPlacementStatus FIRM
-        incr i
     }
-    puts [format "site %d: partition at %.3f, SRAMs %s over %.3f to %.3f, clock pin at %.3f" \
-        $k $x($k) $orientation $start $end $clock_x]
+    puts [format "site %d: partition %.3f to %.3f, SRAMs %s at %s, clock pin at %.3f" $k $x($k) \
+        [expr {$x($k) + $partition_width}] $orientation [join [lmap value $positions { format %.3f $value }] ", "] $clock_x]
 }
 
 # SCAN FLOPS
@@ -305,7 +317,8 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
+    -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.16
 # Over the port strip the core's M6 pitch leaves a VSS strap and no VDD one, so the strip's VDD rails were
@@ -328,6 +341,12 @@ define_pdn_grid -name partition -macro -cells dpc_site -grid_over_boundary
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+# SRAM SUPPLY VIAS
+source flow/dpc_top/supply_vias.tcl
+if {[check_supply_vias $srams]} {
+    error "SRAM supply nets lack vias where M5 straps cross their pins"
+}
 
 # PORT STRIP
 # Over the port strip above each partition the M5 straps are stubs of two rows, whose ends stand 0.18 um

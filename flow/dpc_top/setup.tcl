@@ -47,11 +47,12 @@ set channel_limit 12.0
 set macro_grid 0.432
 set macro_grid_y 0.048
 
-# Each site's SRAMs stand side by side with their pins towards the centre of the block. The gap in
-# front of each pin edge takes that SRAM's hold buffers and keeps its rows wide enough for taps.
+# Each site's three SRAMs stand side by side under its partition, with their pins towards the centre of
+# the block. The gap in front of each pin edge takes that SRAM's hold buffers and keeps its rows wide
+# enough for taps. The partition's clock pin stands in one of these gaps, at least a clearance from
+# either SRAM, since the trunk tap and the gate enable register go beside it.
 set sram_gap 16.2
 set tap_clearance 4.32
-set narrow_row 14.0
 set hold_buffers_per_input 5
 
 # PINS
@@ -71,7 +72,14 @@ set tap_halo_x 1.08
 set tap_halo_y 0.27
 
 # POWER GRID
+# The core's M5 straps, VSS and VDD in pairs. Every SRAM's x falls halfway between two pairs and its
+# SRAM-to-SRAM step is a whole number of pitches, so that each strap over an SRAM crosses its M4 supply
+# pins whole and gets its vias.
 set supply_layer M7
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 4.32
+set m5_strap_offset 1.08
 
 # ROUTING
 # Clock nets that reach no register keep to M6 and M7, which gives the trunk its layers.
@@ -104,10 +112,10 @@ set balance_step 15
 set balance_limit 16
 set balance_sample 300
 
-# SRAM clock gates, smallest first, with how late after its leaf buffer and at what slew each may clock
-# its SRAM's pin
+# SRAM clock gates, smallest first, with how late after the latest register of its leaf buffer and at
+# what slew each may clock its SRAM's pin. The Clock plan allows the gate no more delay than the buffer.
 set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set sram_gate_late 5
+set sram_gate_late 0
 set sram_gate_slew 60
 set hold_margin 10
 
