@@ -343,7 +343,10 @@ Sizes are derived from the synthesized netlists, with every flop counted at its 
 
 - Partition. Its core area is its cell area over 58%. Its height is what the top leaves between a two-row port strip along the north edge, the SRAM band (84 um and a 2 um gap) and the margins, and its width follows from the area. The top then lays the strip three rows deep, for its own VDD strap on M6, and takes the third row from the gap above the SRAM band. Four partitions and three channels of 12 um must fit across the top, which they do with room to spare, so the height comes from the stack.
 - Top. Its core area is the sum of its own cells (including about 8,300 SRAM hold buffers, five per SRAM input), the 12 SRAMs and the four partitions' footprints, over 53%. The outline is the 5:1 rectangle of that area with a margin, rounded up to whole rows.
-- The partitions sit in a row along the north edge with channels of at most 12 um, their origins on the M4 track and site grids so that their pins land on the top's tracks. The two west sites' SRAMs are mirrored (MY) and the two east sites' are R0, so that every SRAM's pins face the centre. Each group is offset from its partition's centre, which leaves room beside it for the trunk tap and the gate enable register.
+- The partitions sit in a row along the north edge with channels of at most 12 um, their origins on the M4 track and site grids so that their pins land on the top's tracks. The top of each partition stands the three rows of the port strip and one clear row (1.08 um in all) below the core's north edge, rounded down to the M5 track grid.
+- Each site's three SRAMs stand in the south band within its partition's span. The site's symbol buffer and estimate ports leave the partition along its south edge, so its SRAMs' write data take the shortest wire there, and their read side runs along the band to the combiner at the centre, as before. An SRAM belongs to the site whose partition outputs reach its write data in the fewest cells.
+- The two west sites' SRAMs are mirrored (MY) and the two east sites' are R0, so that every SRAM's pins face the centre. In front of each pin edge a gap of at least 16.2 um takes that SRAM's hold buffers. The partition's ``core_clk`` pin stands in one of these gaps, at least 4.32 um from the SRAMs on either side, since the trunk tap and the gate enable register go beside it: two SRAMs stand on the outer side of the pin and one on the inner side. Release 1.1's first layout placed each group wholly beside the pin, which put the estimate SRAM outside the narrower partition's span (run R29).
+- Every SRAM's x falls halfway between two pairs of the core's M5 straps, whose pitch is 4.32 um, and the step from SRAM to SRAM is eight pitches (34.56 um, a gap of 17.84 um). Each strap over an SRAM then crosses its M4 supply pins whole and gets a via at every pin of its net: 436 VDD and 440 VSS vias under four strap pairs. In run R29 one strap grazed the end of an SRAM's VDD pins and the grid generator left its 109 vias out (PDN-0110); the floorplan stage now counts each SRAM's vias and fails on a missing one or on PDN-0110.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +403,9 @@ Inside the partition the pin drives the partition's gate directly, so the gate i
    * - skew block-wide, within a partition
      - 100, 80
 
-The partition's 300 ps of gate and tree now hold a fine-gate stage. Release 1.0 spent 208.7 ps there at SS (run R13), with the regional gate at the pin and about 170 ps of buffers. A fine gate drives at most 64 flops, so its own tree is one or two buffers, and the gate itself (ICGx1 of the kit with its tree's input as load) takes 30 to 70 ps at SS. The fine stage therefore gets 70 ps, and the tree's buffers keep 190 ps, as in 1.0 with some margin. The ungated branches are delayed by the tree builder to match. An SRAM gate replaces a buffer of the top's tree and so adds no stage, and its delay must not exceed that buffer's.
+The partition's 300 ps of gate and tree now hold a fine-gate stage. Release 1.0 spent 208.7 ps there at SS (run R13), with the regional gate at the pin and about 170 ps of buffers. A fine gate drives at most 64 flops, so its own tree is one or two buffers, and the gate itself (ICGx1 of the kit with its tree's input as load) takes 30 to 70 ps at SS. The fine stage therefore gets 70 ps, and the tree's buffers keep 190 ps, as in 1.0 with some margin. The ungated branches are delayed by the tree builder to match.
+
+An SRAM gate takes the place of a leaf buffer of the top's tree and so adds no stage: it drives its SRAM's clock pin alone and is fed from the input net of the buffer that it replaces, or from the net one buffer above it. A gate is slower than a buffer of its drive, so the bound is on the arrival rather than on the cell: the SRAM's clock pin arrives no later than the latest register on the leaf net that the replaced buffer drives, at SS and at FF with the sign-off's parasitics. The clock stage records which buffer each gate replaced, and the trunk plan report prints every SRAM's arrival against that leaf. A pin that misses is mended in the flow, by the gate's feed or size, and not in the bound.
 
 The enable of each gate is registered in the top and captured by the gate's latch earlier than the gated flops see the clock. The hop from the enable register to the gate leaves about 430 ps (888.9 less 27 of uncertainty, 300 of skew, 42 of gate setup, 60 of clock-to-output and 30 of OCV) for a few micrometres of wire. The trunk plan report gives the insertion delay and skew of each region at SS and FF from flat timing.
 

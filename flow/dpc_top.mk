@@ -127,13 +127,28 @@ top-flat-timing:
 
 # The four trunk reports run side by side with one thread each, and the summary judges them together. A
 # report left from an earlier run is removed first, so that a session that stops early leaves none.
+# The report reads the sign-off's parasitics of each corner, once the sign-off's layout is known to be the
+# routed one. TRUNK_PARASITICS=flow takes the router's extraction instead, for a look before sign-off.
 TRUNK_REPORTS = $(foreach corner,SS FF,$(foreach mode,func shift,$(FLAT_DIR)/trunk_$(mode)_$(corner).rpt))
+TRUNK_PARASITICS ?= signoff
+TRUNK_SRAM_LEAVES = build/dpc_top/sram_leaves.txt
+ifeq ($(TRUNK_PARASITICS),signoff)
+TRUNK_SPEF = FLAT_TOP_SPEF=build/signoff/dpc_top/parasitics/$$corner.spef \
+    FLAT_PARTITION_SPEF=build/signoff/dpc_site/parasitics/$$corner.spef
+TRUNK_LAYOUTS = cmp -s build/signoff/dpc_top/layout/final.def build/dpc_top/final/dpc_top.def && \
+    cmp -s build/signoff/dpc_site/layout/final.def build/dpc_site/final/dpc_site.def
+else
+TRUNK_SPEF =
+TRUNK_LAYOUTS = true
+endif
 
 top-trunk-report:
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(TRUNK_REPORTS) $(FLAT_DIR)/trunk_summary.rpt
+	@$(TRUNK_LAYOUTS) || { echo "trunk report: the sign-off's layouts are not the routed ones, so its parasitics don't apply"; exit 1; }
 	@for corner in SS FF; do for mode in func shift; do \
-	    ( $(FLAT_ENV) THREADS=1 FLAT_CORNER=$$corner FLAT_MODE=$$mode TRUNK_REPORT=$(FLAT_DIR)/trunk_$${mode}_$$corner.rpt \
+	    ( $(FLAT_ENV) $(TRUNK_SPEF) TRUNK_SRAM_LEAVES=$(TRUNK_SRAM_LEAVES) THREADS=1 FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	        TRUNK_REPORT=$(FLAT_DIR)/trunk_$${mode}_$$corner.rpt \
 	        $(ROUTER) tests/clock/trunk_report.tcl > $(FLAT_DIR)/trunk_$${mode}_$$corner.log 2>&1 ) & \
 	done; done; wait
 	@status=0; for corner in SS FF; do for mode in func shift; do \
@@ -147,4 +162,4 @@ top-trunk-report:
 top-trunk-fail-demo:
 	python3 tests/clock/fail_demo.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	    --partition-netlist $(FLAT_PARTITION_NETLIST) --partition-spef $(FLAT_PARTITION_SPEF) --router "$(ROUTER)" \
-	    --jobs $(THREADS) --work $(FLAT_DIR)/trunk_demo
+	    --sram-leaves $(TRUNK_SRAM_LEAVES) --jobs $(THREADS) --work $(FLAT_DIR)/trunk_demo

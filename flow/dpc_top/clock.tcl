@@ -424,12 +424,16 @@ foreach sram $srams {
 
 # Gate sizes, smallest first. A gate is slower than a buffer of its drive, so each gate may also be fed one
 # tree level higher. It takes the first feed and size that clock its SRAM no later than its leaf buffer
-# clocks the registers, with a sharp edge.
+# clocks the latest of its registers, with a sharp edge.
 estimate_parasitics -placement
 foreach sram $srams {
     set gate $sram_gate([$sram getName])
     set leaf_buffer $sram_leaf([$sram getName])
-    set target [arrival [$leaf_buffer getName]/Y]
+    set leaf_pins [register_pins [[$leaf_buffer findITerm Y] getNet] 100000]
+    if {[llength $leaf_pins] == 0} {
+        error "[$sram getName]: the leaf net of [$leaf_buffer getName] clocks no register"
+    }
+    set target [tcl::mathfunc::max {*}[lmap pin $leaf_pins { arrival $pin }]]
     set feeds [list [[$leaf_buffer findITerm A] getNet]]
     foreach iterm [[lindex $feeds 0] getITerms] {
         if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -457,9 +461,17 @@ foreach sram $srams {
         error [format "%s: no gate size clocks it within %.1f ps of its leaf (%.1f ps late, %.1f ps slew)" \
             [$sram getName] $sram_gate_late $late $slew]
     }
-    puts [format "%s: %s fed from %s, %.1f ps after its leaf buffer, %.1f ps slew" [$sram getName] $chosen \
-        [[[$gate findITerm CLK] getNet] getName] $late $slew]
+    puts [format "%s: %s fed from %s, %.1f ps after the latest register of its leaf, %.1f ps slew" [$sram getName] \
+        $chosen [[[$gate findITerm CLK] getNet] getName] $late $slew]
 }
+
+# The trunk plan report reads which leaf buffer each SRAM gate replaced from this record.
+set record [open $build/sram_leaves.txt w]
+puts $record "# SRAM, its clock gate and the leaf buffer whose place the gate took, written by the top's clock stage"
+foreach sram $srams {
+    puts $record "[$sram getName] [$sram_gate([$sram getName]) getName] [$sram_leaf([$sram getName]) getName]"
+}
+close $record
 
 # Registers behind the top gate, by tap
 set latest 0.0

@@ -54,6 +54,9 @@ def main():
     parser.add_argument("--top-gate", default="u_top_gate.u_icg")
     parser.add_argument("--core-gate", default="u_core_gate.u_icg")
     parser.add_argument("--ring-gate", default="u_ring_gate.u_icg")
+    parser.add_argument("--sram-leaves", required=True, help="the clock stage's record of the SRAM gates' leaf buffers")
+    parser.add_argument("--stage-buffer-source", default="clock_trunk_middle", help="a buffer of the tree to copy")
+    parser.add_argument("--stage-buffer", default="BUFx16f_ASAP7_75t_L")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -100,13 +103,41 @@ def main():
                       "%s: SRAM gate drives 2 SRAM clock pins" % pairs[0][1]))
         small, small_changes, _ = gate_memories(top, args.memory, args.small_gate, scan_enable, resize=True)
         cases.append(("SRAM gates of the smallest size", small, small_changes, None, None,
-                      "SRAM gates: SRAM clock pin at"))
-    except (EditError, AttributeError) as error:
+                      ": SRAM clock pin at"))
+        # A stage behind one SRAM's gate, and one in front of another's
+        memories = [memory.lstrip("\\") for memory in
+                    re.findall(r"^[ \t]*%s[ \t]+(\\\S+|\S+)[ \t]*\(" % re.escape(args.memory), top, re.M)]
+        first, second = memories[0], memories[1]
+        first_gate, pin = driver_of(top, pin_net(top, first, "clk"))
+        if pin != "GCLK":
+            raise EditError("%s is not clocked by a gate" % first)
+        gate_clock = pin_net(top, first_gate, "GCLK")
+        staged = edit_instance(top, first, connect=[("clk", "demo_stage_clock")])
+        staged = copy_instance(staged, args.stage_buffer_source, "demo_stage", [("A", gate_clock), ("Y", "demo_stage_clock")])
+        cases.append(("stage between an SRAM's gate and its clock pin", staged,
+                      {"add_load": [(gate_clock, "demo_stage", "A", args.stage_buffer)]}, None, None,
+                      "%s: clock pin driven by demo_stage" % first))
+        second_gate, _ = driver_of(top, pin_net(top, second, "clk"))
+        feed = pin_net(top, second_gate, "CLK")
+        fed = edit_instance(top, second_gate, connect=[("CLK", "demo_feed_clock")])
+        fed = copy_instance(fed, args.stage_buffer_source, "demo_feed", [("A", feed), ("Y", "demo_feed_clock")])
+        cases.append(("stage in front of an SRAM's gate", fed,
+                      {"add_load": [(feed, "demo_feed", "A", args.stage_buffer)]}, None, None,
+                      "%s: its gate is fed neither beside its leaf buffer" % second))
+        cases.append(("no record of the SRAM gates' leaf buffers", None, None, None, None,
+                      "no record of the SRAM gates' leaf buffers"))
+    except (EditError, AttributeError, IndexError) as error:
         sys.exit("TRUNK DEMO FAIL: %s" % error)
 
     # MUTANTS
-    runs = [("unchanged", args.top_netlist, args.top_spef, args.partition_netlist, args.partition_spef)]
+    runs = [("unchanged", args.top_netlist, args.top_spef, args.partition_netlist, args.partition_spef, args.sram_leaves)]
     for number, (title, top_text, top_changes, site_text, site_changes, finding) in enumerate(cases):
+        if top_text is None and site_text is None:
+            folder = os.path.join(args.work, "case%d" % number)
+            os.makedirs(folder, exist_ok=True)
+            runs.append((title, args.top_netlist, args.top_spef, args.partition_netlist, args.partition_spef,
+                         os.path.join(folder, "no_record.txt")))
+            continue
         folder = os.path.join(args.work, "case%d" % number)
         os.makedirs(folder, exist_ok=True)
         paths = [args.top_netlist, args.top_spef, args.partition_netlist, args.partition_spef]
@@ -121,7 +152,7 @@ def main():
                 edit_spef(args.partition_spef, paths[3], **site_changes)
         except Exception as error:
             sys.exit("TRUNK DEMO FAIL: %s: %s" % (title, error))
-        runs.append(tuple([title] + paths))
+        runs.append(tuple([title] + paths + [args.sram_leaves]))
 
     def report(number, run):
         folder = os.path.join(args.work, "case%d" % (number - 1) if number else "unchanged")
@@ -129,7 +160,7 @@ def main():
         rpt = os.path.join(folder, "trunk_%s_%s.rpt" % (args.mode, args.corner))
         environment = dict(os.environ, FLAT_TOP_NETLIST=run[1], FLAT_TOP_SPEF=run[2], FLAT_PARTITION_NETLIST=run[3],
                            FLAT_PARTITION_SPEF=run[4], THREADS="1", FLAT_CORNER=args.corner, FLAT_MODE=args.mode,
-                           TRUNK_REPORT=rpt)
+                           TRUNK_REPORT=rpt, TRUNK_SRAM_LEAVES=run[5])
         with open(rpt.replace(".rpt", ".log"), "w") as log:
             subprocess.run(shlex.split(args.router) + [os.path.join(here, "trunk_report.tcl")], env=environment,
                            stdout=log, stderr=subprocess.STDOUT)
@@ -168,6 +199,16 @@ def main():
             "gate row that cannot be read": (lines[:start + 1] + [lines[start + 1].replace(".", ",", 1)] + lines[start + 2:],
                                              "gate table line not understood"),
         }
+        sram_start = next((number for number, line in enumerate(lines) if line.startswith("SRAM clock pins against")), None)
+        if sram_start is None:
+            print("MISSED summary cases: the unchanged report has no SRAM table")
+            missed += 1
+        else:
+            sram_end = lines.index("", sram_start)
+            broken["report without an SRAM table"] = (lines[:sram_start] + lines[sram_end + 1:],
+                                                      "no complete table of SRAM clock pins")
+            broken["SRAM row that cannot be read"] = (lines[:sram_start + 2] + [lines[sram_start + 2].replace(".", ",", 1)]
+                                                      + lines[sram_start + 3:], "SRAM table line not understood")
         for title, (text, finding) in broken.items():
             path = os.path.join(args.work, "summary_%d.rpt" % summary_cases)
             write(path, "\n".join(text))

@@ -311,12 +311,122 @@ if {$missing_registers} {
     lappend failures "$missing_registers regional gates without an enable register of their own"
 }
 
+# SRAM CLOCK PINS AGAINST THEIR LEAVES
+# The Clock plan: an SRAM gate replaces a buffer of the top's tree, adds no stage, and is no slower than
+# that buffer. The clock stage records, for each SRAM, its gate and the leaf buffer whose place the gate
+# took. The gate must drive the SRAM's clock pin directly and be fed from that buffer's input net or from
+# the net one buffer above it, and the pin must arrive no later than the latest register on the buffer's
+# output net, compared at 0.1 ps.
+set sram_late_limit 0.0
+set sram_rows {}
+set sram_leaves $::env(TRUNK_SRAM_LEAVES)
+set recorded {}
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+set memories {}
+foreach sram [get_cells -quiet -hierarchical -filter "is_memory" *] {
+    dict set memories [plain [get_full_name $sram]] $sram
+}
+set gates_by_name {}
+foreach name [array names gate_cell] {
+    dict set gates_by_name [plain $name] $gate_cell($name)
+}
+if {[catch {open $sram_leaves} file]} {
+    lappend failures "no record of the SRAM gates' leaf buffers: $sram_leaves"
+} else {
+    set lines [split [read $file] \n]
+    close $file
+    set register_clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        dict set register_clock_pins [get_full_name $pin] 1
+    }
+    foreach line $lines {
+        if {[string trim $line] eq "" || [string match #* $line]} continue
+        if {[llength $line] != 3} {
+            lappend failures "SRAM leaf record line not understood: $line"
+            continue
+        }
+        lassign [lmap word [split [string trim $line] " "] { plain $word }] sram_name gate_name leaf_name
+        if {![dict exists $memories $sram_name]} {
+            lappend failures "SRAM leaf record names $sram_name, which is no SRAM of the netlist"
+            continue
+        }
+        dict set recorded $sram_name 1
+        set sram [dict get $memories $sram_name]
+        set gate [expr {[dict exists $gates_by_name $gate_name] ? [dict get $gates_by_name $gate_name] : ""}]
+        set leaf [get_cells -quiet [string map {[ \\[ ] \\]} $leaf_name]]
+        set clock_pin [get_pins -of_objects $sram -filter "direction == input && is_clock"]
+        if {$gate eq "" || $leaf eq "" || [llength $clock_pin] != 1} {
+            lappend failures "$sram_name: its gate $gate_name or its leaf buffer $leaf_name is not in the netlist"
+            continue
+        }
+        if {![get_property [get_property $gate liberty_cell] is_clock_gate] || ![is_repeater $leaf]} {
+            lappend failures "$sram_name: $gate_name is no clock gate or $leaf_name no buffer"
+            continue
+        }
+        set driver [driver_of $clock_pin]
+        if {$driver eq "" || [get_full_name [get_cells -of_objects $driver]] ne [get_full_name $gate]} {
+            set by [expr {$driver eq "" ? "nothing" : [get_full_name [get_cells -of_objects $driver]]}]
+            lappend failures "$sram_name: clock pin driven by $by, not directly by its gate $gate_name"
+            continue
+        }
+        set leaf_input [get_pins -of_objects $leaf -filter "direction == input"]
+        set leaf_output [get_pins -of_objects $leaf -filter "direction == output"]
+        set feed [driver_of [input_of $gate CLK]]
+        set feed_level ""
+        if {$feed ne "" && $feed eq [driver_of $leaf_input]} {
+            set feed_level leaf
+        } elseif {$feed ne "" && [set above [driver_of $leaf_input]] ne "" && ![get_property $above is_port]} {
+            set above_cell [get_cells -of_objects $above]
+            if {[is_repeater $above_cell] && $feed eq [driver_of [get_pins -of_objects $above_cell -filter "direction == input"]]} {
+                set feed_level above
+            }
+        }
+        if {$feed_level eq ""} {
+            lappend failures "$sram_name: its gate is fed neither beside its leaf buffer $leaf_name nor one buffer above it"
+            continue
+        }
+        set registers {}
+        foreach connected [connected_pins $leaf_output] {
+            if {[dict exists $register_clock_pins [get_full_name $connected]]} {
+                lappend registers $connected
+            }
+        }
+        if {[llength $registers] == 0} {
+            lappend failures "$sram_name: the leaf net of $leaf_name clocks no register"
+            continue
+        }
+        set arrivals [lmap register $registers { get_property $register arrival_max_rise }]
+        set pin_arrival [get_property $clock_pin arrival_max_rise]
+        set gate_in [get_property [input_of $gate CLK] arrival_max_rise]
+        set leaf_in [get_property $leaf_input arrival_max_rise]
+        if {[lsearch -not -regexp [concat $arrivals [list $pin_arrival $gate_in $leaf_in]] {^-?[0-9.]+(e[-+]?[0-9]+)?$}] >= 0} {
+            lappend failures "$sram_name: no core_clk arrival at its pin, gate or leaf"
+            continue
+        }
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set late [expr {$pin_arrival - $latest}]
+        set mark [expr {[format %.1f $late] <= $sram_late_limit ? "PASS" : "FAIL"}]
+        if {$mark eq "FAIL"} {
+            lappend failures [format "%s: SRAM clock pin at %.1f ps, %.1f ps after the latest register of its leaf %s" \
+                $sram_name $pin_arrival $late $leaf_name]
+        }
+        lappend sram_rows [format "%-36s %-18s %-42s %-5s %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %-4s" $sram_name \
+            [get_property $gate ref_name] $leaf_name $feed_level $pin_arrival $latest $late \
+            [expr {$pin_arrival - $gate_in}] [expr {$latest - $leaf_in}] $sram_late_limit $mark]
+    }
+}
+dict for {sram_name sram} $memories {
+    if {![dict exists $recorded $sram_name]} {
+        lappend failures "$sram_name: no leaf buffer recorded for its gate"
+    }
+}
+
 # GATES BELOW THE REGIONAL GATES
 # Every fine gate and copy must drive a core_clk sink. An SRAM gate is the nearest gate of an SRAM clock
-# pin and takes the place of that SRAM's leaf buffer, so it drives that pin alone. The SRAM pins must
-# arrive no later than in release 1.0, whose latest SRAM pin saw 476.7 ps at SS (runs R14 and R16), and
-# are compared at the 0.1 ps of that figure.
-set sram_limit(SS) 476.7
+# pin and takes the place of that SRAM's leaf buffer, so it drives that pin alone. The SRAM gates' row
+# takes its verdict from the table of SRAM clock pins against their leaves.
 set gate_rows {}
 foreach region [concat $partitions top] {
     foreach class {fine copy SRAM} {
@@ -385,16 +495,14 @@ foreach region [concat $partitions top] {
         }
         set limit -
         set mark -
-        if {$class eq "SRAM" && [info exists sram_limit($corner)]} {
-            set limit $sram_limit($corner)
+        if {$class eq "SRAM"} {
             if {$most eq "-"} {
                 set mark FAIL
                 lappend failures "$region SRAM gates: no SRAM clock pin"
-            } elseif {[format %.1f $most] <= $limit} {
+            } elseif {[llength $sram_rows] == $sram_count && [lsearch -glob $sram_rows "* FAIL"] < 0} {
                 set mark PASS
             } else {
                 set mark FAIL
-                lappend failures [format "%s SRAM gates: SRAM clock pin at %.1f ps, later than %.1f" $region $most $limit]
             }
         }
         lappend gate_rows [format "%-30s %6d %6d %7s %7s %7s %7s %7s %7s %7s %-4s" \
@@ -484,7 +592,20 @@ foreach row $gate_rows {
 puts $file ""
 puts $file "Gate output is the late arrival at the outputs of the gates of the class, stage the largest delay from"
 puts $file "a gate's clock input to its output. Behind the gates are the sinks that any gate of the class clocks."
-puts $file "The SRAM row takes every SRAM clock pin and compares the latest with its limit, which is set at SS only."
+puts $file "The SRAM row takes every SRAM clock pin and passes when each passes in the table below."
+puts $file ""
+puts $file "SRAM clock pins against the registers of the leaf whose buffer their gate replaced"
+puts $file [format "%-36s %-18s %-42s %-5s %7s %7s %7s %7s %7s %7s %-4s" sram gate "leaf buffer" feed pin register late \
+    gate buffer limit ""]
+foreach row $sram_rows {
+    puts $file [string trimright $row]
+}
+puts $file ""
+puts $file "Pin is the late arrival at the SRAM's clock pin and register the latest at the registers on the leaf"
+puts $file "buffer's output net; late is the one less the other and may be at most the limit. Gate is the gate's"
+puts $file "stage, from its clock input to the pin, and buffer the leaf buffer's, from its input to that register."
+puts $file "Feed says whether the gate is fed beside the leaf buffer or one buffer above it."
+puts $file "Parasitics: top $::env(FLAT_TOP_SPEF), partition $::env(FLAT_PARTITION_SPEF)"
 puts $file "[llength $regional_gates] regional gates: [join $regional_gates { }]"
 puts $file "$other_clock_gates clock gates on other clocks are not part of the trunk plan."
 puts $file ""

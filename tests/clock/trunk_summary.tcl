@@ -13,8 +13,10 @@ set region_pattern "^(.+?) +(\[0-9\]+) +$number +$number +$number +$verdict +$nu
 set split_pattern " +$number +$verdict +$number +$number +(PASS|FAIL|-)\$"
 set figure {(-?[0-9]+\.[0-9]|-)}
 set gate_pattern "^(.+?) +(\[0-9\]+) +(\[0-9\]+) +$figure +$figure +$figure +$figure +$figure +$figure +$figure +(PASS|FAIL|-)\$"
+set sram_pattern "^(\\S+) +(\\S+) +(\\S+) +(leaf|above) +$number +$number +$number +$number +$number +$number +$verdict\$"
 set regions {}
 set classes {}
+set srams {}
 set columns {}
 foreach path $reports {
     if {[catch {open $path} file]} {
@@ -45,6 +47,27 @@ foreach path $reports {
         }
         if {$section eq "tail" && [regexp {^class +gates +pins } $line]} {
             set section gates
+            continue
+        }
+        if {$section eq "end" && [regexp {^SRAM clock pins against } $line]} {
+            set section sram_head
+            continue
+        }
+        if {$section eq "sram_head"} {
+            set section [expr {[regexp {^sram +gate +leaf buffer } $line] ? "srams" : "sram_broken"}]
+            continue
+        }
+        if {$section eq "srams"} {
+            if {$line eq ""} {
+                set section done
+            } elseif {[regexp $sram_pattern $line -> sram gate leaf feed pin register late gate_stage buffer_stage limit mark]} {
+                set sram_figures($column,$sram) [list $gate $feed $pin $register $late $mark]
+                if {$sram ni $srams} {
+                    lappend srams $sram
+                }
+            } else {
+                lappend failures "$path: SRAM table line not understood: $line"
+            }
             continue
         }
         if {$section eq "gates"} {
@@ -89,8 +112,10 @@ foreach path $reports {
             set status($column) $result
         }
     }
-    if {$section ne "end"} {
+    if {$section ni {end sram_head sram_broken srams done}} {
         lappend failures "$path: no complete region and gate tables"
+    } elseif {$section ne "done"} {
+        lappend failures "$path: no complete table of SRAM clock pins"
     }
     if {$status($column) eq ""} {
         lappend failures "$path: no result line"
@@ -177,10 +202,50 @@ foreach class $classes {
     puts $file [string trimright $line]
 }
 puts $file ""
+
+# SRAM CLOCK PINS AGAINST THEIR LEAVES
+set heading [format "%-36s" ""]
+set names [format "%-36s" sram]
+foreach column $columns {
+    append heading [format " %-15s" $column]
+    append names [format " %7s %7s" pin late]
+}
+append names [format " %7s %-4s" worst result]
+puts $file "SRAM clock pins against the registers of their leaves"
+puts $file $heading
+puts $file $names
+if {[llength $srams] == 0} {
+    lappend failures "no SRAM clock pin in any report"
+}
+foreach sram $srams {
+    set line [format "%-36s" $sram]
+    set result PASS
+    set lates {}
+    foreach column $columns {
+        if {![info exists sram_figures($column,$sram)]} {
+            append line [format " %7s %7s" - -]
+            set result FAIL
+            lappend failures "$column: no SRAM row for $sram"
+            continue
+        }
+        lassign $sram_figures($column,$sram) gate feed pin register late mark
+        append line [format " %7s %7s" $pin $late]
+        lappend lates $late
+        if {$mark ne "PASS"} {
+            set result FAIL
+        }
+    }
+    set worst [expr {[llength $lates] ? [tcl::mathfunc::max {*}$lates] : "-"}]
+    append line [format " %7s %-4s" $worst $result]
+    puts $file $line
+}
+puts $file ""
 puts $file "Figures in ps from each report. Most is the largest insertion delay of the region, and the result"
 puts $file "fails where any report fails one of its figures. In the gate table, output is the latest arrival at"
 puts $file "the outputs of the class's gates and sinks the latest arrival at the pins behind them, and the result"
-puts $file "is that of the reports that judge the class."
+puts $file "is that of the reports that judge the class. In the SRAM table, pin is the arrival at the SRAM's"
+puts $file "clock pin and late that less the arrival at the latest register of its leaf, which the Clock plan"
+puts $file "allows to be 0.0 ps at most."
 puts $file ""
 foreach failure $failures {
     puts $file "FAIL $failure"
