@@ -7,9 +7,54 @@ read_sdc $sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_stage eco_start
 
+# SRAM CLOCK ECO
+# The clock stage sizes each SRAM gate at placement parasitics, against the latest register of the leaf
+# whose buffer the gate replaced. Routed, a gate can clock its SRAM a little after that register (run R31:
+# two SRAMs of site 3, 0.4 ps late at SS with the sign-off's parasitics, which this extraction matched),
+# and the Clock plan does not allow that. Such a gate takes the next larger size of sram_gate_cells_routed
+# that brings its pin sram_gate_routed_lead ahead, timed on the routed wires of its nets, and the repair
+# below legalizes it and routes its nets again. After that round each pin is measured once more.
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+proc sram_lateness {} {
+    set record [open $::build/sram_leaves.txt]
+    set lateness {}
+    foreach line [split [read $record] \n] {
+        if {[string trim $line] eq "" || [string match #* $line]} continue
+        lassign [split [string trim $line] " "] sram_name gate_name leaf_name
+        set leaf [$::block findInst $leaf_name]
+        set gate [$::block findInst $gate_name]
+        if {$leaf eq "NULL" || $gate eq "NULL"} {
+            error "$sram_name: its gate $gate_name or leaf buffer $leaf_name is not in the database"
+        }
+        set registers {}
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                lappend registers [arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {[llength $registers] == 0} {
+            error "$sram_name: the leaf net of $leaf_name clocks no register"
+        }
+        lappend lateness [list $sram_name $gate [expr {[arrival $sram_name/clk] - [tcl::mathfunc::max {*}$registers]}]]
+    }
+    close $record
+    return $lateness
+}
+set block [ord::get_db_block]
+set late_gates {}
+foreach entry [sram_lateness] {
+    lassign $entry sram_name gate late
+    puts [format "sram clock: %s %.1f ps after the latest register of its leaf, %s" $sram_name $late [[$gate getMaster] getName]]
+    if {$late > -$sram_gate_routed_lead} {
+        lappend late_gates [list $sram_name $gate $late]
+    }
+}
+
 # TIMING ECO
 # The routed top is repaired only where extraction shows setup or hold inside its margin, or the router
-# left violations.
+# left violations, or an SRAM gate is resized.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 
@@ -17,9 +62,31 @@ set hold_slack [sta::worst_slack -min]
 set eco_hold_margin [expr {$hold_margin + 5}]
 set drc_count [llength [split [string trim [exec cat $build/route.drc.rpt]] \n]]
 puts "eco: extracted setup slack $setup_slack, hold slack $hold_slack, router report lines $drc_count"
-if {$setup_slack < $setup_margin || $hold_slack < $eco_hold_margin || $drc_count > 0} {
+if {$setup_slack < $setup_margin || $hold_slack < $eco_hold_margin || $drc_count > 0 || [llength $late_gates]} {
     remove_fillers
     global_route -start_incremental
+    # A larger gate loads its feed, which can delay a neighbour's gate on the same net, so every SRAM is
+    # measured again after each step and the steps go on until all lead or no larger size is left.
+    set late_now $late_gates
+    while {[llength $late_now]} {
+        foreach entry $late_now {
+            lassign $entry sram_name gate late
+            set next [expr {[lsearch $sram_gate_cells_routed [[$gate getMaster] getName]] + 1}]
+            if {$next == 0 || $next >= [llength $sram_gate_cells_routed]} {
+                error [format "%s: no larger gate than %s, %.1f ps late on the routed wires" $sram_name \
+                    [[$gate getMaster] getName] $late]
+            }
+            set master [lindex $sram_gate_cells_routed $next]
+            $gate swapMaster [[ord::get_db] findMaster $master]
+            puts [format "sram clock: %s gate resized to %s, %.1f ps late on the routed wires before" $sram_name $master $late]
+        }
+        set late_now {}
+        foreach entry [sram_lateness] {
+            if {[lindex $entry 2] > -$sram_gate_routed_lead} {
+                lappend late_now $entry
+            }
+        }
+    }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
@@ -37,6 +104,15 @@ if {$setup_slack < $setup_margin || $hold_slack < $eco_hold_margin || $drc_count
 
 # Buffers of the ECO join the supply nets
 global_connect
+
+foreach entry [sram_lateness] {
+    lassign $entry sram_name gate late
+    puts [format "sram clock after the ECO: %s %.1f ps after the latest register of its leaf, %s" $sram_name $late \
+        [[$gate getMaster] getName]]
+    if {$late > 0.05} {
+        error "$sram_name: its clock pin still arrives after the latest register of its leaf"
+    }
+}
 
 # REPORTS
 foreach corner {slow fast} {

@@ -122,3 +122,7 @@ set hold_margin 10
 # ROUTED ECO
 # Flat timing read the worst setup path up to 11 ps below the router's own extracted figure.
 set setup_margin 25
+# SRAM gates that the routed wires leave less than this far ahead of their leaf's latest register take a
+# larger size from this list, smallest first.
+set sram_gate_routed_lead 1.0
+set sram_gate_cells_routed {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
