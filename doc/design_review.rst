@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviews that had only the requirements and the plan, each working concrete cases through it. A second review of the plan added cases R2-1 to R2-4. Every finding below is fixed in the specification. The last column names the test or run that covers it, and its state at the commit that carries this file. Later work added cases found while building the design (R3-1 to R3-3) and cases from a review of the first routed and signed-off design (R4-1 to R4-3). Release 1.1 added the findings of a review of its power plan against the requirements (R5-1 to R5-5) and of a reading of release 1.0 as landed (R6-1 to R6-4).
+The plan was reviewed before design work by reviews that had only the requirements and the plan, each working concrete cases through it. A second review of the plan added cases R2-1 to R2-4. Every finding below is fixed in the specification. The last column names the test or run that covers it, and its state at the commit that carries this file. Later work added cases found while building the design (R3-1 to R3-3) and cases from a review of the first routed and signed-off design (R4-1 to R4-3). Release 1.1 added the findings of a review of its power plan against the requirements (R5-1 to R5-5) and of a reading of release 1.0 as landed (R6-1 to R6-4). Its closing added the findings of a reading of release 1.1's first release run, R29 (R7-1 to R7-4).
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,23 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - minor
      - The testbench is locked during release 1.1, so these wait for a later bench change.
      - the README's open items (not covered)
+   * - R7-1
+     - The partition is narrower in 1.1, so each SRAM group, placed a tap clearance beside the partition's clock pin, reaches past the partition's edge, and the estimate SRAM of every site stands outside its span. The specification says each site's SRAMs stand under it, and the top floorplan check still wants release 1.0's strip of 0.81 um (R29).
+     - minor
+     - Each site's three SRAMs stand within its partition's span, where its write data leave the partition, two on the outer side of the clock pin and one on the inner side, with the pin in a pin gap at least 4.32 um from either. The check finds each SRAM's site from the netlist and wants it within that partition's span and clear of its clock pin, and the strip of three rows that the specification names.
+     - top floorplan check of the release run R34 (passes); ``make top-floorplan-fail-demo`` on R32's layout: an SRAM in another site's span, a strip a row short and an SRAM beside the clock pin are caught
+   * - R7-2
+     - The trunk plan report fails any SRAM clock pin later than release 1.0's 476.7 ps at SS, a figure of the last layout rather than the plan's rule (R29: 483.2 ps).
+     - minor
+     - The clock stage records the leaf buffer that each SRAM gate replaced. The report checks that the gate drives its SRAM's pin directly and is fed beside that buffer or one buffer above it, and that the pin arrives no later than the latest register of the buffer's leaf net, at SS and FF with the sign-off's parasitics, and prints every SRAM's figure.
+     - trunk plan report of the release run R34 (passes, every SRAM pin 8.2 ps or more ahead of its leaf at SS and 4.3 ps at FF); R31 showed two pins 0.4 ps late, which the routed ECO now mends; ``make top-trunk-fail-demo`` on R32's layout: a stage behind an SRAM's gate, a stage in front of another's, gates of the smallest size and a missing record are caught
+   * - R7-3
+     - The top's grid leaves 109 M4 to M5 vias out over the SRAMs' supply pins (PDN-0110) since the outline shrank.
+     - minor
+     - One M5 strap grazed the end of the VDD pins of site 0's estimate SRAM, at x = 59.532 um, 16 nm inside the pins. Every SRAM's x now falls halfway between two strap pairs and the SRAMs step by whole strap pitches; the floorplan stage counts each SRAM's vias and fails on a missing one or on PDN-0110.
+     - floorplan log of the release run R34: no PDN-0110, 436 VDD and 440 VSS vias on every SRAM; IR check of R34 (passes); the via count fails on R29's floorplan and, in ``make top-supply-vias-fail-demo``, on one via taken out
+   * - R7-4
+     - The specification's as-built figures (Floorplan and Clock plan sections) still give run R13's positions, regions and arrivals.
+     - minor
+     - Rewritten from the release run's layout and trunk plan report.
+     - the specification's Floorplan and Clock plan sections, from R34

@@ -3,12 +3,7 @@ Integration notes
 
 Hardwood-DPC is delivered as the hard block ``dpc_top``, 762.750 x 152.550 um in ASAP7. It holds four placed copies of the hardened partition ``dpc_site`` in a row along its north edge, each site's three SRAMs in a band under its partition, and the combining logic at the centre of the south edge. It runs on ``core_clk`` at 1.125 GHz. Ports and registers are in the Hardwood-DPC interface note, and every rule behind them is in the Hardwood-DPC specification.
 
-Release 1.1 cuts the block's power with clock gates below the five regional gates: fine gates on the partition's registers and a gate at every SRAM clock pin (see "Clock gates"). The partition is smaller, so the die shrank from 789.750 x 157.950 um. Every figure below comes from run R29, built from a clean checkout, unless its paragraph names another run. In R29 both levels signed off (SIGNOFF PASS, with 27 checks passed for the partition and 29 for the top), and the partition passed every one of the project's own checks. At the top the scan shift simulation, the reset after shift, the gate coverage check, the SLVT share and flat timing passed. Two of the top's own checks failed:
-
-- The trunk plan report. Two SRAM clock pins arrive later than the latest did in release 1.0 (see "Clocks").
-- The top's floorplan check. It expects the top of each partition 0.81 um below the core edge, under a port strip of three rows, and finds it 1.098 um below. It also finds each site's estimate SRAM outside its partition's span, where it expects all three of the site's SRAMs.
-
-The run's own checks of the top stopped at these two, before the IR share. The IR share was run afterwards on R29's sign-off reports and passed (see "Power").
+Release 1.1 cuts the block's power with clock gates below the five regional gates: fine gates on the partition's registers and a gate at every SRAM clock pin (see "Clock gates"). The partition is smaller, so the die shrank from 789.750 x 157.950 um. Every figure below comes from run R34, built from a clean checkout, unless its paragraph names another run. In R34 both levels signed off (SIGNOFF PASS, with 27 checks passed for the partition and 29 for the top), and both levels passed every one of the project's own checks. For the partition these are the scan shift simulation, the reset after shift, the gate coverage check, the four-state run, the SLVT share and the floorplan check. For the top they are the scan shift simulation, the reset after shift, the gate coverage check, the SLVT share, the floorplan check, flat timing, the trunk plan report and the IR share.
 
 Placement in the SoC
 --------------------
@@ -16,11 +11,11 @@ Placement in the SoC
 The block is placed as drawn (R0). Its north edge abuts the Ethernet port block and its south edge the uplink demodulator, with no channel between them. Every signal pin stands on an edge, on M5 along the two long edges and on M4 along the west edge. The east edge has no pin. The neighbours' pins must meet ours at the same positions, which dpc_top.lef gives for every bit.
 
 - North. The fronthaul ports of site K stand directly above ``u_siteK``, in the port block's order from west to east, so that each site's wires drop straight into a three-row strip of port buffers above its partition.
-- South. ``dmd_`` and ``core_rst_n`` sit between 11 and 49 um west of the midpoint, and ``core_clk`` at the midpoint itself. The SoC's clock and the demodulator's stream therefore both cross the shared edge with the demodulator.
+- South. ``dmd_`` and ``core_rst_n`` sit between 9 and 45 um west of the midpoint, and ``core_clk`` at the midpoint itself. The SoC's clock and the demodulator's stream therefore both cross the shared edge with the demodulator.
 - West. The ring ports, ``scan_en`` and the 160 scan pins. This edge is not abutted and is reached through the SoC's own routing.
 - Signals route on M2 to M7 inside the block, and the abstract blocks M1 to M7 over its whole area. M8 and above are free for the SoC, which joins the block's M7 supply straps from there.
 
-The pin map of run R29 (pin centres in its routed DEF), with the budget that the SDC of the functional mode and the sign-off limits give each interface outside the block:
+The pin map of run R34 (pin centres in its routed DEF), with the budget that the SDC of the functional mode and the sign-off limits give each interface outside the block:
 
 .. list-table::
    :header-rows: 1
@@ -58,25 +53,25 @@ The pin map of run R29 (pin centres in its routed DEF), with the budget that the
    * - south
      - ``dmd_tdata``, ``dmd_tuser``, ``dmd_tvalid``, ``dmd_tlast``, ``dmd_tready``
      - M5
-     - x 332.652 to 370.284
+     - x 336.972 to 372.300
      - ``core_clk``
      - 355 ps input and output
    * - south
      - ``core_rst_n``, ``core_clk``
      - M5
-     - x 353.484 and 381.372
+     - x 358.188 and 381.372
      - 
      - asynchronous reset, clock
    * - west
      - ``ring_in``, ``ring_out``
      - M4
-     - y 85.068 to 85.740 and 124.140 to 124.812
+     - y 84.972 to 85.740 and 124.140 to 124.812
      - ``ring_clk``
      - 5 ns input and output
    * - west
      - ``ring_clk``, ``ring_rst_n``, ``scan_en``
      - M4
-     - y 90.540, 122.412 and 92.364
+     - y 88.140, 123.564 and 92.364
      - 
      - clock, asynchronous reset, static in the functional mode
    * - west
@@ -94,7 +89,7 @@ The pin map of run R29 (pin centres in its routed DEF), with the budget that the
 
 In the ``shift`` mode every port has 4 ns outside the block for input and for output, against its domain's clock at 10 ns. The minimum delay outside is 0 on every port in both modes. Every input is timed from a BUFx4_ASAP7_75t_R driver and every output into 4 fF.
 
-A budget counts from the clock edge as it reaches a reference register of the top, the one nearest the mean arrival over the top's own registers at SS and FF. The hand-off SDC names that register for each clock, ``u_out_if.skid_user[5]`` for ``core_clk`` and ``u_ring_master.u_snapshot.u_to_ring.stage[1]`` for ``ring_clk``. R29's hand-off wrote both SDCs again on its routed top and found them equal to the committed files. The fronthaul clocks reach no register of the top, so their budgets count from the ``fh_clkK`` pin.
+A budget counts from the clock edge as it reaches a reference register of the top, the one nearest the mean arrival over the top's own registers at SS and FF. The hand-off SDC names that register for each clock, ``buffers[0].u_transport.word_out[121]`` for ``core_clk`` and ``u_ring_master.u_snapshot.ring_values[26]`` for ``ring_clk``. R34's hand-off wrote both SDCs again on its routed top and found them equal to the committed files. The fronthaul clocks reach no register of the top, so their budgets count from the ``fh_clkK`` pin.
 
 Clocks
 ------
@@ -119,12 +114,12 @@ The six clocks are mutually asynchronous, and the SoC must constrain them so, ea
 
 Every clock carries 27 ps of setup uncertainty and 8 ps of hold uncertainty. Timing uses 5% OCV on cells and wires, and 10% on the SRAMs' own delays because their view is typical only.
 
-From its pin to the block's 28,586 sinks ``core_clk`` takes 413.0 to 488.8 ps at SS, 461.0 ps on average, and 234.7 to 303.6 ps at FF, 281.4 ps on average (run R29, trunk plan report, late arrivals with the 5% derate). The skew is 75.7 ps at SS and 68.8 ps at FF block-wide, and at most 22.2 ps within a partition. The latest sink is a register behind the top gate. The SRAM clock pins arrive at 458.9 to 483.2 ps at SS. Two of them, those of the estimate SRAM and the even symbol SRAM of site 2 (``buffers[2]``), arrive at 483.2 and 481.0 ps, later than the latest SRAM pin of release 1.0 (476.7 ps). The trunk plan report takes that figure as the limit, so it fails in R29. The cause has not been traced. The sign-off's timing includes these arrivals and passed (see "Timing"). The SoC's tree must take the pin as a sink with this insertion delay and balance it against the demodulator's registers, so that both sides of the ``dmd_`` interface work from the same edge. The Liberty views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin. The figures of each region are in the specification, section "Clock plan".
+From its pin to the block's 28,586 sinks ``core_clk`` takes 402.8 to 475.6 ps at SS, 454.6 ps on average, and 228.1 to 290.6 ps at FF, 277.3 ps on average (run R34, trunk plan report, late arrivals with the 5% derate). The skew is 72.7 ps at SS and 62.5 ps at FF block-wide, and at most 22.2 ps within a partition. The latest sinks are partition registers behind their regional gates, and the earliest are registers behind the top gate. The SRAM clock pins arrive at 412.9 to 448.1 ps at SS and 250.9 to 278.4 ps at FF. Each SRAM gate stands in place of a leaf buffer, and the trunk plan report allows its SRAM's clock pin to arrive no later than the latest register on that leaf's net, at SS and at FF with the sign-off's parasitics. Every SRAM pin leads that register by 8.2 to 29.1 ps at SS and by 4.3 to 19.6 ps at FF. The SoC's tree must take the ``core_clk`` pin as a sink with this insertion delay and balance it against the demodulator's registers, so that both sides of the ``dmd_`` interface work from the same edge. The Liberty views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin. The figures of each region are in the specification, section "Clock plan".
 
 Clock gates
 ~~~~~~~~~~~
 
-Every clock gate of the block is the kit's integrated clock gate with ``scan_en`` on its test enable. In the routed netlists of R29 the test enable of each of the 93 gates of the partition and the 19 of the top is driven from the ``scan_en`` port through buffers alone.
+Every clock gate of the block is the kit's integrated clock gate with ``scan_en`` on its test enable. In the routed netlists of R34 the test enable of each of the 93 gates of the partition and the 19 of the top is driven from the ``scan_en`` port through buffers alone at the top, and through buffers and pairs of inverters in the partition.
 
 .. list-table::
    :header-rows: 1
@@ -150,14 +145,14 @@ Every clock gate of the block is the kit's integrated clock gate with ``scan_en`
      - as above
      - 1,258 of the partition's 1,279 ``fh_clk`` flops
    * - SRAM
-     - ICGx5_ASAP7_75t_L
+     - ICGx5_ASAP7_75t_L, ICGx6p67DC_ASAP7_75t_L at site 3
      - 12, one beside each SRAM's clock pin in place of a leaf buffer
      - the SRAM's access (its chip enable)
      - one SRAM clock pin
 
 The remaining gates are always enabled and balance the ring nodes, ``ring_master`` and the gate enable registers. The top's own registers keep their enables and have no fine gate. ``core_clk`` propagates through every gate, so the SoC's constraints need no clock beyond the six port clocks.
 
-In the functional mode a fine gate opens in every cycle in which one of its flops can change, its resets and restarts included, so the ports behave as in release 1.0. The sign-off's equivalence check compares each netlist with the RTL at ``scan_en`` = 0 and passed at both levels in R29. A fine gate adds at most 32.8 ps to the partition's clock path at SS, and an SRAM gate at most 63.6 ps.
+In the functional mode a fine gate opens in every cycle in which one of its flops can change, its resets and restarts included, so the ports behave as in release 1.0. The sign-off's equivalence check compares each netlist with the RTL at ``scan_en`` = 0 and passed at both levels in R34. A fine gate adds at most 32.8 ps to the partition's clock path at SS, and an SRAM gate at most 64.4 ps. The routed ECO gives an SRAM gate the next larger size while the routed wires leave its pin less than 1 ps ahead of its leaf's latest register. It took the three gates of site 3 (``buffers[3]``) to ICGx6p67DC_ASAP7_75t_L, because in run R31 the routed wires had left two of their pins 0.4 ps late. The other nine are ICGx5_ASAP7_75t_L.
 
 An SRAM's clock pin sees an edge only in a cycle that reads or writes it. On the testbench's sustained workload the symbol SRAMs are accessed in 4.1 to 7.7% of cycles and the estimate SRAMs in 8.3% (measured on the activity of release 1.0, run R14). This matters outside the block in three ways:
 
@@ -203,9 +198,9 @@ Scan
 
 In the functional mode ``scan_en`` must be held at 0, and the SoC holds the scan inputs static. Those ports carry no data there, and both the sign-off and the layout flow time them with at most 1 ps outside the block and a minimum of 0. Each ``scan_out`` follows the last flop of its chain, so the SoC leaves it to its test logic and times nothing from it.
 
-The Liberty views carry the setup and hold of ``scan_en`` against each clock, and the SoC must meet them where it switches ``scan_en``. Against ``core_clk`` the setup is longer than one period, 921.6 to 979.7 ps in R29's slow view. The layout flow times ``scan_en`` against two ``core_clk`` periods, and its buffer tree to the farthest scan flops of the top takes about 1.3 ns at SS. The SoC must therefore switch ``scan_en`` at least the view's setup time before the first ``core_clk`` edge that must see the new value.
+The Liberty views carry the setup and hold of ``scan_en`` against each clock, and the SoC must meet them where it switches ``scan_en``. Against ``core_clk`` the setup is close to one period or longer, 879.7 to 965.2 ps in R34's slow view, and falls below the period (888.9 ps) only at the table's largest clock slew of 319 ps. The layout flow times ``scan_en`` against two ``core_clk`` periods, and its buffer tree to the farthest scan flops of the top takes about 1.3 ns at SS. The SoC must therefore switch ``scan_en`` at least the view's setup time before the first ``core_clk`` edge that must see the new value.
 
-The chains of run R29, as the layout stitched them and as traced in its routed netlists. In R29 the shift simulation passed on every chain of both levels (16 in the partition and 80 at the top), and so did the reset after shift in each clock domain.
+The chains of run R34, as the layout stitched them and as traced in its routed netlists. In R34 the shift simulation passed on every chain of both levels (16 in the partition and 80 at the top), and so did the reset after shift in each clock domain.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +247,7 @@ Each partition holds 6,733 scan flops and the top 7,649, which makes 34,581 in t
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its pins are 70 M7 straps of ``VDD`` and 71 of ``VSS``, running north to south over the whole block, 0.544 um wide, in pairs 0.16 um apart at a pitch of 10.8 um. The SoC's grid joins them from M8. Inside, the partitions' grids use M1 and M2 rails and M5 and M6 straps with their pins on M6, and the top's M7 straps join those pins.
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are 70 M7 straps of ``VDD`` and 71 of ``VSS``, running north to south over the whole block, 0.544 um wide, in pairs 0.16 um apart at a pitch of 10.8 um. The SoC's grid joins them from M8. Inside, the partitions' grids use M1 and M2 rails and M5 and M6 straps with their pins on M6, and the top's M7 straps join those pins. Each SRAM stands halfway between two of the top's M5 strap pairs, so every crossing of a strap with the SRAM's M4 supply pins holds a via (436 on ``VDD`` and 440 on ``VSS`` for each SRAM in run R34).
 
 The 2% static IR drop per rail is shared between the levels, since their drops add. A partition has 0.5% and the top 1.5%, each measured from that level's own supply pins with every SRAM taken as 3 mW. The SoC's own drop down to the block's M7 pins comes on top of these.
 
@@ -270,9 +265,9 @@ The 2% static IR drop per rail is shared between the levels, since their drops a
    * - ``dpc_top``
      - 1.5%
      - 0.510%
-     - 0.519%
+     - 0.489%
 
-Taking the worse rail of each level, the two levels drop 0.757% together in R29, within the 2%.
+Taking the worse rail of each level, the two levels drop 0.747% together in R34, within the 2%.
 
 Power on the testbench's sustained workload at TT, from the sign-off's power check. The top counts each partition at its own run's figure and each SRAM at 3 mW plus its view's clock-pin energy, so the SRAM term and the total are estimates. The targets are release 1.1's (specification, section "Power").
 
@@ -281,7 +276,7 @@ Power on the testbench's sustained workload at TT, from the sign-off's power che
 
    * - Figure (mW)
      - Release 1.0 (R14, R16)
-     - Release 1.1 (R29)
+     - Release 1.1 (R34)
      - Target
    * - ``dpc_site``
      - 16.16
@@ -289,11 +284,11 @@ Power on the testbench's sustained workload at TT, from the sign-off's power che
      - at most 12.9
    * - ``dpc_top``, its own cells
      - 23.1
-     - 21.96
+     - 21.97
      - 
    * - ``dpc_top``, its own cells and the four partitions
      - 87.7
-     - 60.04
+     - 60.06
      - at most 70
    * - SRAMs, estimate
      - 73.8
@@ -301,7 +296,7 @@ Power on the testbench's sustained workload at TT, from the sign-off's power che
      - reported
    * - ``dpc_top`` total, estimate
      - 161.5
-     - 100.33
+     - 100.34
      - reported
 
 Of the SRAM term, 36.0 mW is the fixed 3 mW per SRAM. Another 2.7 mW is the view's clock-pin energy, which was 36.1 mW in release 1.0 and now counts only the edges of access cycles.
@@ -342,12 +337,12 @@ The kit has one set of RC rules, so the slow, typical and fast SPEF of a level h
 
 For flat analysis with ``dpc_site.v`` linked in, the SoC adds constraints/dpc_top_flat_func.sdc or constraints/dpc_top_flat_shift.sdc to that mode's SDC. They bound the partitions' ingress FIFO crossings, which the partitions' Liberty views hide at the top.
 
-The hand-off check reads every view back against the others (pins of the LEF, GDS, Liberty and netlist, each SDC on the netlist, and the nets of each SPEF). It passed its 14 checks on release 1.0 (run R16) and its 14 checks on the views of R29.
+The hand-off check reads every view back against the others (pins of the LEF, GDS, Liberty and netlist, each SDC on the netlist, and the nets of each SPEF). It passed its 14 checks on release 1.0 (run R16) and its 14 checks on the views of R34.
 
 Timing
 ------
 
-Slack in run R29, with extracted parasitics, 5% OCV and the uncertainty above. Setup is worst at SS and hold at FF.
+Slack in run R34, with extracted parasitics, 5% OCV and the uncertainty above. Setup is worst at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -363,17 +358,17 @@ Slack in run R29, with extracted parasitics, 5% OCV and the uncertainty above. S
      - +5,275.0
      - +10.1
    * - ``dpc_top`` sign-off, partitions by their views
-     - +25.2
-     - +14.6
-     - +3,716.2
-     - +14.6
+     - +27.1
+     - +15.5
+     - +3,692.2
+     - +15.5
    * - flat timing, four partitions in place
-     - +24.9
+     - +25.6
      - +10.1
-     - +3,602.2
+     - +3,521.4
      - +10.1
 
-The worst setup path of the top's sign-off runs from the ``ce_valid`` output of ``u_site3`` into the estimate controller of site 3, and its worst hold path is a scan path inside the alignment controller. In flat timing the worst hold path lies inside the partitions, on the same path as in the partition's own sign-off (into ``u_derotator.data_2[30]``). The worst flat setup path runs from a setting register of ``ring_master`` to the site controller. The scan ports keep +31.4 ps at SS in flat timing with the sign-off's 1 ps outside the block. In the ``shift`` mode the worst setup path of both the top's sign-off and flat timing is ``ring_out[2]``, which leaves the ring node of ``u_site3`` and crosses the block to the west edge.
+The worst setup path of the top's sign-off runs from the ``ce_tag`` output of ``u_site1`` into the estimate controller of site 1, and its worst hold path is a scan path inside the symbol buffer controller of site 3. In flat timing the worst hold path lies inside the partitions, on the same path as in the partition's own sign-off (into ``u_derotator.data_2[30]``). The worst flat setup path also lies inside the partitions, on the partition's own worst setup path (in the correlator, into ``u_corr.g_lane[1].u_lane.product_q[24]``). With the sign-off's 1 ps outside the block the scan ports keep +76.5 ps of setup at SS and +30.9 ps of hold at FF in flat timing. In the ``shift`` mode the worst setup path of both the top's sign-off and flat timing is ``ring_out[7]``, which leaves the ring node of ``u_site3`` and crosses the block to the west edge.
 
 Limits of the kit
 -----------------

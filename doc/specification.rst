@@ -352,25 +352,25 @@ Sizes are derived from the synthesized netlists, with every flop counted at its 
    :header-rows: 1
 
    * - Figure
-     - Partition (run R07)
-     - Top (run R09)
+     - Partition (run R34)
+     - Top (run R34)
    * - cell area at scan size (um2)
-     - 5,808
-     - 5,854 own cells, 57,877 SRAMs and partitions
+     - 5,186
+     - 5,918 own cells, 53,546 SRAMs and partitions
    * - starting utilization
      - 58.0%
-     - 52.8%
+     - 52.9%
    * - core (um)
-     - 159.192 x 62.910
-     - 785.430 x 153.630
+     - 154.764 x 57.780
+     - 758.430 x 148.230
    * - die (um)
-     - 160.272 x 63.990
-     - 789.750 x 157.950
+     - 155.844 x 58.860
+     - 762.750 x 152.550
    * - channels and end insets (um)
      - 
-     - 11.664 and 54.432
+     - 11.340 to 11.772 and 49.680
 
-The plan estimated a 660 x 132 um die from a 27,000-cell partition. The partition's real size (about 38,000 cells) makes the die 790 x 158 um.
+The plan estimated a 660 x 132 um die from a 27,000-cell partition. Release 1.0's partition (about 38,000 cells) made the die 790 x 158 um (run R09), and release 1.1's, with 32,251 cells after clock gating, makes it 763 x 153 um.
 
 Routing stops at M6 in the partition and at M7 at the top. The partition's grid has M1 and M2 rails and M5 and M6 straps with its pins on M6. The top adds M7 straps over everything and joins the partitions' M6 pins from them.
 
@@ -412,11 +412,13 @@ The enable of each gate is registered in the top and captured by the gate's latc
 As built
 ~~~~~~~~
 
-The H is laid flat in one row at y = 88.560 um, in the 4.8 um between the SRAM band and the partitions, and the second trunk runs four rows lower at y = 87.480 um. From the entry buffer at the pin the trunk rises on M7 to the centre point, then runs on M6 to a branch point halfway between each pair of partition pins and on to the four partition taps, which the clock script places at 257.904 um of wire from the centre point. The centre tap stands at the centre point itself. The registers behind the top gate are the reference of the balance, so the top's path spends little on the trunk and more in the second trunk and its leaf trees, and each partition tap has two delay buffers in front of it to match. The second trunk runs on M6 along its row and drops on M7 to its leaf buffers in the south band.
+Figures in this section come from the release run R34, a clean checkout of the release commit: positions from its routed DEF, arrivals from its trunk plan report with the sign-off's parasitics.
 
-The eight nets of the two trunks carry the rule ``clock_trunk``, 0.160 um wide at 0.064 um spacing on M6 and M7, and so do the short nets of the delay buffers in front of the partition taps and the leaf buffers. From each partition tap a few micrometres of wire at the default rule, on M2 to M5, reach the partition's pin and the always-enabled gate of its enable register. The trunk buffers are BUFx16f_ASAP7_75t_L, the tap and leaf buffers BUFx12f_ASAP7_75t_L, the delay buffers BUFx2_ASAP7_75t_L and every gate ICGx1_ASAP7_75t_R.
+The H is laid flat in the rows at y = 88.290 and 88.560 um, in the 4.27 um between the SRAM band (up to y = 86.160 um) and the partitions (from y = 90.432 um), and the second trunk runs four rows lower, at y = 87.210 um. From the entry buffer at the pin the trunk rises on M7 to the centre point, then runs on M6 to a branch point halfway between each pair of partition pins and on to the four partition taps, which the clock script places at 251.100 um (west) and 251.316 um (east) of wire from the centre point. The centre tap stands at the centre point itself. The registers behind the top gate are the reference of the balance, so the top's path spends little on the trunk and more in the second trunk and its leaf trees, and each partition tap has two delay buffers in front of it to match. The second trunk runs on M6 along its row and drops on M7 to its leaf buffers in the south band.
 
-Positions are the lower left corners of the cells in the routed DEF of run R13, in um from the die's origin. The partitions stand at y = 90.960 and x = 56.592, 228.528, 400.464 and 572.400, and their ``core_clk`` pins at x = 135.228, 307.164, 479.100 and 651.036.
+The eight nets of the two trunks carry the rule ``clock_trunk``, 0.160 um wide at 0.064 um spacing on M6 and M7, and so do the short nets of the delay buffers in front of the partition taps and the leaf buffers. From each partition tap a few micrometres of wire at the default rule, on M2 to M5, reach the partition's pin and the always-enabled gate of its enable register. The trunk buffers are BUFx16f_ASAP7_75t_L, the tap and leaf buffers BUFx12f_ASAP7_75t_L and the delay buffers BUFx2_ASAP7_75t_L. The regional and always-enabled gates are ICGx1_ASAP7_75t_R. The SRAM gates of sites 0 to 2 are ICGx5_ASAP7_75t_L, as the clock stage sized them, and those of site 3 ICGx6p67DC_ASAP7_75t_L, which the routed ECO chose since the routed wires left two of them 0.4 ps after their leaves' latest registers (run R31).
+
+Positions are the lower left corners of the cells in the routed DEF, in um from the die's origin. The partitions stand at y = 90.432 and x = 51.840, 219.024, 386.640 and 554.256, and their ``core_clk`` pins at x = 128.364, 295.548, 463.164 and 630.780. The ``core_clk`` port is at x = 381.372 on the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -425,52 +427,61 @@ Positions are the lower left corners of the cells in the routed DEF of run R13, 
      - Position (um)
      - Note
    * - ``clock_trunk_entry``
-     - 394.902, 2.700
-     - above the ``core_clk`` pin at x = 394.860
+     - 381.402, 2.700
+     - above the ``core_clk`` pin
    * - ``clock_trunk_middle``
-     - 393.120, 88.560
+     - 379.458, 88.290
      - centre point
    * - ``clock_trunk_west``, ``clock_trunk_east``
-     - x = 221.184 and 565.056, y = 88.560
+     - (211.950, 88.560), (546.966, 88.290)
      - branch points
    * - ``clock_tap_site0`` to ``clock_tap_site3``
-     - x = 135.216, 307.152, 479.088 and 651.294, y = 88.020 to 88.830
+     - x = 128.088, 295.812, 463.374 and 630.774, y = 88.020 to 88.290
      - partition taps, two delay buffers each
    * - ``clock_tap_centre``
-     - 393.120, 88.830
+     - 379.458, 88.560
      - top tap
    * - ``u_core_gate.u_icg`` in each partition
-     - partition origin + (78.138, 0.540)
+     - partition origin + (76.032, 0.540)
      - the partition's gate, first cell on its pin
    * - ``u_ring_gate.u_icg`` in each partition
-     - partition origin + (79.110, 0.540)
-     - always enabled, behind three tree buffers
+     - partition origin + (77.004, 0.540)
+     - always enabled, behind the tree's buffers
    * - ``u_top_gate.u_icg``
-     - 393.336, 89.100
+     - 379.458, 88.830
      - top gate
    * - ``u_master_gate.u_icg``
-     - 396.360, 89.100
-     - always enabled, for ``ring_master``'s ``core_clk`` registers, behind 11 delay buffers
+     - 382.752, 89.100
+     - always enabled, for ``ring_master``'s ``core_clk`` registers, behind 10 delay buffers
    * - ``u_enable_gate_site0`` to ``u_enable_gate_site3``
-     - x = 136.512, 307.692, 480.276 and 650.538, y = 87.480 to 88.560
+     - x = 129.654, 296.838, 464.400 and 632.070, y = 88.290 to 88.560
      - always enabled, on the partition taps
    * - ``u_enable_gate_top``
-     - 394.632, 89.100
+     - 380.970, 88.830
      - always enabled, on the centre tap
    * - ``site_gate[0].enable`` to ``site_gate[3].enable``
-     - x = 138.726, 313.902, 482.598 and 652.266, y = 88.290 to 88.830
-     - gate enable registers, 12 delay buffers each
+     - x = 131.652, 299.862, 466.614 and 634.068, y = 87.210 to 88.290
+     - gate enable registers, 11 delay buffers each
    * - ``top_gate_enable``
-     - 397.494, 89.100
+     - 383.184, 88.560
      - gate enable register, 16 delay buffers
    * - ``clock_second_root``, ``clock_second_west``, ``clock_second_east``, ``clock_second_centre``
-     - x = 393.120, 204.336, 573.102 and 393.120, y = 87.210 to 87.480
+     - x = 379.458, 231.660, 529.470 and 379.458, y = 86.940 to 87.210
      - second trunk
    * - ``clock_leaf_group0`` to ``clock_leaf_group3``, ``clock_leaf_centre``
-     - (133.866, 34.020), (282.150, 50.490), (482.760, 47.790), (654.696, 35.100), (392.904, 39.690)
-     - leaf taps at the centre of the registers that each serves, with one, one, none, none and three delay buffers
+     - (157.356, 42.930), (305.748, 47.520), (454.410, 46.980), (599.508, 33.210), (379.836, 41.580)
+     - leaf taps at the centre of the registers that each serves, with none, one, none, none and three delay buffers
+   * - SRAMs of sites 0 and 1 (MY), estimate, even and odd
+     - x = 70.308, 104.868, 139.428 and 238.788, 273.348, 307.908, y = 2.160
+     - two west of the partition's clock pin and one east of it
+   * - SRAMs of sites 2 and 3 (R0), estimate, even and odd
+     - x = 502.308, 467.748, 433.188 and 670.788, 636.228, 601.668, y = 2.160
+     - two east of the partition's clock pin and one west of it
+   * - SRAM gates ``buffers[k].u_sram_*.u_gate.u_icg``
+     - beside each SRAM's clock pin, y = 85.860 (sites 0 and 1) and 86.670 (sites 2 and 3)
+     - each fed one buffer above the leaf buffer whose place it took
 
-Insertion delay and skew per region in run R13, from the trunk plan report. Figures in ps are late rising arrivals with the constraints' derates and without uncertainty, at SS and FF. The trunk ends at the tap, and gate and tree is the rest of the insertion delay. Both modes give the same figures.
+Insertion delay and skew per region, from the trunk plan report. Figures in ps are late rising arrivals with the constraints' derates and without uncertainty, at SS and FF. The trunk ends at the tap, and gate and tree is the rest of the insertion delay. Both modes give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -483,62 +494,62 @@ Insertion delay and skew per region in run R13, from the trunk plan report. Figu
      - Gate and tree, SS / FF
    * - ``u_site0``
      - 5,252
-     - 448.0 / 278.6
-     - 7.3 / 7.4
-     - 239.5 / 155.0
-     - 208.6 / 123.5
+     - 475.2 / 289.8
+     - 22.2 / 14.8
+     - 232.9 / 149.6
+     - 242.3 / 140.2
    * - ``u_site1``
      - 5,252
-     - 447.3 / 277.9
-     - 7.3 / 7.4
-     - 238.7 / 154.4
-     - 208.6 / 123.5
+     - 475.6 / 290.2
+     - 22.2 / 14.8
+     - 233.3 / 150.0
+     - 242.3 / 140.2
    * - ``u_site2``
      - 5,252
-     - 446.7 / 277.4
-     - 7.3 / 7.4
-     - 238.0 / 153.8
-     - 208.7 / 123.6
+     - 475.4 / 290.6
+     - 22.2 / 14.8
+     - 233.1 / 150.4
+     - 242.3 / 140.2
    * - ``u_site3``
      - 5,252
-     - 444.3 / 275.5
-     - 7.3 / 7.4
-     - 235.6 / 151.9
-     - 208.7 / 123.6
+     - 473.1 / 288.6
+     - 22.2 / 14.8
+     - 230.9 / 148.4
+     - 242.3 / 140.2
    * - top, behind the top gate
      - 7,497
-     - 483.0 / 299.4
-     - 69.3 / 64.5
-     - 105.7 / 62.7
-     - 377.3 / 236.7
+     - 461.8 / 282.7
+     - 59.0 / 54.6
+     - 103.6 / 60.2
+     - 358.2 / 222.4
    * - top, ``ring_master``'s always-enabled registers
      - 64
-     - 445.7 / 253.4
-     - 1.6 / 1.5
-     - 105.8 / 62.8
-     - 339.9 / 190.6
+     - 427.9 / 242.5
+     - 1.3 / 1.0
+     - 103.7 / 60.3
+     - 324.2 / 182.2
    * - gate enable registers
      - 5
-     - 490.5 / 292.2
-     - 63.5 / 52.8
-     - 239.1 / 154.6
-     - 321.3 / 176.6
+     - 463.7 / 276.2
+     - 36.3 / 38.2
+     - 233.0 / 150.0
+     - 323.7 / 177.7
    * - SRAM clock pins
      - 12
-     - 490.7 / 303.0
-     - 32.3 / 17.1
-     - 105.7 / 62.7
-     - 385.0 / 240.3
+     - 448.1 / 278.4
+     - 35.2 / 27.5
+     - 103.6 / 60.2
+     - 344.5 / 218.2
    * - block
      - 28,586
-     - 490.7 / 303.0
-     - 77.0 / 68.1
+     - 475.6 / 290.6
+     - 72.7 / 62.5
      - 
      - 
 
-A partition's row covers its gated flops and its ring node, with the worse of the two in the trunk and tree columns. Every partition is inside its budgets at both corners, with at most 239.5 ps of trunk against 250, 208.7 ps of gate and tree against 300 and 7.4 ps of skew against 80. The latest sink of the block, an SRAM clock pin, sees 490.7 ps against the 600 ps insertion limit, which leaves 109.3 ps where the plan kept 50, and the block-wide skew is 77.0 ps against 100.
+A partition's row covers its gated flops and its ring node, with the worse of the two in the trunk and tree columns. Every partition is inside its budgets at both corners, with at most 233.3 ps of trunk against 250, 242.3 ps of gate and tree against 300 and 22.2 ps of skew against 80. The latest sink of the block, a register of ``u_site1``, sees 475.6 ps against the 600 ps insertion limit, and the block-wide skew is 72.7 ps against 100.
 
-The top's regions do not follow the partition's split. Their trunk ends at the centre tap after 105.7 ps, and their gate and tree takes the rest, up to 377.3 ps behind the top gate and 385.0 ps at the SRAM clock pins. The plan gives the top no gate and tree budget of its own, and these paths stay within the insertion limit. The spread behind the top gate (69.3 ps) is most of the block-wide skew.
+Every SRAM clock pin arrives ahead of the latest register of the leaf whose buffer its gate replaced, by 8.2 to 29.1 ps at SS and 4.3 to 19.6 ps at FF. The top's regions do not follow the partition's split. Their trunk ends at the centre tap after 103.6 ps, and their gate and tree takes the rest, up to 358.2 ps behind the top gate and 344.5 ps at the SRAM clock pins. The plan gives the top no gate and tree budget of its own, and these paths stay within the insertion limit. The spread behind the top gate (59.0 ps) is most of the block-wide skew.
 
 Power
 -----

@@ -348,3 +348,58 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 9,173 and 116,358
+   * - R30
+     - dpc_top
+     - working tree after c7ffaed: SRAMs under their partitions, split about the clock pin (taken at the partition's centre), on the M5 strap grid
+     - routed ECO, router clean
+     - 
+     - +13.6 at global route, +24.4 (flow)
+     - 0
+     - +15.6 (flow)
+     - 5 at global route, 0 routed
+     - 0
+     - die 116,358
+   * - R31
+     - both
+     - working tree of efacc37 and 54c28b8: the partition's real clock pin; whole sign-off in the project folder
+     - dpc_site PASS; dpc_top all but record (wire length 6.7% below R29's); trunk report failed, two SRAM pins of site 3 0.4 ps after their leaves
+     - 32,251 / 36,108
+     - +27.1 (top), +25.6 flat
+     - 0
+     - +15.0 (top), +9.3 flat
+     - 4 at global route, 0 routed
+     - 0
+     - die 9,173 and 116,358
+   * - R32
+     - dpc_top
+     - 655bfef: the routed SRAM clock ECO, three gates of site 3 to ICGx6p67DC
+     - routed ECO; own checks of the top pass with the router's extraction
+     - 
+     - +26.9 (flow), +25.6 flat
+     - 0
+     - +15.5 (flow), +10.1 flat
+     - 0
+     - 0
+     - die 116,358
+   * - R33
+     - both
+     - clean checkout of 655bfef, --record, ten sign-off jobs
+     - dpc_site PASS; stopped in the top's sign-off when the mutants check's rerun of the workload hit its 10 s CPU limit
+     - 32,251 / 36,108
+     - 
+     - 
+     - 
+     - 
+     - 
+     - die 9,173 and 116,358
+   * - R34
+     - both
+     - clean checkout of 655bfef, --record, six sign-off jobs (release 1.1)
+     - whole sign-off of both levels, PASS; every own check of both levels passed; hand-off 14 of 14
+     - 32,251 / 36,108
+     - +25.6 / +27.1, +25.6 flat
+     - 0
+     - +10.1 / +15.5, +10.1 flat
+     - 0
+     - 0
+     - die 9,173 and 116,358

@@ -16,16 +16,16 @@ dpc_site,timed_endpoints,27240
 dpc_site,wire_length_um,151992
 dpc_top,bench_combine_latency_cycles,14
 dpc_top,bench_out_interval_cycles,12
-dpc_top,cell_area_um2,9128.49
+dpc_top,cell_area_um2,8950.05
 dpc_top,core_area_um2,112422
 dpc_top,die_area_um2,116358
 dpc_top,excepted_endpoints,264
 dpc_top,exceptions,22
-dpc_top,hold_slack_ns,0.014632
+dpc_top,hold_slack_ns,0.015469
 dpc_top,max_delays_ns,13.4489
 dpc_top,period_ns,0.888888
-dpc_top,power_mw,100.326
-dpc_top,setup_slack_ns,0.025199
+dpc_top,power_mw,100.339
+dpc_top,setup_slack_ns,0.027075
 dpc_top,synth_cells,36108
 dpc_top,timed_endpoints,35192
-dpc_top,wire_length_um,756063
+dpc_top,wire_length_um,704961

@@ -207,7 +207,8 @@ def main():
             sram_end = lines.index("", sram_start)
             broken["report without an SRAM table"] = (lines[:sram_start] + lines[sram_end + 1:],
                                                       "no complete table of SRAM clock pins")
-            broken["SRAM row that cannot be read"] = (lines[:sram_start + 2] + [lines[sram_start + 2].replace(".", ",", 1)]
+            broken["SRAM row that cannot be read"] = (lines[:sram_start + 2]
+                                                      + [re.sub(r"(\d)\.(\d)", r"\1,\2", lines[sram_start + 2], count=1)]
                                                       + lines[sram_start + 3:], "SRAM table line not understood")
         for title, (text, finding) in broken.items():
             path = os.path.join(args.work, "summary_%d.rpt" % summary_cases)
