@@ -198,7 +198,7 @@ Scan
 
 In the functional mode ``scan_en`` must be held at 0, and the SoC holds the scan inputs static. Those ports carry no data there, and both the sign-off and the layout flow time them with at most 1 ps outside the block and a minimum of 0. Each ``scan_out`` follows the last flop of its chain, so the SoC leaves it to its test logic and times nothing from it.
 
-The Liberty views carry the setup and hold of ``scan_en`` against each clock, and the SoC must meet them where it switches ``scan_en``. Against ``core_clk`` the setup is close to one period or longer, 879.7 to 965.2 ps in R34's slow view, and falls below the period (888.9 ps) only at the table's largest clock slew of 319 ps. The layout flow times ``scan_en`` against two ``core_clk`` periods, and its buffer tree to the farthest scan flops of the top takes about 1.3 ns at SS. The SoC must therefore switch ``scan_en`` at least the view's setup time before the first ``core_clk`` edge that must see the new value.
+The Liberty views carry the setup and hold of ``scan_en`` against each clock, and the SoC must meet them where it switches ``scan_en``. Against ``core_clk`` the setup is close to one period or longer, 879.7 to 965.2 ps in R34's slow view, and falls below the period (888.9 ps) only at the table's largest clock slew of 319 ps. The layout flow times ``scan_en`` against two ``core_clk`` periods. Measured flat on R34's layout with its sign-off parasitics (``make top-scan-en-arrival``, excerpt in the run records), ``scan_en`` reaches the 28,849 scan flops and clock gates of ``core_clk`` between 259.9 and 1,231.7 ps after the port at SS, and between 146.0 and 642.1 ps at FF; the latest SS arrival is at a top register of site 3's buffer, behind a chain of 28 buffers. The SoC must therefore switch ``scan_en`` at least the view's setup time before the first ``core_clk`` edge that must see the new value.
 
 The chains of run R34, as the layout stitched them and as traced in its routed netlists. In R34 the shift simulation passed on every chain of both levels (16 in the partition and 80 at the top), and so did the reset after shift in each clock domain.
 
@@ -269,7 +269,7 @@ The 2% static IR drop per rail is shared between the levels, since their drops a
 
 Taking the worse rail of each level, the two levels drop 0.747% together in R34, within the 2%.
 
-Power on the testbench's sustained workload at TT, from the sign-off's power check. The top counts each partition at its own run's figure and each SRAM at 3 mW plus its view's clock-pin energy, so the SRAM term and the total are estimates. The targets are release 1.1's (specification, section "Power").
+Power on the testbench's sustained workload at TT, from the sign-off's power check. The top counts each partition at its own run's figure and each SRAM at 3 mW plus its view's clock-pin energy and leakage, so the SRAM term and the total are estimates. The targets are release 1.1's (specification, section "Power").
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +299,7 @@ Power on the testbench's sustained workload at TT, from the sign-off's power che
      - 100.34
      - reported
 
-Of the SRAM term, 36.0 mW is the fixed 3 mW per SRAM. Another 2.7 mW is the view's clock-pin energy, which was 36.1 mW in release 1.0 and now counts only the edges of access cycles.
+Of the SRAM term, 36.0 mW is the fixed 3 mW per SRAM. The other 4.28 mW is what the power check's instance table of R34 gives the twelve SRAMs from their view: 2.70 mW of clock-pin energy (36.1 mW in release 1.0, and now only the edges of access cycles), 1.55 mW of leakage (0.129 mW each) and 0.03 mW of switching on the wires at their pins.
 
 Views
 -----

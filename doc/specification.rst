@@ -554,7 +554,7 @@ Every SRAM clock pin arrives ahead of the latest register of the leaf whose buff
 Power
 -----
 
-Power is judged by the sign-off's power check on each level's sustained workload (the bench run ``workload``): the routed netlist runs the workload, every pin's activity is annotated, and the power is computed at TT with the extracted parasitics. The top counts each partition at its own run's figure and each SRAM at 3 mW plus the view's clock-pin energy. The view has a typical corner only and charges 1.345 pJ at every clock edge, read or not, so SRAM figures are estimates.
+Power is judged by the sign-off's power check on each level's sustained workload (the bench run ``workload``): the routed netlist runs the workload, every pin's activity is annotated, and the power is computed at TT with the extracted parasitics. The top counts each partition at its own run's figure and each SRAM at 3 mW plus the view's clock-pin energy and leakage. The view has a typical corner only and charges 1.345 pJ at every clock edge, read or not, so SRAM figures are estimates.
 
 Release 1.0 had no clock gate below the five regional gates. The partition took 16.16 mW (run R14), of which 8.47 mW in flip-flops, 3.39 mW in the clock tree, 4.30 mW in logic and 0.07 mW in leakage. About 5,000 of its 6,733 flops were enable flops built as a feedback multiplexer and clocked every cycle, though the partition takes one RE every 3 cycles and the correlator and loop work only in the two DMRS symbols of 14. The top took 161.5 mW (run R16): its own cells 23.1 mW, the four partitions 64.6 mW and the twelve SRAMs 73.8 mW.
 

@@ -115,7 +115,7 @@ FLAT_PARTITION_SPEF ?= build/dpc_site/eco.spef
 FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
     FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)
 
-.PHONY: top-flat-timing top-trunk-report top-trunk-fail-demo
+.PHONY: top-flat-timing top-trunk-report top-trunk-fail-demo top-scan-en-arrival
 
 top-flat-timing:
 	@mkdir -p $(FLAT_DIR)
@@ -156,6 +156,20 @@ top-trunk-report:
 	done; done; \
 	tclsh tests/clock/trunk_summary.tcl $(FLAT_DIR)/trunk_summary.rpt $(TRUNK_REPORTS) > $(FLAT_DIR)/trunk_summary.log || status=1; \
 	cat $(FLAT_DIR)/trunk_summary.rpt 2>/dev/null || cat $(FLAT_DIR)/trunk_summary.log; exit $$status
+
+# The scan_en tree measured flat at SS and FF with the sign-off's parasitics, for the integration notes.
+# It reports each corner's latest and earliest arrival and fails only when it can't measure.
+SCAN_EN_REPORTS = $(foreach corner,SS FF,$(FLAT_DIR)/scan_en_$(corner).rpt)
+
+top-scan-en-arrival:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(SCAN_EN_REPORTS)
+	@$(TRUNK_LAYOUTS) || { echo "scan_en arrival: the sign-off's layouts are not the routed ones, so its parasitics don't apply"; exit 1; }
+	@status=0; for corner in SS FF; do \
+	    $(FLAT_ENV) $(TRUNK_SPEF) FLAT_CORNER=$$corner SCAN_EN_REPORT=$(FLAT_DIR)/scan_en_$$corner.rpt \
+	        $(ROUTER) tests/flat/scan_en_arrival.tcl > $(FLAT_DIR)/scan_en_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(scan_en arrival|FAIL)' $(FLAT_DIR)/scan_en_$$corner.log || { echo "scan_en arrival $$corner: no result"; status=1; }; \
+	done; exit $$status
 
 # The report is run on copies of the netlists with one fault each, at SS in the functional mode, and must
 # report each fault that the unchanged netlists don't show. The summary is given two damaged reports.

@@ -1,5 +1,5 @@
 R30 to R34: the top's floorplan held to its plan, the SRAM clock bound, and the release run
-==========================================================================================
+===========================================================================================
 
 Release 1.1's first release run, R29, signed off at both levels but failed two of the project's own top
 checks, and its floorplan log held 109 PDN-0110 warnings. These runs decided the floorplan and the SRAM
@@ -145,3 +145,17 @@ lines. Excerpts are in runs/excerpts/R34_*.
 Power by class against R29's layout (runs/excerpts/R34_top_power_by_class.txt) moved by less than 0.1 mW in
 every class: the clock tree rose 0.05 mW with the larger site 3 gates and the logic fell 0.05 mW with the
 shorter wires. The partition is unchanged (9.52 mW).
+
+After the release: measurements on R34's layout
+------------------------------------------------
+
+Two figures of the integration notes were measured afterwards on R34's routed netlists and sign-off
+parasitics, with no change to the layout or the sign-off:
+
+- The ``scan_en`` tree, flat, by tests/flat/scan_en_arrival.tcl (``make top-scan-en-arrival``): it reaches
+  28,849 scan flops and clock gates of ``core_clk`` 259.9 to 1,231.7 ps after the port at SS and 146.0 to
+  642.1 ps at FF (runs/excerpts/R34_scan_en_arrival.txt). The notes had given about 1.3 ns from no run. The
+  router's extraction of the same layout gives the same figures.
+- The SRAM term of the top's power, 40.28 mW, from the power check's instance table: 36.0 mW fixed (3 mW
+  each), 2.70 mW clock-pin energy, 1.55 mW leakage and 0.03 mW switching. The notes had explained only
+  38.7 mW of it.

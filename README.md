@@ -63,7 +63,7 @@ The project needs the machine's sign-off command `signoff`, which is its sign-of
 - `make ci` (run by `.ci/run`, the test command): the functional sign-off subsets of both levels (lock, design, bench, coverage and mutants), the partition's flow through global placement with its checks and the equivalence proof of that netlist, the early sign-off of both levels, the floorplan check, and the project's own four-state and table checks.
 - `make -k signoff THREADS=4`: rebuilds both levels from the committed files to GDS, runs the whole sign-off of each, then the project's own checks on the routed netlists (scan shift, reset after shift, gate coverage, the four-state run of the gated partition, SLVT share, floorplan, flat timing, trunk plan report with the sign-off's parasitics, IR share) and the hand-off. A release adds `SIGNOFF_FLAGS=--record`; `SIGNOFF_JOBS` sets the sign-off's parallel jobs.
 - `make handoff`: the views for chip integration in build/handoff/ (see below), read back by tests/handoff/check_views.py. `make handoff-fail-demo` shows that check failing on broken views.
-- `make top-floorplan-fail-demo top-supply-vias-fail-demo top-trunk-fail-demo`: the top's floorplan check, the floorplan stage's SRAM via count and the trunk plan report run on bad inputs, each of which must fail. `make top-trunk-report TRUNK_PARASITICS=flow` runs the report on the router's extraction before sign-off.
+- `make top-floorplan-fail-demo top-supply-vias-fail-demo top-trunk-fail-demo`: the top's floorplan check, the floorplan stage's SRAM via count and the trunk plan report run on bad inputs, each of which must fail. `make top-trunk-report TRUNK_PARASITICS=flow` runs the report on the router's extraction before sign-off. `make top-scan-en-arrival` measures the `scan_en` tree flat at SS and FF for the integration notes.
 - `python3 scripts/gating_power.py build/signoff/dpc_site --before OTHER_RUN`: power by class, the fine gates' enable duties and the SRAM clock terms from a sign-off folder.
 - Each stage reruns only when the content of its inputs changes. The flow repeats exactly at a fixed thread count, and the release used four.
 
