@@ -159,3 +159,22 @@ parasitics, with no change to the layout or the sign-off:
 - The SRAM term of the top's power, 40.28 mW, from the power check's instance table: 36.0 mW fixed (3 mW
   each), 2.70 mW clock-pin energy, 1.55 mW leakage and 0.03 mW switching. The notes had explained only
   38.7 mW of it.
+
+Mutant survivors of R34 and of CI's draw
+----------------------------------------
+
+R34's mutants check passed at both levels (partition 29 of 30 and 18 of 20 caught, one more proved
+equivalent; top 28 of 30 and 18 of 20) and left these survivors, read from its notes:
+
+- dpc_site 17 and 109: ``u_ring_node.u_ring_core_reset`` held released, or its reset held low.
+- dpc_site 106: ``u_loop.u_phase.low_end`` held at 1.
+- dpc_top 6: bit 2 of ``u_site3.u_corr.tap_subcarrier`` held at 0 in ``symbol_first``.
+- dpc_top 8: ``u_site_ctrl.overrun_drop[3]`` left out of ``overrun_count`` (site 3's drops uncounted).
+- dpc_top 92: bit 5 of ``u_site1.u_ring_node.loop_late_count`` held at 0.
+- dpc_top 93: ``buffers[2].u_cest_ctrl.read`` held at 1 as the load condition of ``read_stale``.
+
+CI's run of the mutants check on the top (commit ab6679a) drew a different set and also left
+dpc_top 17 (``point_energy[1] > top_energy`` held false in ``u_site1.u_loop.u_peak``), 104
+(``u_site3.u_ingress.u_write.enable_sync`` held at 1 in ``fail_beat``) and 105 (the condition that loads
+``u_site1.u_loop.peak_point`` held true). The testbench is locked in release 1.1, so no test was added for
+any of them; the README lists them as open.

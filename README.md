@@ -49,6 +49,7 @@ Closed in release 1.1:
 Open:
 
 - Bench gaps (R6-4): a one-cycle-late overrun drop survives the mutants, and neither the `OVERRUN_COUNT` wrap nor an overrun of every site at once is run. The testbench is locked in this release.
+- Mutants that survive the bench. The sign-off's mutants check passes above its floors, but in R34 it left these uncaught. In the partition: the ring side's core reset synchronizer held released or its reset held low (the ring node's core registers are never checked for clearing by a reset after activity), and the phase sum's end marker (`low_end`) held high. At the top: `symbol_first` ignoring bit 2 of the subcarrier, site 3's overrun drops left out of `OVERRUN_COUNT` (part of R6-4), bit 5 of `LOOP_LATE_COUNT` (the bench never reaches 32 late loops), and the estimate buffer's stale flag loaded on every cycle rather than on a read. CI's own draw of the top also left the Doppler point 1 never chosen by the peak search, a failed beat counted while the ingress is disabled, and the peak point loaded on every loop firing without its apply condition. The testbench is locked in this release, so none of them has a better test yet.
 - The sign-off's mutants check runs the top's `workload` bench a second time under a CPU limit of 10 s, and that run takes 9.0 s alone on this machine and up to 11.4 s with ten copies side by side. R33 stopped on it; R34 passed it with six sign-off jobs. The limit is the sign-off's and did not follow the configuration's patience, so a busy machine can fail that check again.
 - The top's own registers keep their enable multiplexers. With fine gates the top's net-by-net trees left gated flops up to 200 ps late (R19), and the partitions alone meet the target.
 - Sizes exceed the plan (cells above), inside the locked size bars. The trunk uses 0.16 um at double spacing (no double width on M6 and M7).
