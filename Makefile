@@ -10,6 +10,7 @@ export DESIGN THREADS PLATFORM_DIR BUILD_DIR
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+include tests/unit/unit.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
