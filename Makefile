@@ -17,7 +17,7 @@ SHELL = /bin/bash
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 SDC = constraints/$(DESIGN)_func.sdc
-FLOW_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/common/extract.tcl flow/$(DESIGN)/setup.tcl $(SDC)
+FLOW_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/extract.tcl flow/$(DESIGN)/setup.tcl $(SDC)
 
 # STAGES
 # A stage runs again only when the content of its inputs or its command has changed. Its stamp holds a
@@ -97,15 +97,22 @@ views: final
 	    done,$(VIEWS_DIR)/$(DESIGN)_fast.lib)
 
 # Pictures come from OpenROAD itself, because the router draws none.
+# Spare clusters are boxed on the picture afterwards.
+PICTURE_RESOLUTION ?= 0.2
+PICTURE_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MARK_SPARES = $(KLAYOUT_PYTHON) flow/common/mark_spares.py --lef $(PICTURE_LEFS) --resolution $(PICTURE_RESOLUTION)
+
 picture: place
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE=doc/images/$(DESIGN)_placed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE=doc/images/$(DESIGN)_placed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    openroad -exit flow/common/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/picture.log; exit 1; }
+	$(MARK_SPARES) --def $(BUILD_DIR)/placed.def --picture doc/images/$(DESIGN)_placed.png
 
 routed-picture: final
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE=doc/images/$(DESIGN)_routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE=doc/images/$(DESIGN)_routed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    openroad -exit flow/common/picture.tcl > $(BUILD_DIR)/routed_picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/routed_picture.log; exit 1; }
+	$(MARK_SPARES) --def $(FINAL_DIR)/$(DESIGN).def --picture doc/images/$(DESIGN)_routed.png
 
 # CHECKS
 ci-checks: global

@@ -79,15 +79,20 @@ top-final: top-eco
 	    $(FINAL_DIR)/$(DESIGN).gds)
 
 # The picture comes from OpenROAD itself, because the router draws none.
+TOP_PICTURE_RESOLUTION = 0.25
+MARK_SPARES_TOP = $(KLAYOUT_PYTHON) flow/common/mark_spares.py --lef $(PICTURE_LEFS) --resolution $(TOP_PICTURE_RESOLUTION)
+
 top-picture: top-place
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE=doc/images/$(DESIGN)_placed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE=doc/images/$(DESIGN)_placed.png PICTURE_RESOLUTION=$(TOP_PICTURE_RESOLUTION) \
 	    openroad -exit flow/$(DESIGN)/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/picture.log; exit 1; }
+	$(MARK_SPARES_TOP) --def $(BUILD_DIR)/placed.def --picture doc/images/$(DESIGN)_placed.png
 
 top-routed-picture: top-final
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE=doc/images/$(DESIGN)_routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE=doc/images/$(DESIGN)_routed.png PICTURE_RESOLUTION=$(TOP_PICTURE_RESOLUTION) \
 	    openroad -exit flow/$(DESIGN)/picture.tcl > $(BUILD_DIR)/routed_picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/routed_picture.log; exit 1; }
+	$(MARK_SPARES_TOP) --def $(FINAL_DIR)/$(DESIGN).def --picture doc/images/$(DESIGN)_routed.png
 
 TOP_CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -71,8 +71,8 @@ scan-reset-top: scan-top
 	    $(call scan_reset,dpc_top,$(clock),$(CHECK_TOP_SCAN),$(CHECK_SITE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_TOP_DESIGN)))
 
 # GATE COVERAGE
-GATING_SITE = --lef $(CHECK_LEFS) --gate u_core_gate --exempt u_ring_node --first
-GATING_TOP = --lef $(CHECK_TOP_LEFS) --gate u_top_gate --exempt u_ring_master --memory fakeram_256x128
+GATING_SITE = --lef $(CHECK_LEFS) --gate u_core_gate --exempt u_ring_node --exempt-spare "spare_ring_*_flop" --first
+GATING_TOP = --lef $(CHECK_TOP_LEFS) --gate u_top_gate --exempt u_ring_master --exempt-spare "spare_ring_master_*_flop" --memory fakeram_256x128
 
 gating-site:
 	python3 tests/gating/gate_coverage.py --netlist $(CHECK_SITE_NETLIST) $(GATING_SITE)

@@ -6,5 +6,11 @@ foreach vt {R L SL} {
 }
 read_def $::env(PICTURE_DEF)
 
-# The grid would hide the cells, so straps and rails stay off.
-save_image -width 700 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+# The picture covers the die at a set scale, so that the spare clusters can be boxed on it. The grid would
+# hide the cells, so straps and rails stay off.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }]
+save_image -area $area -resolution $::env(PICTURE_RESOLUTION) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import subprocess
 import sys
@@ -23,6 +24,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gate", required=True)
     parser.add_argument("--exempt", required=True)
+    parser.add_argument("--exempt-spare", action="append", default=[])
     parser.add_argument("--first", action="store_true")
     parser.add_argument("--memory")
     parser.add_argument("--memory-gate", default="ICGx8DC_ASAP7_75t_L", help="cell of the SRAM gates added for the test")
@@ -32,6 +34,8 @@ def main():
     args = parser.parse_args()
 
     check_args = ["--lef"] + args.lef + ["--gate", args.gate, "--exempt", args.exempt, "--clock", args.clock]
+    for pattern in args.exempt_spare:
+        check_args += ["--exempt-spare", pattern]
     if args.first:
         check_args.append("--first")
     if args.memory:
@@ -79,6 +83,17 @@ def main():
         if plain_flop:
             mutants.append(("flop clocked from the port", edit_instance(text, plain_flop, connect=[("CLK", args.clock)]),
                             "%s: clocked through no gate" % plain_flop))
+        # A spare flop beside the always-enabled unit must keep that branch, and one elsewhere must stay
+        # behind the regional gate.
+        spare_flops = [name for name, (cell, _) in sorted(module.instances.items())
+                       if is_flop(cell) and any(fnmatch.fnmatchcase(name, pattern) for pattern in args.exempt_spare)]
+        if args.exempt_spare and not spare_flops:
+            sys.exit("GATING DEMO FAIL: no flop matches %s" % " ".join(args.exempt_spare))
+        if spare_flops and plain_flop:
+            gated_clock = pin_net(text, plain_flop, "CLK")
+            mutants.append(("spare flop beside %s on the gated branch" % args.exempt,
+                            edit_instance(text, spare_flops[0], connect=[("CLK", gated_clock)]),
+                            "%s: clocked through" % spare_flops[0]))
         if "sram" in args.cases:
             if not args.memory:
                 sys.exit("GATING DEMO FAIL: the SRAM cases need --memory")

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import fnmatch
 import os
 import sys
 
@@ -62,6 +63,8 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--gate", required=True, help="instance of the region's gate")
     parser.add_argument("--exempt", required=True, help="instance of the unit on always-enabled gates")
+    parser.add_argument("--exempt-spare", action="append", default=[],
+                        help="spare flops beside that unit, also on always-enabled gates (a name or a * pattern)")
     parser.add_argument("--first", action="store_true", help="the region's gate must be the first cell on the clock port")
     parser.add_argument("--memory", action="append", default=[], help="SRAM cell, clocked on pin clk")
     args = parser.parse_args()
@@ -129,6 +132,7 @@ def main():
     if args.memory and not any(is_memory for _, _, is_memory in sinks):
         failures.append("no instance of %s" % " or ".join(args.memory))
 
+    spares_seen = set()
     behind = collections.defaultdict(lambda: [0, 0])
     rows = collections.OrderedDict()
     counts = collections.Counter()
@@ -148,7 +152,12 @@ def main():
         if root != args.clock:
             continue
         exempt = name.startswith(args.exempt + ".")
-        if exempt:
+        spare = any(fnmatch.fnmatchcase(name, pattern) for pattern in args.exempt_spare)
+        if spare:
+            good = bool(path) and all(gate in always_enabled for gate in path)
+            counts["spare"] += 1
+            spares_seen.update(pattern for pattern in args.exempt_spare if fnmatch.fnmatchcase(name, pattern))
+        elif exempt:
             good = bool(path) and all(gate in always_enabled for gate in path)
             counts["exempt"] += 1
         else:
@@ -180,8 +189,8 @@ def main():
             root, gate = branch_of[name]
             key = (root, gate if root == args.clock else None)
             rows.setdefault(key, collections.Counter())[gate_kind] += 1
-    print("%s: %d %s flops and %d SRAM clock pins behind %s, %d flops of %s on always-enabled gates" % (
-        top, counts["gated"], args.clock, counts["memories"], region, counts["exempt"], args.exempt))
+    print("%s: %d %s flops and %d SRAM clock pins behind %s, %d flops of %s and %d spare flops on always-enabled gates" % (
+        top, counts["gated"], args.clock, counts["memories"], region, counts["exempt"], args.exempt, counts["spare"]))
     print("")
     heading = "%-8s %-28s %-9s %7s %7s %6s %6s %6s %6s"
     print(heading % ("clock", "branch", "kind", "flops", "behind", "fine", "copies", "SRAM", "SRAM"))
@@ -196,6 +205,9 @@ def main():
         failures.append("no %s flop outside %s" % (args.clock, args.exempt))
     if counts["exempt"] == 0:
         failures.append("no %s flop in %s" % (args.clock, args.exempt))
+    for pattern in args.exempt_spare:
+        if pattern not in spares_seen:
+            failures.append("no %s flop matches the spare exemption %s" % (args.clock, pattern))
     for failure in failures[:30]:
         print("  %s" % failure)
     if len(failures) > 30:

@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+# Draws a box around each spare cell cluster on a layout picture that covers the die at a known
+# resolution. OpenROAD draws no selection outside its GUI, so the boxes are drawn on its picture.
+import argparse
+import re
+import sys
+
+import klayout.lay as lay
+
+
+def macro_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def spare_cells(def_path):
+    units = None
+    die = None
+    cells = []
+    in_components = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = numbers[:4]
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                found = re.match(r"\s*-\s+(spare_\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if found:
+                    name, master, x, y = found.groups()
+                    cells.append((name, master, int(x), int(y)))
+    if units is None or die is None:
+        sys.exit("mark_spares: %s has no units or die area" % def_path)
+    return units, die, cells
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--picture", required=True)
+    parser.add_argument("--resolution", type=float, required=True, help="microns a pixel")
+    args = parser.parse_args()
+
+    sizes = macro_sizes(args.lef)
+    units, die, cells = spare_cells(args.def_path)
+    if not cells:
+        sys.exit("mark_spares: no spare cell in %s" % args.def_path)
+
+    clusters = {}
+    for name, master, x, y in cells:
+        if master not in sizes:
+            sys.exit("mark_spares: no LEF size for %s" % master)
+        width, height = sizes[master]
+        cluster = re.sub(r"_(\d+|flop|tie_lo|tie_hi)$", "", name)
+        low_x, low_y = x / units, y / units
+        box = clusters.setdefault(cluster, [low_x, low_y, low_x + width, low_y + height])
+        box[0] = min(box[0], low_x)
+        box[1] = min(box[1], low_y)
+        box[2] = max(box[2], low_x + width)
+        box[3] = max(box[3], low_y + height)
+
+    image = lay.PixelBuffer.read_png(args.picture)
+    columns, rows = image.width(), image.height()
+    origin_x, origin_y = die[0] / units, die[1] / units
+    colour = 0xFF00FFFF
+    margin = 1.0
+
+    def pixel(x, y):
+        column = int(round((x - origin_x) / args.resolution))
+        row = rows - 1 - int(round((y - origin_y) / args.resolution))
+        return min(max(column, 0), columns - 1), min(max(row, 0), rows - 1)
+
+    for low_x, low_y, high_x, high_y in clusters.values():
+        left, bottom = pixel(low_x - margin, low_y - margin)
+        right, top = pixel(high_x + margin, high_y + margin)
+        for thickness in range(2):
+            for column in range(left, right + 1):
+                image.set_pixel(column, max(top - thickness, 0), colour)
+                image.set_pixel(column, min(bottom + thickness, rows - 1), colour)
+            for row in range(top, bottom + 1):
+                image.set_pixel(max(left - thickness, 0), row, colour)
+                image.set_pixel(min(right + thickness, columns - 1), row, colour)
+    image.write_png(args.picture)
+    print("mark_spares: %d clusters of %d spare cells boxed on %s" % (len(clusters), len(cells), args.picture))
+
+
+if __name__ == "__main__":
+    main()
