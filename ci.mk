@@ -6,9 +6,9 @@
 CI_OUT = build/ci
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function-site ci-function-top ci-flow ci-early-site ci-early-top ci-own ci-unit
+.PHONY: ci ci-function-site ci-function-top ci-flow ci-early-site ci-early-top ci-own ci-unit ci-spares
 
-ci: ci-function-site ci-function-top ci-flow ci-early-site ci-early-top ci-own ci-unit
+ci: ci-function-site ci-function-top ci-flow ci-early-site ci-early-top ci-own ci-unit ci-spares
 	@echo "CI PASS"
 
 ci-function-site:
@@ -20,6 +20,9 @@ ci-function-top:
 ci-flow: ci-site
 	python3 tests/floorplan_check.py --lef-dir $(PLATFORM_DIR)/lef --floorplan build/dpc_site/floorplan.def \
 	    --placed build/dpc_site/global.def --setup flow/dpc_site/setup.tcl
+
+ci-spares: ci-site
+	$(MAKE) spares-site spares-fail-demo CHECK_BUILD=$(CI_OUT) CHECK_SITE_DEF=build/dpc_site/global.def
 
 ci-early-site: ci-flow
 	signoff run signoff/dpc_site.toml --early build/dpc_site/global.def -j $(THREADS) --out $(CI_OUT)/site-early

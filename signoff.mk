@@ -18,6 +18,8 @@ own-site: final
 	    CHECK_SITE_DEF=build/dpc_site/final/dpc_site.def
 	python3 tests/floorplan_check.py --lef-dir $(PLATFORM_DIR)/lef --floorplan build/dpc_site/floorplan.def \
 	    --placed build/dpc_site/final/dpc_site.def --setup flow/dpc_site/setup.tcl
+	$(MAKE) spares-site spares-fail-demo CHECK_BUILD=build/checks/final CHECK_SITE_DEF=build/dpc_site/final/dpc_site.def
+	$(MAKE) unit-tests UNIT_BUILD=build/checks/final/unit
 
 signoff-top: views top-final top-routed-picture
 	signoff run signoff/dpc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -27,6 +29,7 @@ own-top: views top-final
 	    CHECK_TOP_NETLIST=build/dpc_top/final/dpc_top.v CHECK_TOP_DEF=build/dpc_top/final/dpc_top.def \
 	    CHECK_PARTITION_LEF=build/dpc_site/views/dpc_site.lef
 	$(MAKE) top-floorplan-check top-flat-timing top-trunk-report
+	$(MAKE) spares-top CHECK_BUILD=build/checks/final CHECK_TOP_DEF=build/dpc_top/final/dpc_top.def
 	python3 tests/ir/ir_share.py --site build/signoff/dpc_site/report.json --top build/signoff/dpc_top/report.json
 
 # HAND-OFF VIEWS
