@@ -639,6 +639,36 @@ The top's registers keep their enables. The top builds its trees net by net belo
 
 Each SRAM gets a gate in its wrapper, enabled by its access. On the release 1.0 workload the symbol SRAMs are accessed in 4 to 8% of cycles and the estimate SRAMs in 8%, so the gates remove about 33.5 mW of the view's clock-pin energy from the SRAM estimate. That figure is a property of the view, not of the design.
 
+Spare cells
+-----------
+
+Each level carries spare cells, so that a late fix can be made on the metal layers alone. A spare gate is a placed, powered cell whose inputs are tied and whose output is open. A fix rewires it into the logic without moving any cell. The next release's fix, the saturation of the five event counters, sets the mix. Its gate list at pins of the release 1.1 netlist is kept with the run records.
+
+Clusters. The spares stand in clusters, one on a grid over the standard-cell area and denser ones beside the control logic that a fix is most likely to touch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Dense clusters
+     - Grid
+   * - ``dpc_site``
+     - two each beside the ring node, the ingress control (``fh_ingress`` without its FIFO entries) and the loop's control registers
+     - one every 35 um
+   * - ``dpc_top``
+     - four beside ``site_ctrl``, two beside ``ring_master`` and ``align_ctrl``, one beside each ``cest_ctrl``
+     - one every 40 um, where rows are free of SRAMs and partitions
+
+Clusters keep 4 um clear of the die's edges, where the pins and their buffers stand, so the top has none in its port strip. Every cluster holds its gates, one scan flop of the kind the level uses (``SDFHx1`` in the LVT flavour), one ``TIELO`` and one ``TIEHI``. The gates are of the kit's RVT flavour at size x1, or x2 where the kit has no x1: two-input NAND, NOR, AND and OR, inverters, a buffer, AO21, OA21, AOI21, OAI21, AO22, XOR2 and XNOR2, and three-input NAND and NOR. The kit has no 2:1 multiplexer, so a select is built from AO22 or from AND and OR. NAND, AND and AO inputs tie low and NOR, OR and OA inputs tie high, which leaves each gate in a fixed state. The clusters beside ``site_ctrl`` carry 14 OR2 each for the counter fix, which ORs an overflow term into 24 D pins there, and four more OR2 of the LVT flavour: ``MISMATCH_COUNT``'s D paths have 48.8 ps of setup slack at SS, and an RVT OR stage with 10 um of wire took them to -4.3 ps in the patch's timing, an LVT one to +6.9 ps.
+
+Size. The spare gates make about 1.5% of the cells of each level's synthesized netlist, and at least 1.4%. The fix at ``site_ctrl`` and at each ring node may take at most half of the spares of each type within 40 um of that unit's centre, so a second fix still finds cells.
+
+Flow. The spares are placed after the first global placement, from the placed positions of the logic they serve, and stay fixed while the placer runs again with the scan chains. Spare gates, ties and tie nets are ``dont_touch``, so that neither repair nor the tree builder takes them. Spare flops are not, because the tree builder must drive their clock pins.
+
+Clock. A spare flop hangs on the clock branch of the logic beside it: below the region's gate in general, and on the always-enabled branch beside the ring node and ``ring_master``, where the gate enable registers also sit, because a fix there must keep its clock while the region's gate is closed. The gate coverage check exempts those flops by name, as it exempts the ring node. Each spare flop joins a scan chain of its clock domain, so the scan checks and the skew figures count it. Its D input is tied low and its output drives only its scan path, through the buffers that repair may put on it, to the next scan input or a ``scan_out`` port.
+
+Checks. The spare cell report lists every cluster's place, cells and ties, counts the spares per type, per region and per clock branch, and checks the patch's share near ``site_ctrl`` and the ring node. It fails on a spare input that floats, on a spare gate output with a load, on a spare flop output with a load other than its scan path, and on a cluster without exactly one tie cell of each polarity. Its fail demonstration plants each of these.
+
 Modes
 -----
 

@@ -77,7 +77,9 @@ def main():
     image = lay.PixelBuffer.read_png(args.picture)
     columns, rows = image.width(), image.height()
     origin_x, origin_y = die[0] / units, die[1] / units
-    colour = 0xFF00FFFF
+    # White boxes with a black edge stand out from every layer's colour.
+    white = 0xFFFFFFFF
+    black = 0xFF000000
     margin = 1.0
 
     def pixel(x, y):
@@ -88,11 +90,13 @@ def main():
     for low_x, low_y, high_x, high_y in clusters.values():
         left, bottom = pixel(low_x - margin, low_y - margin)
         right, top = pixel(high_x + margin, high_y + margin)
-        for thickness in range(2):
-            for column in range(left, right + 1):
+        for thickness, colour in ((0, white), (1, white), (2, white), (3, black)):
+            for column in range(left - thickness, right + thickness + 1):
+                column = min(max(column, 0), columns - 1)
                 image.set_pixel(column, max(top - thickness, 0), colour)
                 image.set_pixel(column, min(bottom + thickness, rows - 1), colour)
-            for row in range(top, bottom + 1):
+            for row in range(top - thickness, bottom + thickness + 1):
+                row = min(max(row, 0), rows - 1)
                 image.set_pixel(max(left - thickness, 0), row, colour)
                 image.set_pixel(min(right + thickness, columns - 1), row, colour)
     image.write_png(args.picture)

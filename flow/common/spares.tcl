@@ -79,6 +79,10 @@ proc spare_layout {block rows masters x y width} {
     }
     lappend lines [list $used $line]
 
+    # Clusters keep clear of the die's edges, where the pins and their buffers stand.
+    set die [$block getDieArea]
+    set keepout [expr {round($::spare_edge_keepout * $dbu)}]
+
     set count [llength $lines]
     set first_row [expr {round(double($y) / $row_height - $count / 2.0)}]
     set places {}
@@ -88,6 +92,10 @@ proc spare_layout {block rows masters x y width} {
         set start [expr {($x - $used / 2) / $site_width * $site_width}]
         set orient [spare_row_span $rows $row_y $start [expr {$start + $used}]]
         if {$orient eq ""} {
+            return {}
+        }
+        if {$start < [$die xMin] + $keepout || $start + $used > [$die xMax] - $keepout
+            || $row_y < [$die yMin] + $keepout || $row_y + $row_height > [$die yMax] - $keepout} {
             return {}
         }
         set cell_x $start
@@ -232,10 +240,10 @@ proc insert_spare_cells {block} {
     set clusters {}
 
     # Dense clusters beside the control logic
-    foreach {label pattern count branch} $::spare_anchors {
+    foreach {label pattern count branch mix} $::spare_anchors {
         lassign [spare_anchor $block $pattern] x y members
         set branch_net [spare_branch_net $block [dict get $::spare_branches $branch]]
-        set masters [spare_masters $::spare_dense_mix $::spare_flop]
+        set masters [spare_masters [dict get $::spare_mixes $mix] $::spare_flop]
         set offset [expr {round($::spare_dense_offset * $dbu)}]
         for {set k 0} {$k < $count} {incr k} {
             set angle [expr {2 * 3.14159265 * $k / $count}]
@@ -256,7 +264,7 @@ proc insert_spare_cells {block} {
     set die [$block getDieArea]
     set pitch [expr {round($::spare_pitch * $dbu)}]
     set branch_net [spare_branch_net $block [dict get $::spare_branches $::spare_grid_branch]]
-    set masters [spare_masters $::spare_grid_mix $::spare_flop]
+    set masters [spare_masters [dict get $::spare_mixes grid] $::spare_flop]
     set column 0
     for {set x [expr {[$die xMin] + $pitch / 2}]} {$x < [$die xMax]} {incr x $pitch} {
         set line 0

@@ -58,26 +58,29 @@ set placement_density 0.68
 # always-enabled branch.
 set spare_pitch 35.0
 set spare_cluster_width 4.0
+set spare_edge_keepout 4.0
 set spare_dense_offset 6.0
 set spare_flop SDFHx1_ASAP7_75t_L
 set spare_branches {core u_core_gate.u_icg node u_ring_gate.u_icg}
 set spare_grid_branch core
 set spare_anchors {
-    ring    {^u_ring_node\.}                          2 node
-    ingress {^u_ingress\.(u_read\.|u_write\.(?!entry_))} 2 core
-    loop    {^u_loop\.(?!g_|u_)}                      2 core
+    ring    {^u_ring_node\.}                              2 node dense
+    ingress {^u_ingress\.(u_read\.|u_write\.(?!entry_))} 2 core dense
+    loop    {^u_loop\.(?!g_|u_)}                          2 core dense
 }
-set spare_grid_mix {
-    NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 3 OR2x2_ASAP7_75t_R 3
-    INVx1_ASAP7_75t_R 3 INVx2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 2
-    OA21x2_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1
-    XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 NAND3x1_ASAP7_75t_R 1 NOR3x1_ASAP7_75t_R 1
-}
-set spare_dense_mix {
-    NAND2x1_ASAP7_75t_R 6 NOR2x1_ASAP7_75t_R 6 AND2x2_ASAP7_75t_R 5 OR2x2_ASAP7_75t_R 4
-    INVx1_ASAP7_75t_R 4 INVx2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 3
-    OA21x2_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 1
-    XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 NAND3x1_ASAP7_75t_R 1
+set spare_mixes {
+    grid {
+        NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 3 OR2x2_ASAP7_75t_R 3
+        INVx1_ASAP7_75t_R 3 INVx2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 2
+        OA21x2_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1
+        XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 NAND3x1_ASAP7_75t_R 1 NOR3x1_ASAP7_75t_R 1
+    }
+    dense {
+        NAND2x1_ASAP7_75t_R 6 NOR2x1_ASAP7_75t_R 6 AND2x2_ASAP7_75t_R 5 OR2x2_ASAP7_75t_R 4
+        INVx1_ASAP7_75t_R 4 INVx2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 3
+        OA21x2_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 1
+        XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 NAND3x1_ASAP7_75t_R 1
+    }
 }
 
 # CLOCK TREE

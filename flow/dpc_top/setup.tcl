@@ -95,30 +95,41 @@ set placement_density 0.60
 # SPARE CELLS
 # The site controller, alignment and estimate buffers sit below the top gate. Spare flops beside the
 # ring master go on its always-enabled branch with the gate enable registers.
-set spare_pitch 35.0
+set spare_pitch 40.0
 set spare_cluster_width 4.0
+set spare_edge_keepout 4.0
 set spare_dense_offset 6.0
 set spare_flop SDFHx1_ASAP7_75t_L
 set spare_branches {top u_top_gate.u_icg master u_master_gate.u_icg}
 set spare_grid_branch top
+
+# The next release's counter fix ORs an overflow term into 24 D pins at site_ctrl, so its clusters carry
+# twice that many OR gates. MISMATCH_COUNT's D paths have too little slack for an RVT OR stage, so these
+# clusters also carry LVT ones.
 set spare_anchors {
-    site_ctrl   {^u_site_ctrl\.}               4 top
-    ring_master {^u_ring_master\.}             2 master
-    align       {^u_align_ctrl\.}              2 top
-    cest0       {^buffers\[0\]\.u_cest_ctrl\.} 1 top
-    cest1       {^buffers\[1\]\.u_cest_ctrl\.} 1 top
-    cest2       {^buffers\[2\]\.u_cest_ctrl\.} 1 top
-    cest3       {^buffers\[3\]\.u_cest_ctrl\.} 1 top
+    site_ctrl   {^u_site_ctrl\.}               4 top    counter
+    ring_master {^u_ring_master\.}             2 master dense
+    align       {^u_align_ctrl\.}              2 top    dense
+    cest0       {^buffers\[0\]\.u_cest_ctrl\.} 1 top    dense
+    cest1       {^buffers\[1\]\.u_cest_ctrl\.} 1 top    dense
+    cest2       {^buffers\[2\]\.u_cest_ctrl\.} 1 top    dense
+    cest3       {^buffers\[3\]\.u_cest_ctrl\.} 1 top    dense
 }
-set spare_grid_mix {
-    NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1
-    INVx1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
-}
-set spare_dense_mix {
-    NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 3 OR2x2_ASAP7_75t_R 4
-    INVx1_ASAP7_75t_R 3 BUFx2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 4 OA21x2_ASAP7_75t_R 1
-    AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
-    XNOR2x1_ASAP7_75t_R 1 NAND3x1_ASAP7_75t_R 1
+set spare_mixes {
+    grid {
+        NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1
+    }
+    counter {
+        NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 7 AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 14
+        INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 1
+        AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+        XNOR2x1_ASAP7_75t_R 1 NAND3x1_ASAP7_75t_R 1 NOR3x1_ASAP7_75t_R 1 OR2x2_ASAP7_75t_L 4
+    }
+    dense {
+        NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 2
+        INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 1
+        AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+    }
 }
 
 # SCAN
