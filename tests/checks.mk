@@ -110,3 +110,13 @@ xprop-fail-demo: scan-site
 	python3 tests/xprop/close_gates.py --netlist $(CHECK_SITE_NETLIST) --out $(CHECK_BUILD)/dpc_site/closed_gates.v
 	! tools/xprop.sh dpc_site $(CHECK_BUILD)/dpc_site/cells.v $(CHECK_BUILD)/dpc_site/closed_gates.v
 	@echo "XPROP FAIL DEMO PASS: the four-state run fails with the fine gates closed"
+
+# BENCH CPU TIME
+# Each bench run is built as the sign-off builds it and timed alone, for the run records.
+BENCH_CPU_OUT ?= build/bench_cpu
+.PHONY: bench-cpu-top bench-cpu-site
+bench-cpu-top:
+	python3 tests/bench/cpu_times.py --design design.json --out $(BENCH_CPU_OUT)/dpc_top
+
+bench-cpu-site:
+	python3 tests/bench/cpu_times.py --design designs/dpc_site.json --out $(BENCH_CPU_OUT)/dpc_site
