@@ -138,4 +138,4 @@ clean-site:
 	rm -rf $(BUILD_DIR)
 
 # CONTINUOUS INTEGRATION
--include flow/dpc_top.mk ci.mk signoff.mk tests/checks.mk tests/spares/spares.mk
+-include flow/dpc_top.mk ci.mk signoff.mk tests/checks.mk tests/spares/spares.mk tests/proofs/proofs.mk

@@ -6,9 +6,9 @@
 CI_OUT = build/ci
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function-site ci-function-top ci-flow ci-early-site ci-early-top ci-own ci-unit ci-spares
+.PHONY: ci ci-function-site ci-function-top ci-flow ci-early-site ci-early-top ci-own ci-unit ci-spares ci-proofs
 
-ci: ci-function-site ci-function-top ci-flow ci-early-site ci-early-top ci-own ci-unit ci-spares
+ci: ci-function-site ci-function-top ci-flow ci-early-site ci-early-top ci-own ci-unit ci-spares ci-proofs
 	@echo "CI PASS"
 
 ci-function-site:
@@ -31,6 +31,9 @@ ci-early-top: BUILD_DIR = build/dpc_top_early
 ci-early-top:
 	$(MAKE) top-synth-early
 	signoff run signoff/dpc_top.toml --early build/dpc_top_early/synth/dpc_top.v -j $(THREADS) --out $(CI_OUT)/top-early
+
+ci-proofs:
+	$(MAKE) proofs PROOF_BUILD=$(CI_OUT)/proofs
 
 ci-unit:
 	$(MAKE) unit-tests unit-fail-demo UNIT_BUILD=$(CI_OUT)/unit
