@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviews that had only the requirements and the plan, each working concrete cases through it. A second review of the plan added cases R2-1 to R2-4. Every finding below is fixed in the specification. The last column names the test or run that covers it, and its state at the commit that carries this file. Later work added cases found while building the design (R3-1 to R3-3) and cases from a review of the first routed and signed-off design (R4-1 to R4-3). Release 1.1 added the findings of a review of its power plan against the requirements (R5-1 to R5-5) and of a reading of release 1.0 as landed (R6-1 to R6-4). Its closing added the findings of a reading of release 1.1's first release run, R29 (R7-1 to R7-4).
+The plan was reviewed before design work by reviews that had only the requirements and the plan, each working concrete cases through it. A second review of the plan added cases R2-1 to R2-4. Every finding below is fixed in the specification. The last column names the test or run that covers it, and its state at the commit that carries this file. Later work added cases found while building the design (R3-1 to R3-3) and cases from a review of the first routed and signed-off design (R4-1 to R4-3). Release 1.1 added the findings of a review of its power plan against the requirements (R5-1 to R5-5) and of a reading of release 1.0 as landed (R6-1 to R6-4). Its closing added the findings of a reading of release 1.1's first release run, R29 (R7-1 to R7-4). Release 1.2 added the findings of a review of the plan for its spare cells and for release 1.3's metal-only counter fix (R8-1 to R8-5).
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +175,8 @@ The plan was reviewed before design work by reviews that had only the requiremen
    * - R6-4
      - A one-cycle-late overrun drop survives the mutants, and neither the ``OVERRUN_COUNT`` wrap nor an overrun of every site at once is run.
      - minor
-     - The testbench is locked during release 1.1, so these wait for a later bench change.
-     - the README's open items (not covered)
+     - Release 1.2 unlocked the testbench. The ``overrun`` run overruns every site at once, with each drop due 1 to 3 REs after the stall and the first stale read of the overwritten group, so a drop one cycle late combines an overwritten estimate. The ``site_ctrl`` unit testbench runs ``OVERRUN_COUNT`` past 256 with up to four drops a cycle.
+     - top bench run ``overrun`` (passes), and a copy of ``site_ctrl`` with the drop one cycle late fails it; ``make unit-tests`` and ``unit-fail-demo`` (pass)
    * - R7-1
      - The partition is narrower in 1.1, so each SRAM group, placed a tap clearance beside the partition's clock pin, reaches past the partition's edge, and the estimate SRAM of every site stands outside its span. The specification says each site's SRAMs stand under it, and the top floorplan check still wants release 1.0's strip of 0.81 um (R29).
      - minor
@@ -197,3 +197,28 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - minor
      - Rewritten from the release run's layout and trunk plan report.
      - the specification's Floorplan and Clock plan sections, from R34
+   * - R8-1
+     - The top's counters cannot be run past 256 in a bench: ``LATE_COUNT`` would need about 550,000 cycles, as long as the whole workload run, and ``MISMATCH_COUNT`` rejoins once a slot.
+     - minor
+     - ``ERROR_COUNT`` runs past 256 in the partition's bench (one tag error and 257 dropped beats, read over the ring). The benches keep small counts of the top's counters. A unit testbench of ``site_ctrl`` drives its event inputs directly and runs ``LATE_COUNT``, ``MISMATCH_COUNT`` and ``OVERRUN_COUNT`` past 256, with up to four events a cycle. The expected counts come from one function in each bench, which release 1.3 changes to saturation.
+     - ``make unit-tests`` in CI and in the release run R38 (passes); ``make unit-fail-demo``: copies that saturate each counter, or leave site 3's overrun drops out, fail; partition bench run ``errors`` (passes)
+   * - R8-2
+     - ``LOOP_LATE_COUNT`` cannot count in a working design: the loop is a fixed 24-cycle pipeline and an RTL assertion fails any update over 27 cycles, so no bench run reaches the counter's bit 5 (release 1.1 survivor dpc_top 92).
+     - minor
+     - A unit testbench of ``ring_node`` drives its loop events directly, with updates of 27 and 28 cycles at the boundary and the node's own latency assertion off for the late updates alone, and runs ``LOOP_LATE_COUNT`` and ``ERROR_COUNT`` past 256, read over the ring. dpc_top 92 stays listed as a survivor of the sign-off's draw, with this test as its cover.
+     - ``make unit-tests`` (passes); ``make unit-fail-demo``: a copy with bit 5 of ``loop_late_count`` held at 0 fails at the 32nd late update; the README's open list
+   * - R8-3
+     - The counter fix cannot be mapped onto the spares from a fresh synthesis, and the kit has no 2:1 multiplexer for the planned cluster.
+     - serious
+     - The fix is written gate by gate at pins of release 1.1's netlists: at ``site_ctrl`` an overflow term (bits 7:2 all ones and a carry into bit 2, gated by the reset) ORed into the 24 D pins, 15 cells a counter; in each ring node the event gated by the NAND of the count, 7 and 8 cells. The cluster mix follows from it, with LVT OR gates beside ``site_ctrl`` because ``MISMATCH_COUNT``'s D paths have too little slack for an RVT OR stage. The spare cell report holds each level's spares against the fix.
+     - the gate list with its slack table and spare count in the run records (R34's netlists); spare cell report of R38 (passes, the fix takes at most 34% of each type within 40 um of ``site_ctrl`` and 17% at the ring node); release 1.3's equivalence of the patched netlist (not yet run)
+   * - R8-4
+     - An incremental route moves more than the patch, and the existing ECO round also repairs, legalizes and refills.
+     - serious
+     - Binds release 1.3: the fix changes connections only, its nets are routed alone with every other net held, and the stage fails if any other net differs from 1.2. Release 1.2 gives it spares whose gates sit on fixed ties and a database to compare against.
+     - release 1.3's frozen check and net comparison (not yet run)
+   * - R8-5
+     - A spare flop beside the ring logic on a gated clock would never see its enable while the region's gate is closed, and scan shift, with every gate open, would not show it.
+     - minor
+     - Spare flops beside the ring node and ``ring_master`` hang on the always-enabled branch, and the gate coverage check exempts them by name. The spare cell report allows a spare flop's scan path as its only load and checks each spare flop's branch.
+     - gate coverage check of R38 (passes), and its fail demonstration: a spare flop beside the ring node moved to the gated branch fails; spare cell report and its fail demonstration: a spare flop output with a functional load fails

@@ -3,7 +3,7 @@ Integration notes
 
 Hardwood-DPC is delivered as the hard block ``dpc_top``, 762.750 x 152.550 um in ASAP7. It holds four placed copies of the hardened partition ``dpc_site`` in a row along its north edge, each site's three SRAMs in a band under its partition, and the combining logic at the centre of the south edge. It runs on ``core_clk`` at 1.125 GHz. Ports and registers are in the Hardwood-DPC interface note, and every rule behind them is in the Hardwood-DPC specification.
 
-Release 1.1 cuts the block's power with clock gates below the five regional gates: fine gates on the partition's registers and a gate at every SRAM clock pin (see "Clock gates"). The partition is smaller, so the die shrank from 789.750 x 157.950 um. Every figure below comes from run R34, built from a clean checkout, unless its paragraph names another run. In R34 both levels signed off (SIGNOFF PASS, with 27 checks passed for the partition and 29 for the top), and both levels passed every one of the project's own checks. For the partition these are the scan shift simulation, the reset after shift, the gate coverage check, the four-state run, the SLVT share and the floorplan check. For the top they are the scan shift simulation, the reset after shift, the gate coverage check, the SLVT share, the floorplan check, flat timing, the trunk plan report and the IR share.
+Release 1.1 cuts the block's power with clock gates below the five regional gates: fine gates on the partition's registers and a gate at every SRAM clock pin (see "Clock gates"). The partition is smaller, so the die shrank from 789.750 x 157.950 um. Release 1.2 adds spare cells at both levels for metal-only fixes (see "Spare cells"), with the same outline and power grid. The pin placer moved 117 pins against R34, among them every ``dmd_`` pin, ``core_rst_n``, ``ring_clk``, ``ring_in`` and the top's own ``scan_out`` bits, along their edges; the pin map below is R38's. The scan chains, the power table and the reference registers below come from release 1.2's run R38; the other figures come from run R34, built from a clean checkout, unless their paragraph names another run, and R38 changed them by a few ps (insertion 482.7 ps at SS, block skew 68.8 ps, SRAM clock pins 6.5 to 30.4 ps ahead of their leaves, runs/R35_R38 record). In R38 both levels signed off (SIGNOFF PASS, 27 and 29 checks passed) and passed every own check, the spare cell report included. In R34 both levels signed off (SIGNOFF PASS, with 27 checks passed for the partition and 29 for the top), and both levels passed every one of the project's own checks. For the partition these are the scan shift simulation, the reset after shift, the gate coverage check, the four-state run, the SLVT share and the floorplan check. For the top they are the scan shift simulation, the reset after shift, the gate coverage check, the SLVT share, the floorplan check, flat timing, the trunk plan report and the IR share.
 
 Placement in the SoC
 --------------------
@@ -15,7 +15,7 @@ The block is placed as drawn (R0). Its north edge abuts the Ethernet port block 
 - West. The ring ports, ``scan_en`` and the 160 scan pins. This edge is not abutted and is reached through the SoC's own routing.
 - Signals route on M2 to M7 inside the block, and the abstract blocks M1 to M7 over its whole area. M8 and above are free for the SoC, which joins the block's M7 supply straps from there.
 
-The pin map of run R34 (pin centres in its routed DEF), with the budget that the SDC of the functional mode and the sign-off limits give each interface outside the block:
+The pin map of run R38 (pin centres in its routed DEF), with the budget that the SDC of the functional mode and the sign-off limits give each interface outside the block:
 
 .. list-table::
    :header-rows: 1
@@ -53,25 +53,25 @@ The pin map of run R34 (pin centres in its routed DEF), with the budget that the
    * - south
      - ``dmd_tdata``, ``dmd_tuser``, ``dmd_tvalid``, ``dmd_tlast``, ``dmd_tready``
      - M5
-     - x 336.972 to 372.300
+     - x 337.068 to 354.732
      - ``core_clk``
      - 355 ps input and output
    * - south
      - ``core_rst_n``, ``core_clk``
      - M5
-     - x 358.188 and 381.372
+     - x 355.404 and 381.372
      - 
      - asynchronous reset, clock
    * - west
      - ``ring_in``, ``ring_out``
      - M4
-     - y 84.972 to 85.740 and 124.140 to 124.812
+     - y 83.532 to 84.300 and 124.140 to 124.812
      - ``ring_clk``
      - 5 ns input and output
    * - west
      - ``ring_clk``, ``ring_rst_n``, ``scan_en``
      - M4
-     - y 88.140, 123.564 and 92.364
+     - y 86.988, 123.564 and 92.364
      - 
      - clock, asynchronous reset, static in the functional mode
    * - west
@@ -89,7 +89,7 @@ The pin map of run R34 (pin centres in its routed DEF), with the budget that the
 
 In the ``shift`` mode every port has 4 ns outside the block for input and for output, against its domain's clock at 10 ns. The minimum delay outside is 0 on every port in both modes. Every input is timed from a BUFx4_ASAP7_75t_R driver and every output into 4 fF.
 
-A budget counts from the clock edge as it reaches a reference register of the top, the one nearest the mean arrival over the top's own registers at SS and FF. The hand-off SDC names that register for each clock, ``buffers[0].u_transport.word_out[121]`` for ``core_clk`` and ``u_ring_master.u_snapshot.ring_values[26]`` for ``ring_clk``. R34's hand-off wrote both SDCs again on its routed top and found them equal to the committed files. The fronthaul clocks reach no register of the top, so their budgets count from the ``fh_clkK`` pin.
+A budget counts from the clock edge as it reaches a reference register of the top, the one nearest the mean arrival over the top's own registers at SS and FF. The hand-off SDC names that register for each clock, the spare flop ``spare_grid_11_0_flop`` for ``core_clk`` and ``u_ring_master.u_snapshot.ring_values[25]`` for ``ring_clk``. A spare flop stays on the clock tree whatever a later fix does with it. R38's hand-off wrote both SDCs again on its routed top and found them equal to the committed files. The fronthaul clocks reach no register of the top, so their budgets count from the ``fh_clkK`` pin.
 
 Clocks
 ------
@@ -160,6 +160,11 @@ An SRAM's clock pin sees an edge only in a cycle that reads or writes it. On the
 - Memory test. A gate's enable is the wrapper's access input, the same signal that drives the SRAM's chip enable. A test collar that drives the SRAM's pins directly, below the wrapper, must also open the gate (by ``scan_en`` or the wrapper's enable), or the SRAM will see no clock.
 - Views. Each SRAM gate was sized against the clock pin of the kit's ``fakeram_256x128``. A real memory with another clock pin load must be timed again at its gate, and the SRAM's clock-pin energy in any power view scales with the access rate, not with the clock.
 
+Spare cells
+-----------
+
+Release 1.2 adds spare cells for metal-only fixes: 480 spare gates in 14 clusters in each partition and 525 in 75 clusters at the top, each cluster with one ``TIELO``, one ``TIEHI`` and one ``SDFHx1_ASAP7_75t_L`` scan flop (specification, section "Spare cells"). Their inputs are tied and their outputs open, so they change no function, and the sign-off's equivalence check compares the netlists with the RTL as before. Every spare flop is a sink of ``core_clk`` and a link of a scan chain, which the chain lengths and sink counts below include. A spare flop's D input is tied low, so after one functional clock it holds 0. Spare gates, tie cells and tie nets are ``dont_touch`` in the layout databases, and an SoC-level ECO that takes a spare must reconnect its inputs from the tie nets. The next release uses them for the counter fix, whose gate list is kept with the run records.
+
 Resets and bring-up
 -------------------
 
@@ -200,7 +205,7 @@ In the functional mode ``scan_en`` must be held at 0, and the SoC holds the scan
 
 The Liberty views carry the setup and hold of ``scan_en`` against each clock, and the SoC must meet them where it switches ``scan_en``. Against ``core_clk`` the setup is close to one period or longer, 879.7 to 965.2 ps in R34's slow view, and falls below the period (888.9 ps) only at the table's largest clock slew of 319 ps. The layout flow times ``scan_en`` against two ``core_clk`` periods. Measured flat on R34's layout with its sign-off parasitics (``make top-scan-en-arrival``, excerpt in the run records), ``scan_en`` reaches the 28,849 scan flops and clock gates of ``core_clk`` between 259.9 and 1,231.7 ps after the port at SS, and between 146.0 and 642.1 ps at FF; the latest SS arrival is at a top register of site 3's buffer, behind a chain of 28 buffers. The SoC must therefore switch ``scan_en`` at least the view's setup time before the first ``core_clk`` edge that must see the new value.
 
-The chains of run R34, as the layout stitched them and as traced in its routed netlists. In R34 the shift simulation passed on every chain of both levels (16 in the partition and 80 at the top), and so did the reset after shift in each clock domain.
+The chains of run R38, as the layout stitched them and as traced in its routed netlists, spare flops included. In R38 the shift simulation passed on every chain of both levels (16 in the partition and 80 at the top), and so did the reset after shift in each clock domain.
 
 .. list-table::
    :header-rows: 1
@@ -224,11 +229,11 @@ The chains of run R34, as the layout stitched them and as traced in its routed n
    * - 16K+4 to 16K+14
      - ``u_siteK`` chains 4 to 14
      - ``core_clk``
-     - 438 each
+     - 439 each
    * - 16K+15
      - ``u_siteK`` chain 15
      - ``core_clk``
-     - 434
+     - 437
    * - 64
      - top
      - ``ring_clk``
@@ -236,13 +241,13 @@ The chains of run R34, as the layout stitched them and as traced in its routed n
    * - 65 to 78
      - top
      - ``core_clk``
-     - 505 each
+     - 510 each
    * - 79
      - top
      - ``core_clk``
-     - 496
+     - 501
 
-Each partition holds 6,733 scan flops and the top 7,649, which makes 34,581 in the block. The kit's scan flops have only an inverted output, and the other cells on each chain leave its polarity unchanged. A chain with an odd number of flops (bits 16K+1 to 16K+3 and 64 to 78) therefore shifts its data out inverted.
+Each partition holds 6,747 scan flops (14 of them spares) and the top 7,724 (75 spares), which makes 34,712 in the block. The kit's scan flops have only an inverted output, and the other cells on each chain leave its polarity unchanged. A chain with an odd number of flops (bits 16K+1 to 16K+15, 64 and 79) therefore shifts its data out inverted. The spare flops changed the parity of the partition's ``core_clk`` chains and of the top's, so release 1.1's patterns do not apply.
 
 Power
 -----
@@ -267,7 +272,7 @@ The 2% static IR drop per rail is shared between the levels, since their drops a
      - 0.510%
      - 0.489%
 
-Taking the worse rail of each level, the two levels drop 0.747% together in R34, within the 2%.
+Taking the worse rail of each level, the two levels drop 0.747% together in R34 and 0.770% in R38, within the 2%.
 
 Power on the testbench's sustained workload at TT, from the sign-off's power check. The top counts each partition at its own run's figure and each SRAM at 3 mW plus its view's clock-pin energy and leakage, so the SRAM term and the total are estimates. The targets are release 1.1's (specification, section "Power").
 
@@ -277,26 +282,32 @@ Power on the testbench's sustained workload at TT, from the sign-off's power che
    * - Figure (mW)
      - Release 1.0 (R14, R16)
      - Release 1.1 (R34)
+     - Release 1.2 (R38)
      - Target
    * - ``dpc_site``
      - 16.16
      - 9.52
+     - 9.69
      - at most 12.9
    * - ``dpc_top``, its own cells
      - 23.1
      - 21.97
+     - 22.30
      - 
    * - ``dpc_top``, its own cells and the four partitions
      - 87.7
      - 60.06
+     - 61.08
      - at most 70
    * - SRAMs, estimate
      - 73.8
+     - 40.28
      - 40.28
      - reported
    * - ``dpc_top`` total, estimate
      - 161.5
      - 100.34
+     - 101.35
      - reported
 
 Of the SRAM term, 36.0 mW is the fixed 3 mW per SRAM. The other 4.28 mW is what the power check's instance table of R34 gives the twelve SRAMs from their view: 2.70 mW of clock-pin energy (36.1 mW in release 1.0, and now only the edges of access cycles), 1.55 mW of leakage (0.129 mW each) and 0.03 mW of switching on the wires at their pins.

@@ -325,7 +325,7 @@ Each site sends the REs of one slot in symbol order, and within a symbol in incr
    * - ``tlast``
      - 1 on the second beat of the symbol's last subcarrier
 
-The ingress counts subcarriers and checks every beat against the expected order: the pair alternates, the PRB is the subcarrier count divided by 12, and the symbol and slot stay constant within a symbol. A beat that fails the check, and every later beat up to the next slot start, is accepted and dropped, and ``st_error`` pulses once for each dropped beat after the failing one's. A slot start is a beat with symbol 0, PRB 0, pair 0 that directly follows a beat with ``tlast``. The tags carry no subcarrier within a PRB, so a later beat of PRB 0 could otherwise be taken for subcarrier 0. After a restart the ingress therefore sees one ``tlast`` before it can start.
+The ingress counts subcarriers and checks every beat against the expected order: the pair alternates, the PRB is the subcarrier count divided by 12, and the symbol and slot stay constant within a symbol. A beat that fails the check, and every later beat up to the next slot start, is accepted and dropped, and ``st_error`` pulses once for each dropped beat, the failing one included. A slot start is a beat with symbol 0, PRB 0, pair 0 that directly follows a beat with ``tlast``. The tags carry no subcarrier within a PRB, so a later beat of PRB 0 could otherwise be taken for subcarrier 0. After a restart the ingress therefore sees one ``tlast`` before it can start.
 
 ``fh_tready`` is low while the fronthaul domain or the ingress FIFO's restart is in reset. Otherwise it is high while the site is disabled or waiting for a slot start (beats are dropped), and equals "FIFO not full" while the site passes beats.
 

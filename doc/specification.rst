@@ -703,7 +703,10 @@ Each level has a self-checking testbench written from this specification and the
      - a 10 us outage of one site, drop and rejoin at the next slot
    * - overrun
      - top
-     - 10 PRBs with sites at the full lead, stale estimate banks, drop, ``OVERRUN_COUNT`` and rejoin, then streams that end on a held RE and its ``COMBINE_LATENCY``
+     - 10 PRBs with sites at the full lead, stale estimate banks, drop, ``OVERRUN_COUNT`` and rejoin, every site overrunning at once with each drop 1 to 3 REs after the stall, then streams that end on a held RE and its ``COMBINE_LATENCY``
+   * - mismatch
+     - top
+     - tag mismatches and ``MISMATCH_COUNT``, a weak-pilot slot whose peak lies at Doppler point 1, and a slot without its first DMRS symbol
    * - backpressure
      - both
      - ``sb_ready`` and ``dmd_tready`` low at random, and the last site disabled under backpressure
@@ -713,3 +716,11 @@ Each level has a self-checking testbench written from this specification and the
    * - doppler
      - partition
      - a Doppler step and a delay at each hypothesis, peak and loop checked against the model
+   * - reset_sweep
+     - partition
+     - a core reset at each length and phase, and at its minimum length the site held in restart until the ring side has left its reset
+   * - errors
+     - partition
+     - tag errors, one error and 257 dropped beats taking ``ERROR_COUNT`` past 256, and a core reset after activity
+
+The benches keep small counts of the top's event counters, because ``LATE_COUNT`` past 256 would take about 550,000 cycles and ``LOOP_LATE_COUNT`` counts only updates that the loop's latency assertion forbids. Unit testbenches of ``site_ctrl`` and ``ring_node`` drive the event inputs directly and run every counter past 256, with several events in one cycle and the 27 and 28-cycle loop updates at the boundary, and read the ring node's counters over the ring. Every bench takes its expected count from one function, so a change of the counting rule changes one line.

@@ -403,3 +403,47 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 9,173 and 116,358
+   * - R35
+     - both
+     - scratch checkout, first spare mix, 35 um grid at both levels
+     - routed both levels; partition's placement, structure, crossings, equivalence, routing and RTL checks and all own checks pass; top spare report fails (OR2 near site_ctrl)
+     - 32,251 / 36,266 synthesized, 480 / 944 spare gates
+     - +28.9 / +27.2 (router)
+     - 0
+     - +10.0 / +14.9 (router)
+     - 2 / 4 tracks after global route
+     - 0
+     - die 9,173 and 116,358
+   * - R36
+     - both
+     - scratch checkout, mix from the patch, top grid 40 um
+     - routed both levels; partition's whole sign-off PASS with release 1.1's bench; top spare report passes
+     - 480 / 716 spare gates
+     - +28.9 / +25.2 (router)
+     - 0
+     - +10.0 / +14.8 (router)
+     - 2 / 9 tracks
+     - 0
+     - die 9,173 and 116,358
+   * - R37
+     - both
+     - scratch checkout, grid of three at the top, 4 um edge keepout (release flow)
+     - routed both levels; spare reports pass; top power 61.1 mW own cells and partitions
+     - 480 / 525 spare gates
+     - +28.9 / +25.5 (router)
+     - 0
+     - +10.0 / +14.9 (router)
+     - 2 / 5 tracks
+     - 0
+     - die 9,173 and 116,358
+   * - R38
+     - both
+     - clean checkout of e1a8c92, --record, six sign-off jobs (release 1.2)
+     - whole sign-off of both levels, PASS; every own check of both levels passed; hand-off 14 of 14
+     - 32,251 / 36,250
+     - +29.1 / +26.7, +10.4 flat
+     - 0
+     - +10.0 / +14.9, +10.0 flat
+     - 0
+     - 0
+     - die 9,173 and 116,358
