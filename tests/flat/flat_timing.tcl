@@ -1,4 +1,5 @@
 source tests/flat/flat_design.tcl
+source tools/timing.tcl
 
 set mode $::env(FLAT_MODE)
 set report $::env(FLAT_REPORT)
