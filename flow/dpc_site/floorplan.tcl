@@ -42,13 +42,42 @@ source $platform/openRoad/make_tracks.tcl
 swap_scan_flops $block
 
 # PINS
-set centre [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports $pins_south_centre] -region bottom:[expr {$centre - 1.5}]-[expr {$centre + 1.5}]
-set_io_pin_constraint -pin_names [get_ports $pins_south] -region bottom:*
-set_io_pin_constraint -pin_names [get_ports $pins_north] -region top:*
-set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*
-set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+if {$pin_file ne ""} {
+    source $pin_file
+
+    # A pin file holds positions, so a changed outline would leave pins off the die's edge.
+    set die [$block getDieArea]
+    set unplaced {}
+    set off_edge {}
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] in {POWER GROUND}} continue
+        set pins [$port getBPins]
+        if {[llength $pins] == 0} {
+            lappend unplaced [$port getName]
+            continue
+        }
+        set box [[lindex $pins 0] getBBox]
+        set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+        set on_edge [expr {[$box xMin] == [$die xMin] || [$box yMin] == [$die yMin] || [$box xMax] == [$die xMax] || [$box yMax] == [$die yMax]}]
+        if {!$inside || !$on_edge} {
+            lappend off_edge [$port getName]
+        }
+    }
+    if {[llength $unplaced] > 0} {
+        error "$pin_file places no pin for [llength $unplaced] ports, such as [lindex $unplaced 0]"
+    }
+    if {[llength $off_edge] > 0} {
+        error "$pin_file leaves [llength $off_edge] pins off the die's edge, such as [lindex $off_edge 0]"
+    }
+} else {
+    set centre [expr {$die_width / 2}]
+    set_io_pin_constraint -pin_names [get_ports $pins_south_centre] -region bottom:[expr {$centre - 1.5}]-[expr {$centre + 1.5}]
+    set_io_pin_constraint -pin_names [get_ports $pins_south] -region bottom:*
+    set_io_pin_constraint -pin_names [get_ports $pins_north] -region top:*
+    set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*
+    set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:*
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+}
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R

@@ -32,6 +32,9 @@ set channel 12.0
 # Vertical pins on M5 for the long edges, horizontal pins on M4 for the short ones.
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
+# Pins are placed from the pin file written from release 1.2's layout, so that a rebuild keeps them
+# where they were. An empty PIN_FILE hands them to the pin placer.
+set pin_file [expr {[info exists ::env(PIN_FILE)] ? $::env(PIN_FILE) : "flow/dpc_site/pins.tcl"}]
 set pins_north {fh_clk fh_rst_n fh_tdata* fh_tvalid fh_tlast fh_tuser* fh_tready}
 set pins_south {sb_* ce_* st_* core_rst_n core_site_en}
 set pins_south_centre {core_clk core_gate_en}

@@ -208,58 +208,87 @@ for {set k 0} {$k < 4} {incr k} {
 swap_scan_flops $block
 
 # PINS
-# Each fronthaul port stands on the north edge right above the partition pin that it feeds. The clock
-# ports go first and keep the tracks beside them free, because their nets leave the edge for M6 and M7 and
-# the data pins packed around them overflowed one gcell edge there.
-set track_pitch 0.048
-set track_offset 0.012
-set taken {}
-set fronthaul_ports {}
-foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {[regexp {^fh_clk[0-3]$} $name]} {
-        set fronthaul_ports [linsert $fronthaul_ports 0 $port]
-    } elseif {[regexp {^fh[0-3]_t|^fh_rst_n[0-3]$} $name]} {
-        lappend fronthaul_ports $port
-    }
-}
-foreach port $fronthaul_ports {
-    set name [$port getName]
-    regexp {^fh([0-3])_t|^fh_clk([0-3])$|^fh_rst_n([0-3])$} $name -> k1 k2 k3
-    set k "$k1$k2$k3"
-    set target ""
-    foreach iterm [[$port getNet] getITerms] {
-        if {[$iterm getInst] eq $site_of($k)} {
-            set target $iterm
+if {$pin_file ne ""} {
+    source $pin_file
+
+    # A pin file holds positions, so a changed outline would leave pins off the die's edge.
+    set die [$block getDieArea]
+    set unplaced {}
+    set off_edge {}
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] in {POWER GROUND}} continue
+        set pins [$port getBPins]
+        if {[llength $pins] == 0} {
+            lappend unplaced [$port getName]
+            continue
+        }
+        set box [[lindex $pins 0] getBBox]
+        set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+        set on_edge [expr {[$box xMin] == [$die xMin] || [$box yMin] == [$die yMin] || [$box xMax] == [$die xMax] || [$box yMax] == [$die yMax]}]
+        if {!$inside || !$on_edge} {
+            lappend off_edge [$port getName]
         }
     }
-    if {$target eq ""} {
-        error "$name does not reach u_site$k"
+    if {[llength $unplaced] > 0} {
+        error "$pin_file places no pin for [llength $unplaced] ports, such as [lindex $unplaced 0]"
     }
-    set box [$target getBBox]
-    set track [expr {round(([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $track_offset) / $track_pitch)}]
-    while {[dict exists $taken $track]} {
-        incr track
+    if {[llength $off_edge] > 0} {
+        error "$pin_file leaves [llength $off_edge] pins off the die's edge, such as [lindex $off_edge 0]"
     }
-    dict set taken $track 1
-    if {[string match fh_clk* $name]} {
-        for {set i 1} {$i <= $clock_pin_clearance} {incr i} {
-            dict set taken [expr {$track - $i}] 1
-            dict set taken [expr {$track + $i}] 1
+} else {
+    # Each fronthaul port stands on the north edge right above the partition pin that it feeds. The clock
+    # ports go first and keep the tracks beside them free, because their nets leave the edge for M6 and M7 and
+    # the data pins packed around them overflowed one gcell edge there.
+    set track_pitch 0.048
+    set track_offset 0.012
+    set taken {}
+    set fronthaul_ports {}
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        if {[regexp {^fh_clk[0-3]$} $name]} {
+            set fronthaul_ports [linsert $fronthaul_ports 0 $port]
+        } elseif {[regexp {^fh[0-3]_t|^fh_rst_n[0-3]$} $name]} {
+            lappend fronthaul_ports $port
         }
     }
-    place_pin -pin_name $name -layer $pin_layer_vertical -location [list [expr {$track_offset + $track * $track_pitch}] $die_height] \
+    foreach port $fronthaul_ports {
+        set name [$port getName]
+        regexp {^fh([0-3])_t|^fh_clk([0-3])$|^fh_rst_n([0-3])$} $name -> k1 k2 k3
+        set k "$k1$k2$k3"
+        set target ""
+        foreach iterm [[$port getNet] getITerms] {
+            if {[$iterm getInst] eq $site_of($k)} {
+                set target $iterm
+            }
+        }
+        if {$target eq ""} {
+            error "$name does not reach u_site$k"
+        }
+        set box [$target getBBox]
+        set track [expr {round(([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $track_offset) / $track_pitch)}]
+        while {[dict exists $taken $track]} {
+            incr track
+        }
+        dict set taken $track 1
+        if {[string match fh_clk* $name]} {
+            for {set i 1} {$i <= $clock_pin_clearance} {incr i} {
+                dict set taken [expr {$track - $i}] 1
+                dict set taken [expr {$track + $i}] 1
+            }
+        }
+        place_pin -pin_name $name -layer $pin_layer_vertical -location [list [expr {$track_offset + $track * $track_pitch}] $die_height] \
+            -force_to_die_boundary
+    }
+
+    set centre [expr {$die_width / 2}]
+    place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$track_offset + round(($centre - $track_offset) / $track_pitch) * $track_pitch}] 0] \
         -force_to_die_boundary
+
+    set_io_pin_constraint -pin_names [get_ports $pins_south_centre] \
+        -region bottom:[expr {$centre - $pins_south_span / 2}]-[expr {$centre + $pins_south_span / 2}]
+    set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
 }
-
-set centre [expr {$die_width / 2}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$track_offset + round(($centre - $track_offset) / $track_pitch) * $track_pitch}] 0] \
-    -force_to_die_boundary
-
-set_io_pin_constraint -pin_names [get_ports $pins_south_centre] \
-    -region bottom:[expr {$centre - $pins_south_span / 2}]-[expr {$centre + $pins_south_span / 2}]
-set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
 
 # TAPS
 # The row cut drops a band of fewer than four rows between a macro and the core edge, which took the

@@ -59,6 +59,9 @@ set hold_buffers_per_input 5
 # Vertical pins on M5 for the long edges, horizontal pins on M4 for the short ones.
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
+# Pins are placed from the pin file written from release 1.2's layout, so that a rebuild keeps them
+# where they were. An empty PIN_FILE hands them to the pin placer.
+set pin_file [expr {[info exists ::env(PIN_FILE)] ? $::env(PIN_FILE) : "flow/dpc_top/pins.tcl"}]
 set clock_pin_clearance 4
 set pins_south_centre {dmd_tdata* dmd_tvalid dmd_tlast dmd_tready dmd_tuser* core_rst_n}
 set pins_south_span 120.0
