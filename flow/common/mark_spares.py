@@ -48,12 +48,43 @@ def spare_cells(def_path):
     return units, die, cells
 
 
+def net_segments(def_path, names):
+    """Wire centre lines of the named nets, in DEF units, from the NETS section."""
+    segments = []
+    wanted = set(names)
+    current = None
+    in_nets = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            words = line.split()
+            if words and words[0] == "-" and len(words) > 1:
+                current = words[1] if words[1] in wanted else None
+            if current is None:
+                continue
+            for part in re.split(r"\b(?:ROUTED|NEW)\b", line)[1:]:
+                points = []
+                for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", part):
+                    last = points[-1] if points else (0, 0)
+                    points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+                segments.extend(zip(points, points[1:]))
+    return segments
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--picture", required=True)
     parser.add_argument("--resolution", type=float, required=True, help="microns a pixel")
+    parser.add_argument("--patch-nets", help="file of net names to draw, one a line, such as the ECO's patched nets")
+    parser.add_argument("--detail", help="second picture: the patched nets' area, cut from the marked picture")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
@@ -99,8 +130,44 @@ def main():
                 row = min(max(row, 0), rows - 1)
                 image.set_pixel(max(left - thickness, 0), row, colour)
                 image.set_pixel(min(right + thickness, columns - 1), row, colour)
+    # PATCHED NETS
+    # Drawn in magenta, three pixels wide, over everything else.
+    drawn = []
+    if args.patch_nets:
+        with open(args.patch_nets) as handle:
+            names = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+        segments = net_segments(args.def_path, names)
+        if not segments:
+            sys.exit("mark_spares: none of the %d nets of %s has wiring in %s" % (len(names), args.patch_nets, args.def_path))
+        magenta = 0xFFFF00FF
+        for (x1, y1), (x2, y2) in segments:
+            start, end = pixel(x1 / units, y1 / units), pixel(x2 / units, y2 / units)
+            steps = max(abs(end[0] - start[0]), abs(end[1] - start[1]), 1)
+            for step in range(steps + 1):
+                column = start[0] + (end[0] - start[0]) * step // steps
+                row = start[1] + (end[1] - start[1]) * step // steps
+                for dx in (-1, 0, 1):
+                    for dy in (-1, 0, 1):
+                        image.set_pixel(min(max(column + dx, 0), columns - 1), min(max(row + dy, 0), rows - 1), magenta)
+                drawn.append((column, row))
+        print("mark_spares: %d wire segments of %d patched nets drawn" % (len(segments), len(names)))
     image.write_png(args.picture)
     print("mark_spares: %d clusters of %d spare cells boxed on %s" % (len(clusters), len(cells), args.picture))
+
+    if args.detail:
+        if not drawn:
+            sys.exit("mark_spares: --detail needs --patch-nets")
+        border = int(round(15.0 / args.resolution))
+        left = max(min(column for column, _ in drawn) - border, 0)
+        right = min(max(column for column, _ in drawn) + border, columns - 1)
+        top = max(min(row for _, row in drawn) - border, 0)
+        bottom = min(max(row for _, row in drawn) + border, rows - 1)
+        detail = lay.PixelBuffer(right - left + 1, bottom - top + 1)
+        for row in range(top, bottom + 1):
+            for column in range(left, right + 1):
+                detail.set_pixel(column - left, row - top, image.pixel(column, row))
+        detail.write_png(args.detail)
+        print("mark_spares: detail of %d x %d pixels on %s" % (right - left + 1, bottom - top + 1, args.detail))
 
 
 if __name__ == "__main__":

@@ -13,7 +13,9 @@ from netlist import is_clock_gate, is_flop, read_lef_directions, read_text
 
 SPARE_NAME = re.compile(r"^(spare_(?:(grid)_\d+_\d+|([A-Za-z][A-Za-z0-9_]*?)_\d+))_(\d+|flop|tie_lo|tie_hi)$")
 MASTER_NAME = re.compile(r"^([A-Z][A-Z0-9]*?)(x[0-9p]+[a-z]*)?_ASAP7_75t_([A-Z]+)$")
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 FLOP_INPUTS = ("D", "CLK", "SI", "SE")
+PATCH_KINDS = ("spare", "rewire")
 
 # Tap, filler and decap cells and the level's macros and partitions are not counted as its cells.
 NOT_COUNTED = ("CORE WELLTAP", "CORE SPACER", "ENDCAP", "BLOCK")
@@ -216,6 +218,11 @@ def gate_type(master):
     return match.group(1), match.group(1) + (match.group(2) or "")
 
 
+def flavour(master):
+    match = MASTER_NAME.match(master)
+    return FLAVOURS.get(match.group(3), match.group(3)) if match else "-"
+
+
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
@@ -271,7 +278,7 @@ def cell_centre(layout, shapes, component):
     return x / layout.units + width / 2, y / layout.units + height / 2
 
 
-def check_cluster(cluster, connectivity, args, failures):
+def check_cluster(cluster, connectivity, args, listed, failures):
     layout = connectivity.layout
     pins = layout.pins
     if len(cluster.ties["lo"]) != 1 or len(cluster.ties["hi"]) != 1:
@@ -309,7 +316,7 @@ def check_cluster(cluster, connectivity, args, failures):
             if not connectivity.drivers(net):
                 failures.append("%s/%s: spare input floats (net %s has no driver)" % (plain(component), pin, plain(net)))
                 continue
-            if component in cluster.flops and pin != "D":
+            if component in cluster.flops and pin != "D" or (component, pin) in listed:
                 continue
             level = "lo" if component in cluster.flops else tie_level(master)
             if tie_nets.get(level) is not None and net != tie_nets[level]:
@@ -323,7 +330,7 @@ def check_cluster(cluster, connectivity, args, failures):
             if direction != "output":
                 continue
             net = pins.get(component, {}).get(pin)
-            if net is None:
+            if net is None or (component, pin) in listed:
                 continue
             others = connectivity.others(net, (component, pin))
             if component in cluster.flops and pin == "QN":
@@ -420,6 +427,265 @@ def patch_room(layout, shapes, clusters, rows, radius, failures):
     print("")
 
 
+# APPLIED GATE LIST
+class PatchRow:
+    def __init__(self, number, fields):
+        self.number = number
+        self.gate, self.kind, self.instance, self.cell, self.pin, self.net, self.base_net = fields
+
+
+class Patch:
+    def __init__(self, path):
+        self.path = path
+        self.rows = []
+        self.by_pin = {}         # (instance, pin) -> row
+        self.by_net = {}         # net without escapes -> {(instance, pin)}
+        self.spares = {}         # spare instance -> gate
+        for number, line in enumerate(read_text(path).splitlines(), 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = [field.strip() for field in line.rstrip("\n").split("\t")]
+            if len(fields) != 7 or not all(fields) or fields[1] not in PATCH_KINDS or fields[5] == "-":
+                raise ReportError("%s:%d: not a line of gate, kind (spare or rewire), instance, cell, pin, net "
+                                  "and base net: %s" % (path, number, line.strip()[:120]))
+            row = PatchRow(number, fields)
+            key = (row.instance, row.pin)
+            if key in self.by_pin:
+                raise ReportError("%s:%d: %s/%s listed again (first on line %d)" % (
+                    path, number, plain(row.instance), row.pin, self.by_pin[key].number))
+            if row.kind == "spare" and self.spares.setdefault(row.instance, row.gate) != row.gate:
+                raise ReportError("%s:%d: spare %s serves gates %s and %s" % (
+                    path, number, plain(row.instance), self.spares[row.instance], row.gate))
+            self.rows.append(row)
+            self.by_pin[key] = row
+            self.by_net.setdefault(plain(row.net), set()).add(key)
+        if not self.rows:
+            raise ReportError("%s lists no pin" % path)
+
+
+def tie_nets(cluster, layout):
+    nets = {}
+    for level, ties in cluster.ties.items():
+        for tie in ties:
+            net = layout.pins.get(tie, {}).get("L" if level == "lo" else "H")
+            if net is not None:
+                nets[level] = net
+    return nets
+
+
+# Each listed pin must sit on its listed net, every pin of a taken spare must be listed, and the net that
+# a taken spare drives must reach exactly the pins that the list puts on it.
+def check_patch(patch, connectivity, clusters, failures):
+    layout = connectivity.layout
+    cluster_of = {component: cluster for cluster in clusters.values() for component in cluster.cells}
+    for row in patch.rows:
+        where = "%s:%d %s/%s" % (os.path.basename(patch.path), row.number, plain(row.instance), row.pin)
+        if row.instance not in layout.components:
+            failures.append("%s: no such instance in the layout" % where)
+            continue
+        master = layout.components[row.instance][0]
+        if master != row.cell:
+            failures.append("%s: listed as %s, placed as %s" % (where, row.cell, master))
+            continue
+        direction = connectivity.directions.get(master, {}).get(row.pin)
+        if direction not in ("input", "output"):
+            failures.append("%s: %s has no signal pin %s" % (where, master, row.pin))
+            continue
+        actual = layout.pins.get(row.instance, {}).get(row.pin)
+        if actual is None or plain(actual) != plain(row.net):
+            failures.append("%s: on net %s, listed on %s" % (where, plain(actual) if actual else "none", plain(row.net)))
+        cluster = cluster_of.get(row.instance)
+        if row.kind == "rewire":
+            if cluster is not None:
+                failures.append("%s: a rewire line on a spare cell" % where)
+            continue
+        if cluster is None:
+            failures.append("%s: listed as a spare, but not a spare cell" % where)
+            continue
+        if row.instance not in cluster.gates:
+            failures.append("%s: the list takes a spare %s, and this report checks taken spare gates only" % (
+                where, "flop" if row.instance in cluster.flops else "tie cell"))
+            continue
+        if direction == "output" and row.base_net != "-":
+            failures.append("%s: spare output listed with base net %s, not '-'" % (where, row.base_net))
+        if direction == "input":
+            tie = tie_nets(cluster, layout).get(tie_level(master))
+            if tie is None or plain(tie) != plain(row.base_net):
+                failures.append("%s: base net listed as %s, not the cluster's tie %s" % (
+                    where, row.base_net, plain(tie) if tie else "(none)"))
+
+    for component in sorted(patch.spares, key=natural):
+        cluster = cluster_of.get(component)
+        if component not in layout.components or cluster is None or component not in cluster.gates:
+            continue
+        master = layout.components[component][0]
+        for pin, direction in sorted(connectivity.directions.get(master, {}).items()):
+            if direction not in ("input", "output"):
+                continue
+            if (component, pin) not in patch.by_pin:
+                failures.append("%s/%s: pin of a taken spare missing from the list" % (plain(component), pin))
+                continue
+            net = layout.pins.get(component, {}).get(pin)
+            if direction != "output" or net is None:
+                continue
+            listed = patch.by_net.get(plain(net), set())
+            for connection in connectivity.others(net, (component, pin)):
+                if connection not in listed:
+                    failures.append("%s/%s: taken spare drives net %s, which reaches %s, not in the list" % (
+                        plain(component), pin, plain(net), pin_text(connection)))
+            if not connectivity.loads(net, (component, pin)):
+                failures.append("%s/%s: taken spare output drives no load on net %s" % (plain(component), pin, plain(net)))
+
+
+# ROOM
+class Spare:
+    def __init__(self, layout, shapes, component, region):
+        self.name = component
+        self.master = layout.components[component][0]
+        self.type = gate_type(self.master)[0]
+        self.flavour = flavour(self.master)
+        self.region = region
+        self.centre = cell_centre(layout, shapes, component)
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def room_left(spares, taken):
+    regions = sorted({spare.region for spare in spares}, key=lambda region: (region == "grid", region))
+    counts = collections.defaultdict(lambda: [0, 0])
+    for spare in spares:
+        counts[(spare.type, spare.flavour, spare.region)][0] += 1
+        counts[(spare.type, spare.flavour, spare.region)][1] += spare.name not in taken
+    print("Room left: free and placed spare gates per type, flavour and region, %s" % (
+        "after the patch" if taken else "with no patch applied"))
+    width = max(9, max(len(region) for region in regions) + 1)
+    print("  %-8s %-5s" % ("type", "vt") + "".join("%*s" % (width, region) for region in regions) + "%*s" % (width, "all"))
+    for kind, vt in sorted({(spare.type, spare.flavour) for spare in spares}):
+        cells = [counts.get((kind, vt, region), [0, 0]) for region in regions]
+        placed = sum(cell[0] for cell in cells)
+        free = sum(cell[1] for cell in cells)
+        print("  %-8s %-5s" % (kind, vt) + "".join("%*s" % (width, "%d/%d" % (cell[1], cell[0]) if cell[0] else "-")
+                                              for cell in cells) + "%*s" % (width, "%d/%d" % (free, placed)))
+    print("  %d of %d spare gates free" % (sum(spare.name not in taken for spare in spares), len(spares)))
+    print("")
+
+
+def read_room(path, level):
+    rows = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.rstrip("\n").split("\t")]
+        try:
+            length = float(fields[5]) if len(fields) == 6 else -1.0
+        except ValueError:
+            length = -1.0
+        if len(fields) != 6 or "/" not in fields[1] or fields[4] not in FLAVOURS.values() or length <= 0:
+            raise ReportError("%s:%d: not a row of level, counter pin, patch gate, spare type, flavour and "
+                              "closing length: %s" % (path, number, line.strip()[:120]))
+        if fields[0] == level:
+            rows.append((fields[1], fields[2], base_type(fields[3]), fields[4], length))
+    return rows
+
+
+# The flop of a counter pin, named as in the RTL, whose placed name may carry the register's suffix
+def find_register(layout, name):
+    register = name.rpartition("/")[0]
+    return [component for component in layout.components
+            if plain(component) == register or plain(component).startswith(register + "$")]
+
+
+# Gates that need spares of one type and flavour, each its own, as an augmenting path matching
+def match_gates(candidates):
+    owner = {}
+
+    def place(gate, seen):
+        for spare in candidates[gate]:
+            if spare in seen:
+                continue
+            seen.add(spare)
+            if spare not in owner or place(owner[spare], seen):
+                owner[spare] = gate
+                return True
+        return False
+
+    return [gate for gate in candidates if not place(gate, set())]
+
+
+def room_per_pin(layout, shapes, spares, rows, patch, failures):
+    print("Room per patched pin: free spare gates of the type and flavour that the pin needs whose cell centre")
+    print("lies within the pin's closing length of its counter flop's cell centre, as wire length (dx + dy, um)")
+    heading = "  %-34s %-24s %-5s %-5s %6s %9s %5s %8s  %s"
+    print(heading % ("counter pin", "patch gate", "type", "vt", "length", "flop", "free", "nearest", "taken by the patch"))
+    taken = set(patch.spares) if patch else set()
+    free = [spare for spare in spares if spare.name not in taken]
+    by_name = {spare.name: spare for spare in spares}
+    gates = collections.OrderedDict()
+    reported = set()
+    for pin, gate, kind, vt, length in rows:
+        found = find_register(layout, pin)
+        if len(found) != 1:
+            failures.append("room: %d placed cells for the counter pin %s" % (len(found), pin))
+            continue
+        flop = found[0]
+        if pin.rpartition("/")[2] not in layout.pins.get(flop, {}):
+            failures.append("room: %s has no connected pin %s" % (plain(flop), pin.rpartition("/")[2]))
+            continue
+        centre = cell_centre(layout, shapes, flop)
+        fitting = [spare for spare in free if spare.type == kind and spare.flavour == vt]
+        near = sorted((distance(centre, spare.centre), spare.name) for spare in fitting)
+        within = [name for gap, name in near if gap <= length]
+        nearest = "%.1f" % near[0][0] if near else "-"
+        entry = gates.setdefault(gate, [kind, vt, None])
+        if entry[:2] != [kind, vt]:
+            failures.append("room: patch gate %s needs %s %s at one pin and %s %s at another" % (
+                gate, entry[0], entry[1], kind, vt))
+        entry[2] = set(within) if entry[2] is None else entry[2] & set(within)
+
+        used = "-"
+        if patch:
+            spare_names = [name for name, served in patch.spares.items() if served == gate]
+            rewire = patch.by_pin.get((flop, pin.rpartition("/")[2]))
+            if rewire is not None and rewire.gate != gate:
+                failures.append("room: the list drives %s from %s, not from %s" % (pin, rewire.gate, gate))
+            if len(spare_names) != 1 or spare_names[0] not in by_name:
+                if gate not in reported:
+                    failures.append("room: the list takes %d spare gates for %s, which serves %s" % (
+                        len(spare_names), gate, pin))
+                reported.add(gate)
+            else:
+                spare = by_name[spare_names[0]]
+                gap = distance(centre, spare.centre)
+                used = "%s %s %s at %.1f" % (plain(spare.name), spare.type, spare.flavour, gap)
+                if spare.type != kind or spare.flavour != vt or gap > length:
+                    failures.append("room: %s takes %s (%s %s) at %.1f um for %s, which needs %s %s within %g um" % (
+                        gate, plain(spare.name), spare.type, spare.flavour, gap, pin, kind, vt, length))
+        elif not within:
+            failures.append("room short at %s: no free %s %s within %g um of %s (nearest %s um)" % (
+                pin, vt, kind, length, plain(flop), nearest))
+        print(heading % (pin, gate, kind, vt, "%g" % length, "%.1f,%.1f" % centre, len(within), nearest, used))
+    print("")
+
+    # Distinct gates need distinct spares, which a count per pin does not show.
+    if not patch and gates:
+        short_gates = 0
+        for kind, vt in sorted({(entry[0], entry[1]) for entry in gates.values()}):
+            group = collections.OrderedDict((gate, sorted(entry[2], key=natural))
+                                            for gate, entry in gates.items() if entry[:2] == [kind, vt])
+            short = match_gates(group)
+            reach = set(spare for within in group.values() for spare in within)
+            if short:
+                short_gates += len(short)
+                failures.append("room short: %d patch gates each need their own %s %s within reach, %d such spares "
+                                "are within reach of them, and %d gates get none (%s)" % (
+                                    len(group), vt, kind, len(reach), len(short), ", ".join(short)))
+        print("Room per patched pin: %d patch gates, %s" % (
+            len(gates), "each with a spare of its own" if not short_gates else "%d without a spare of their own" % short_gates))
+        print("")
+
+
 # REPORT
 def table(title, counter, total=None):
     print(title)
@@ -431,9 +697,11 @@ def table(title, counter, total=None):
 
 
 def report(args, failures):
-    for path in [args.def_path] + args.lef + ([args.patch_plan] if args.patch_plan else []):
+    for path in [args.def_path] + args.lef + [path for path in (args.patch_plan, args.patch_room, args.patch) if path]:
         if not os.path.isfile(path):
             raise ReportError("missing %s" % path)
+    patch = Patch(args.patch) if args.patch else None
+    listed = patch.by_pin if patch else {}
     directions = read_lef_directions(args.lef)
     shapes = lef_shapes(args.lef)
     layout = read_def(args.def_path)
@@ -458,7 +726,7 @@ def report(args, failures):
     spare_cells = 0
     for name in sorted(clusters, key=lambda name: (clusters[name].label == "grid", natural(name))):
         cluster = clusters[name]
-        branches = check_cluster(cluster, connectivity, args, failures)
+        branches = check_cluster(cluster, connectivity, args, listed, failures)
         boxes = []
         for component in cluster.cells:
             master, x, y, orient = layout.components[component]
@@ -517,6 +785,30 @@ def report(args, failures):
     if share < args.min_share:
         failures.append("spare gates %.2f%% of the level's cells, below %.2f%%" % (share, args.min_share))
 
+    # Patch and room
+    if patch:
+        before = len(failures)
+        check_patch(patch, connectivity, clusters, failures)
+        print("Applied gate list %s: %d pins, %d spare gates taken, %d pins of other cells rewired, %d findings" % (
+            args.patch, len(patch.rows), len(patch.spares), sum(row.kind == "rewire" for row in patch.rows),
+            len(failures) - before))
+        print("")
+    spares = [Spare(layout, shapes, gate, cluster.label) for cluster in clusters.values() for gate in cluster.gates]
+    room_left(spares, set(patch.spares) if patch else set())
+    if args.room_not_checked:
+        if args.patch_room:
+            failures.append("a room table and a reason for checking no room were both given")
+        print("Room per patched pin: not checked, because %s." % args.room_not_checked)
+        print("")
+    elif args.patch_room:
+        rows = read_room(args.patch_room, args.level)
+        if not rows:
+            failures.append("no row of level %s in %s" % (args.level, args.patch_room))
+        else:
+            room_per_pin(layout, shapes, spares, rows, patch, failures)
+    else:
+        failures.append("room per patched pin not checked: no room table given")
+
     if args.patch_plan:
         rows = read_plan(args.patch_plan, args.level)
         if not rows:
@@ -525,8 +817,11 @@ def report(args, failures):
             patch_room(layout, shapes, clusters, rows, args.radius, failures)
     else:
         failures.append("patch room not checked: no patch plan given")
-    return "%s, %d spare gates (%.2f%%) and %d spare flops in %d clusters" % (
+    summary = "%s, %d spare gates (%.2f%%) and %d spare flops in %d clusters" % (
         layout.design, spare_gates, share, sum(by_branch.values()), len(clusters))
+    if patch:
+        summary += ", %d taken as listed in %s" % (len(patch.spares), args.patch)
+    return summary
 
 
 # Cell instances of a mapped Verilog netlist: statements that start with a cell name and an instance name
@@ -569,6 +864,9 @@ def main():
     parser.add_argument("--synthesized", help="synthesized netlist whose cell count the share is taken of")
     parser.add_argument("--patch-plan")
     parser.add_argument("--radius", type=float, default=40.0, help="patch room radius in um")
+    parser.add_argument("--patch-room", help="table of the patched counter pins with the spare each needs")
+    parser.add_argument("--room-not-checked", metavar="REASON", help="why no counter pin of this level is patched on its spares")
+    parser.add_argument("--patch", help="applied gate list of a patched layout")
     parser.add_argument("--out", help="text file that also receives the report")
     args = parser.parse_args()
 
