@@ -51,7 +51,7 @@ synth:
 	    SYNTH_SDC=$(SDC) SYNTH_MACRO_LIBS="" $(SYNTHESIS),$(BUILD_DIR)/synth/$(DESIGN).v)
 
 floorplan: synth
-	$(call run_stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v $(FLOW_COMMON) flow/$(DESIGN)/floorplan.tcl,\
+	$(call run_stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v $(FLOW_COMMON) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl,\
 	    $(ROUTER) flow/$(DESIGN)/floorplan.tcl,$(BUILD_DIR)/floorplan.odb)
 
 global: floorplan
@@ -80,11 +80,20 @@ eco: route
 
 # The GDS merges the kit's cell layouts into the routed DEF at run time.
 FINAL_DIR = $(BUILD_DIR)/final
+# A release that is an ECO takes its final views from the ECO stage on the base's database (LAYOUT=eco);
+# LAYOUT=full runs the whole flow. The top's counter fix does not close on its spares, so the top is rebuilt
+# in full from the patched RTL (LAYOUT_TOP=full), with its pins from the committed pin file.
+LAYOUT ?= eco
+LAYOUT_TOP ?= full
+ifeq ($(LAYOUT),eco)
+final: eco-site
+else
 final: eco
 	$(call run_stage,final,$(BUILD_DIR)/eco.odb $(FLOW_COMMON) flow/common/final.tcl flow/common/merge_gds.py,\
 	    mkdir -p $(FINAL_DIR) && FINAL_DIR=$(FINAL_DIR) $(ROUTER) flow/common/final.tcl && \
 	    $(KLAYOUT_PYTHON) flow/common/merge_gds.py --platform $(PLATFORM_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
 	        --gds $(FINAL_DIR)/$(DESIGN).gds,$(FINAL_DIR)/$(DESIGN).gds)
+endif
 
 # Each corner's Liberty view comes from a session with that corner alone.
 VIEWS_DIR = $(BUILD_DIR)/views
@@ -139,3 +148,4 @@ clean-site:
 
 # CONTINUOUS INTEGRATION
 -include flow/dpc_top.mk ci.mk signoff.mk tests/checks.mk tests/spares/spares.mk tests/proofs/proofs.mk
+-include eco/eco.mk flow/eco/base.mk flow/eco/eco_stage.mk tests/eco/eco.mk tests/eco/slack.mk tests/bench/bench.mk

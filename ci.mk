@@ -1,5 +1,6 @@
 # CI
-# Every landing runs the functional sign-off subsets of both levels, the partition's flow through global
+# Every landing runs the functional sign-off subsets of both levels (of the ECO's patched copy in an ECO
+# release), the partition's flow through global
 # placement with its checks and equivalence proof, the early sign-off of both levels and the project's own
 # checks. Each signoff run has its own folder, because a run empties its folder first.
 
@@ -11,11 +12,11 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 ci: ci-function-site ci-function-top ci-flow ci-early-site ci-early-top ci-own ci-unit ci-spares ci-proofs
 	@echo "CI PASS"
 
-ci-function-site:
-	signoff run signoff/dpc_site.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(CI_OUT)/site-function
+ci-function-site: $(if $(filter eco,$(LAYOUT)),eco-source)
+	signoff run $(SIGNOFF_CONFIGS)/dpc_site.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(CI_OUT)/site-function
 
-ci-function-top:
-	signoff run signoff/dpc_top.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(CI_OUT)/top-function
+ci-function-top: $(if $(filter eco,$(LAYOUT)),eco-source)
+	signoff run $(SIGNOFF_CONFIGS)/dpc_top.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(CI_OUT)/top-function
 
 ci-flow: ci-site
 	python3 tests/floorplan_check.py --lef-dir $(PLATFORM_DIR)/lef --floorplan build/dpc_site/floorplan.def \
@@ -35,8 +36,9 @@ ci-early-top:
 ci-proofs:
 	$(MAKE) proofs PROOF_BUILD=$(CI_OUT)/proofs
 
-ci-unit:
+ci-unit: $(if $(filter eco,$(LAYOUT)),eco-source)
 	$(MAKE) unit-tests unit-fail-demo UNIT_BUILD=$(CI_OUT)/unit
+	$(if $(filter eco,$(LAYOUT)),$(MAKE) eco-unit-tests bench-readout-fail-demo BENCH_CPU_OUT=$(CI_OUT)/bench)
 
 ci-own:
 	python3 scripts/gen_trig_table.py --check

@@ -6,30 +6,44 @@
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: signoff signoff-site signoff-top own-site own-top handoff
+.PHONY: release-digests signoff signoff-site signoff-top own-site own-top handoff
 
-signoff: signoff-site own-site signoff-top own-top handoff
+signoff: signoff-site own-site signoff-top own-top handoff release-digests
 
-signoff-site: views routed-picture
-	signoff run signoff/dpc_site.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# Digests of the release's databases, for its record: each DEF's text, each GDS with its time stamps
+# cleared and layer by layer, the netlists and the partition's views.
+release-digests:
+	python3 flow/eco/digest.py --root build --out build/release_digests.txt \
+	    --command "make release-digests (signoff.mk) with flow/eco/digest.py" $(BASE_FILES)
+
+signoff-site: views routed-picture $(if $(filter eco,$(LAYOUT)),eco-synth-site)
+	signoff run $(SIGNOFF_CONFIGS)/dpc_site.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-site: final
 	$(MAKE) checks CHECK_BUILD=build/checks/final CHECK_SITE_NETLIST=build/dpc_site/final/dpc_site.v \
 	    CHECK_SITE_DEF=build/dpc_site/final/dpc_site.def
 	python3 tests/floorplan_check.py --lef-dir $(PLATFORM_DIR)/lef --floorplan build/dpc_site/floorplan.def \
 	    --placed build/dpc_site/final/dpc_site.def --setup flow/dpc_site/setup.tcl
+ifeq ($(LAYOUT),eco)
+	$(MAKE) eco-checks-site
+else
 	$(MAKE) spares-site spares-fail-demo CHECK_BUILD=build/checks/final CHECK_SITE_DEF=build/dpc_site/final/dpc_site.def
 	$(MAKE) unit-tests UNIT_BUILD=build/checks/final/unit
+endif
 
-signoff-top: views top-final top-routed-picture
-	signoff run signoff/dpc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-top: views top-final top-routed-picture $(if $(filter eco,$(LAYOUT_TOP)),eco-synth-top)
+	signoff run $(SIGNOFF_CONFIGS)/dpc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-top: views top-final
 	$(MAKE) checks-top CHECK_BUILD=build/checks/final CHECK_SITE_NETLIST=build/dpc_site/final/dpc_site.v \
 	    CHECK_TOP_NETLIST=build/dpc_top/final/dpc_top.v CHECK_TOP_DEF=build/dpc_top/final/dpc_top.def \
 	    CHECK_PARTITION_LEF=build/dpc_site/views/dpc_site.lef
 	$(MAKE) top-floorplan-check top-flat-timing top-trunk-report
+ifeq ($(LAYOUT),eco)
+	$(MAKE) eco-checks-top
+else
 	$(MAKE) spares-top CHECK_BUILD=build/checks/final CHECK_TOP_DEF=build/dpc_top/final/dpc_top.def
+endif
 	python3 tests/ir/ir_share.py --site build/signoff/dpc_site/report.json --top build/signoff/dpc_top/report.json
 
 # HAND-OFF VIEWS

@@ -445,7 +445,7 @@ Registers of ring_master (position 0)
      - ``LATE_COUNT``
      - RO
      - 0x00
-     - number of times a site was dropped as late, modulo 256
+     - number of times a site was dropped as late, saturated at 255
    * - 0x04
      - ``COMBINE_LATENCY``
      - RO
@@ -460,12 +460,12 @@ Registers of ring_master (position 0)
      - ``MISMATCH_COUNT``
      - RO
      - 0x00
-     - number of times a site was dropped on a tag mismatch, modulo 256
+     - number of times a site was dropped on a tag mismatch, saturated at 255
    * - 0x07
      - ``OVERRUN_COUNT``
      - RO
      - 0x00
-     - number of times a site was dropped because its estimate bank held a newer slot, modulo 256
+     - number of times a site was dropped because its estimate bank held a newer slot, saturated at 255
 
 Registers of each site (positions 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -512,12 +512,12 @@ Registers of each site (positions 1 to 4)
      - ``LOOP_LATE_COUNT``
      - RO
      - 0x00
-     - loop updates longer than 27 cycles, modulo 256
+     - loop updates longer than 27 cycles, saturated at 255
    * - 0x09
      - ``ERROR_COUNT``
      - RO
      - 0x00
-     - fronthaul beats dropped on a tag error, modulo 256
+     - fronthaul beats dropped on a tag error, saturated at 255
    * - 0x0A, 0x0B
      - ``FREQ_MID``, ``FREQ_HI``
      - RO
@@ -532,7 +532,7 @@ Registers of each site (positions 1 to 4)
      - ``PEAK``
      - RO
      - 0x00
-     - bits 3:0 peak delay index, bits 5:4 peak Doppler point, of the last update
+     - bits 3:0 peak delay index, bits 5:4 peak Doppler point, of the last update that measured a peak; 0 from a restart of the site until its next such update (see the specification, section "Frequency loop")
 
 Multi-byte values are written low byte first. ``SEED`` and ``SCRAMBLE_ID`` take effect as a pair when the high byte is written; a low byte written alone is held until then.
 

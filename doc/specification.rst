@@ -126,7 +126,7 @@ Doppler points. For each hypothesis d and point j (0 to 2), with v = S[d][a][0] 
 
 R_0 and R_2 rotate by ±atan(1/4) (0.039 cycle over the nine symbols between the DMRS symbols) and gain 3%, which is left in. Note that this gain lets an outer point beat R_1 on a clean signal, so the point field of ``PEAK`` reads 0 or 2 in practice. Only the delay index steers the loop, so the bias costs nothing there, but the point field is not a Doppler estimate.
 
-Peak. (d*, j*) is the first maximum of E in the order i = 3d + j, so the lowest index wins a tie.
+Peak. (d*, j*) is the first maximum of E in the order i = 3d + j, so the lowest index wins a tie. ``PEAK`` shows (d*, j*) of the last update that measured one, and an update with zero increments leaves it unchanged. The partition's restart clears the loop, so ``PEAK`` reads 0 from a disable of the site, its fronthaul reset or a core reset until the first update with symbol 2 complete after the restart is released.
 
 Phase. With q = sat_16(S >>> 10) per component:
 
@@ -667,7 +667,24 @@ Flow. The spares are placed after the first global placement, from the placed po
 
 Clock. A spare flop hangs on the clock branch of the logic beside it: below the region's gate in general, and on the always-enabled branch beside the ring node and ``ring_master``, where the gate enable registers also sit, because a fix there must keep its clock while the region's gate is closed. The gate coverage check exempts those flops by name, as it exempts the ring node. Each spare flop joins a scan chain of its clock domain, so the scan checks and the skew figures count it. Its D input is tied low and its output drives only its scan path, through the buffers that repair may put on it, to the next scan input or a ``scan_out`` port.
 
-Checks. The spare cell report lists every cluster's place, cells and ties, counts the spares per type, per region and per clock branch, and checks the patch's share near ``site_ctrl`` and the ring node. It fails on a spare input that floats, on a spare gate output with a load, on a spare flop output with a load other than its scan path, and on a cluster without exactly one tie cell of each polarity. Its fail demonstration plants each of these.
+Checks. The spare cell report lists every cluster's place, cells and ties, counts the spares per type, per region and per clock branch, and checks the patch's share near ``site_ctrl`` and the ring node. It fails on a spare input that floats, on a spare gate output with a load, on a spare flop output with a load other than its scan path, and on a cluster without exactly one tie cell of each polarity. Given an applied gate list, it checks by instance and pin that exactly the listed spare pins carry the listed nets, fails on any other loaded spare, and gives the room left per type, flavour and region. Given the room table, it counts for each patched counter pin the free spares of the needed type and flavour within the wire length at which that pin closes, measured from the counter's flop, and fails where a gate of the patch finds none of its own. Its fail demonstration plants each of these faults, an unlisted loaded spare, a missing listed connection and a room shortage among them.
+
+Counter saturation ECO
+----------------------
+
+Release 1.3 makes the five event counters saturate at 255. The change is an ECO on release 1.2 (commit e1a8c92). The frozen design's RTL, benches and flow stay as they are. The RTL and test changes are patches in ``eco/`` that make applies to a copy of the sources, and the ECO has its own sign-off configurations in ``eco/signoff/`` with the same limits.
+
+Base. The ECO starts from release 1.2's databases as its release run R38 signed them off. The base stage rebuilds them from commit e1a8c92's own files at four threads and compares them with R38's digests (``flow/eco/R38_digests.txt``): each DEF's text, each GDS with its time stamps cleared and layer by layer, the netlists and the partition's views. A difference fails the stage.
+
+Patch. No tool computes a functional patch, so the fix is written gate by gate at pins of the base netlists and applied to spare cells by connections alone. The generator finds the nets by function in the base (each counter flop's D and QN nets, the reset taps, the adder's carry into bit 2 at ``site_ctrl``, the ring node's event inputs), chooses the nearest free spare of each gate's type and flavour, and checks each patched counter cone against the saturating count with the kit's cell functions before it writes the applied gate list.
+
+- In each ring node the increment is gated by the NAND of the count: an OA21 on ``ERROR_COUNT``'s event and an OR2 on ``LOOP_LATE_COUNT``'s hold term, 15 spares in all.
+- At ``site_ctrl`` an overflow term (bits 7:2 all ones, a carry into bit 2, and no reset) is ORed into each of the 24 D pins, 46 spares.
+
+Metal only. The applied list changes connections only. The patched nets are routed alone in a session started from the DEF, with every other net held as special wiring, and spliced back. The stage fails if any net, cell, pin or special net outside the patch differs from the base, clock nets included. The sign-off's frozen check holds outline, ports, pins and their order, placement, clock tree and base layers against the base.
+
+Slack before the patch. Every endpoint that the patch reaches is read on the base in a session of the level's sign-off kind and in flat timing, setup at SS and hold at FF, with the planned spares and their wires and no offset credited. A level goes metal-only only where the worse reading of every endpoint is at least 0. The partition's pins keep at least 51 ps. At ``site_ctrl``, ``LATE_COUNT`` bits 6 and 7 read -2.4 and -1.3 ps: their D nets arrive 70 ps before the edge, an RVT OR stage with its wire takes about 45 ps of that, and the nearest free OR2 stands 9 to 10 um from the flops, while they close only within 5 um. No LVT OR2 stands within that distance. The top is therefore rebuilt in full from the patched RTL, with its pins from the pin file written from R38's layout, and signed off the same way without the frozen check. The partition inside it is the metal-only patched one.
+
 
 Modes
 -----

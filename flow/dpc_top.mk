@@ -1,4 +1,5 @@
 # TOP LEVEL
+TOP_DESIGN_JSON ?= design.json
 # The partition's views come from its own build. Until it writes them, other views can be named here.
 TOP_PARTITION_LEF ?= build/dpc_site/views/dpc_site.lef
 TOP_PARTITION_LIB ?= build/dpc_site/views/dpc_site_slow.lib
@@ -13,7 +14,7 @@ TOP_TARGETS = top-synth top-floorplan top-global top-place top-clock top-groute 
 .PHONY: $(TOP_TARGETS)
 
 $(TOP_TARGETS): DESIGN = dpc_top
-$(TOP_TARGETS): DESIGN_JSON = design.json
+$(TOP_TARGETS): DESIGN_JSON = $(TOP_DESIGN_JSON)
 $(TOP_TARGETS): BUILD_DIR = build/dpc_top
 $(TOP_TARGETS): export PARTITION_LEF = $(TOP_PARTITION_LEF)
 $(TOP_TARGETS): export PARTITION_LIB = $(TOP_PARTITION_LIB)
@@ -34,7 +35,7 @@ top-synth:
 # The stage fails where the grid generator left a via out (PDN-0110), besides the floorplan's own count of
 # the SRAMs' supply vias.
 top-floorplan: top-synth
-	$(call run_stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v $(TOP_FLOW) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/supply_vias.tcl,\
+	$(call run_stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v $(TOP_FLOW) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/supply_vias.tcl flow/$(DESIGN)/pins.tcl,\
 	    $(ROUTER) flow/$(DESIGN)/floorplan.tcl && \
 	    if grep -q 'PDN-0110' $(BUILD_DIR)/floorplan.log; then echo "floorplan: the grid generator left vias out (PDN-0110)"; exit 1; fi,\
 	    $(BUILD_DIR)/floorplan.odb)
@@ -71,12 +72,16 @@ top-eco: top-route
 # The GDS takes the kit's cell layouts and the partition's GDS at run time and copies neither. The kit has
 # no layout for the SRAM, whose cell stays empty.
 TOP_PARTITION_GDS ?= build/dpc_site/final/dpc_site.gds
+ifeq ($(LAYOUT_TOP),eco)
+top-final: eco-top
+else
 top-final: top-eco
 	$(call run_stage,final,$(BUILD_DIR)/eco.odb $(TOP_FLOW) flow/common/final.tcl flow/$(DESIGN)/merge_gds.py $(TOP_PARTITION_GDS),\
 	    mkdir -p $(FINAL_DIR) && FINAL_DIR=$(FINAL_DIR) $(ROUTER) flow/common/final.tcl && \
 	    $(KLAYOUT_PYTHON) flow/$(DESIGN)/merge_gds.py --platform $(PLATFORM_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
 	        --partition-lef $(TOP_PARTITION_LEF) --partition-gds $(TOP_PARTITION_GDS) --gds $(FINAL_DIR)/$(DESIGN).gds,\
 	    $(FINAL_DIR)/$(DESIGN).gds)
+endif
 
 # The picture comes from OpenROAD itself, because the router draws none.
 TOP_PICTURE_RESOLUTION = 0.25

@@ -53,6 +53,9 @@ namespace eval handoff {
         variable depth
         set line [site]
         if {$depth == 0 && $line} {
+            if {$command in {set_input_delay set_output_delay}} {
+                set args [functional_reference $args]
+            }
             lappend ::handoff::calls [list $line $command $args]
         }
         incr depth
@@ -69,6 +72,101 @@ namespace eval handoff {
             set ::handoff::made($result) [list $command {*}$args]
         }
         return $result
+    }
+
+    # REFERENCE REGISTERS
+    # A later fix may take a spare flop, so a port delay never counts from one. Where the constraints
+    # name a spare flop (every spare cell is named spare_*), the functional register nearest the same
+    # mean arrival takes its place. The mean stays over every register of the clock, as the constraints
+    # measure it, macros and clock gates left out.
+    variable replaced {}
+
+    proc spare_pin {pin} {
+        string match spare_* [get_full_name [$pin instance]]
+    }
+
+    proc functional_reference {arguments} {
+        variable replaced
+        set at [lsearch -exact $arguments -reference_pin]
+        if {$at < 0 || ![spare_pin [lindex $arguments $at+1]]} {
+            return $arguments
+        }
+        set clock [lindex $arguments [lsearch -exact $arguments -clock]+1]
+        if {![dict exists $replaced $clock]} {
+            dict set replaced $clock [nearest_functional $clock [lindex $arguments $at+1]]
+        }
+        lset arguments $at+1 [lindex [dict get $replaced $clock] 0]
+        return $arguments
+    }
+
+    # Arrival of the rising edge at each corner, midway between early and late
+    proc register_arrivals {clock} {
+        set scenes [lmap scene [sta::scenes] { $scene name }]
+        set head "([get_name [lindex [real::get_clocks $clock] 0]] ^) r "
+        set arrivals {}
+        foreach pin [real::all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set cell [$pin instance]
+            if {[get_property $cell is_macro]} continue
+            set gate 0
+            foreach output [real::get_pins -of_objects $cell -filter "direction == output"] {
+                if {[sta::is_clock $output]} { set gate 1 }
+            }
+            if {$gate} continue
+            set times {}
+            foreach scene $scenes {
+                with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+                set at [string first $head $text]
+                if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+                    lappend times [expr {($early + $late) / 2}]
+                }
+            }
+            if {[llength $times] == [llength $scenes]} {
+                dict set arrivals $pin $times
+            }
+        }
+        return $arrivals
+    }
+
+    proc nearest_functional {clock spare} {
+        set arrivals [register_arrivals $clock]
+        if {![dict size $arrivals]} {
+            error "handoff: $clock reaches no register, yet the constraints count from [get_full_name $spare]"
+        }
+        set sums {}
+        foreach times [dict values $arrivals] {
+            if {![llength $sums]} {
+                set sums $times
+                continue
+            }
+            set sums [lmap sum $sums time $times { expr {$sum + $time} }]
+        }
+        set means [lmap sum $sums { expr {$sum / [dict size $arrivals]} }]
+        set ranked {}
+        dict for {pin times} $arrivals {
+            set off 0.0
+            foreach time $times mean $means {
+                set off [expr {max($off, abs($time - $mean))}]
+            }
+            lappend ranked [list $off [get_full_name $pin] $pin [spare_pin $pin]]
+        }
+        set ranked [lsort -real -index 0 [lsort -index 1 $ranked]]
+
+        # The constraints' own choice must come out nearest in this measure too, or the two disagree.
+        set spare_name [get_full_name $spare]
+        set first [lindex $ranked 0]
+        set own [lsearch -exact -index 1 $ranked $spare_name]
+        if {$own < 0 || [lindex $ranked $own 0] - [lindex $first 0] > 0.001} {
+            error "handoff: $clock: the constraints count from $spare_name, but [lindex $first 1] is nearer the mean here"
+        }
+        set functional [lsearch -exact -index 3 -inline $ranked 0]
+        if {$functional eq ""} {
+            error "handoff: every register of $clock is a spare flop, and the hand-off never counts from one"
+        }
+        lassign $functional off name pin
+        puts [format "handoff: %s counts from %s, %.3f ps off the mean at worst, in place of the spare flop %s (%.3f ps); %d registers, %d of them spare flops, mean %s ps" \
+            $clock $name $off $spare_name [lindex $ranked $own 0] [llength $ranked] [llength [lsearch -all -index 3 $ranked 1]] \
+            [join [lmap mean $means { format %.3f $mean }] /]]
+        return [list $pin $off]
     }
 
     foreach command $constraint_commands {
@@ -194,7 +292,10 @@ set spef $::env(HANDOFF_SPEF)
 set ::handoff::source [file normalize $constraints]
 read_spef $spef
 set ::clock_tree_built 1
-source $constraints
+if {[catch {source $constraints} error]} {
+    puts "write_handoff_sdc: $constraints failed: $error"
+    exit 1
+}
 set effective [file rootname $output].project.sdc
 write_sdc -digits 6 $effective
 
@@ -202,9 +303,9 @@ write_sdc -digits 6 $effective
 set notes [read_comments $constraints]
 set stream [open $output w]
 puts $stream "# Generated by scripts/write_handoff_sdc.tcl from $constraints, read on $build/eco.odb with the hand-off's [file tail $spef]. Regenerate it rather than edit it."
-puts $stream "# A port delay with -reference_pin counts from the clock's arrival at that register, the one nearest the mean"
-puts $stream "# arrival over the top's own registers at the slow and fast corners. A clock that reaches no register of the"
-puts $stream "# top counts from its port."
+puts $stream "# A port delay with -reference_pin counts from the clock's arrival at that register, the functional register"
+puts $stream "# nearest the mean arrival over the top's own registers at the slow and fast corners. It is never a spare flop,"
+puts $stream "# which a later fix may take. A clock that reaches no register of the top counts from its port."
 puts $stream ""
 puts $stream "# UNITS"
 puts $stream "set_units -time ps -capacitance fF"
@@ -259,5 +360,7 @@ if {[catch {exec diff $effective $read_back} difference]} {
     exit 1
 }
 file delete $effective $read_back
-puts "write_handoff_sdc: $output written, [llength $::handoff::calls] constraints, equal to $constraints on read back"
+set replaced [dict keys $::handoff::replaced]
+set source_name [expr {[llength $replaced] ? "$constraints with functional reference registers for [join $replaced {, }]" : $constraints}]
+puts "write_handoff_sdc: $output written, [llength $::handoff::calls] constraints, equal to $source_name on read back"
 exit 0
