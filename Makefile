@@ -121,7 +121,8 @@ routed-picture: final
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE=doc/images/$(DESIGN)_routed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    openroad -exit flow/common/picture.tcl > $(BUILD_DIR)/routed_picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/routed_picture.log; exit 1; }
-	$(MARK_SPARES) --def $(FINAL_DIR)/$(DESIGN).def --picture doc/images/$(DESIGN)_routed.png
+	$(MARK_SPARES) --def $(FINAL_DIR)/$(DESIGN).def --picture doc/images/$(DESIGN)_routed.png \
+	    $(if $(filter eco,$(LAYOUT)),--patch-nets $(BUILD_DIR)/eco_patch/patched_nets.txt --detail doc/images/$(DESIGN)_patch.png)
 
 # CHECKS
 ci-checks: global

@@ -162,12 +162,16 @@ def main():
         right = min(max(column for column, _ in drawn) + border, columns - 1)
         top = max(min(row for _, row in drawn) - border, 0)
         bottom = min(max(row for _, row in drawn) + border, rows - 1)
-        detail = lay.PixelBuffer(right - left + 1, bottom - top + 1)
+        scale = 3
+        detail = lay.PixelBuffer((right - left + 1) * scale, (bottom - top + 1) * scale)
         for row in range(top, bottom + 1):
             for column in range(left, right + 1):
-                detail.set_pixel(column - left, row - top, image.pixel(column, row))
+                colour = image.pixel(column, row)
+                for dy in range(scale):
+                    for dx in range(scale):
+                        detail.set_pixel((column - left) * scale + dx, (row - top) * scale + dy, colour)
         detail.write_png(args.detail)
-        print("mark_spares: detail of %d x %d pixels on %s" % (right - left + 1, bottom - top + 1, args.detail))
+        print("mark_spares: detail of %d x %d pixels, three times enlarged, on %s" % (right - left + 1, bottom - top + 1, args.detail))
 
 
 if __name__ == "__main__":
