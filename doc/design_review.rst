@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviews that had only the requirements and the plan, each working concrete cases through it. A second review of the plan added cases R2-1 to R2-4. Every finding below is fixed in the specification. The last column names the test or run that covers it, and its state at the commit that carries this file. Later work added cases found while building the design (R3-1 to R3-3) and cases from a review of the first routed and signed-off design (R4-1 to R4-3). Release 1.1 added the findings of a review of its power plan against the requirements (R5-1 to R5-5) and of a reading of release 1.0 as landed (R6-1 to R6-4). Its closing added the findings of a reading of release 1.1's first release run, R29 (R7-1 to R7-4). Release 1.2 added the findings of a review of the plan for its spare cells and for release 1.3's metal-only counter fix (R8-1 to R8-5).
+The plan was reviewed before design work by reviews that had only the requirements and the plan, each working concrete cases through it. A second review of the plan added cases R2-1 to R2-4. Every finding below is fixed in the specification. The last column names the test or run that covers it, and its state at the commit that carries this file. Later work added cases found while building the design (R3-1 to R3-3) and cases from a review of the first routed and signed-off design (R4-1 to R4-3). Release 1.1 added the findings of a review of its power plan against the requirements (R5-1 to R5-5) and of a reading of release 1.0 as landed (R6-1 to R6-4). Its closing added the findings of a reading of release 1.1's first release run, R29 (R7-1 to R7-4). Release 1.2 added the findings of a review of the plan for its spare cells and for release 1.3's metal-only counter fix (R8-1 to R8-5). Release 1.3 added the findings of a reading of that plan against release 1.2's records (R9-1 to R9-5).
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,28 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - minor
      - Spare flops beside the ring node and ``ring_master`` hang on the always-enabled branch, and the gate coverage check exempts them by name. The spare cell report allows a spare flop's scan path as its only load and checks each spare flop's branch.
      - gate coverage check of R38 (passes), and its fail demonstration: a spare flop beside the ring node moved to the gated branch fails; spare cell report and its fail demonstration: a spare flop output with a functional load fails
+   * - R9-1
+     - A selected mutant slows a bench run 1.6 to 3.3 times, so the top's 7.75 s workload run reached the mutants check's 10 s limit for 48 of R38's 51 mutants, which were then called caught without a failing run.
+     - serious
+     - Every run of both benches was timed with a sample of twelve drawn mutants of each level selected. The top's workload run combines a short slot that keeps both DMRS symbols, their loop updates and steady combining, and stops at its 40th error; the power check runs release 1.2's full slot through the ``[power]`` workload key with ``+full_slot``. The release's mutants checks run with no flow beside them.
+     - bench CPU table with mutants in the run records; top mutants check of release run R40: every catch a failing run
+   * - R9-2
+     - KLayout writes the time into the GDS, no digest of R38's databases was kept, and a rebuild checked against its own figures proves nothing of placement or wiring, so the 1.2 base cannot be shown to be R38's.
+     - serious
+     - R38's databases were still on the machine. Their digests (DEF text, GDS with time stamps cleared and layer by layer, netlists, views) are committed, the base stage rebuilds e1a8c92 and fails on any difference, and every release run now writes its own digests.
+     - base stage of release run R40 (13 files equal); ``make base-digest-demo`` (a moved shape, a changed DEF coordinate and a dated view fail)
+   * - R9-3
+     - Flat timing read a top path beside ``site_ctrl`` 22.4 ps worse than the top's sign-off, more than the patch's margin, and the patched D pins had been read on R34 with an offset credited.
+     - serious
+     - The router's timer adds a delay for gate inputs that switch together, which the kit's Liberty and the sign-off do not have. Flat timing turns it off and now reads the compared path within 0.1 ps of the sign-off. Every endpoint the patch reaches is read on the base in both sessions with the planned spares and wires and no offset. The partition closes with 51 ps or more. ``LATE_COUNT`` bits 6 and 7 read -2.4 and -1.3 ps, so the top is rebuilt in full from the patched RTL.
+     - flat timing on R38 and in R40; the patch's slack table of R40 (partition metal-only, top rebuilt)
+   * - R9-4
+     - The spare room figure counted any OR2 within 40 um of ``site_ctrl``, though the patched D pins close only with nearby gates of a given flavour.
+     - minor
+     - The room table gives each patched counter pin its spare type, flavour and the longest wire at which it closes, taken from the slack table. The spare cell report counts the free spares of that kind within that length of the counter flop and fails where a gate finds none of its own.
+     - spare cell report on the partition's base in R40 (passes) and its fail demonstration (room shortage caught); the top's shortage (no OR2 within 5 um of ``LATE_COUNT`` bits 6 and 7) is the reason for its rebuild
+   * - R9-5
+     - The spare cell report fails on any loaded spare output, so it would fail on the patched layout.
+     - minor
+     - Given the applied gate list, the report checks by instance and pin that exactly the listed spare pins carry the listed nets, fails on any other loaded spare or floating input and gives the room left. Its fail demonstration adds an unlisted loaded spare, a net with an unnamed load and a missing listed connection.
+     - spare cell report on the patched partition in R40 (passes, 15 spares as listed) and its fail demonstration

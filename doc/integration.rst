@@ -89,7 +89,7 @@ The pin map of run R38 (pin centres in its routed DEF), with the budget that the
 
 In the ``shift`` mode every port has 4 ns outside the block for input and for output, against its domain's clock at 10 ns. The minimum delay outside is 0 on every port in both modes. Every input is timed from a BUFx4_ASAP7_75t_R driver and every output into 4 fF.
 
-A budget counts from the clock edge as it reaches a reference register of the top. This is the functional register nearest the mean arrival over the top's own registers at SS and FF, and never a spare flop, because a later fix may take one. Where the constraints' own nearest register is a spare flop, the hand-off generator takes the functional register nearest the same mean. On R38's routed top and its slow extraction the hand-off SDC names ``buffers[2].u_sbuf_ctrl.u_write_buffer.write_data[5]`` for ``core_clk``, at most 0.89 ps from the mean, in place of the spare flop ``spare_grid_11_0_flop`` (0.51 ps), and ``u_ring_master.u_snapshot.ring_values[25]`` for ``ring_clk``. The two ``core_clk`` registers differ by 0.38 ps at SS and 0.45 ps at FF, so a budget moves by less than half a picosecond against the sign-off's reference. Both committed SDCs were written again on that layout, whose own hand-off run had used the spare flop. The metal-only fix of release 1.3 keeps placement and clock tree, so its hand-off is expected to give the same registers, and the hand-off target compares what it writes with the committed files. The fronthaul clocks reach no register of the top, so their budgets count from the ``fh_clkK`` pin.
+A budget counts from the clock edge as it reaches a reference register of the top. This is the functional register nearest the mean arrival over the top's own registers at SS and FF, and never a spare flop, because a later fix may take one. Where the constraints' own nearest register is a spare flop, the hand-off generator takes the functional register nearest the same mean (on R38's top it named ``buffers[2].u_sbuf_ctrl.u_write_buffer.write_data[5]`` in place of the spare flop ``spare_grid_11_0_flop``, 0.38 ps apart at SS). Release 1.3 rebuilds the top, and on its routed top the hand-off SDC names ``buffers[2].u_cest_ctrl.lane[91]`` for ``core_clk`` and ``u_ring_master.u_snapshot.ring_values[21]`` for ``ring_clk``. The hand-off target writes the SDC again and compares it with the committed files. The fronthaul clocks reach no register of the top, so their budgets count from the ``fh_clkK`` pin.
 
 Clocks
 ------
