@@ -6,6 +6,9 @@
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
+# An ECO's partition has the base's floorplan.
+SITE_FLOORPLAN = $(if $(filter eco,$(LAYOUT)),$(ECO_BASE)/dpc_site,build/dpc_site)/floorplan.def
+
 .PHONY: release-digests signoff signoff-site signoff-top own-site own-top handoff
 
 signoff: signoff-site own-site signoff-top own-top handoff release-digests
@@ -22,7 +25,7 @@ signoff-site: views routed-picture $(if $(filter eco,$(LAYOUT)),eco-synth-site)
 own-site: final
 	$(MAKE) checks CHECK_BUILD=build/checks/final CHECK_SITE_NETLIST=build/dpc_site/final/dpc_site.v \
 	    CHECK_SITE_DEF=build/dpc_site/final/dpc_site.def
-	python3 tests/floorplan_check.py --lef-dir $(PLATFORM_DIR)/lef --floorplan build/dpc_site/floorplan.def \
+	python3 tests/floorplan_check.py --lef-dir $(PLATFORM_DIR)/lef --floorplan $(SITE_FLOORPLAN) \
 	    --placed build/dpc_site/final/dpc_site.def --setup flow/dpc_site/setup.tcl
 ifeq ($(LAYOUT),eco)
 	$(MAKE) eco-checks-site
@@ -36,6 +39,7 @@ signoff-top: views top-final top-routed-picture $(if $(filter eco,$(LAYOUT_TOP))
 
 own-top: views top-final
 	$(MAKE) checks-top CHECK_BUILD=build/checks/final CHECK_SITE_NETLIST=build/dpc_site/final/dpc_site.v \
+	    CHECK_SITE_DEF=build/dpc_site/final/dpc_site.def \
 	    CHECK_TOP_NETLIST=build/dpc_top/final/dpc_top.v CHECK_TOP_DEF=build/dpc_top/final/dpc_top.def \
 	    CHECK_PARTITION_LEF=build/dpc_site/views/dpc_site.lef
 	$(MAKE) top-floorplan-check top-flat-timing top-trunk-report

@@ -82,8 +82,8 @@ eco-checks-top: eco-source
 ifeq ($(LAYOUT_TOP),eco)
 	$(MAKE) eco-compare-top eco-fail-demo-top
 	$(MAKE) spares-top CHECK_BUILD=$(ECO_CHECKS) CHECK_TOP_DEF=build/dpc_top/final/dpc_top.def \
-	    SPARES_TOP_PATCH=flow/dpc_top/patch.tsv
+	    CHECK_PARTITION_LEF=build/dpc_site/views/dpc_site.lef SPARES_TOP_PATCH=flow/dpc_top/patch.tsv
 else
 	$(MAKE) spares-top CHECK_BUILD=$(ECO_CHECKS) CHECK_TOP_DEF=build/dpc_top/final/dpc_top.def \
-	    SPARES_TOP_ROOM_NOTE="the top is rebuilt in full, so no counter pin of it is patched on its spares"
+	    CHECK_PARTITION_LEF=build/dpc_site/views/dpc_site.lef SPARES_TOP_ROOM_NOTE="the top is rebuilt in full, so no counter pin of it is patched on its spares"
 endif
