@@ -211,12 +211,12 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - The counter fix cannot be mapped onto the spares from a fresh synthesis, and the kit has no 2:1 multiplexer for the planned cluster.
      - serious
      - The fix is written gate by gate at pins of release 1.1's netlists: at ``site_ctrl`` an overflow term (bits 7:2 all ones and a carry into bit 2, gated by the reset) ORed into the 24 D pins, 15 cells a counter; in each ring node the event gated by the NAND of the count, 7 and 8 cells. The cluster mix follows from it, with LVT OR gates beside ``site_ctrl`` because ``MISMATCH_COUNT``'s D paths have too little slack for an RVT OR stage. The spare cell report holds each level's spares against the fix.
-     - the gate list with its slack table and spare count in the run records (R34's netlists); spare cell report of R38 (passes, the fix takes at most 34% of each type within 40 um of ``site_ctrl`` and 17% at the ring node); release 1.3's equivalence of the patched netlist (not yet run)
+     - the gate list with its slack table and spare count in the run records (R34's netlists); spare cell report of R38 (passes, the fix takes at most 34% of each type within 40 um of ``site_ctrl`` and 17% at the ring node); release run R40: the partition's patched netlist proved equal to the resynthesized RTL (equivalence passes); at the top the fix missed by 2.4 ps on the spares, and the top was rebuilt from the patched RTL
    * - R8-4
      - An incremental route moves more than the patch, and the existing ECO round also repairs, legalizes and refills.
      - serious
      - Binds release 1.3: the fix changes connections only, its nets are routed alone with every other net held, and the stage fails if any other net differs from 1.2. Release 1.2 gives it spares whose gates sit on fixed ties and a database to compare against.
-     - release 1.3's frozen check and net comparison (not yet run)
+     - release run R40: the partition's frozen check (passes, no cell added, moved or resized, 37 nets rerouted) and the stage's net comparison (passes, 42,044 other nets identical, 553 clock nets among them); the comparison's fail demonstration (a moved signal wire, a moved clock wire and a moved cell are caught)
    * - R8-5
      - A spare flop beside the ring logic on a gated clock would never see its enable while the region's gate is closed, and scan shift, with every gate open, would not show it.
      - minor

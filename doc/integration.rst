@@ -5,6 +5,8 @@ Hardwood-DPC is delivered as the hard block ``dpc_top``, 762.750 x 152.550 um in
 
 Release 1.1 cuts the block's power with clock gates below the five regional gates: fine gates on the partition's registers and a gate at every SRAM clock pin (see "Clock gates"). The partition is smaller, so the die shrank from 789.750 x 157.950 um. Release 1.2 adds spare cells at both levels for metal-only fixes (see "Spare cells"), with the same outline and power grid. The pin placer moved 117 pins against R34, among them every ``dmd_`` pin, ``core_rst_n``, ``ring_clk``, ``ring_in`` and the top's own ``scan_out`` bits, along their edges; the pin map below is R38's. The scan chains, the power table and the reference registers below come from release 1.2's run R38; the other figures come from run R34, built from a clean checkout, unless their paragraph names another run, and R38 changed them by a few ps (insertion 482.7 ps at SS, block skew 68.8 ps, SRAM clock pins 6.5 to 30.4 ps ahead of their leaves, runs/R35_R38 record). In R38 both levels signed off (SIGNOFF PASS, 27 and 29 checks passed) and passed every own check, the spare cell report included. In R34 both levels signed off (SIGNOFF PASS, with 27 checks passed for the partition and 29 for the top), and both levels passed every one of the project's own checks. For the partition these are the scan shift simulation, the reset after shift, the gate coverage check, the four-state run, the SLVT share and the floorplan check. For the top they are the scan shift simulation, the reset after shift, the gate coverage check, the SLVT share, the floorplan check, flat timing, the trunk plan report and the IR share.
 
+Release 1.3 makes the five event counters saturate at 255 (see "Counter fix"). Each partition takes the fix on its spare cells by connections alone, and the top was rebuilt from the patched RTL with its pins where release 1.2 placed them. Outline, pins, power grid and partition abstract pins are unchanged. The figures of release 1.3 are in the README and the run records of R40; the paragraphs below keep the runs they name.
+
 Placement in the SoC
 --------------------
 
@@ -164,6 +166,27 @@ Spare cells
 -----------
 
 Release 1.2 adds spare cells for metal-only fixes: 480 spare gates in 14 clusters in each partition and 525 in 75 clusters at the top, each cluster with one ``TIELO``, one ``TIEHI`` and one ``SDFHx1_ASAP7_75t_L`` scan flop (specification, section "Spare cells"). Their inputs are tied and their outputs open, so they change no function, and the sign-off's equivalence check compares the netlists with the RTL as before. Every spare flop is a sink of ``core_clk`` and a link of a scan chain, which the chain lengths and sink counts below include. A spare flop's D input is tied low, so after one functional clock it holds 0. Spare gates, tie cells and tie nets are ``dont_touch`` in the layout databases, and an SoC-level ECO that takes a spare must reconnect its inputs from the tie nets. The next release uses them for the counter fix, whose gate list is kept with the run records.
+
+Counter fix
+-----------
+
+In release 1.3 ``ERROR_COUNT``, ``LOOP_LATE_COUNT``, ``LATE_COUNT``, ``MISMATCH_COUNT`` and ``OVERRUN_COUNT`` hold at 255 in place of wrapping, so a count read over the ring never understates.
+
+Each partition's layout is release 1.2's (run R38, equal to it in every digest) with 15 spare cells taken from the two clusters beside the ring node and two existing pins moved. No cell was added, moved or resized, and only the 37 patched nets were routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Change
+   * - ``spare_ring_1_4``, ``_5``, ``_8`` to ``_11``, ``_31``
+     - ``ERROR_COUNT``: four NOR2 and two NAND2 find a full count from the QN pins, and an OA21 passes the event only below 255
+   * - ``spare_ring_0_5`` to ``_8``, ``_12``, ``_18``, ``spare_ring_1_7``, ``_12``
+     - ``LOOP_LATE_COUNT``: five NOR2 and two NAND2 find a full count, and an OR2 makes it look like an update within the limit
+   * - ``_38558_`` pin A, ``_38589_`` pin A2
+     - moved from the event and limit nets to the outputs of the OA21 and OR2
+
+Taken spare gates keep ``dont_touch``, and their tie nets lose the taken inputs. The applied gate list is ``flow/dpc_site/patch.tsv``. The top's own cells, spares, scan chains and clock tree are new, from the rebuild, and its pin map is R38's. Digests of the release's DEFs, GDS, netlists and partition views are in runs/excerpts/R40_digests.txt, so a received view can be matched to the release.
 
 Resets and bring-up
 -------------------

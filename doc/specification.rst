@@ -112,6 +112,8 @@ There are D = 3 · NLANES delay hypotheses. Hypothesis d (0 to D−1) has the ra
 
 Every S is cleared at the first RE of symbol 2. The sums do not wrap for inputs at or below −6 dBFS.
 
+The correlator reads its sums out once a slot. The readout falls due at antenna 0 of the last subcarrier of symbol 11, waits at most 2 cycles for the last products and reads for 12, so it has ended 15 cycles after that RE. A readout never falls due while another runs in a stream that the interface allows: every symbol has at least 2 PRBs, the four antennas of a subcarrier share one tag and come at least 3 cycles apart, and the derotator holds the first RE after symbol 11 until the loop update, which needs the finished readout. The partition's testbench asserts it on the ``sb_`` port, where two such REs less than 15 cycles apart are an error, and a run kept out of the sign-off's list feeds it two that are 14 cycles apart and must fail.
+
 Frequency loop
 ~~~~~~~~~~~~~~
 
@@ -705,7 +707,7 @@ Each level has a self-checking testbench written from this specification and the
      - Checks
    * - workload
      - both
-     - full 273-PRB carrier, saturated input, throughput and latency figures, data against the model
+     - full 273-PRB carrier, saturated input, throughput and latency figures, data against the model; at the top a short slot with both DMRS symbols, their loop updates and steady combining, and with ``+full_slot`` the whole slot that power is measured on
    * - resets
      - both
      - each reset alone and all together in mid-traffic, random start, minimum lengths, first-cycle access
@@ -732,12 +734,12 @@ Each level has a self-checking testbench written from this specification and the
      - reads and writes of every register, resets after odd and even numbers of writes
    * - doppler
      - partition
-     - a Doppler step and a delay at each hypothesis, peak and loop checked against the model
+     - a Doppler step and a delay at each hypothesis, peak and loop checked against the model, and ``PEAK`` read during and after a restart before the next update
    * - reset_sweep
      - partition
      - a core reset at each length and phase, and at its minimum length the site held in restart until the ring side has left its reset
    * - errors
      - partition
-     - tag errors, one error and 257 dropped beats taking ``ERROR_COUNT`` past 256, and a core reset after activity
+     - tag errors, one error and 257 dropped beats taking ``ERROR_COUNT`` to 255 and holding it there, and a core reset after activity
 
-The benches keep small counts of the top's event counters, because ``LATE_COUNT`` past 256 would take about 550,000 cycles and ``LOOP_LATE_COUNT`` counts only updates that the loop's latency assertion forbids. Unit testbenches of ``site_ctrl`` and ``ring_node`` drive the event inputs directly and run every counter past 256, with several events in one cycle and the 27 and 28-cycle loop updates at the boundary, and read the ring node's counters over the ring. Every bench takes its expected count from one function, so a change of the counting rule changes one line.
+The benches keep small counts of the top's event counters, because ``LATE_COUNT`` past 256 would take about 550,000 cycles and ``LOOP_LATE_COUNT`` counts only updates that the loop's latency assertion forbids. Unit testbenches of ``site_ctrl`` and ``ring_node`` drive the event inputs directly and run every counter to 255 and past it, where it must hold (release 1.2's modules, which wrap, fail them), with several events in one cycle and the 27 and 28-cycle loop updates at the boundary, and read the ring node's counters over the ring. Every bench takes its expected count from one function, so a change of the counting rule changes one line.
