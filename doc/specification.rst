@@ -414,7 +414,7 @@ The enable of each gate is registered in the top and captured by the gate's latc
 As built
 ~~~~~~~~
 
-Figures in this section come from the release run R34, a clean checkout of the release commit: positions from its routed DEF, arrivals from its trunk plan report with the sign-off's parasitics.
+Figures in this section come from the release run R34, a clean checkout of the release commit: positions from its routed DEF, arrivals from its trunk plan report with the sign-off's parasitics. Release 1.3 rebuilt the top in run R40 with the same scripts, and its trunk plan report reads an insertion of 484.6 ps at SS and 297.1 ps at FF, a block skew of 69.2 ps at SS, 23.0 ps within a partition, and every SRAM clock pin 5.1 to 30.2 ps ahead of its leaf at SS and 4.3 to 21.9 ps at FF (runs/excerpts/R40_trunk_summary.txt). The positions and the per-region table below were not read again from R40.
 
 The H is laid flat in the rows at y = 88.290 and 88.560 um, in the 4.27 um between the SRAM band (up to y = 86.160 um) and the partitions (from y = 90.432 um), and the second trunk runs four rows lower, at y = 87.210 um. From the entry buffer at the pin the trunk rises on M7 to the centre point, then runs on M6 to a branch point halfway between each pair of partition pins and on to the four partition taps, which the clock script places at 251.100 um (west) and 251.316 um (east) of wire from the centre point. The centre tap stands at the centre point itself. The registers behind the top gate are the reference of the balance, so the top's path spends little on the trunk and more in the second trunk and its leaf trees, and each partition tap has two delay buffers in front of it to match. The second trunk runs on M6 along its row and drops on M7 to its leaf buffers in the south band.
 
@@ -644,7 +644,7 @@ Each SRAM gets a gate in its wrapper, enabled by its access. On the release 1.0 
 Spare cells
 -----------
 
-Each level carries spare cells, so that a late fix can be made on the metal layers alone. A spare gate is a placed, powered cell whose inputs are tied and whose output is open. A fix rewires it into the logic without moving any cell. The next release's fix, the saturation of the five event counters, sets the mix. Its gate list at pins of the release 1.1 netlist is kept with the run records.
+Each level carries spare cells, so that a late fix can be made on the metal layers alone. A spare gate is a placed, powered cell whose inputs are tied and whose output is open. A fix rewires it into the logic without moving any cell. Release 1.3's fix, the saturation of the five event counters, set the mix (see "Counter saturation ECO"). Its gate lists are kept with the run records.
 
 Clusters. The spares stand in clusters, one on a grid over the standard-cell area and denser ones beside the control logic that a fix is most likely to touch:
 

@@ -277,4 +277,74 @@ checkout, every one of the 44 catches was a failing run (``BENCH FAIL``), none a
 R40: the release run
 --------------------
 
-To be written from the run.
+A clean checkout of commit 6f94675 beside the project, with an empty build folder, ran ``make -k signoff
+THREADS=4 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` from 23:44 to 01:58 and exited with no failure. Nothing
+else ran beside it after its base stage. A first start of the same run on the commit before was stopped in
+its base stage, when a trial showed that the top's SLVT check and the partition's floorplan check looked for
+a placed partition, which an ECO's partition does not have.
+
+- Base: all 13 files equal to R38's digests (runs/excerpts/R40_digests.txt holds the release's own).
+- Partition: the patch's slack on the base passed at every endpoint (the top's failed on ``LATE_COUNT`` bits
+  6 and 7 at -2.42 and -1.34 ps, so the top was rebuilt), the gate lists written again equalled the
+  committed ones, the stage's comparison found 149,638 components, 259 pins and 42,044 other nets (553 clock
+  nets) identical, and the router left no marker. SIGNOFF PASS with 28 passed, frozen 7 of 7 (0 cells
+  added, removed, resized or moved, 37 nets rerouted), equivalence 5 of 5.
+- Top: rebuilt from the patched RTL, its 645 signal pins equal to R38's. Its ECO stage inserted 4,178 hold
+  buffers (4,212 in R38) and ended at +26.55 and +14.97 ps. SIGNOFF PASS with 29 passed.
+- Own checks: every one passed at both levels, and the hand-off's read-back 14 of 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R38 (release 1.2)
+     - R40 (release 1.3)
+   * - setup, partition / top / flat (ps)
+     - +29.1 / +26.7 / +10.4
+     - +29.1 / +26.9 / +26.9
+   * - hold, partition / top / flat (ps)
+     - +10.0 / +14.9 / +10.0
+     - +10.0 / +15.0 / +10.0
+   * - insertion at SS / FF (ps)
+     - 482.7 / 294.1
+     - 484.6 / 297.1
+   * - skew, block / partition (ps)
+     - 68.8 / 23.0
+     - 69.2 / 23.0
+   * - SRAM pins ahead of their leaf, SS / FF (ps)
+     - 6.5 to 30.4 / 7.1 to 25.2
+     - 5.1 to 30.2 / 4.3 to 21.9
+   * - power, partition (mW)
+     - 9.69
+     - 9.69
+   * - power, top's own cells and partitions (mW)
+     - 61.1
+     - 60.9 (own 22.1, partitions 38.8)
+   * - power with the SRAMs (mW)
+     - 101.4
+     - 101.2
+   * - IR, partition / top / together (%)
+     - 0.251 / 0.519 / 0.770
+     - 0.251 / 0.519 / 0.770
+   * - synthesized cells, partition / top
+     - 32,251 / 36,250
+     - 32,642 (the patched RTL, reference only) / 36,223
+   * - mutants caught, top (all / control)
+     - 51 of which 48 "hung"
+     - 27 of 30 / 17 of 20, every catch a failing run
+   * - mutants caught, partition (all / control)
+     - 30 of 30 / 19 of 20
+     - 30 of 30 / 19 of 20
+
+The flat figure changed because flat timing no longer counts the router's joint-input term (above). The
+power check ran release 1.2's full slot (``+full_slot``), so its figures compare with R38's.
+
+The top's survivors are dpc_top 6 and 93, proved harmless by ``make proofs``; 15 and 16, which R38 had
+counted as "hung" and which no run catches (``COMBINE_LATENCY`` is checked as a range, and no run times a
+late drop to the cycle); 92, reached only by the ``ring_node`` unit testbench; and 104, argued unobservable.
+The partition's is dpc_site 106, as in R38.
+
+Not done: the partition's figures of the bench CPU table were taken on R38's mutated netlists, whose counters
+still wrap, so their ``errors`` column does not apply to release 1.3. Flat hold inside the partitions was not
+compared term by term. The specification's per-region as-built table is still R34's; the R40 figures are in
+runs/excerpts/R40_trunk_summary.txt.

@@ -447,3 +447,25 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 9,173 and 116,358
+   * - R39
+     - both
+     - scratch checkouts: the metal-only patch on the base at both levels; a trial of the top's full rebuild
+     - partition sign-off PASS (frozen 7 of 7, 37 nets rerouted); top patch routed clean but its slack table fails on LATE_COUNT bits 6 and 7
+     - 32,642 / 36,223
+     - +29.0 / +26.6 (router)
+     - 0
+     - +10.0 / +15.0 (router)
+     - 0
+     - 0
+     - die 9,173 and 116,358
+   * - R40
+     - both
+     - clean checkout of 6f94675, --record, six sign-off jobs (release 1.3)
+     - base equal to R38; partition patched metal-only, top rebuilt; whole sign-off of both levels, PASS; every own check passed; hand-off 14 of 14
+     - 32,642 / 36,223
+     - +29.1 / +26.9, +26.9 flat
+     - 0
+     - +10.0 / +15.0, +10.0 flat
+     - 0
+     - 0
+     - die 9,173 and 116,358
