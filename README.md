@@ -56,6 +56,7 @@ Open:
 - The top is not metal-only: its fix needed an OR2 within 5 um of `u_site_ctrl.late_count[6]` and `[7]` (at x 333.8 um, y 75.9 and 76.4 um), or an LVT one within about 10 um, and the spare clusters have neither. A spare mix for a later fix should put LVT OR2 gates beside those flops.
 - Survivors of R40's draws: at the top dpc_top 6 and 93, which `make proofs` shows to change no output; dpc_top 15 (`age_last[0]` of site 3's symbol buffer held at 1, which `COMBINE_LATENCY` checked only as a range does not see) and dpc_top 16 (bit 3 of one late timer's compare inverted, which moves a late drop that no run times exactly), both hidden as "hung" in R38 and without a test now; dpc_top 92 (reached only by the `ring_node` unit testbench) and dpc_top 104 (argued unobservable, no proof); in the partition dpc_site 106 (the phase sum's end marker held at 1), which has no test and no proof. dpc_top 92 (bit 5 of `LOOP_LATE_COUNT`) is reached only by the `ring_node` unit testbench, as before.
 - Bench CPU time: the worst mutated runs are 8.47 s at the top and 7.02 s in the partition, measured with a load average of 7 to 12 beside them, against the aim of about half of the check's 10 s. They passed the check in R40 without a hang, but a busy machine could still bring one to the limit.
+- The specification's as-built cell positions and per-region clock table are still R34's; only its summary of insertion, skew and SRAM pins was read again from R40 (runs/excerpts/R40_trunk_summary.txt has R40's regions).
 - Flat hold inside the partitions (+10.0 ps at FF) was not compared term by term with the partition's sign-off.
 - The partition's resynthesized RTL has 32,642 cells against 32,251 for release 1.2, 391 more for two counters' saturation; it is the equivalence reference only, and the layout keeps release 1.2's cells plus the 15 spares.
 - The top's own registers keep their enable multiplexers (R19). Sizes exceed the plan, inside the locked size bars. fakeram_256x128 is typical-only and has no layout, so SRAM timing and power are estimates. ASAP7 has no LVS deck; sign-off traced metal to pins.
