@@ -80,10 +80,9 @@ eco: route
 
 # The GDS merges the kit's cell layouts into the routed DEF at run time.
 FINAL_DIR = $(BUILD_DIR)/final
-# A release that is an ECO takes its final views from the ECO stage on the base's database (LAYOUT=eco);
-# LAYOUT=full runs the whole flow. The top's counter fix does not close on its spares, so the top is rebuilt
-# in full from the patched RTL (LAYOUT_TOP=full), with its pins from the committed pin file.
-LAYOUT ?= eco
+# A release is built in full from its sources (LAYOUT=full). A metal-only ECO takes its final views from the
+# ECO stage on the base's database (LAYOUT=eco, and LAYOUT_TOP=eco for the top).
+LAYOUT ?= full
 LAYOUT_TOP ?= full
 ifeq ($(LAYOUT),eco)
 final: eco-site

@@ -1,7 +1,6 @@
 # CI
-# Every landing runs the functional sign-off subsets of both levels (of the ECO's patched copy in an ECO
-# release), the partition's flow through global
-# placement with its checks and equivalence proof, the early sign-off of both levels and the project's own
+# Every landing runs the functional sign-off subsets of both levels (of the patched copy in a metal-only
+# ECO), the partition's flow through global placement with its checks and equivalence proof, the early sign-off of both levels and the project's own
 # checks. Each signoff run has its own folder, because a run empties its folder first.
 
 CI_OUT = build/ci
@@ -38,7 +37,8 @@ ci-proofs:
 
 ci-unit: $(if $(filter eco,$(LAYOUT)),eco-source)
 	$(MAKE) unit-tests unit-fail-demo UNIT_BUILD=$(CI_OUT)/unit
-	$(if $(filter eco,$(LAYOUT)),$(MAKE) eco-unit-tests bench-readout-fail-demo BENCH_CPU_OUT=$(CI_OUT)/bench)
+	$(MAKE) bench-readout-fail-demo BENCH_CPU_OUT=$(CI_OUT)/bench
+	$(if $(filter eco,$(LAYOUT)),$(MAKE) eco-unit-tests BENCH_CPU_OUT=$(CI_OUT)/bench)
 
 ci-own:
 	python3 scripts/gen_trig_table.py --check

@@ -65,6 +65,7 @@
     "files": [
       "tb/model/dpc_model_pkg.sv",
       "tb/site/dpc_site_stimulus_pkg.sv",
+      "tb/site/readout_check.sv",
       "tb/dpc_site_tb.sv"
     ],
     "inc": [],

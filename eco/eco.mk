@@ -1,7 +1,8 @@
-# COUNTER SATURATION ECO
-# The frozen design's RTL, benches and scripts stay as release 1.2 left them. The ECO's RTL and test
-# changes are patches in eco/, applied to a copy of the project's sources in build/eco/src, and the
-# ECO's sign-off reads design descriptions that point into that copy.
+# METAL-ONLY ECO
+# An ECO keeps the released design's RTL, benches and scripts as they are. Its RTL and test changes are
+# patches in eco/, applied to a copy of the project's sources in build/eco/src, and its sign-off
+# configurations in eco/signoff/ read design descriptions that point into that copy. Release 1.3's counter
+# patches are part of the sources since release 2.0, so eco/ holds no patch now.
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -30,8 +31,7 @@ eco-synth-site: eco-source
 eco-synth-top: eco-source
 	$(MAKE) top-synth DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=$(ECO_DIR)/dpc_top
 
-# The unit testbenches of the patched copy, run there, and against release 1.2's RTL from this repository,
-# on which they must fail.
+# The unit testbenches of the patched copy, run there and against the released RTL, on which they must fail.
 eco-unit-tests: eco-source
 	GIT_DIR=$(abspath .git) $(MAKE) -C $(ECO_SRC) unit-tests unit-fail-demo UNIT_BUILD=$(abspath $(ECO_DIR))/unit
 

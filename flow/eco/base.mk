@@ -7,7 +7,9 @@ BASE_COMMIT ?= e1a8c92
 BASE_THREADS = 4
 BASE_DIR = build/base
 BASE_SRC = $(BASE_DIR)/src
-BASE_DIGESTS = flow/eco/R38_digests.txt
+# The signed-off run whose digests the base must equal, and its build folder where one is read
+BASE_RUN ?= R38
+BASE_DIGESTS = flow/eco/$(BASE_RUN)_digests.txt
 BASE_ROOT ?= $(BASE_SRC)/build
 BASE_FILES = dpc_site/final/dpc_site.def dpc_site/final/dpc_site.gds dpc_site/final/dpc_site.v \
     dpc_site/views/dpc_site.lef $(foreach view,fast slow typical,dpc_site/views/dpc_site_$(view).lib dpc_site/views/dpc_site_$(view).sdc) \
@@ -42,17 +44,22 @@ base:
 base-compare:
 	python3 flow/eco/digest.py --root $(BASE_ROOT) --compare $(BASE_DIGESTS)
 
-# The reference list, from the signed-off run's build folder.
-BASE_REFERENCE ?= /var/cache/hardwood-build/R38-build
+# The reference list, from the signed-off run's build folder (BASE_REFERENCE). Generated headers name the
+# run, not the folder, which belongs to one machine.
+BASE_REFERENCE ?=
+BASE_REFERENCE_NAME = run $(BASE_RUN)'s build folder
+NEED_REFERENCE = @test -n "$(BASE_REFERENCE)" || { echo "$@: give BASE_REFERENCE, the build folder of run $(BASE_RUN)"; exit 1; }
 base-reference:
+	$(NEED_REFERENCE)
 	python3 flow/eco/digest.py --root $(BASE_REFERENCE) --out $(BASE_DIGESTS) \
-	    --command "make base-reference BASE_REFERENCE=$(BASE_REFERENCE), with flow/eco/digest.py" $(BASE_FILES)
+	    --command "make base-reference BASE_RUN=$(BASE_RUN) BASE_REFERENCE=($(BASE_REFERENCE_NAME)), with flow/eco/digest.py" $(BASE_FILES)
 
 # The comparison is run on a GDS streamed again from the reference's DEF, which must match, and on copies
 # with one M3 wire moved by 1 nm (4 GDS units), one DEF coordinate changed and a date line in a view,
 # which must each fail.
 BASE_DEMO = $(BASE_DIR)/demo
 base-digest-demo:
+	$(NEED_REFERENCE)
 	rm -rf $(BASE_DEMO)
 	mkdir -p $(BASE_DEMO)/good/dpc_site/final $(BASE_DEMO)/good/dpc_site/views
 	$(KLAYOUT_PYTHON) flow/common/merge_gds.py --platform $(PLATFORM_DIR) --def $(BASE_REFERENCE)/dpc_site/final/dpc_site.def \
@@ -81,14 +88,17 @@ PIN_LEVELS = dpc_site dpc_top
 .PHONY: pin-files pin-compare
 
 pin-files:
+	$(NEED_REFERENCE)
 	for level in $(PIN_LEVELS); do \
 	    python3 flow/eco/write_pins.py --def $(BASE_REFERENCE)/$$level/final/$$level.def --out flow/$$level/pins.tcl \
-	        --command "make pin-files BASE_REFERENCE=$(BASE_REFERENCE), with flow/eco/write_pins.py" || exit 1; \
+	        --source "run $(BASE_RUN)'s $$level/final/$$level.def" \
+	        --command "make pin-files BASE_RUN=$(BASE_RUN) BASE_REFERENCE=($(BASE_REFERENCE_NAME)), with flow/eco/write_pins.py" || exit 1; \
 	done
 
 # The pins of a build's floorplan and global placement (PIN_BUILD) against the reference's final DEFs.
 PIN_BUILD ?= build
 pin-compare:
+	$(NEED_REFERENCE)
 	@status=0; for level in $(PIN_LEVELS); do for stage in floorplan global; do \
 	    python3 flow/eco/write_pins.py --def $(PIN_BUILD)/$$level/$$stage.def \
 	        --compare $(BASE_REFERENCE)/$$level/final/$$level.def || status=1; \
@@ -101,6 +111,7 @@ PIN_DEMO = build/pin_demo
 .PHONY: pin-demo
 
 pin-demo:
+	$(NEED_REFERENCE)
 	rm -rf $(PIN_DEMO)
 	mkdir -p $(PIN_DEMO)
 	sed 's/+ PLACED ( 50124 42 ) N ;/+ PLACED ( 50172 42 ) N ;/' $(PIN_BUILD)/dpc_site/floorplan.def > $(PIN_DEMO)/moved.def

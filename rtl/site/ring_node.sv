@@ -327,7 +327,7 @@ module ring_node (
     end else if (loop_running && nco_loaded) begin
       loop_running <= 1'b0;
       loop_latency <= loop_count;
-      if (loop_count > 8'(LOOP_LIMIT)) begin
+      if (loop_count > 8'(LOOP_LIMIT) && loop_late_count != 8'hFF) begin
         loop_late_count <= loop_late_count + 8'd1;
       end
     end else if (loop_running && loop_count != 8'hFF) begin
@@ -342,7 +342,7 @@ module ring_node (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       error_count <= '0;
-    end else if (st_error) begin
+    end else if (st_error && error_count != 8'hFF) begin
       error_count <= error_count + 8'd1;
     end
   end

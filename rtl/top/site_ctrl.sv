@@ -113,17 +113,26 @@ module site_ctrl (
   end
 
   // STATUS COUNTS
+  // Each count holds at 255. The sum of up to four drops is taken one bit wider than the count.
+  logic [8:0] late_sum;
+  logic [8:0] mismatch_sum;
+  logic [8:0] overrun_sum;
+
+  assign late_sum = {1'b0, late_count} + 9'(late_drop[0]) + 9'(late_drop[1]) + 9'(late_drop[2]) + 9'(late_drop[3]);
+  assign mismatch_sum = {1'b0, mismatch_count} + 9'(mismatch_drop[0]) + 9'(mismatch_drop[1])
+                      + 9'(mismatch_drop[2]) + 9'(mismatch_drop[3]);
+  assign overrun_sum = {1'b0, overrun_count} + 9'(overrun_drop[0]) + 9'(overrun_drop[1]) + 9'(overrun_drop[2])
+                     + 9'(overrun_drop[3]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       late_count <= '0;
       mismatch_count <= '0;
       overrun_count <= '0;
     end else begin
-      late_count <= late_count + 8'(late_drop[0]) + 8'(late_drop[1]) + 8'(late_drop[2]) + 8'(late_drop[3]);
-      mismatch_count <= mismatch_count + 8'(mismatch_drop[0]) + 8'(mismatch_drop[1])
-                      + 8'(mismatch_drop[2]) + 8'(mismatch_drop[3]);
-      overrun_count <= overrun_count + 8'(overrun_drop[0]) + 8'(overrun_drop[1]) + 8'(overrun_drop[2])
-                     + 8'(overrun_drop[3]);
+      late_count <= late_sum[8] ? 8'hFF : late_sum[7:0];
+      mismatch_count <= mismatch_sum[8] ? 8'hFF : mismatch_sum[7:0];
+      overrun_count <= overrun_sum[8] ? 8'hFF : overrun_sum[7:0];
     end
   end
 

@@ -3,56 +3,83 @@ import argparse
 import difflib
 import pathlib
 import re
+import subprocess
 import sys
 
 SITE_CTRL = "rtl/top/site_ctrl.sv"
 RING_NODE = "rtl/site/ring_node.sv"
 
 
-def saturating_sum(name):
-    """Count at 255 instead of wrapping, in the sum of up to four drops."""
-    pattern = re.compile(r"\b(%s) <= \1 \+ ([^;]+);" % name)
-
-    def replace(match):
-        total = " ".join(match.group(2).split())
-        return "%s <= {1'b0, %s} + %s > 9'd255 ? 8'd255 : %s + %s;" % (name, name, total, name, total)
-
-    return pattern, replace
+def wrapping_sum(name):
+    """Count modulo 256 again, as release 1.2 did."""
+    pattern = re.compile(r"\b(%s) <= (\w+)\[8\] \? 8'hFF : \2\[7:0\];" % name)
+    return pattern, r"\1 <= \2[7:0];"
 
 
-def saturating_increment(name):
-    pattern = re.compile(r"\b(%s) <= \1 \+ 8'd1;" % name)
-    return pattern, "%s <= %s + 8'(%s != 8'hFF);" % (name, name, name)
+def hold_only_at_top(name):
+    """Hold only a count that is already at 255, so several drops at once from below wrap."""
+    pattern = re.compile(r"\b(%s) <= (\w+)\[8\] \? 8'hFF : \2\[7:0\];" % name)
+    return pattern, r"\1 <= \1 == 8'hFF ? 8'hFF : \2[7:0];"
 
 
-CASES = {
-    "site_ctrl_late_saturates": (SITE_CTRL, "tests/unit/site_ctrl.f", *saturating_sum("late_count")),
-    "site_ctrl_mismatch_saturates": (SITE_CTRL, "tests/unit/site_ctrl.f", *saturating_sum("mismatch_count")),
-    "site_ctrl_overrun_saturates": (SITE_CTRL, "tests/unit/site_ctrl.f", *saturating_sum("overrun_count")),
+def wrapping_increment(name):
+    pattern = re.compile(r" && %s != 8'hFF\)" % name)
+    return pattern, ")"
+
+
+SUBSTITUTIONS = {
+    "site_ctrl_late_wraps": (SITE_CTRL, "tests/unit/site_ctrl.f", *wrapping_sum("late_count")),
+    "site_ctrl_mismatch_wraps": (SITE_CTRL, "tests/unit/site_ctrl.f", *wrapping_sum("mismatch_count")),
+    "site_ctrl_overrun_wraps": (SITE_CTRL, "tests/unit/site_ctrl.f", *wrapping_sum("overrun_count")),
+    "site_ctrl_late_hold_at_top": (SITE_CTRL, "tests/unit/site_ctrl.f", *hold_only_at_top("late_count")),
+    "site_ctrl_mismatch_hold_at_top": (SITE_CTRL, "tests/unit/site_ctrl.f", *hold_only_at_top("mismatch_count")),
+    "site_ctrl_overrun_hold_at_top": (SITE_CTRL, "tests/unit/site_ctrl.f", *hold_only_at_top("overrun_count")),
     # Site 3's overrun drop left out of the overrun count
-    "site_ctrl_overrun_site3": (SITE_CTRL, "tests/unit/site_ctrl.f", re.compile(r"8'\(overrun_drop\[3\]\)"),
-                                "8'(1'b0)"),
-    "ring_node_loop_late_saturates": (RING_NODE, "tests/unit/ring_node.f",
-                                      *saturating_increment("loop_late_count")),
-    "ring_node_error_saturates": (RING_NODE, "tests/unit/ring_node.f", *saturating_increment("error_count")),
+    "site_ctrl_overrun_site3": (SITE_CTRL, "tests/unit/site_ctrl.f", re.compile(r"9'\(overrun_drop\[3\]\)"),
+                                "9'(1'b0)"),
+    "ring_node_loop_late_wraps": (RING_NODE, "tests/unit/ring_node.f", *wrapping_increment("loop_late_count")),
+    "ring_node_error_wraps": (RING_NODE, "tests/unit/ring_node.f", *wrapping_increment("error_count")),
     # Bit 5 of the late count's next value held at 0
     "ring_node_loop_late_bit5": (RING_NODE, "tests/unit/ring_node.f",
                                  re.compile(r"\bloop_late_count <= loop_late_count \+ 8'd1;"),
                                  "loop_late_count <= (loop_late_count + 8'd1) & 8'hDF;"),
 }
 
+# The module as an earlier commit holds it, in place of the committed one
+EARLIER = {
+    "site_ctrl_earlier": (SITE_CTRL, "tests/unit/site_ctrl.f"),
+    "ring_node_earlier": (RING_NODE, "tests/unit/ring_node.f"),
+}
+
+
+def earlier_text(commit, source):
+    result = subprocess.run(["git", "show", "%s:%s" % (commit, source)], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit("bad copy: git cannot show %s at %s: %s" % (source, commit, result.stderr.strip()))
+    return result.stdout
+
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--case", required=True, choices=sorted(CASES))
+    parser.add_argument("--case", required=True, choices=sorted(SUBSTITUTIONS) + sorted(EARLIER))
+    parser.add_argument("--commit", help="commit whose module the earlier cases take")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
-    source, file_list, pattern, replacement = CASES[args.case]
-    original = pathlib.Path(source).read_text()
-    changed, count = pattern.subn(replacement, original)
-    if count != 1 or changed == original:
-        sys.exit("bad copy %s: the substitution applied %d times to %s" % (args.case, count, source))
+    if args.case in EARLIER:
+        if not args.commit:
+            sys.exit("bad copy %s: --commit is required" % args.case)
+        source, file_list = EARLIER[args.case]
+        original = pathlib.Path(source).read_text()
+        changed = earlier_text(args.commit, source)
+        if changed == original:
+            sys.exit("bad copy %s: %s is the same at %s as in the checkout" % (args.case, source, args.commit))
+    else:
+        source, file_list, pattern, replacement = SUBSTITUTIONS[args.case]
+        original = pathlib.Path(source).read_text()
+        changed, count = pattern.subn(replacement, original)
+        if count != 1 or changed == original:
+            sys.exit("bad copy %s: the substitution applied %d times to %s" % (args.case, count, source))
 
     # File list with the copy in place of the committed module
     lines = pathlib.Path(file_list).read_text().splitlines()

@@ -2,7 +2,7 @@ module ring_node_tb;
   timeunit 1ns;
   timeprecision 1fs;
 
-  localparam real CORE_PERIOD_NS = 0.888888;
+  localparam real CORE_PERIOD_NS = 0.833333;
   localparam real FH_PERIOD_NS = 2.56;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int RESET_RING_CYCLES = 4;
@@ -11,6 +11,8 @@ module ring_node_tb;
   localparam int TARGET_EVENTS = 300;             // events per counter, past the 8-bit range
   localparam real WATCHDOG_NS = 2_000_000.0;
   localparam int ERROR_LIMIT = 20;
+  localparam int SATURATED = 255;
+  localparam int MISMATCH_PRINT_LIMIT = 5;        // count mismatches printed per counter
 
   // Ring registers of the site
   localparam logic [7:0] SITE_ID = 8'h00;
@@ -88,9 +90,9 @@ module ring_node_tb;
   end
 
   // COUNT RULE
-  // LOOP_LATE_COUNT and ERROR_COUNT count their events modulo 256.
+  // LOOP_LATE_COUNT and ERROR_COUNT count their events and hold at 255.
   function automatic logic [7:0] expected_count(logic [7:0] previous, int events);
-    return 8'((int'(previous) + events) % 256);
+    return int'(previous) + events > SATURATED ? 8'(SATURATED) : 8'(int'(previous) + events);
   endfunction
 
   // LOOP_LATENCY holds the cycles of the most recent update, saturated at 255.
@@ -107,11 +109,15 @@ module ring_node_tb;
   int         updates = 0;
   int         updates_at_limit = 0;
   int         updates_past_limit = 0;
-  int         late_wraps = 0;
-  int         error_wraps = 0;
-  int         error_wraps_at_once = 0;
+  int         late_held = 0;              // late updates while the count was at 255
+  int         error_held = 0;             // dropped beats while the count was at 255
+  int         error_bursts_across = 0;    // bursts that take the count from below 255 past it
   int         same_cycle_events = 0;
+  int         same_cycle_held = 0;
   int         cleared_nonzero = 0;
+  int         cleared_saturated = 0;
+  int         late_mismatches = 0;
+  int         error_mismatches = 0;
   int         checks = 0;
   int         errors = 0;
 
@@ -195,15 +201,30 @@ module ring_node_tb;
     end
   endtask
 
+  // A wrong count stays wrong until the next reset, so only the first few of each counter are printed. The
+  // run goes on, so that both counters are checked.
+  function automatic void expect_count(logic [7:0] value, logic [7:0] expected, inout int mismatches,
+                                       input string what);
+    checks++;
+    if (value !== expected) begin
+      errors++;
+      mismatches++;
+      if (mismatches <= MISMATCH_PRINT_LIMIT)
+        $error("%s: read %0d, expected %0d", what, value, expected);
+    end
+  endfunction
+
   // Reads after the snapshot has had its full age to follow the last event.
   task automatic check_counts(string when);
     logic [7:0] value;
     repeat (SNAPSHOT_AGE + 1)
       @(posedge ring_clk);
     read_register(LOOP_LATE_COUNT, value);
-    expect_equal(value, late_expected, $sformatf("LOOP_LATE_COUNT mismatch %s (%0d late updates)", when, late_total));
+    expect_count(value, late_expected, late_mismatches,
+                 $sformatf("LOOP_LATE_COUNT mismatch %s (%0d late updates)", when, late_total));
     read_register(ERROR_COUNT, value);
-    expect_equal(value, error_expected, $sformatf("ERROR_COUNT mismatch %s (%0d errors)", when, error_total));
+    expect_count(value, error_expected, error_mismatches,
+                 $sformatf("ERROR_COUNT mismatch %s (%0d errors)", when, error_total));
     read_register(LOOP_LATENCY, value);
     expect_equal(value, latency_expected, $sformatf("LOOP_LATENCY %s", when));
   endtask
@@ -242,24 +263,26 @@ module ring_node_tb;
     if (cycles == LOOP_LIMIT + 1)
       updates_past_limit++;
     latency_expected = expected_latency(cycles);
+    if (late && error_pulses_at_load > 0) begin
+      same_cycle_events++;
+      if (late_expected == SATURATED && error_expected == SATURATED)
+        same_cycle_held++;
+    end
     if (late) begin
-      if (late_expected == 8'd255)
-        late_wraps++;
+      if (late_expected == SATURATED)
+        late_held++;
       late_expected = expected_count(late_expected, 1);
       late_total++;
     end
-    if (error_pulses_at_load > 0) begin
-      same_cycle_events++;
+    if (error_pulses_at_load > 0)
       add_errors(error_pulses_at_load);
-    end
   endtask
 
   function automatic void add_errors(int pulses);
-    if (int'(error_expected) + pulses > 255) begin
-      error_wraps++;
-      if (pulses > 1)
-        error_wraps_at_once++;
-    end
+    if (error_expected == SATURATED)
+      error_held += pulses;
+    else if (int'(error_expected) + pulses > SATURATED && pulses > 1)
+      error_bursts_across++;
     error_expected = expected_count(error_expected, pulses);
     error_total += pulses;
   endfunction
@@ -290,6 +313,8 @@ module ring_node_tb;
     core_rst_n = 1'b1;
     if (late_expected != 0 && error_expected != 0)
       cleared_nonzero++;
+    if (late_expected == SATURATED && error_expected == SATURATED)
+      cleared_saturated++;
     late_expected = '0;
     error_expected = '0;
     latency_expected = '0;
@@ -381,6 +406,14 @@ module ring_node_tb;
       idle($urandom_range(30));
     end
 
+    // Both counts held at 255, a late update and dropped beats also in one cycle
+    for (int i = 0; i < 8; i++) begin
+      loop_update(LOOP_LIMIT + 1 + i, i % 3);
+      check_counts("after a late update at 255");
+      error_burst(1 + i);
+      check_counts("after dropped beats at 255");
+    end
+
     // Core reset clears both counts, which then count again from 0
     loop_update(LOOP_LIMIT + 3, 2);
     check_counts("before the core reset");
@@ -394,23 +427,41 @@ module ring_node_tb;
       check_counts("after dropped beats following the core reset");
     end
 
+    // From a core reset to 255 once more, ERROR_COUNT across it in one burst
+    core_reset();
+    wait_running();
+    while (error_expected < 8'd252)
+      error_burst(error_expected < 8'd244 ? 8 : 1);
+    while (late_expected < 8'd254)
+      loop_update(LOOP_LIMIT + 1 + $urandom_range(10), 0);
+    check_counts("at 254 late updates and 252 dropped beats");
+    error_burst(5);
+    check_counts("after a burst from 252");
+    repeat (2) begin
+      loop_update(LOOP_LIMIT + 1, 0);
+      check_counts("after a late update from 254");
+    end
+
     // COVERAGE
-    checks += 6;
+    checks += 7;
     if (late_total < 257 || error_total < 257)
       fail($sformatf("%0d late updates and %0d errors, not both past 256", late_total, error_total));
     if (updates_at_limit == 0 || updates_past_limit == 0)
       fail("no update of exactly 27 or of exactly 28 cycles");
-    if (late_wraps == 0 || error_wraps == 0)
-      fail("a count never wrapped from 255");
-    if (error_wraps_at_once == 0)
-      fail("ERROR_COUNT never wrapped on a burst");
-    if (same_cycle_events == 0)
-      fail("no late update and dropped beat in one cycle");
+    if (late_held < 20 || error_held < 20)
+      fail($sformatf("%0d late updates and %0d errors at 255, fewer than 20 each", late_held, error_held));
+    if (error_bursts_across == 0)
+      fail("ERROR_COUNT never crossed 255 in a burst");
+    if (same_cycle_events == 0 || same_cycle_held == 0)
+      fail("no late update and dropped beat in one cycle, below and at 255");
     if (cleared_nonzero == 0)
       fail("the core reset never cleared counts other than 0");
+    if (cleared_saturated == 0)
+      fail("the core reset never cleared counts at 255");
 
     $display("ring_node: %0d loop updates, %0d late, %0d dropped beats, %0d checks", updates, late_total,
              error_total, checks);
+    $display("ring_node: count mismatches %0d late, %0d error", late_mismatches, error_mismatches);
     if (errors == 0)
       $display("UNIT PASS: ring_node, %0d checks", checks);
     else

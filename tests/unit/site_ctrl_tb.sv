@@ -2,10 +2,13 @@ module site_ctrl_tb;
   timeunit 1ns;
   timeprecision 1fs;
 
-  localparam real CORE_PERIOD_NS = 0.888888;
+  localparam real CORE_PERIOD_NS = 0.833333;
   localparam int LATE_LIMIT = 6400;               // cycles without a word before a late drop
   localparam int TARGET_EVENTS = 300;             // events per counter, past the 8-bit range
-  localparam longint WATCHDOG_CYCLES = 2_000_000;
+  localparam longint WATCHDOG_CYCLES = 10_000_000;
+  localparam int SATURATED = 255;
+  localparam int FIRST_NEAR = 251;                // lowest start that four drops take to 255
+  localparam int MISMATCH_PRINT_LIMIT = 5;        // count mismatches printed per counter
   localparam int ERROR_LIMIT = 20;
 
   // PORTS
@@ -52,22 +55,26 @@ module site_ctrl_tb;
   end
 
   // COUNT RULE
-  // LATE_COUNT, MISMATCH_COUNT and OVERRUN_COUNT count the drops modulo 256.
+  // LATE_COUNT, MISMATCH_COUNT and OVERRUN_COUNT count the drops and hold at 255.
   function automatic logic [7:0] expected_count(logic [7:0] previous, int events);
-    return 8'((int'(previous) + events) % 256);
+    return int'(previous) + events > SATURATED ? 8'(SATURATED) : 8'(int'(previous) + events);
   endfunction
 
   // BENCH STATE
   typedef enum int {LATE, MISMATCH, OVERRUN} counter_t;
 
   string      counter_name[3] = '{"LATE_COUNT", "MISMATCH_COUNT", "OVERRUN_COUNT"};
+  int         most_allowed[3] = '{3, 3, 4};   // drops of one kind in a cycle that the specification allows
   logic [7:0] expected[3];
   int         total[3];                 // events since the last reset
   int         all_events[3];
   int         site_events[3][4];
   int         most_at_once[3];
-  int         wraps_at_once[3];         // cycles of several events that cross from 255 to 0
+  int         near_top[3][5][5];        // cycles by the count before (251 to 255) and the events in them
+  int         held_events[3];           // events that came while the count was at 255
   int         cleared_nonzero[3];       // resets seen to clear a count that was not 0
+  int         cleared_saturated[3];     // resets seen to clear a count at 255
+  int         mismatches[3];
   logic [3:0] member;                   // sites combined, as the bench expects
   int         waited[4];
   int         checks = 0;
@@ -90,14 +97,20 @@ module site_ctrl_tb;
     endcase
   endfunction
 
+  // A wrong count stays wrong until the next reset, so only the first few of each counter are printed. The
+  // run goes on, so that every counter is checked.
   function automatic void check_counts(string when);
     for (int c = 0; c < 3; c++) begin
       logic [7:0] value;
       value = count_of(counter_t'(c));
       checks++;
-      if (value !== expected[c])
-        fail($sformatf("%s mismatch %s (cycle %0d, %0d events since reset): read %0d, expected %0d",
-                       counter_name[c], when, cycle, total[c], value, expected[c]));
+      if (value !== expected[c]) begin
+        errors++;
+        mismatches[c]++;
+        if (mismatches[c] <= MISMATCH_PRINT_LIMIT)
+          $error("%s mismatch %s (cycle %0d, %0d events since reset): read %0d, expected %0d",
+                 counter_name[c], when, cycle, total[c], value, expected[c]);
+      end
     end
     checks++;
     if (active !== member)
@@ -109,8 +122,10 @@ module site_ctrl_tb;
     events = $countones(sites);
     if (events == 0)
       return;
-    if (events > 1 && int'(expected[counter]) + events > 255)
-      wraps_at_once[counter]++;
+    if (expected[counter] >= FIRST_NEAR)
+      near_top[counter][expected[counter] - FIRST_NEAR][events]++;
+    if (expected[counter] == SATURATED)
+      held_events[counter] += events;
     expected[counter] = expected_count(expected[counter], events);
     total[counter] += events;
     all_events[counter] += events;
@@ -169,6 +184,8 @@ module site_ctrl_tb;
     for (int c = 0; c < 3; c++) begin
       if (expected[c] != 0)
         cleared_nonzero[c]++;
+      if (expected[c] == SATURATED)
+        cleared_saturated[c]++;
       expected[c] = '0;
       total[c] = 0;
     end
@@ -188,22 +205,32 @@ module site_ctrl_tb;
     return sites;
   endfunction
 
+  function automatic logic [3:0] exact_sites(int count);
+    logic [3:0] sites;
+    do
+      sites = 4'($urandom);
+    while ($countones(sites) != count);
+    return sites;
+  endfunction
+
   // LATE DROPS
   // One site keeps a word while the others wait. A waiter drops at its 6,400th cycle without a word, or stops
   // one cycle short and is not late. The present site may take a stale word in the cycle of the drop.
-  task automatic late_round(input int present, input bit staggered, input bit short_one, input bit stale_present);
+  task automatic late_round(input int present, input int late_sites, input bit staggered, input bit stale_present);
     int start[4];
     int stop[4];
     int length;
-    int short_site;
     logic [3:0] waiters;
+    logic [3:0] late_waiters;
 
     waiters = 4'hF & ~(4'd1 << present);
-    short_site = short_one ? (present + 1 + $urandom_range(2)) % 4 : -1;
+    do
+      late_waiters = exact_sites(late_sites);
+    while ((late_waiters & ~waiters) != 0);
     length = 0;
     for (int k = 0; k < 4; k++) begin
       start[k] = staggered ? $urandom_range(24) : 0;
-      stop[k] = start[k] + (k == short_site ? LATE_LIMIT - 1 : LATE_LIMIT);
+      stop[k] = start[k] + (late_waiters[k] ? LATE_LIMIT : LATE_LIMIT - 1);
       if (stop[k] > length)
         length = stop[k];
     end
@@ -243,15 +270,6 @@ module site_ctrl_tb;
       end
     endcase
 
-    // Near the wrap, several drops at once cross it
-    if (expected[MISMATCH] >= 8'd253) begin
-      mismatch_sites = random_sites(4) & 4'b0111;
-      mismatch_sites = $countones(mismatch_sites) < 2 ? 4'b0110 : mismatch_sites;
-      stale_sites = '0;
-    end else if (expected[OVERRUN] >= 8'd253) begin
-      stale_sites = 4'hF;
-      mismatch_sites = '0;
-    end
     step('0, mismatch_sites, '0, stale_sites);
 
     // Stale words while not active
@@ -262,22 +280,81 @@ module site_ctrl_tb;
     idle($urandom_range(3));
   endtask
 
+  // EVENTS OF ONE KIND
+  // Exactly this many drops of one kind in one cycle, every site active before it.
+  task automatic drops_at_once(counter_t counter, int events);
+    logic [3:0] sites;
+    rejoin();
+    if (counter == LATE) begin
+      late_round($urandom_range(3), events, 1'b0, 1'b0);
+    end else begin
+      sites = exact_sites(events);
+      if (counter == MISMATCH)
+        step('0, sites, '0, '0);
+      else
+        step('0, '0, '0, sites);
+    end
+  endtask
+
+  // Counting up to a given value. Late rounds take three drops each, to keep the run short, and half of them
+  // are staggered, so that their drops come in different cycles.
+  task automatic count_up_to(counter_t counter, int target);
+    while (int'(expected[counter]) < target) begin
+      int events;
+      events = counter == LATE ? most_allowed[LATE] : 1 + $urandom_range(most_allowed[counter] - 1);
+      if (events > target - int'(expected[counter]))
+        events = target - int'(expected[counter]);
+      if (counter == LATE) begin
+        rejoin();
+        late_round($urandom_range(3), events, $urandom_range(1), 1'b0);
+      end else begin
+        drops_at_once(counter, events);
+      end
+    end
+  endtask
+
+  // SATURATION
+  // From a reset, the count is taken to a start from 251 to 254, and one cycle then brings every number of drops
+  // that reaches 255 or passes it, up to the most that the counter allows. The count must then hold at 255 on
+  // more drops, and the next reset must clear it.
+  task automatic saturation(counter_t counter);
+    for (int start = FIRST_NEAR; start < SATURATED; start++)
+      for (int events = SATURATED - start; events <= most_allowed[counter]; events++) begin
+        reset_block(2);
+        count_up_to(counter, start);
+        drops_at_once(counter, events);
+        for (int held = 1; held <= most_allowed[counter]; held++)
+          drops_at_once(counter, held);
+        idle(2);
+      end
+  endtask
+
   // COVERAGE
   function automatic void check_coverage();
-    int least_at_once[3] = '{3, 3, 4};
     for (int c = 0; c < 3; c++) begin
       checks++;
       if (all_events[c] < 257)
         fail($sformatf("%s saw %0d events, not past 256", counter_name[c], all_events[c]));
       checks++;
-      if (most_at_once[c] < least_at_once[c])
+      if (most_at_once[c] < most_allowed[c])
         fail($sformatf("%s saw at most %0d events in a cycle", counter_name[c], most_at_once[c]));
+      for (int start = FIRST_NEAR; start <= SATURATED; start++)
+        for (int events = 1; events <= most_allowed[c]; events++) begin
+          if (start + events < SATURATED)
+            continue;
+          checks++;
+          if (near_top[c][start - FIRST_NEAR][events] == 0)
+            fail($sformatf("%s never took %0d drops in one cycle at %0d", counter_name[c], events, start));
+        end
       checks++;
-      if (wraps_at_once[c] == 0)
-        fail($sformatf("%s never wrapped on several events at once", counter_name[c]));
+      if (held_events[c] < 20)
+        fail($sformatf("%s saw only %0d events at 255", counter_name[c], held_events[c]));
       checks++;
       if (cleared_nonzero[c] == 0)
         fail($sformatf("%s was never cleared by a reset from a value other than 0", counter_name[c]));
+      checks++;
+      if (cleared_saturated[c] == 0)
+        fail($sformatf("%s was never cleared by a reset from 255", counter_name[c]));
       for (int k = 0; k < 4; k++) begin
         checks++;
         if (site_events[c][k] == 0)
@@ -312,10 +389,15 @@ module site_ctrl_tb;
       total[c] = 0;
       all_events[c] = 0;
       most_at_once[c] = 0;
-      wraps_at_once[c] = 0;
+      held_events[c] = 0;
       cleared_nonzero[c] = 0;
+      cleared_saturated[c] = 0;
+      mismatches[c] = 0;
       for (int k = 0; k < 4; k++)
         site_events[c][k] = 0;
+      for (int start = 0; start < 5; start++)
+        for (int events = 0; events < 5; events++)
+          near_top[c][start][events] = 0;
     end
     member = '0;
     for (int k = 0; k < 4; k++)
@@ -337,12 +419,17 @@ module site_ctrl_tb;
     rounds = 0;
     while (total[LATE] < TARGET_EVENTS) begin
       bit staggered;
-      staggered = rounds % 3 == 2 && expected[LATE] < 8'd252;
+      staggered = rounds % 3 == 2;
       rejoin();
-      late_round(rounds % 4, staggered, rounds % 7 == 3, !staggered && rounds % 5 == 1);
+      late_round(rounds % 4, rounds % 7 == 3 ? 2 : 3, staggered, !staggered && rounds % 5 == 1);
       idle(1 + $urandom_range(4));
       rounds++;
     end
+
+    // Every way to reach 255 from below, for each counter
+    saturation(MISMATCH);
+    saturation(OVERRUN);
+    saturation(LATE);
 
     // Reset with every count away from 0, then counting again from 0
     for (int i = 0; i < 40 && (expected[LATE] == 0 || expected[MISMATCH] == 0 || expected[OVERRUN] == 0); i++)
@@ -352,12 +439,14 @@ module site_ctrl_tb;
     repeat (40)
       drop_cycle();
     rejoin();
-    late_round(2, 1'b0, 1'b0, 1'b1);
+    late_round(2, 3, 1'b0, 1'b1);
     idle(4);
 
     check_coverage();
     $display("site_ctrl: %0d late, %0d mismatch and %0d overrun drops in %0d cycles, %0d checks",
              all_events[LATE], all_events[MISMATCH], all_events[OVERRUN], cycle, checks);
+    $display("site_ctrl: count mismatches %0d late, %0d mismatch, %0d overrun", mismatches[LATE],
+             mismatches[MISMATCH], mismatches[OVERRUN]);
     if (errors == 0)
       $display("UNIT PASS: site_ctrl, %0d checks", checks);
     else

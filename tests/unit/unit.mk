@@ -2,7 +2,10 @@
 UNIT_BUILD ?= build/unit
 UNIT_SIM ?= tools/unit_sim.sh
 
-.PHONY: unit-tests unit-site-ctrl unit-ring-node unit-fail-demo
+# Release 1.2, whose counters wrap
+UNIT_EARLIER_COMMIT ?= e1a8c92
+
+.PHONY: unit-tests unit-site-ctrl unit-ring-node unit-fail-demo unit-fail-earlier
 
 unit-tests: unit-site-ctrl unit-ring-node
 
@@ -13,26 +16,38 @@ unit-ring-node:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/ring_node.f ring_node_tb $(UNIT_BUILD)/ring_node/sim.log
 
 # FAIL DEMONSTRATION
-# Each faulty copy must fail its bench on a count mismatch, not on a build error.
-# Arguments: case, bench top, counter expected to mismatch
+# Each faulty copy must fail its bench on a count mismatch of every counter named, not on a build error.
+# Arguments: case, bench top, counters expected to mismatch, options of the copy
 define unit_fail_case
-	python3 tests/unit/bad_copy.py --case $(1) --out $(UNIT_BUILD)/fail_demo/$(1)
+	python3 tests/unit/bad_copy.py --case $(1) $(4) --out $(UNIT_BUILD)/fail_demo/$(1)
 	@if SIMULATOR=$(SIMULATOR) $(UNIT_SIM) $(UNIT_BUILD)/fail_demo/$(1)/sources.f $(2) \
 	    $(UNIT_BUILD)/fail_demo/$(1)/sim.log > $(UNIT_BUILD)/fail_demo/$(1)/result.txt; then \
 	    echo "UNIT FAIL DEMO FAIL: $(1) passed its bench"; exit 1; \
 	fi
-	@grep -m 1 -w '$(3) mismatch' $(UNIT_BUILD)/fail_demo/$(1)/sim.log || \
-	    { cat $(UNIT_BUILD)/fail_demo/$(1)/result.txt; echo "UNIT FAIL DEMO FAIL: $(1) failed without a $(3) mismatch"; exit 1; }
+	@for counter in $(3); do \
+	    grep -m 1 -w "$$counter mismatch" $(UNIT_BUILD)/fail_demo/$(1)/sim.log || \
+	    { cat $(UNIT_BUILD)/fail_demo/$(1)/result.txt; \
+	      echo "UNIT FAIL DEMO FAIL: $(1) failed without a $$counter mismatch"; exit 1; }; \
+	done
 	@echo "unit fail demo: $(1) caught"
 
 endef
 
-unit-fail-demo:
-	$(call unit_fail_case,site_ctrl_late_saturates,site_ctrl_tb,LATE_COUNT)
-	$(call unit_fail_case,site_ctrl_mismatch_saturates,site_ctrl_tb,MISMATCH_COUNT)
-	$(call unit_fail_case,site_ctrl_overrun_saturates,site_ctrl_tb,OVERRUN_COUNT)
+unit-fail-demo: unit-fail-earlier
+	$(call unit_fail_case,site_ctrl_late_wraps,site_ctrl_tb,LATE_COUNT)
+	$(call unit_fail_case,site_ctrl_mismatch_wraps,site_ctrl_tb,MISMATCH_COUNT)
+	$(call unit_fail_case,site_ctrl_overrun_wraps,site_ctrl_tb,OVERRUN_COUNT)
+	$(call unit_fail_case,site_ctrl_late_hold_at_top,site_ctrl_tb,LATE_COUNT)
+	$(call unit_fail_case,site_ctrl_mismatch_hold_at_top,site_ctrl_tb,MISMATCH_COUNT)
+	$(call unit_fail_case,site_ctrl_overrun_hold_at_top,site_ctrl_tb,OVERRUN_COUNT)
 	$(call unit_fail_case,site_ctrl_overrun_site3,site_ctrl_tb,OVERRUN_COUNT)
-	$(call unit_fail_case,ring_node_loop_late_saturates,ring_node_tb,LOOP_LATE_COUNT)
-	$(call unit_fail_case,ring_node_error_saturates,ring_node_tb,ERROR_COUNT)
+	$(call unit_fail_case,ring_node_loop_late_wraps,ring_node_tb,LOOP_LATE_COUNT)
+	$(call unit_fail_case,ring_node_error_wraps,ring_node_tb,ERROR_COUNT)
 	$(call unit_fail_case,ring_node_loop_late_bit5,ring_node_tb,LOOP_LATE_COUNT)
 	@echo "UNIT FAIL DEMO PASS: every faulty copy failed its bench"
+
+# Release 1.2's modules must fail the saturation tests on every counter.
+unit-fail-earlier:
+	$(call unit_fail_case,site_ctrl_earlier,site_ctrl_tb,LATE_COUNT MISMATCH_COUNT OVERRUN_COUNT,--commit $(UNIT_EARLIER_COMMIT))
+	$(call unit_fail_case,ring_node_earlier,ring_node_tb,LOOP_LATE_COUNT ERROR_COUNT,--commit $(UNIT_EARLIER_COMMIT))
+	@echo "UNIT FAIL EARLIER PASS: release 1.2's counters fail the saturation tests"
