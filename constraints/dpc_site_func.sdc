@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name core_clk -period 888.888 [get_ports core_clk]
+source constraints/core_period.tcl
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fh_clk -period 2560 [get_ports fh_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
@@ -98,7 +99,7 @@ if {[info exists ::flow_scan_en_free]} {
 # Each reset is asynchronous at its port and enters a two-flop synchronizer of its own domain. The bound
 # keeps the port's wire to both flops shorter than one period of that domain, and hold has no meaning.
 set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency 888.888 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # fh_rst_n is bounded by one fh_clk period.
@@ -115,20 +116,20 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # The ingress FIFO's write pointer and drop count cross in Gray code, and its restart state as single
 # bits, each through two synchronizer flops. A FIFO word is read only after the pointer that covers it has
 # passed them. One core_clk period bounds the skew between pointer bits and settles every word first.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks fh_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fh_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fh_clk] -to [get_clocks core_clk]
 
 # The read pointer returns in Gray code, and the restart and enable levels as single synchronized bits.
 # One core_clk period, the shorter of the two, bounds the skew between pointer bits.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks core_clk] -to [get_clocks fh_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks fh_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fh_clk]
 
 # The ring registers reach core_clk by a toggle handshake that holds them steady until the request has
 # passed two synchronizer flops. One core_clk period bounds every bit against the request.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # The read-only snapshot returns by the second toggle handshake, held steady in the same way, and the
 # handshakes' acknowledge and ask bits cross synchronized.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name core_clk -period 888.888 [get_ports core_clk]
+source constraints/core_period.tcl
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fh_clk0 -period 2560 [get_ports fh_clk0]
 create_clock -name fh_clk1 -period 2560 [get_ports fh_clk1]
 create_clock -name fh_clk2 -period 2560 [get_ports fh_clk2]
@@ -140,7 +141,7 @@ if {[info exists ::flow_scan_en_free]} {
 # Each reset is asynchronous at its port and enters a two-flop synchronizer of its own domain, at the top
 # or in the partition. The bound keeps the port's wire to both flops within one period of that domain, and
 # hold has no meaning.
-set_max_delay -ignore_clock_latency 888.888 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # The fronthaul resets go straight to the partitions' synchronizers, as above.
@@ -154,9 +155,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # CROSSINGS
 # ring_master's registers reach core_clk by a toggle handshake that holds them steady until the toggle
 # has passed two synchronizer flops. One core_clk period bounds every bit against the toggle.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # The read-only snapshot returns to ring_clk by the second toggle handshake, held steady in the same way.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.888888,
-      "target_ns": 0.888888
+      "period_ns": 0.833333,
+      "target_ns": 0.833333
     },
     {
       "port": "fh_clk",

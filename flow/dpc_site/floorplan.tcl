@@ -26,6 +26,14 @@ set row_height_needed [expr {4 * $footprint / ($top_width - 3 * $channel)}]
 set core_height [expr {max($stack_height, $row_height_needed)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($footprint / $core_height / $site_width) * $site_width}]
+lassign $released_core released_width released_height
+set released_utilization [expr {$area / ($released_width * $released_height)}]
+puts [format "outline: the released core %.3f x %.3f um would hold %.2f%%" $released_width $released_height \
+    [expr {100 * $released_utilization}]]
+if {abs($released_utilization - $utilization) <= $utilization_tolerance} {
+    set core_width $released_width
+    set core_height $released_height
+}
 puts [format "outline: cells %.1f um2, footprint %.1f um2, top %.1f x %.1f um" $area $footprint $top_width $top_height]
 puts [format "outline: stack leaves %.2f um, a row of four needs %.2f um, core %.3f x %.3f um" \
     $stack_height $row_height_needed $core_width $core_height]

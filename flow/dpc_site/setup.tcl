@@ -15,6 +15,11 @@ set row_height 0.270
 set site_width 0.054
 set core_margin 0.540
 
+# The released core outline stays while the netlist fills it within the floorplan check's tolerance, so
+# that the partition remains a drop-in. Otherwise the outline is derived again from the netlist.
+set released_core {154.764 57.780}
+set utilization_tolerance 0.005
+
 # The height follows the top's stack: the die is 5:1 at 53% utilization, and the partition sits between
 # a two-row port strip on the north edge and the 84 um SRAMs of the south band.
 set top_utilization 0.53

@@ -114,6 +114,18 @@ set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $m}]
 set die_width [expr {$aspect * $die_height}]
 set core_width [expr {$die_width - 2 * $m}]
+lassign $released_die released_width released_height
+set released_rows [expr {int(round(($released_height - 2 * $m) / $row_height))}]
+set released_utilization [expr {$area / (($released_width - 2 * $m) * $released_rows * $row_height)}]
+puts [format "outline: the released die %.3f x %.3f um would hold %.2f%%" $released_width $released_height \
+    [expr {100 * $released_utilization}]]
+if {abs($released_utilization - $utilization) <= $utilization_tolerance} {
+    set rows $released_rows
+    set core_height [expr {$rows * $row_height}]
+    set die_height $released_height
+    set die_width $released_width
+    set core_width [expr {$die_width - 2 * $m}]
+}
 set core_top [expr {$m + $core_height}]
 set core_right [expr {$m + $core_width}]
 

@@ -39,6 +39,11 @@ set site_width 0.054
 # A margin of 2.16 um is a whole number of rows and of M4 tracks, so the SRAMs flush with the south core
 # edge have their pins on track.
 set core_margin 2.16
+
+# The released die stays while the netlist fills its core within the floorplan check's tolerance, so that
+# the block remains a drop-in for the chip's floorplan. Otherwise the outline is derived again.
+set released_die {762.750 152.550}
+set utilization_tolerance 0.005
 set north_strip_rows 3
 set channel_limit 12.0
 

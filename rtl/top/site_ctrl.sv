@@ -37,7 +37,7 @@ module site_ctrl (
   output logic [7:0]      overrun_count
 );
 
-  localparam logic [12:0] LATE_LIMIT = 13'd6400;
+  localparam logic [12:0] LATE_LIMIT = 13'd6800;
 
   logic [3:0]      usable;
   logic [3:0]      combined;

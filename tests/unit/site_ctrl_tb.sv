@@ -3,7 +3,7 @@ module site_ctrl_tb;
   timeprecision 1fs;
 
   localparam real CORE_PERIOD_NS = 0.833333;
-  localparam int LATE_LIMIT = 6400;               // cycles without a word before a late drop
+  localparam int LATE_LIMIT = 6800;               // cycles without a word before a late drop
   localparam int TARGET_EVENTS = 300;             // events per counter, past the 8-bit range
   localparam longint WATCHDOG_CYCLES = 10_000_000;
   localparam int SATURATED = 255;

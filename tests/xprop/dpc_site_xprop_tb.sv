@@ -1,6 +1,6 @@
 module dpc_site_xprop_tb;
 
-  localparam real CORE_PERIOD_NS = 0.888888;
+  localparam real CORE_PERIOD_NS = 0.833333;
   localparam real FH_PERIOD_NS = 2.56;
   localparam real RING_PERIOD_NS = 10.0;
 
