@@ -1,11 +1,13 @@
 Integration notes
 =================
 
-Hardwood-DPC is delivered as the hard block ``dpc_top``, 762.750 x 152.550 um in ASAP7. It holds four placed copies of the hardened partition ``dpc_site`` in a row along its north edge, each site's three SRAMs in a band under its partition, and the combining logic at the centre of the south edge. It runs on ``core_clk`` at 1.125 GHz. Ports and registers are in the Hardwood-DPC interface note, and every rule behind them is in the Hardwood-DPC specification.
+Hardwood-DPC is delivered as the hard block ``dpc_top`` in ASAP7, 762.750 x 152.550 um up to release 1.3. It holds four placed copies of the hardened partition ``dpc_site`` in a row along its north edge, each site's three SRAMs in a band under its partition, and the combining logic at the centre of the south edge. Release 2.0 runs on ``core_clk`` at 1.2 GHz, and releases 1.0 to 1.3 at 1.125 GHz. Ports and registers are in the Hardwood-DPC interface note, and every rule behind them is in the Hardwood-DPC specification.
 
 Release 1.1 cuts the block's power with clock gates below the five regional gates: fine gates on the partition's registers and a gate at every SRAM clock pin (see "Clock gates"). The partition is smaller, so the die shrank from 789.750 x 157.950 um. Release 1.2 adds spare cells at both levels for metal-only fixes (see "Spare cells"), with the same outline and power grid. The pin placer moved 117 pins against R34, among them every ``dmd_`` pin, ``core_rst_n``, ``ring_clk``, ``ring_in`` and the top's own ``scan_out`` bits, along their edges; the pin map below is R38's. The scan chains, the power table and the reference registers below come from release 1.2's run R38; the other figures come from run R34, built from a clean checkout, unless their paragraph names another run, and R38 changed them by a few ps (insertion 482.7 ps at SS, block skew 68.8 ps, SRAM clock pins 6.5 to 30.4 ps ahead of their leaves, runs/R35_R38 record). In R38 both levels signed off (SIGNOFF PASS, 27 and 29 checks passed) and passed every own check, the spare cell report included. In R34 both levels signed off (SIGNOFF PASS, with 27 checks passed for the partition and 29 for the top), and both levels passed every one of the project's own checks. For the partition these are the scan shift simulation, the reset after shift, the gate coverage check, the four-state run, the SLVT share and the floorplan check. For the top they are the scan shift simulation, the reset after shift, the gate coverage check, the SLVT share, the floorplan check, flat timing, the trunk plan report and the IR share.
 
-Release 1.3 makes the five event counters saturate at 255 (see "Counter fix"). Each partition takes the fix on its spare cells by connections alone, and the top was rebuilt from the patched RTL with its pins where release 1.2 placed them. Outline, pins, power grid and partition abstract pins are unchanged. The figures of release 1.3 are in the README and the run records of R40; the paragraphs below keep the runs they name.
+Release 1.3 makes the five event counters saturate at 255 (see "Counter fix"). Each partition takes the fix on its spare cells by connections alone, and the top was rebuilt from the patched RTL with its pins where release 1.2 placed them. Outline, pins, power grid and partition abstract pins are unchanged. The figures of release 1.3 are in the README and the run records of R40. The paragraphs below keep the runs they name.
+
+Release 2.0 is the 1.2 GHz grade of the block, with release 1.3's function (see "Release 2.0"). Every figure in the other sections comes from a run of release 1.3 or earlier, at 1.125 GHz.
 
 Placement in the SoC
 --------------------
@@ -187,6 +189,65 @@ Each partition's layout is release 1.2's (run R38, equal to it in every digest) 
      - moved from the event and limit nets to the outputs of the OA21 and OR2
 
 Taken spare gates keep ``dont_touch``, and their tie nets lose the taken inputs. The applied gate list is ``flow/dpc_site/patch.tsv``. The top's own cells, spares, scan chains and clock tree are new, from the rebuild, and its pin map is R38's. Digests of the release's DEFs, GDS, netlists and partition views are in runs/excerpts/R40_digests.txt, so a received view can be matched to the release.
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``core_clk`` at 1.2 GHz (833.333 ps) with release 1.3's function, ports and registers. The block still takes one RE per site every 3 cycles and sends one combined RE every 12, which is 100 M REs/s against the carrier's 91.7 M. A part of release 2.0 also serves the 1.125 GHz clock plan, because every ``core_clk`` path is single-cycle or bounded by one period. A longer period only adds setup margin, and hold does not depend on the period (specification, section "Clock plan"). Flat timing is also reported at 888.9 ps. Releases 1.0 to 1.3 stay buildable at their commits.
+
+What changes for the chip:
+
+- The period. The SoC's ``core_clk`` constraint and every bound in the table below become 833.333 ps. A chip on the 1.125 GHz plan keeps 888.888 ps in all of them.
+- The late-site timeout. A site is dropped as late after 6,800 cycles without a word, in place of 6,400, which is 5.67 us at 1.2 GHz and 6.04 us at 1.125 GHz (specification, section "Times counted in cycles"). The registers and their meaning do not change.
+- The interfaces. The budgets outside the block stay in ps (fronthaul 1,150 ps, demodulator 355 ps, ring 5 ns), so the block keeps 55.6 ps less of each period at the ``dmd_`` ports. The reset minimum lengths stay 40 ns, 20.48 ns and 40 ns, and shift stays at 10 ns.
+- The outline. Each level keeps release 1.3's outline while its 2.0 netlist fills it within the floorplan check's tolerance, so that the block stays a drop-in for the chip's floorplan. Otherwise the outline is derived again by the specification's rule, and the pins keep their edges and their order.
+- The views. Liberty, SPEF and the hand-off SDC are written from the release layout.
+
+The constraint bounds of one ``core_clk`` period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Constraint
+     - Bounds
+   * - constraints/dpc_site_func.sdc
+     - maximum delay from ``core_rst_n``
+     - the wire from the port to the partition's reset synchronizers
+   * - constraints/dpc_site_func.sdc
+     - maximum delay from ``fh_clk`` to ``core_clk``
+     - the ingress FIFO's write pointer and drop count in Gray code and its restart state, against the words they cover
+   * - constraints/dpc_site_func.sdc
+     - maximum delay from ``core_clk`` to ``fh_clk``
+     - the FIFO's read pointer in Gray code and the restart and enable levels
+   * - constraints/dpc_site_func.sdc
+     - maximum delay from ``ring_clk`` to ``core_clk``
+     - the ring node's registers against their toggle request
+   * - constraints/dpc_site_func.sdc
+     - maximum delay from ``core_clk`` to ``ring_clk``
+     - the ring node's read-only snapshot and the handshakes' acknowledge and ask bits
+   * - constraints/dpc_top_func.sdc
+     - maximum delay from ``core_rst_n``
+     - the wire from the port to the reset synchronizers of ``ring_master`` and the partitions
+   * - constraints/dpc_top_func.sdc
+     - maximum delay from ``ring_clk`` to ``core_clk``
+     - ``ring_master``'s registers against their toggle
+   * - constraints/dpc_top_func.sdc
+     - maximum delay from ``core_clk`` to ``ring_clk``
+     - ``ring_master``'s read-only snapshot
+   * - constraints/dpc_top_flat_func.sdc
+     - maximum delay from ``fh_clk0`` to ``fh_clk3`` to ``core_clk``
+     - the partitions' ingress FIFO crossings, when the partitions' netlists are linked in
+   * - constraints/dpc_top_flat_func.sdc
+     - maximum delay from ``core_clk`` to ``fh_clk0`` to ``fh_clk3``
+     - the same crossings back to the fronthaul clocks
+   * - constraints/handoff/dpc_top_func.sdc
+     - the three bounds of constraints/dpc_top_func.sdc above
+     - as there, written out on the routed top
+
+The ``core_clk`` clock of the partition and of the top, and every bound above in the project's constraints, read the variable ``core_period`` from constraints/core_period.tcl. It is 833.333 ps unless a report of the 1.125 GHz plan has set it to 888.888 before reading the constraints. The top's scan ports in ``func`` are timed against their own domain's clock with 1 ps outside the block, so they follow the period without a bound of their own. The hand-off SDC holds literal values, because the hand-off target writes it out on the routed top with the period in force. Release 2.0's hand-off SDC is therefore written again on the release layout, with 833.333 ps in the clock and in its three bounds, and the hand-off check compares it with the committed copy in constraints/handoff/.
+
+The partition's port budgets (``sb_ready``, ``core_gate_en``, ``core_site_en``, its ``core_clk`` scan ports and its outputs) share each ``core_clk`` period between the partition and the top. They lie inside the block and change nothing at its pins.
 
 Resets and bring-up
 -------------------

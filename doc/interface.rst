@@ -15,7 +15,7 @@ Clocks and resets
      - Period
      - Source
    * - ``core_clk``
-     - 888.888 ps (1.125 GHz)
+     - 833.333 ps (1.2 GHz), or 888.888 ps (1.125 GHz) on that clock plan
      - SoC PLL, enters at the south midpoint
    * - ``fh_clk0`` to ``fh_clk3`` (partition: ``fh_clk``)
      - 2,560 ps (390.625 MHz)
@@ -24,7 +24,7 @@ Clocks and resets
      - 10,000 ps
      - SoC control ring
 
-All six clocks are mutually asynchronous. In the ``shift`` mode every clock runs at 10 ns.
+All six clocks are mutually asynchronous. In the ``shift`` mode every clock runs at 10 ns. Every rule of this note that counts ``core_clk`` cycles holds at both periods of ``core_clk``, and the specification's section "Times counted in cycles" gives the constants that stand for a time.
 
 Each clock domain has one active-low reset that is asynchronous at the port and is synchronized inside each level by a two-flop synchronizer in its own domain. The minimum assertion length of each reset is given in the specification, section "Resets".
 

@@ -1,7 +1,7 @@
 Hardwood-DPC specification
 ==========================
 
-Hardwood-DPC is the uplink receiver block of a high-speed-rail NR baseband SoC. It takes resource elements (REs) from four remote radio heads (sites) along the track, removes each site's Doppler and timing ramp, and combines the 16 antenna branches by maximum ratio. The carrier is 100 MHz wide at 30 kHz spacing (273 PRBs, 3,276 subcarriers, 14 symbols in a 0.5 ms slot, DMRS in symbols 2 and 11). The block runs on ``core_clk`` at 1.125 GHz in ASAP7.
+Hardwood-DPC is the uplink receiver block of a high-speed-rail NR baseband SoC. It takes resource elements (REs) from four remote radio heads (sites) along the track, removes each site's Doppler and timing ramp, and combines the 16 antenna branches by maximum ratio. The carrier is 100 MHz wide at 30 kHz spacing (273 PRBs, 3,276 subcarriers, 14 symbols in a 0.5 ms slot, DMRS in symbols 2 and 11). From release 2.0 the block runs on ``core_clk`` at 1.2 GHz in ASAP7, and the same design serves the 1.125 GHz clock plan of releases 1.0 to 1.3 (see "Clock plan").
 
 We build it in two levels. The site partition ``dpc_site`` is hardened once and placed four times (``u_site0`` to ``u_site3``, west to east). The top ``dpc_top`` holds the 12 SRAMs, the buffer controllers, the alignment controller, the combiner, the site controller and the ring master. Ports, tags, ring frames and registers are in the Hardwood-DPC interface note.
 
@@ -14,13 +14,13 @@ Rates
    * - Quantity
      - Value
    * - ``core_clk`` period
-     - 888.888 ps
+     - 833.333 ps (1.2 GHz)
    * - REs per antenna at the carrier rate
      - 91.728 M/s (3,276 x 14 x 2,000)
    * - site input
-     - one antenna RE every 3 cycles, 375 M/s against 366.9 M/s needed
+     - one antenna RE every 3 cycles, 400 M/s against 366.9 M/s needed
    * - combined output
-     - one RE every 12 cycles, 93.75 M/s against 91.73 M/s needed
+     - one RE every 12 cycles, 100 M/s against 91.73 M/s needed
    * - fronthaul per site
      - 183.5 M beats/s needed on a 390.625 M beats/s port
    * - symbol buffer
@@ -28,9 +28,87 @@ Rates
    * - estimates
      - 69 groups of 4 PRBs per slot, 128 words per slot bank
 
-The headroom at input and output is 2.2%, so no unit may stall once per RE, per PRB or per symbol. One stall per slot is allowed: the loop update holds the derotator for at most 27 cycles of a slot's 562,500.
+The headroom at input and output is 9.0% at 1.2 GHz. A part on the 1.125 GHz plan takes 375 M/s and sends 93.75 M/s, only 2.2% above the carrier, and that plan sets the rule that no unit may stall once per RE, per PRB or per symbol. One stall per slot is allowed, because the loop update holds the derotator for at most 27 cycles of a slot's 600,000 (562,500 at 1.125 GHz).
 
 Throughput is measured with the fronthaul saturated, over a whole symbol without a loop update. The partition's figure ``re_interval_cycles`` is the number of cycles between the first and last ``sb_`` transfers of such a symbol, divided by the number of transfers less one. The top's ``out_interval_cycles`` is the same measure on the ``dmd_`` stream.
+
+Times counted in cycles
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Some constants are counted in cycles but stand for a time, and were derived at 888.9 ps up to release 1.3. We derived each again at 833.3 ps. A constant counted in REs, or in cycles of the RE spacing, does not depend on the period. The reset lengths are counted in cycles of the slowest clock that they clear, whose period does not change, and their ``core_clk`` share only gets shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 28 14 14 14
+
+   * - Constant
+     - Where
+     - Stands for
+     - At 888.9 ps
+     - Needed at 833.3 ps
+     - Verdict
+   * - late-site limit, ``LATE_LIMIT``
+     - ``site_ctrl``, "Alignment"
+     - 5.5 us of arrival skew, the loop hold (27 cycles) and the ingress and derotator latency (under 100 cycles)
+     - 6,400, against 6,188 + 27 + under 100
+     - 6,600 + 27 + under 100, so 6,727 covers it
+     - changed to 6,800, which the 13-bit timer holds (5.67 us at 833.3 ps, 6.04 us at 888.9 ps)
+   * - ingress and derotator latency, under 100 cycles
+     - part of the late-site limit
+     - one ``fh_clk`` edge for the FIFO write, two synchronizer flops, the read register, the derotator's five stages and its output queue
+     - an ``fh_clk`` period is 2.88 cycles
+     - an ``fh_clk`` period is 3.07 cycles
+     - kept, still under 100
+   * - ``core_rst_n`` minimum length
+     - "Resets"
+     - 4 ``ring_clk`` cycles for the ring side's synchronizer and handshake, which covers the ``core_clk`` synchronizer, the gate enable register, the gate and one reset edge behind it
+     - 40 ns, 45 cycles
+     - 40 ns, 48 cycles
+     - kept
+   * - ``fh_rst_nK`` minimum length
+     - "Resets"
+     - 8 ``fh_clk`` cycles for the fronthaul synchronizer and the restart handshake of both FIFO sides
+     - 20.48 ns, 23 cycles
+     - 20.48 ns, 24 cycles
+     - kept
+   * - ``ring_rst_n`` minimum length
+     - "Resets"
+     - 4 ``ring_clk`` cycles, the ``core_clk`` copies following through two synchronizer flops
+     - 40 ns, 45 cycles
+     - 40 ns, 48 cycles
+     - kept
+   * - cycles of a slot
+     - "Rates"
+     - 0.5 ms
+     - 562,500
+     - 600,000
+     - changed in the text, and no logic counts them (slots come from the tags)
+   * - age of a read-only snapshot, 16 ``ring_clk`` cycles
+     - interface note, "Control ring"
+     - a bound in ``ring_clk`` cycles, whose ``core_clk`` share (two synchronizer flops and a capture each round) only gets shorter
+     - 16 ``ring_clk`` cycles
+     - 16 ``ring_clk`` cycles, with a shorter ``core_clk`` share
+     - kept
+   * - symbol buffer, 512 REs
+     - ``sbuf_ctrl``, "Symbol buffer"
+     - 5.5 us of arrival skew at the carrier rate, 504.5 REs
+     - 512 REs (5.58 us)
+     - 512 REs (5.58 us)
+     - kept, counted in REs
+   * - ingress read rate and drop pulses
+     - ``fh_ingress_read``
+     - one beat every 6 cycles against 183.5 M beats/s, and one ``st_error`` pulse a cycle against at most one dropped beat per ``fh_clk`` cycle
+     - 187.5 M beats/s, 2.88 cycles per ``fh_clk`` cycle
+     - 200 M beats/s, 3.07 cycles per ``fh_clk`` cycle
+     - kept
+   * - bounds in RE spacings: loop 27 (``LOOP_LIMIT``), combining 16, pilot warm-up 200 (``WARMUP_CYCLES``) against 2 PRBs (288 cycles), readout 15
+     - ``ring_node``, ``out_if``, ``dmrs_pilot``, ``dmrs_corr``
+     - REs at one every 3 cycles, not a time
+     - as at 833.3 ps
+     - unchanged
+     - kept
+
+A site that lags by more than 5.58 us but less than the late-site limit fills the other sites' buffers, and their ``sb_ready`` stays low until the drop. That window is about 0.09 us at 833.3 ps and 0.46 us at 888.9 ps, against 0.11 us in release 1.3 (the limit's time less the 5.58 us of 512 REs).
 
 Number formats
 --------------
@@ -274,7 +352,7 @@ Alignment
 
 ``align_ctrl`` starts a combined RE when every active site's centre register holds a word and the combiner can take one. The words must carry equal tags. A site whose tag differs from the oldest of the others is dropped as mismatched (``MISMATCH_COUNT``) and rejoins as below.
 
-Late site. When at least one active site has a word waiting and another active site has had none for 6,400 cycles, that site is dropped (``LATE_COUNT``). The 6,400 cycles cover 5.5 us of arrival skew (6,188 cycles), the loop hold (27) and the ingress and derotator latency (under 100), rounded up.
+Late site. When at least one active site has a word waiting and another active site has had none for 6,800 cycles, that site is dropped (``LATE_COUNT``). The limit covers 5.5 us of arrival skew, the loop hold and the ingress and derotator latency at 833.3 ps, as derived under "Times counted in cycles".
 
 Site enable and joining
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +409,7 @@ Each level synchronizes each reset in its own domain with two flops, which drive
 Minimum lengths, each counted in cycles of the slowest clock that the reset must clear:
 
 - ``core_rst_n``: 4 ``ring_clk`` cycles (40 ns), since the ring side's handshake must see it.
-- ``fh_rst_nK``: 8 ``fh_clk`` cycles (20.48 ns), which covers the ``core_clk`` side of the FIFO (23 cycles).
+- ``fh_rst_nK``: 8 ``fh_clk`` cycles (20.48 ns), which covers the ``core_clk`` side of the FIFO (24 cycles at 833.3 ps).
 - ``ring_rst_n``: 4 ``ring_clk`` cycles.
 
 No port accepts a transfer while the logic behind it is in reset: ``fh_tready`` is low, ``sb_ready`` is low, and ``dmd_tvalid`` is low. The first transfer after a reset ends is accepted in the first cycle that the port shows ready.
@@ -345,6 +423,7 @@ Sizes are derived from the synthesized netlists, with every flop counted at its 
 
 - Partition. Its core area is its cell area over 58%. Its height is what the top leaves between a two-row port strip along the north edge, the SRAM band (84 um and a 2 um gap) and the margins, and its width follows from the area. The top then lays the strip three rows deep, for its own VDD strap on M6, and takes the third row from the gap above the SRAM band. Four partitions and three channels of 12 um must fit across the top, which they do with room to spare, so the height comes from the stack.
 - Top. Its core area is the sum of its own cells (including about 8,300 SRAM hold buffers, five per SRAM input), the 12 SRAMs and the four partitions' footprints, over 53%. The outline is the 5:1 rectangle of that area with a margin, rounded up to whole rows.
+- From release 2.0 each level keeps release 1.3's outline while its netlist fills that outline within the floorplan check's tolerance (0.5 points of utilization), so that the block stays a drop-in for the chip's floorplan. Otherwise it takes the outline that the rules above give, with the pins on the same edges in the same order.
 - The partitions sit in a row along the north edge with channels of at most 12 um, their origins on the M4 track and site grids so that their pins land on the top's tracks. The top of each partition stands the three rows of the port strip and one clear row (1.08 um in all) below the core's north edge, rounded down to the M5 track grid.
 - Each site's three SRAMs stand in the south band within its partition's span. The site's symbol buffer and estimate ports leave the partition along its south edge, so its SRAMs' write data take the shortest wire there, and their read side runs along the band to the combiner at the centre, as before. An SRAM belongs to the site whose partition outputs reach its write data in the fewest cells.
 - The two west sites' SRAMs are mirrored (MY) and the two east sites' are R0, so that every SRAM's pins face the centre. In front of each pin edge a gap of at least 16.2 um takes that SRAM's hold buffers. The partition's ``core_clk`` pin stands in one of these gaps, at least 4.32 um from the SRAMs on either side, since the trunk tap and the gate enable register go beside it: two SRAMs stand on the outer side of the pin and one on the inner side. Release 1.1's first layout placed each group wholly beside the pin, which put the estimate SRAM outside the narrower partition's span (run R29).
@@ -379,6 +458,8 @@ Routing stops at M6 in the partition and at M7 at the top. The partition's grid 
 Clock plan
 ----------
 
+One design serves both clock plans. Every ``core_clk`` path is single-cycle or bounded by one period, so a part signed off at 833.3 ps also meets the 1.125 GHz plan (888.9 ps), since a longer period only adds setup margin and hold does not depend on the period. The constraints take the period from one variable, and flat timing is also reported at 888.9 ps. The layout flow's two periods for ``scan_en`` are no exception, because the sign-off holds ``scan_en`` at 0 in ``func`` and times its changes in ``shift``. The times counted in cycles are lower bounds, and they last longer at 888.9 ps.
+
 ``core_clk`` enters at the south midpoint and drives an H-shaped trunk along the length on M6 and M7, routed with a non-default rule of double spacing and 0.16 um width (the kit's width table has no double width). The trunk has equal wire to the four partition taps, one at each partition's ``core_clk`` pin (south edge, centre), and a fifth tap at its centre point for the top gate. The top gate's output runs on a second trunk, laid beside the first, to local trees at each SRAM group and at the centre. The SRAM clock pins join these trees after they are built, each through its SRAM gate, which stands beside the pin in the place of a leaf buffer.
 
 Inside the partition the pin drives the partition's gate directly, so the gate is the first cell on the net. Beside it an always-enabled copy of the gate cell, behind the tree's buffers, clocks the ring node's ``core_clk`` registers, so that they are balanced with the gated flops. Below the partition's gate the tree builder builds one tree over the fine gates and the ungated flops, and balances the branches behind the fine gates against the rest, so the sinks below a regional gate do not all pass the same number of gates. The trunk plan report shows the balance per region at SS and FF. The five gate enable registers of ``ring_master`` sit on always-enabled branches beside their gates, four at the partitions' pins and one at the top gate. Each is balanced to the registers behind the top gate, which launch the long paths into it.
@@ -409,12 +490,12 @@ The partition's 300 ps of gate and tree now hold a fine-gate stage. Release 1.0 
 
 An SRAM gate takes the place of a leaf buffer of the top's tree and so adds no stage: it drives its SRAM's clock pin alone and is fed from the input net of the buffer that it replaces, or from the net one buffer above it. A gate is slower than a buffer of its drive, so the bound is on the arrival rather than on the cell: the SRAM's clock pin arrives no later than the latest register on the leaf net that the replaced buffer drives, at SS and at FF with the sign-off's parasitics. The clock stage records which buffer each gate replaced, and the trunk plan report prints every SRAM's arrival against that leaf. A pin that misses is mended in the flow, by the gate's feed or size, and not in the bound.
 
-The enable of each gate is registered in the top and captured by the gate's latch earlier than the gated flops see the clock. The hop from the enable register to the gate leaves about 430 ps (888.9 less 27 of uncertainty, 300 of skew, 42 of gate setup, 60 of clock-to-output and 30 of OCV) for a few micrometres of wire. The trunk plan report gives the insertion delay and skew of each region at SS and FF from flat timing.
+The enable of each gate is registered in the top and captured by the gate's latch earlier than the gated flops see the clock. The hop from the enable register to the gate leaves about 374 ps (833.3 less 27 of uncertainty, 300 of skew, 42 of gate setup, 60 of clock-to-output and 30 of OCV) for a few micrometres of wire, and about 430 ps at 888.9 ps. The trunk plan report gives the insertion delay and skew of each region at SS and FF from flat timing.
 
 As built
 ~~~~~~~~
 
-Figures in this section come from the release run R34, a clean checkout of the release commit: positions from its routed DEF, arrivals from its trunk plan report with the sign-off's parasitics. Release 1.3 rebuilt the top in run R40 with the same scripts, and its trunk plan report reads an insertion of 484.6 ps at SS and 297.1 ps at FF, a block skew of 69.2 ps at SS, 23.0 ps within a partition, and every SRAM clock pin 5.1 to 30.2 ps ahead of its leaf at SS and 4.3 to 21.9 ps at FF (runs/excerpts/R40_trunk_summary.txt). The positions and the per-region table below were not read again from R40.
+Figures in this section come from the release run R34, a clean checkout of the release commit: positions from its routed DEF, arrivals from its trunk plan report with the sign-off's parasitics. Release 1.3 rebuilt the top in run R40 with the same scripts, and its trunk plan report reads an insertion of 484.6 ps at SS and 297.1 ps at FF, a block skew of 69.2 ps at SS, 23.0 ps within a partition, and every SRAM clock pin 5.1 to 30.2 ps ahead of its leaf at SS and 4.3 to 21.9 ps at FF (runs/excerpts/R40_trunk_summary.txt). The positions and the per-region table below were not read again from R40. Every figure of this section describes a layout of release 1.3 or earlier, timed at 888.9 ps.
 
 The H is laid flat in the rows at y = 88.290 and 88.560 um, in the 4.27 um between the SRAM band (up to y = 86.160 um) and the partitions (from y = 90.432 um), and the second trunk runs four rows lower, at y = 87.210 um. From the entry buffer at the pin the trunk rises on M7 to the centre point, then runs on M6 to a branch point halfway between each pair of partition pins and on to the four partition taps, which the clock script places at 251.100 um (west) and 251.316 um (east) of wire from the centre point. The centre tap stands at the centre point itself. The registers behind the top gate are the reference of the balance, so the top's path spends little on the trunk and more in the second trunk and its leaf trees, and each partition tap has two delay buffers in front of it to match. The second trunk runs on M6 along its row and drops on M7 to its leaf buffers in the south band.
 
@@ -577,6 +658,8 @@ Release 1.1 targets, on the same workloads and with every requirement kept:
    * - ``dpc_top``, the SRAMs and the total
      - 73.8 mW, 161.5 mW
      - reported as estimates
+
+Release 2.0 keeps these targets at 1.2 GHz.
 
 Gating plan
 ~~~~~~~~~~~
@@ -742,4 +825,4 @@ Each level has a self-checking testbench written from this specification and the
      - partition
      - tag errors, one error and 257 dropped beats taking ``ERROR_COUNT`` to 255 and holding it there, and a core reset after activity
 
-The benches keep small counts of the top's event counters, because ``LATE_COUNT`` past 256 would take about 550,000 cycles and ``LOOP_LATE_COUNT`` counts only updates that the loop's latency assertion forbids. Unit testbenches of ``site_ctrl`` and ``ring_node`` drive the event inputs directly and run every counter to 255 and past it, where it must hold (release 1.2's modules, which wrap, fail them), with several events in one cycle and the 27 and 28-cycle loop updates at the boundary, and read the ring node's counters over the ring. Every bench takes its expected count from one function, so a change of the counting rule changes one line.
+The benches keep small counts of the top's event counters, because ``LATE_COUNT`` past 256 would take about 585,000 cycles and ``LOOP_LATE_COUNT`` counts only updates that the loop's latency assertion forbids. Unit testbenches of ``site_ctrl`` and ``ring_node`` drive the event inputs directly and run every counter to 255 and past it, where it must hold (release 1.2's modules, which wrap, fail them), with several events in one cycle and the 27 and 28-cycle loop updates at the boundary, and read the ring node's counters over the ring. Every bench takes its expected count from one function, so a change of the counting rule changes one line.
