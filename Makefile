@@ -147,5 +147,5 @@ clean-site:
 	rm -rf $(BUILD_DIR)
 
 # CONTINUOUS INTEGRATION
--include flow/dpc_top.mk ci.mk signoff.mk tests/checks.mk tests/spares/spares.mk tests/proofs/proofs.mk
--include eco/eco.mk flow/eco/base.mk flow/eco/eco_stage.mk tests/eco/eco.mk tests/eco/slack.mk tests/bench/bench.mk
+-include flow/dpc_top.mk ci.mk signoff.mk tests/checks.mk tests/spares/spares.mk tests/proofs/proofs.mk scripts/timing_classes.mk
+-include eco/eco.mk flow/eco/base.mk flow/eco/eco_stage.mk tests/eco/eco.mk tests/eco/slack.mk tests/eco/readiness.mk tests/bench/bench.mk

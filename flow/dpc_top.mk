@@ -125,15 +125,25 @@ FLAT_PARTITION_SPEF ?= build/dpc_site/eco.spef
 FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
     FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)
 
-.PHONY: top-flat-timing top-trunk-report top-trunk-fail-demo top-scan-en-arrival
+.PHONY: top-flat-timing top-flat-timing-slow-grade top-trunk-report top-trunk-fail-demo top-scan-en-arrival
 
+# FLAT_PERIOD, empty by default, sets core_clk in ps in place of the constraints' own.
+FLAT_PERIOD ?=
+FLAT_REPORT_ONLY ?= 0
 top-flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; for corner in SS FF; do for mode in func shift; do \
-	    $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=$(FLAT_DIR)/timing_$${mode}_$$corner.rpt \
+	    $(FLAT_ENV) FLAT_PERIOD=$(FLAT_PERIOD) FLAT_REPORT_ONLY=$(FLAT_REPORT_ONLY) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	        FLAT_REPORT=$(FLAT_DIR)/timing_$${mode}_$$corner.rpt \
 	        $(ROUTER) tests/flat/flat_timing.tcl > $(FLAT_DIR)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(flat timing|FAIL)' $(FLAT_DIR)/timing_$${mode}_$$corner.log || { echo "flat timing $$mode $$corner: no result"; status=1; }; \
 	done; done; exit $$status
+
+# The 1.125 GHz plan of release 1.3, beside the normal run: a report in a folder of its own, which fails
+# only where a session gives no result.
+FLAT_SLOW_GRADE_DIR ?= build/dpc_top/flat_slow_grade
+top-flat-timing-slow-grade:
+	@$(MAKE) --no-print-directory top-flat-timing FLAT_PERIOD=888.888 FLAT_REPORT_ONLY=1 FLAT_DIR=$(FLAT_SLOW_GRADE_DIR)
 
 # The four trunk reports run side by side with one thread each, and the summary judges them together. A
 # report left from an earlier run is removed first, so that a session that stops early leaves none.
