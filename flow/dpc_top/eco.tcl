@@ -42,6 +42,25 @@ proc sram_lateness {} {
     close $record
     return $lateness
 }
+# Nets named in a router violation report
+proc violation_nets {report} {
+    set names {}
+    if {![file exists $report]} {
+        return $names
+    }
+    set stream [open $report]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*srcs:} $line]} {
+            foreach source [regexp -all -inline {net:\S+} $line] {
+                lappend names [string range $source 4 end]
+            }
+        }
+    }
+    close $stream
+    return [lsort -unique $names]
+}
+set eco_reroute_rounds 2
+
 set block [ord::get_db_block]
 set late_gates {}
 foreach entry [sram_lateness] {
@@ -94,6 +113,29 @@ if {$setup_slack < $setup_margin || $hold_slack < $eco_hold_margin || $drc_count
     global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt
     detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer $route_bottom_layer \
         -top_routing_layer $route_top_layer -verbose 1
+
+    # The incremental route can leave a few shorts where hold buffers crowd the port strip, as it did
+    # beside u_site0's north-west corner on the 2.0 netlist (five shorts that its later passes did not
+    # clear). The nets named in the violations lose their wires and are routed again, at most twice.
+    for {set round 1} {$round <= $eco_reroute_rounds} {incr round} {
+        set names [violation_nets $build/eco.drc.rpt]
+        if {[llength $names] == 0} break
+        puts "eco: reroute round $round takes the wires of [llength $names] nets in violations"
+        global_route -start_incremental
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt
+        detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer $route_bottom_layer \
+            -top_routing_layer $route_top_layer -verbose 1
+    }
+    set left [violation_nets $build/eco.drc.rpt]
+    if {[llength $left]} {
+        error "the routed ECO leaves violations on [llength $left] nets, such as [lindex $left 0]"
+    }
     filler_placement $fill_cells
     check_placement -verbose
     extract_stage eco
