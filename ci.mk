@@ -1,7 +1,7 @@
 # CI
 # Every landing runs the functional sign-off subsets of both levels (of the patched copy in a metal-only
-# ECO), the partition's flow through global placement with its checks and equivalence proof, the early sign-off of both levels and the project's own
-# checks. Each signoff run has its own folder, because a run empties its folder first.
+# ECO), the partition's flow through global placement with its checks and equivalence proof, the early
+# sign-off of both levels and the project's own checks. Each signoff run has its own folder, because a run empties its folder first.
 
 CI_OUT = build/ci
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
@@ -22,7 +22,8 @@ ci-flow: ci-site
 	    --placed build/dpc_site/global.def --setup flow/dpc_site/setup.tcl
 
 ci-spares: ci-site
-	$(MAKE) spares-site spares-fail-demo CHECK_BUILD=$(CI_OUT) CHECK_SITE_DEF=build/dpc_site/global.def
+	$(MAKE) spares-site spares-fail-demo CHECK_BUILD=$(CI_OUT) CHECK_SITE_DEF=build/dpc_site/global.def \
+	    SPARES_SITE_ROOM_NOTE="$(SPARES_ROOM_NOTE)"
 
 ci-early-site: ci-flow
 	signoff run signoff/dpc_site.toml --early build/dpc_site/global.def -j $(THREADS) --out $(CI_OUT)/site-early

@@ -6,6 +6,10 @@
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
+# Release 1.3's counter fix is part of the RTL, so no counter pin is patched on the spares of a full build,
+# and the readiness check reads the room on every control register's D pin instead.
+SPARES_ROOM_NOTE = release 1.3's counter fix is part of the RTL, and make eco-readiness reads the room on every control register's D pin
+
 # An ECO's partition has the base's floorplan.
 SITE_FLOORPLAN = $(if $(filter eco,$(LAYOUT)),$(ECO_BASE)/dpc_site,build/dpc_site)/floorplan.def
 
@@ -30,8 +34,10 @@ own-site: final
 ifeq ($(LAYOUT),eco)
 	$(MAKE) eco-checks-site
 else
-	$(MAKE) spares-site spares-fail-demo CHECK_BUILD=build/checks/final CHECK_SITE_DEF=build/dpc_site/final/dpc_site.def
-	$(MAKE) unit-tests UNIT_BUILD=build/checks/final/unit
+	$(MAKE) spares-site spares-fail-demo CHECK_BUILD=build/checks/final CHECK_SITE_DEF=build/dpc_site/final/dpc_site.def \
+	    SPARES_SITE_ROOM_NOTE="$(SPARES_ROOM_NOTE)"
+	$(MAKE) unit-tests unit-fail-demo UNIT_BUILD=build/checks/final/unit
+	$(MAKE) bench-readout-fail-demo BENCH_CPU_OUT=build/checks/final/bench
 endif
 
 signoff-top: views top-final top-routed-picture $(if $(filter eco,$(LAYOUT_TOP)),eco-synth-top)
@@ -46,8 +52,14 @@ own-top: views top-final
 ifeq ($(LAYOUT),eco)
 	$(MAKE) eco-checks-top
 else
-	$(MAKE) spares-top CHECK_BUILD=build/checks/final CHECK_TOP_DEF=build/dpc_top/final/dpc_top.def
+	$(MAKE) spares-top CHECK_BUILD=build/checks/final CHECK_TOP_DEF=build/dpc_top/final/dpc_top.def \
+	    SPARES_TOP_ROOM_NOTE="$(SPARES_ROOM_NOTE)"
+	$(MAKE) eco-readiness READINESS_ROOT=build READINESS_DIR=build/checks/final/readiness
+	$(MAKE) proofs PROOF_BUILD=build/checks/final/proofs
 endif
+	$(MAKE) top-flat-timing-slow-grade
+	$(MAKE) timing-classes CLASS_ROOT=build/signoff CLASS_STAGE=signoff CLASS_VIEWS=build/dpc_site/views \
+	    CLASS_DIR=build/checks/final/timing_classes
 	python3 tests/ir/ir_share.py --site build/signoff/dpc_site/report.json --top build/signoff/dpc_top/report.json
 
 # HAND-OFF VIEWS

@@ -111,24 +111,30 @@ set spare_flop SDFHx1_ASAP7_75t_L
 set spare_branches {top u_top_gate.u_icg master u_master_gate.u_icg}
 set spare_grid_branch top
 
-# The next release's counter fix ORs an overflow term into 24 D pins at site_ctrl, so its clusters carry
-# twice that many OR gates. MISMATCH_COUNT's D paths have too little slack for an RVT OR stage, so these
-# clusters also carry LVT ones.
+# An inserted gate costs a control register's D path about 31 ps at SS even beside it (readiness check
+# on R40's layout at 833.3 ps), so the registers with least slack get LVT two-input gates in clusters of
+# their own: the symbol buffers' record and head registers, the output interface's dmd_ registers and the
+# alignment's centre registers. The site controller's clusters keep LVT gates beside its counters.
 set spare_anchors {
-    site_ctrl   {^u_site_ctrl\.}               4 top    counter
-    ring_master {^u_ring_master\.}             2 master dense
-    align       {^u_align_ctrl\.}              2 top    dense
-    cest0       {^buffers\[0\]\.u_cest_ctrl\.} 1 top    dense
-    cest1       {^buffers\[1\]\.u_cest_ctrl\.} 1 top    dense
-    cest2       {^buffers\[2\]\.u_cest_ctrl\.} 1 top    dense
-    cest3       {^buffers\[3\]\.u_cest_ctrl\.} 1 top    dense
+    site_ctrl    {^u_site_ctrl\.}                                                     4 top    counter
+    ring_master  {^u_ring_master\.}                                                   2 master dense
+    align        {^u_align_ctrl\.}                                                    2 top    dense
+    align_centre {^u_align_ctrl\.centre_(estimate|tag|age)}                           1 top    lvt
+    cest0        {^buffers\[0\]\.u_cest_ctrl\.}                                      1 top    dense
+    cest1        {^buffers\[1\]\.u_cest_ctrl\.}                                      1 top    dense
+    cest2        {^buffers\[2\]\.u_cest_ctrl\.}                                      1 top    dense
+    cest3        {^buffers\[3\]\.u_cest_ctrl\.}                                      1 top    dense
+    sbuf0        {^buffers\[0\]\.u_sbuf_ctrl\.(record_|age_previous|tail_words)}       2 top    lvt
+    sbuf2        {^buffers\[2\]\.u_sbuf_ctrl\.(record_length|head_)}                  1 top    lvt
+    sbuf3        {^buffers\[3\]\.u_sbuf_ctrl\.(age_previous|send_tag|u_write_buffer\.)} 1 top    lvt
+    out_if       {^u_out_if\.dmd_}                                                    2 top    lvt
 }
 set spare_mixes {
     grid {
         NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1
     }
     counter {
-        NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 7 AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 14
+        NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 4
         INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 1
         AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
         XNOR2x1_ASAP7_75t_R 1 NAND3x1_ASAP7_75t_R 1 NOR3x1_ASAP7_75t_R 1 OR2x2_ASAP7_75t_L 4
@@ -137,6 +143,9 @@ set spare_mixes {
         NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 2
         INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 1
         AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+    }
+    lvt {
+        NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_L 3
     }
 }
 
@@ -162,7 +171,9 @@ set balance_sample 300
 
 # SRAM clock gates, smallest first, with how late after the latest register of its leaf buffer and at
 # what slew each may clock its SRAM's pin. The Clock plan allows the gate no more delay than the buffer.
-set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+# The two largest sizes serve an SRAM whose nearest register lies far from its pin, as site 2's estimate
+# SRAM did at 8.2 um on the 2.0 netlist, where the x5 gate was still 6.9 ps late.
+set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set sram_gate_late 0
 set sram_gate_slew 60
 set hold_margin 10

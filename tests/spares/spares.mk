@@ -6,12 +6,13 @@ SPARES_ROOM ?= tests/spares/patch_room.tsv
 SPARES_SITE_PATCH ?=
 SPARES_TOP_PATCH ?=
 # Reason for a level with no patched pin, in place of the room table
+SPARES_SITE_ROOM_NOTE ?=
 SPARES_TOP_ROOM_NOTE ?=
 SPARES_SITE_SYNTH ?= build/dpc_site/synth/dpc_site.v
 SPARES_TOP_SYNTH ?= build/dpc_top/synth/dpc_top.v
 SPARES_SITE = --lef $(CHECK_LEFS) --level dpc_site --regional-gate u_core_gate.u_icg \
     --always-enabled ring=u_ring_gate.u_icg --patch-plan $(SPARES_PLAN) --synthesized $(SPARES_SITE_SYNTH) \
-    --patch-room $(SPARES_ROOM)
+    $(if $(SPARES_SITE_ROOM_NOTE),--room-not-checked "$(SPARES_SITE_ROOM_NOTE)",--patch-room $(SPARES_ROOM))
 SPARES_TOP = --lef $(CHECK_TOP_LEFS) --level dpc_top --regional-gate u_top_gate.u_icg \
     --always-enabled ring_master=u_master_gate.u_icg --patch-plan $(SPARES_PLAN) --synthesized $(SPARES_TOP_SYNTH) \
     $(if $(SPARES_TOP_ROOM_NOTE),--room-not-checked "$(SPARES_TOP_ROOM_NOTE)",--patch-room $(SPARES_ROOM))
