@@ -8,6 +8,7 @@ import sys
 
 SITE_CTRL = "rtl/top/site_ctrl.sv"
 RING_NODE = "rtl/site/ring_node.sv"
+SBUF_CTRL = "rtl/top/sbuf_ctrl.sv"
 
 
 def wrapping_sum(name):
@@ -43,6 +44,17 @@ SUBSTITUTIONS = {
     "ring_node_loop_late_bit5": (RING_NODE, "tests/unit/ring_node.f",
                                  re.compile(r"\bloop_late_count <= loop_late_count \+ 8'd1;"),
                                  "loop_late_count <= (loop_late_count + 8'd1) & 8'hDF;"),
+    # dpc_top mutant 16: bit 3 of timer 2's count inverted where it is compared with the limit
+    "site_ctrl_timer2_bit3": (SITE_CTRL, "tests/unit/late_timeout.f",
+                              re.compile(r"\bassign late_drop\[k\] = waiting\[k\] && waited == LATE_LIMIT - 13'd1;"),
+                              "assign late_drop[k] = waiting[k] && (k == 2 ? waited ^ 13'd8 : waited) == LATE_LIMIT - 13'd1;"),
+    # dpc_top mutant 15: bit 0 of the age_last register's output held at 1 for every reader
+    "sbuf_ctrl_age_last_bit0": (SBUF_CTRL, "tests/unit/sbuf_age.f", [
+        (re.compile(r"^  logic \[7:0\]        age_last;\n", re.MULTILINE),
+         "  logic [7:0]        age_last_register;\n  logic [7:0]        age_last;\n\n"
+         "  assign age_last = age_last_register | 8'd1;\n", 1),
+        (re.compile(r"^(      )age_last <= ", re.MULTILINE), r"\1age_last_register <= ", 2),
+    ]),
 }
 
 # The module as an earlier commit holds it, in place of the committed one
@@ -75,11 +87,20 @@ def main():
         if changed == original:
             sys.exit("bad copy %s: %s is the same at %s as in the checkout" % (args.case, source, args.commit))
     else:
-        source, file_list, pattern, replacement = SUBSTITUTIONS[args.case]
+        source, file_list, *edits = SUBSTITUTIONS[args.case]
+        if len(edits) == 2:
+            edits = [(edits[0], edits[1], 1)]
+        else:
+            edits = edits[0]
         original = pathlib.Path(source).read_text()
-        changed, count = pattern.subn(replacement, original)
-        if count != 1 or changed == original:
-            sys.exit("bad copy %s: the substitution applied %d times to %s" % (args.case, count, source))
+        changed = original
+        for pattern, replacement, expected in edits:
+            changed, count = pattern.subn(replacement, changed)
+            if count != expected:
+                sys.exit("bad copy %s: a substitution applied %d times to %s, not %d" % (args.case, count, source,
+                                                                                       expected))
+        if changed == original:
+            sys.exit("bad copy %s: the copy of %s is unchanged" % (args.case, source))
 
     # File list with the copy in place of the committed module
     lines = pathlib.Path(file_list).read_text().splitlines()

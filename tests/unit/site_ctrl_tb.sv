@@ -214,7 +214,7 @@ module site_ctrl_tb;
   endfunction
 
   // LATE DROPS
-  // One site keeps a word while the others wait. A waiter drops at its 6,400th cycle without a word, or stops
+  // One site keeps a word while the others wait. A waiter drops at its LATE_LIMIT-th cycle without a word, or stops
   // one cycle short and is not late. The present site may take a stale word in the cycle of the drop.
   task automatic late_round(input int present, input int late_sites, input bit staggered, input bit stale_present);
     int start[4];

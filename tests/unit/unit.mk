@@ -5,9 +5,9 @@ UNIT_SIM ?= tools/unit_sim.sh
 # Release 1.2, whose counters wrap
 UNIT_EARLIER_COMMIT ?= e1a8c92
 
-.PHONY: unit-tests unit-site-ctrl unit-ring-node unit-fail-demo unit-fail-earlier
+.PHONY: unit-tests unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-fail-demo unit-fail-earlier
 
-unit-tests: unit-site-ctrl unit-ring-node
+unit-tests: unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age
 
 unit-site-ctrl:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/site_ctrl.f site_ctrl_tb $(UNIT_BUILD)/site_ctrl/sim.log
@@ -15,9 +15,15 @@ unit-site-ctrl:
 unit-ring-node:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/ring_node.f ring_node_tb $(UNIT_BUILD)/ring_node/sim.log
 
+unit-late-timeout:
+	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/late_timeout.f late_timeout_tb $(UNIT_BUILD)/late_timeout/sim.log
+
+unit-sbuf-age:
+	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/sbuf_age.f sbuf_age_tb $(UNIT_BUILD)/sbuf_age/sim.log
+
 # FAIL DEMONSTRATION
-# Each faulty copy must fail its bench on a count mismatch of every counter named, not on a build error.
-# Arguments: case, bench top, counters expected to mismatch, options of the copy
+# Each faulty copy must fail its bench on a mismatch of every value named, not on a build error.
+# Arguments: case, bench top, values expected to mismatch, options of the copy
 define unit_fail_case
 	python3 tests/unit/bad_copy.py --case $(1) $(4) --out $(UNIT_BUILD)/fail_demo/$(1)
 	@if SIMULATOR=$(SIMULATOR) $(UNIT_SIM) $(UNIT_BUILD)/fail_demo/$(1)/sources.f $(2) \
@@ -44,6 +50,8 @@ unit-fail-demo: unit-fail-earlier
 	$(call unit_fail_case,ring_node_loop_late_wraps,ring_node_tb,LOOP_LATE_COUNT)
 	$(call unit_fail_case,ring_node_error_wraps,ring_node_tb,ERROR_COUNT)
 	$(call unit_fail_case,ring_node_loop_late_bit5,ring_node_tb,LOOP_LATE_COUNT)
+	$(call unit_fail_case,site_ctrl_timer2_bit3,late_timeout_tb,SITE_ACTIVE LATE_COUNT)
+	$(call unit_fail_case,sbuf_ctrl_age_last_bit0,sbuf_age_tb,AGE)
 	@echo "UNIT FAIL DEMO PASS: every faulty copy failed its bench"
 
 # Release 1.2's modules must fail the saturation tests on every counter.
