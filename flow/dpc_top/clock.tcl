@@ -423,7 +423,7 @@ foreach sram $srams {
 }
 
 # Gate sizes, smallest first. A gate is slower than a buffer of its drive, so each gate may also be fed one
-# tree level higher. It takes the first feed and size that clock its SRAM no later than its leaf buffer
+# or two tree levels higher. It takes the first feed and size that clock its SRAM no later than its leaf buffer
 # clocks the latest of its registers, with a sharp edge.
 estimate_parasitics -placement
 foreach sram $srams {
@@ -435,10 +435,15 @@ foreach sram $srams {
     }
     set target [tcl::mathfunc::max {*}[lmap pin $leaf_pins { arrival $pin }]]
     set feeds [list [[$leaf_buffer findITerm A] getNet]]
-    foreach iterm [[lindex $feeds 0] getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend feeds [[[$iterm getInst] findITerm A] getNet]
+    while {[llength $feeds] < $sram_gate_feed_levels} {
+        set higher ""
+        foreach iterm [[lindex $feeds end] getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set higher [[[$iterm getInst] findITerm A] getNet]
+            }
         }
+        if {$higher eq ""} break
+        lappend feeds $higher
     }
     set sram_pin [$sram getName]/clk
     set chosen ""

@@ -111,41 +111,34 @@ set spare_flop SDFHx1_ASAP7_75t_L
 set spare_branches {top u_top_gate.u_icg master u_master_gate.u_icg}
 set spare_grid_branch top
 
-# An inserted gate costs a control register's D path about 31 ps at SS even beside it (readiness check
-# on R40's layout at 833.3 ps), so the registers with least slack get LVT two-input gates in clusters of
-# their own: the symbol buffers' record and head registers, the output interface's dmd_ registers and the
-# alignment's centre registers. The site controller's clusters keep LVT gates beside its counters.
+# An inserted gate costs a control register's D path about 31 ps at SS even beside it (readiness check on
+# R40's layout at 833.3 ps), so the two-input gates of the clusters and the grid are LVT. Clusters of their
+# own beside the symbol buffers, the output interface and the alignment's centre registers took room from
+# those registers' logic and cost the placed top 18 ps in a trial of the 2.0 netlist, so there are none.
+# The site controller's clusters keep the OR gates that release 1.3's counter fix planned.
 set spare_anchors {
-    site_ctrl    {^u_site_ctrl\.}                                                     4 top    counter
-    ring_master  {^u_ring_master\.}                                                   2 master dense
-    align        {^u_align_ctrl\.}                                                    2 top    dense
-    align_centre {^u_align_ctrl\.centre_(estimate|tag|age)}                           1 top    lvt
-    cest0        {^buffers\[0\]\.u_cest_ctrl\.}                                      1 top    dense
-    cest1        {^buffers\[1\]\.u_cest_ctrl\.}                                      1 top    dense
-    cest2        {^buffers\[2\]\.u_cest_ctrl\.}                                      1 top    dense
-    cest3        {^buffers\[3\]\.u_cest_ctrl\.}                                      1 top    dense
-    sbuf0        {^buffers\[0\]\.u_sbuf_ctrl\.(record_|age_previous|tail_words)}       2 top    lvt
-    sbuf2        {^buffers\[2\]\.u_sbuf_ctrl\.(record_length|head_)}                  1 top    lvt
-    sbuf3        {^buffers\[3\]\.u_sbuf_ctrl\.(age_previous|send_tag|u_write_buffer\.)} 1 top    lvt
-    out_if       {^u_out_if\.dmd_}                                                    2 top    lvt
+    site_ctrl   {^u_site_ctrl\.}               4 top    counter
+    ring_master {^u_ring_master\.}             2 master dense
+    align       {^u_align_ctrl\.}              2 top    dense
+    cest0       {^buffers\[0\]\.u_cest_ctrl\.} 1 top    dense
+    cest1       {^buffers\[1\]\.u_cest_ctrl\.} 1 top    dense
+    cest2       {^buffers\[2\]\.u_cest_ctrl\.} 1 top    dense
+    cest3       {^buffers\[3\]\.u_cest_ctrl\.} 1 top    dense
 }
 set spare_mixes {
     grid {
-        NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1
+        NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_R 1
     }
     counter {
-        NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 4
+        NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 7 AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_R 14
         INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 1
         AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
         XNOR2x1_ASAP7_75t_R 1 NAND3x1_ASAP7_75t_R 1 NOR3x1_ASAP7_75t_R 1 OR2x2_ASAP7_75t_L 4
     }
     dense {
-        NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 2
+        NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3 AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_L 2
         INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 1
         AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
-    }
-    lvt {
-        NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_L 3
     }
 }
 
@@ -174,7 +167,11 @@ set balance_sample 300
 # The two largest sizes serve an SRAM whose nearest register lies far from its pin, as site 2's estimate
 # SRAM did at 8.2 um on the 2.0 netlist, where the x5 gate was still 6.9 ps late.
 set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-set sram_gate_late 0
+# The gate leads by 4 ps at the placement estimate, because the routed wires put site 3's estimate SRAM,
+# 18 um from its nearest register, 3.0 ps later than estimated in a trial of the 2.0 netlist. A gate may
+# then need a feed two levels up the tree.
+set sram_gate_late -4
+set sram_gate_feed_levels 3
 set sram_gate_slew 60
 set hold_margin 10
 
