@@ -29,24 +29,28 @@ source /opt/signoff/sdc.tcl
 # CORE_CLK INTERFACES
 set core [at_mean_arrival core_clk]
 
+# Each budget is the top's share of its path as measured flat on a trial layout of release 2.0 at
+# 833.3 ps, plus half of what the whole path left, in steps of 5 ps. Where the top's worst port and the
+# partition's worst port of a group differ, the budget is the largest that leaves the partition 10 ps.
+
 # sb_ready comes from the top's symbol buffer register below the partition.
-set_input_delay {*}$core -max 250 [get_ports sb_ready]
+set_input_delay {*}$core -max 285 [get_ports sb_ready]
 set_input_delay {*}$core -min 0 [get_ports sb_ready]
 
 # The gate enable register sits in the top rows beside the core_clk pin.
-set_input_delay {*}$core -max 150 [get_ports core_gate_en]
+set_input_delay {*}$core -max 455 [get_ports core_gate_en]
 set_input_delay {*}$core -min 0 [get_ports core_gate_en]
 
 # core_site_en travels from the site controller in the centre of the top.
-set_input_delay {*}$core -max 300 [get_ports core_site_en]
+set_input_delay {*}$core -max 510 [get_ports core_site_en]
 set_input_delay {*}$core -min 0 [get_ports core_site_en]
 
-# The outputs leave the top 300 ps for its wire to the south band and the logic ahead of its registers.
-set_output_delay {*}$core -max 300 [get_ports {sb_valid sb_data* sb_antenna* sb_tag*}]
+# The outputs leave the top its wire to the south band and the logic ahead of its registers.
+set_output_delay {*}$core -max 515 [get_ports {sb_valid sb_data* sb_antenna* sb_tag*}]
 set_output_delay {*}$core -min 0 [get_ports {sb_valid sb_data* sb_antenna* sb_tag*}]
-set_output_delay {*}$core -max 300 [get_ports {ce_valid ce_data* ce_antenna* ce_tag*}]
+set_output_delay {*}$core -max 630 [get_ports {ce_valid ce_data* ce_antenna* ce_tag*}]
 set_output_delay {*}$core -min 0 [get_ports {ce_valid ce_data* ce_antenna* ce_tag*}]
-set_output_delay {*}$core -max 300 [get_ports {st_idle st_restart st_error}]
+set_output_delay {*}$core -max 450 [get_ports {st_idle st_restart st_error}]
 set_output_delay {*}$core -min 0 [get_ports {st_idle st_restart st_error}]
 
 # FH_CLK INTERFACES
@@ -83,9 +87,9 @@ set_output_delay {*}$fh -min 0 [get_ports $fh_scan_out]
 
 set core_scan_in [lmap chain {4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_in\[$chain\]" }]
 set core_scan_out [lmap chain {4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_out\[$chain\]" }]
-set_input_delay {*}$core -max 300 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 505 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 300 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 495 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
 # The scan enable reaches registers of all three domains. The flow times it on core_clk, the fastest, and

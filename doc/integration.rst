@@ -247,7 +247,47 @@ The constraint bounds of one ``core_clk`` period:
 
 The ``core_clk`` clock of the partition and of the top, and every bound above in the project's constraints, read the variable ``core_period`` from constraints/core_period.tcl. It is 833.333 ps unless a report of the 1.125 GHz plan has set it to 888.888 before reading the constraints. The top's scan ports in ``func`` are timed against their own domain's clock with 1 ps outside the block, so they follow the period without a bound of their own. The hand-off SDC holds literal values, because the hand-off target writes it out on the routed top with the period in force. Release 2.0's hand-off SDC is therefore written again on the release layout, with 833.333 ps in the clock and in its three bounds, and the hand-off check compares it with the committed copy in constraints/handoff/.
 
-The partition's port budgets (``sb_ready``, ``core_gate_en``, ``core_site_en``, its ``core_clk`` scan ports and its outputs) share each ``core_clk`` period between the partition and the top. They lie inside the block and change nothing at its pins.
+The partition's port budgets (``sb_ready``, ``core_gate_en``, ``core_site_en``, its ``core_clk`` scan ports and its outputs) share each ``core_clk`` period between the partition and the top. They lie inside the block and change nothing at its pins. We split them again at 833.3 ps from flat timing of the first full layout of release 2.0 (run R42, ``make port-shares``). Each budget is the top's worst share of its group over the four partitions, counted from the partition's mean clock arrival, plus half of what the whole path leaves, rounded to 5 ps. In three output groups the top's worst port and the partition's worst port differ, so no single budget gives both sides their share. There the budget is the largest that leaves the partition 10 ps, and the top's worst ports (``sb_valid`` and ``sb_antenna`` into ``u_cest_ctrl``, ``st_idle`` into ``u_site_ctrl``, ``scan_out[4]``) take more than their budget and close in the top's own timing. Release 1.3's budgets were set by hand and lay well below the top's real shares at the outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Release 1.3 budget (ps)
+     - Top's worst share, R42 (ps)
+     - Release 2.0 budget (ps)
+   * - ``sb_ready``
+     - 250
+     - 188.0
+     - 285
+   * - ``core_gate_en``
+     - 150
+     - 393.7
+     - 455
+   * - ``core_site_en``
+     - 300
+     - 425.9
+     - 510
+   * - ``scan_in[4]`` to ``[15]``
+     - 300
+     - 491.5
+     - 505
+   * - ``sb_`` outputs
+     - 300
+     - 573.6
+     - 515
+   * - ``ce_`` outputs
+     - 300
+     - 621.0
+     - 630
+   * - ``st_`` outputs
+     - 300
+     - 486.0
+     - 450
+   * - ``scan_out[4]`` to ``[15]``
+     - 300
+     - 603.6
+     - 495
 
 Resets and bring-up
 -------------------

@@ -24,8 +24,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # PORT BUDGETS, FUNCTIONAL MODE
 # The top's budgets less its own share of wire and buffers: the fronthaul ports keep 1,150 ps outside the
-# block plus 100 ps of the top's, the ring ports 5 ns plus 0.5 ns. The south ports leave the top its
-# halfway register stage to the centre.
+# block plus 100 ps of the top's, the ring ports 5 ns plus 0.5 ns. The core_clk ports' budgets are the
+# top's shares that the partition's constraints derive at 833.3 ps.
 [[timing.port]]
 name = ["fh_t*", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes = ["func"]
@@ -41,22 +41,42 @@ output_ns = [0.0, 5.5]
 [[timing.port]]
 name = ["core_gate_en"]
 modes = ["func"]
-input_ns = [0.0, 0.15]
+input_ns = [0.0, 0.455]
 
 [[timing.port]]
 name = ["sb_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.285]
 
 [[timing.port]]
-name = ["core_site_en", "scan_in*"]
+name = ["core_site_en"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.51]
 
 [[timing.port]]
-name = ["sb_*", "ce_*", "st_*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
-output_ns = [0.0, 0.3]
+input_ns = [0.0, 0.505]
+
+[[timing.port]]
+name = ["sb_*"]
+modes = ["func"]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = ["ce_*"]
+modes = ["func"]
+output_ns = [0.0, 0.63]
+
+[[timing.port]]
+name = ["st_*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.495]
 
 # PORT BUDGETS, SCAN SHIFT
 [[timing.port]]
