@@ -7,7 +7,7 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
-create_clock -name core_clk -period 888.888 [get_ports core_clk]
+create_clock -name core_clk -period 833.333 [get_ports core_clk]
 create_clock -name fh_clk0 -period 2560 [get_ports fh_clk0]
 create_clock -name fh_clk1 -period 2560 [get_ports fh_clk1]
 create_clock -name fh_clk2 -period 2560 [get_ports fh_clk2]
@@ -54,16 +54,16 @@ set_output_delay -clock fh_clk3 -max 1150 [get_ports fh3_tready]
 set_output_delay -clock fh_clk3 -min 0 [get_ports fh3_tready]
 
 # DEMODULATOR INTERFACE
-set_input_delay -clock core_clk -reference_pin [get_pins {buffers[2].u_cest_ctrl.lane[91]$_DFFE_PP_/CLK}] -max 355 [get_ports dmd_tready]
-set_input_delay -clock core_clk -reference_pin [get_pins {buffers[2].u_cest_ctrl.lane[91]$_DFFE_PP_/CLK}] -min 0 [get_ports dmd_tready]
-set_output_delay -clock core_clk -reference_pin [get_pins {buffers[2].u_cest_ctrl.lane[91]$_DFFE_PP_/CLK}] -max 355 [get_ports {dmd_tdata* dmd_tvalid dmd_tlast dmd_tuser*}]
-set_output_delay -clock core_clk -reference_pin [get_pins {buffers[2].u_cest_ctrl.lane[91]$_DFFE_PP_/CLK}] -min 0 [get_ports {dmd_tdata* dmd_tvalid dmd_tlast dmd_tuser*}]
+set_input_delay -clock core_clk -reference_pin [get_pins {buffers[3].u_transport.word_out[5]$_DFF_P_/CLK}] -max 355 [get_ports dmd_tready]
+set_input_delay -clock core_clk -reference_pin [get_pins {buffers[3].u_transport.word_out[5]$_DFF_P_/CLK}] -min 0 [get_ports dmd_tready]
+set_output_delay -clock core_clk -reference_pin [get_pins {buffers[3].u_transport.word_out[5]$_DFF_P_/CLK}] -max 355 [get_ports {dmd_tdata* dmd_tvalid dmd_tlast dmd_tuser*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {buffers[3].u_transport.word_out[5]$_DFF_P_/CLK}] -min 0 [get_ports {dmd_tdata* dmd_tvalid dmd_tlast dmd_tuser*}]
 
 # RING INTERFACE
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_snapshot.ring_values[21]$_DFFE_PP_/CLK}] -max 5000 [get_ports ring_in*]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_snapshot.ring_values[21]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_in*]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_snapshot.ring_values[21]$_DFFE_PP_/CLK}] -max 5000 [get_ports ring_out*]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_snapshot.ring_values[21]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_out*]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_core_reset.u_sync.stage[0]$_DFF_P_/CLK}] -max 5000 [get_ports ring_in*]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_core_reset.u_sync.stage[0]$_DFF_P_/CLK}] -min 0 [get_ports ring_in*]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_core_reset.u_sync.stage[0]$_DFF_P_/CLK}] -max 5000 [get_ports ring_out*]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_core_reset.u_sync.stage[0]$_DFF_P_/CLK}] -min 0 [get_ports ring_out*]
 
 # SCAN PORTS
 # Bits 16K to 16K+15 pass to u_siteK (its chain 0 on ring_clk, 1 to 3 on fh_clkK, 4 to 15 on core_clk), bit
@@ -72,14 +72,14 @@ set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_snaps
 # the wire across the block to u_site3, whose chains enter and leave on the west edge. The maximum is 1 ps
 # rather than 0, because a maximum of 0 ps came out below the 0 ns budget when counted from the mean clock
 # arrival at SS (run R13).
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_snapshot.ring_values[21]$_DFFE_PP_/CLK}] -max 1 [get_ports {scan_in[0] scan_in[16] scan_in[32] scan_in[48] scan_in[64]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_snapshot.ring_values[21]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[16] scan_in[32] scan_in[48] scan_in[64]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_snapshot.ring_values[21]$_DFFE_PP_/CLK}] -max 1 [get_ports {scan_out[0] scan_out[16] scan_out[32] scan_out[48] scan_out[64]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_snapshot.ring_values[21]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[16] scan_out[32] scan_out[48] scan_out[64]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {buffers[2].u_cest_ctrl.lane[91]$_DFFE_PP_/CLK}] -max 1 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42] scan_in[43] scan_in[44] scan_in[45] scan_in[46] scan_in[47] scan_in[52] scan_in[53] scan_in[54] scan_in[55] scan_in[56] scan_in[57] scan_in[58] scan_in[59] scan_in[60] scan_in[61] scan_in[62] scan_in[63] scan_in[65] scan_in[66] scan_in[67] scan_in[68] scan_in[69] scan_in[70] scan_in[71] scan_in[72] scan_in[73] scan_in[74] scan_in[75] scan_in[76] scan_in[77] scan_in[78] scan_in[79]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {buffers[2].u_cest_ctrl.lane[91]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42] scan_in[43] scan_in[44] scan_in[45] scan_in[46] scan_in[47] scan_in[52] scan_in[53] scan_in[54] scan_in[55] scan_in[56] scan_in[57] scan_in[58] scan_in[59] scan_in[60] scan_in[61] scan_in[62] scan_in[63] scan_in[65] scan_in[66] scan_in[67] scan_in[68] scan_in[69] scan_in[70] scan_in[71] scan_in[72] scan_in[73] scan_in[74] scan_in[75] scan_in[76] scan_in[77] scan_in[78] scan_in[79]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {buffers[2].u_cest_ctrl.lane[91]$_DFFE_PP_/CLK}] -max 1 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42] scan_out[43] scan_out[44] scan_out[45] scan_out[46] scan_out[47] scan_out[52] scan_out[53] scan_out[54] scan_out[55] scan_out[56] scan_out[57] scan_out[58] scan_out[59] scan_out[60] scan_out[61] scan_out[62] scan_out[63] scan_out[65] scan_out[66] scan_out[67] scan_out[68] scan_out[69] scan_out[70] scan_out[71] scan_out[72] scan_out[73] scan_out[74] scan_out[75] scan_out[76] scan_out[77] scan_out[78] scan_out[79]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {buffers[2].u_cest_ctrl.lane[91]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42] scan_out[43] scan_out[44] scan_out[45] scan_out[46] scan_out[47] scan_out[52] scan_out[53] scan_out[54] scan_out[55] scan_out[56] scan_out[57] scan_out[58] scan_out[59] scan_out[60] scan_out[61] scan_out[62] scan_out[63] scan_out[65] scan_out[66] scan_out[67] scan_out[68] scan_out[69] scan_out[70] scan_out[71] scan_out[72] scan_out[73] scan_out[74] scan_out[75] scan_out[76] scan_out[77] scan_out[78] scan_out[79]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_core_reset.u_sync.stage[0]$_DFF_P_/CLK}] -max 1 [get_ports {scan_in[0] scan_in[16] scan_in[32] scan_in[48] scan_in[64]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_core_reset.u_sync.stage[0]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[16] scan_in[32] scan_in[48] scan_in[64]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_core_reset.u_sync.stage[0]$_DFF_P_/CLK}] -max 1 [get_ports {scan_out[0] scan_out[16] scan_out[32] scan_out[48] scan_out[64]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_master.u_ring_core_reset.u_sync.stage[0]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[16] scan_out[32] scan_out[48] scan_out[64]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {buffers[3].u_transport.word_out[5]$_DFF_P_/CLK}] -max 1 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42] scan_in[43] scan_in[44] scan_in[45] scan_in[46] scan_in[47] scan_in[52] scan_in[53] scan_in[54] scan_in[55] scan_in[56] scan_in[57] scan_in[58] scan_in[59] scan_in[60] scan_in[61] scan_in[62] scan_in[63] scan_in[65] scan_in[66] scan_in[67] scan_in[68] scan_in[69] scan_in[70] scan_in[71] scan_in[72] scan_in[73] scan_in[74] scan_in[75] scan_in[76] scan_in[77] scan_in[78] scan_in[79]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {buffers[3].u_transport.word_out[5]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42] scan_in[43] scan_in[44] scan_in[45] scan_in[46] scan_in[47] scan_in[52] scan_in[53] scan_in[54] scan_in[55] scan_in[56] scan_in[57] scan_in[58] scan_in[59] scan_in[60] scan_in[61] scan_in[62] scan_in[63] scan_in[65] scan_in[66] scan_in[67] scan_in[68] scan_in[69] scan_in[70] scan_in[71] scan_in[72] scan_in[73] scan_in[74] scan_in[75] scan_in[76] scan_in[77] scan_in[78] scan_in[79]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {buffers[3].u_transport.word_out[5]$_DFF_P_/CLK}] -max 1 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42] scan_out[43] scan_out[44] scan_out[45] scan_out[46] scan_out[47] scan_out[52] scan_out[53] scan_out[54] scan_out[55] scan_out[56] scan_out[57] scan_out[58] scan_out[59] scan_out[60] scan_out[61] scan_out[62] scan_out[63] scan_out[65] scan_out[66] scan_out[67] scan_out[68] scan_out[69] scan_out[70] scan_out[71] scan_out[72] scan_out[73] scan_out[74] scan_out[75] scan_out[76] scan_out[77] scan_out[78] scan_out[79]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {buffers[3].u_transport.word_out[5]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42] scan_out[43] scan_out[44] scan_out[45] scan_out[46] scan_out[47] scan_out[52] scan_out[53] scan_out[54] scan_out[55] scan_out[56] scan_out[57] scan_out[58] scan_out[59] scan_out[60] scan_out[61] scan_out[62] scan_out[63] scan_out[65] scan_out[66] scan_out[67] scan_out[68] scan_out[69] scan_out[70] scan_out[71] scan_out[72] scan_out[73] scan_out[74] scan_out[75] scan_out[76] scan_out[77] scan_out[78] scan_out[79]}]
 set_input_delay -clock fh_clk0 -max 1 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay -clock fh_clk0 -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay -clock fh_clk0 -max 1 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
@@ -101,7 +101,7 @@ set_output_delay -clock fh_clk3 -min 0 [get_ports {scan_out[49] scan_out[50] sca
 # Each reset is asynchronous at its port and enters a two-flop synchronizer of its own domain, at the top
 # or in the partition. The bound keeps the port's wire to both flops within one period of that domain, and
 # hold has no meaning.
-set_max_delay -ignore_clock_latency 888.888 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 833.333 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # The fronthaul resets go straight to the partitions' synchronizers, as above.
@@ -115,11 +115,11 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # CROSSINGS
 # ring_master's registers reach core_clk by a toggle handshake that holds them steady until the toggle
 # has passed two synchronizer flops. One core_clk period bounds every bit against the toggle.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 833.333 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # The read-only snapshot returns to ring_clk by the second toggle handshake, held steady in the same way.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 833.333 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # CLOCK TREE
