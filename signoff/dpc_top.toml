@@ -10,6 +10,12 @@ synth = "build/dpc_top/synth/dpc_top.v"
 def = "build/dpc_top/final/dpc_top.def"
 gds = "build/dpc_top/final/dpc_top.gds"
 
+# POWER
+# The bench's workload run combines a short slot, to stay within the mutants check's CPU time. Power
+# takes its activity from the same run with a whole slot, as releases 1.2 and 1.3 did, so that it compares.
+[power]
+workload = "test=workload,seed=1,verilator+quiet +full_slot"
+
 # MODES
 [[mode]]
 name = "func"
