@@ -4,7 +4,7 @@
 # SIGNOFF_FLAGS=--record, which renews runs/signoff.csv from its figures. The sign-off's own jobs don't
 # change its results, so they may use more cores than the layout's pinned thread count.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_JOBS ?= 6
 
 # Release 1.3's counter fix is part of the RTL, so no counter pin is patched on the spares of a full build,
 # and the readiness check reads the room on every control register's D pin instead.
