@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviews that had only the requirements and the plan, each working concrete cases through it. A second review of the plan added cases R2-1 to R2-4. Every finding below is fixed in the specification. The last column names the test or run that covers it, and its state at the commit that carries this file. Later work added cases found while building the design (R3-1 to R3-3) and cases from a review of the first routed and signed-off design (R4-1 to R4-3). Release 1.1 added the findings of a review of its power plan against the requirements (R5-1 to R5-5) and of a reading of release 1.0 as landed (R6-1 to R6-4). Its closing added the findings of a reading of release 1.1's first release run, R29 (R7-1 to R7-4). Release 1.2 added the findings of a review of the plan for its spare cells and for release 1.3's metal-only counter fix (R8-1 to R8-5). Release 1.3 added the findings of a reading of that plan against release 1.2's records (R9-1 to R9-5). Release 2.0 added the findings of a review of its plan for the 1.2 GHz grade against release 1.3's records, RTL and constraints (R10-1 to R10-5), whose covering runs belong to release 2.0's release run.
+The plan was reviewed before design work by reviews that had only the requirements and the plan, each working concrete cases through it. A second review of the plan added cases R2-1 to R2-4. Every finding below is fixed in the specification. The last column names the test or run that covers it, and its state at the commit that carries this file. Later work added cases found while building the design (R3-1 to R3-3) and cases from a review of the first routed and signed-off design (R4-1 to R4-3). Release 1.1 added the findings of a review of its power plan against the requirements (R5-1 to R5-5) and of a reading of release 1.0 as landed (R6-1 to R6-4). Its closing added the findings of a reading of release 1.1's first release run, R29 (R7-1 to R7-4). Release 1.2 added the findings of a review of the plan for its spare cells and for release 1.3's metal-only counter fix (R8-1 to R8-5). Release 1.3 added the findings of a reading of that plan against release 1.2's records (R9-1 to R9-5). Release 2.0 added the findings of a review of its plan for the 1.2 GHz grade against release 1.3's records, RTL and constraints (R10-1 to R10-5), whose covering runs belong to release run R46.
 
 .. list-table::
    :header-rows: 1
@@ -251,24 +251,24 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - ``LATE_LIMIT`` in ``site_ctrl`` is counted in cycles. Its 6,400 cycles were 5.5 us of skew (6,188 cycles), the loop hold (27) and the ingress latency (under 100) at 888.9 ps, but last only 5.33 us at 833.3 ps, where 5.5 us is 6,600 cycles. The top bench's skew run delays site 3 by exactly 5.5 us and expects every site combined, so it would fail.
      - serious
      - Every constant in cycles that stands for a time is derived again at 833.3 ps, and the specification shows each derivation (section "Times counted in cycles"). ``LATE_LIMIT`` needs at least 6,727 and becomes 6,800, which the 13-bit timer holds. The ``site_ctrl`` unit testbench takes the same limit.
-     - top bench runs ``skew`` and ``late`` and ``make unit-tests`` in release 2.0's release run, with no pending row for the skew run
+     - top bench runs ``skew`` and ``late`` and ``make unit-tests`` in release run R46 (pass, no pending row), and ``late_timeout_tb``, which times every drop at 6,800 cycles
    * - R10-2
      - Starting utilization cannot hold on release 1.3's outline. The top fills 52.89% of its core (run R34) with about 680 um2 left inside the floorplan check's tolerance of 0.5 points, and the partition 58.0% with about 45 um2 left, while a faster clock usually costs area and every um2 that the partition grows is four at the top.
      - serious
      - Each level's outline follows the requirements' rule on the 2.0 netlist within the locked die-area goals. The outline stays release 1.3's only where the netlist fills it within the tolerance. Otherwise the outline is derived again, with the pins on the same edges in the same order, and the integration notes list it. Area spent for speed is counted per class against the baseline.
-     - floorplan checks of both levels and the sign-off's die-area goals in release 2.0's release run
+     - floorplan checks of both levels and the sign-off's die-area goals in R46 (57.87% and 52.99% on release 1.3's outlines, a drop-in), and the area by unit against R40 (runs/R42_R45_closure.rst)
    * - R10-3
      - ECO readiness was judged by a spare's distance at the old period. The 5 um rule came from ``LATE_COUNT``'s +70.4 ps at 888.9 ps (run R40). At 833.3 ps that pin keeps about +15 ps and ``MISMATCH_COUNT``'s +41.5 ps becomes about -14 ps, so no spare at any distance closes them.
      - serious
      - Readiness is measured on the release layout by the patch slack tool, with a one-gate insertion of the nearest free spare of each flavour on every register D pin of the control units (``site_ctrl``, ``ring_node``, ``sbuf_ctrl``, ``align_ctrl``, ``out_if``). The record lists the pins that cannot take one, and the spare mix follows that table.
-     - the readiness table in the record of release 2.0's release run
+     - ``make eco-readiness`` in R46's own checks: 64 of 3,779 top D pins cannot take one, the partition's none (runs/R46_release.rst)
    * - R10-4
      - Thirteen bounds in the partition's, the top's, the flat and the hand-off SDC were literal 888.888 (the crossings and ``core_rst_n``), and the partition's port budgets split 888.9 ps. The sign-off's period check does not see them, so they would sign off 55.6 ps looser than one period.
      - serious
      - Every such bound reads one period variable, the hand-off SDC is written again at the new period, the partition's port budgets are split again for 833.3 ps, and the integration notes list each bound and budget that changes (section "Release 2.0").
-     - the constraints as committed, and the sign-off's sdc and timing checks at 833.3 ps in release 2.0's release run
+     - the constraints as committed, and the sign-off's sdc and timing checks at 833.3 ps in R46 (pass)
    * - R10-5
      - With the lock at 0.833333 ns, a later sign-off of a release 1.3 fix would fail either the lock or the period of its own SDC, while the 1.125 GHz grade was to stay available.
      - serious
      - Release 2.0 serves both clock plans. Every ``core_clk`` path is single-cycle or bounded by one period, and flat timing is also reported at 888.9 ps. Releases 1.0 to 1.3 stay buildable at their commits, and a later fix on that line first locks its own grade's limits under a name of its own.
-     - flat timing at 888.9 ps in release 2.0's release run
+     - flat timing at 888.9 ps in R46 (+76.0 ps setup, +10.0 ps hold)

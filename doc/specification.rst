@@ -495,11 +495,11 @@ The enable of each gate is registered in the top and captured by the gate's latc
 As built
 ~~~~~~~~
 
-Figures in this section come from the release run R34, a clean checkout of the release commit: positions from its routed DEF, arrivals from its trunk plan report with the sign-off's parasitics. Release 1.3 rebuilt the top in run R40 with the same scripts, and its trunk plan report reads an insertion of 484.6 ps at SS and 297.1 ps at FF, a block skew of 69.2 ps at SS, 23.0 ps within a partition, and every SRAM clock pin 5.1 to 30.2 ps ahead of its leaf at SS and 4.3 to 21.9 ps at FF (runs/excerpts/R40_trunk_summary.txt). The positions and the per-region table below were not read again from R40. Every figure of this section describes a layout of release 1.3 or earlier, timed at 888.9 ps.
+Figures in this section come from release 2.0's release run R46, a clean checkout of the release commit: positions from its routed DEF, arrivals from its trunk plan report with the sign-off's parasitics, at 833.3 ps.
 
-The H is laid flat in the rows at y = 88.290 and 88.560 um, in the 4.27 um between the SRAM band (up to y = 86.160 um) and the partitions (from y = 90.432 um), and the second trunk runs four rows lower, at y = 87.210 um. From the entry buffer at the pin the trunk rises on M7 to the centre point, then runs on M6 to a branch point halfway between each pair of partition pins and on to the four partition taps, which the clock script places at 251.100 um (west) and 251.316 um (east) of wire from the centre point. The centre tap stands at the centre point itself. The registers behind the top gate are the reference of the balance, so the top's path spends little on the trunk and more in the second trunk and its leaf trees, and each partition tap has two delay buffers in front of it to match. The second trunk runs on M6 along its row and drops on M7 to its leaf buffers in the south band.
+The H is laid flat in the rows at y = 88.020 and 88.290 um, in the 4.27 um between the SRAM band (up to y = 86.160 um) and the partitions (from y = 90.432 um), and the second trunk runs below it, at y = 86.940 and 87.210 um. From the entry buffer at the pin the trunk rises on M7 to the centre point, then runs on M6 to a branch point halfway between each pair of partition pins and on to the four partition taps, which the clock script places at 251.100 um (west) and 251.316 um (east) of wire from the centre point. The centre tap stands at the centre point itself. The registers behind the top gate are the reference of the balance, so the top's path spends little on the trunk and more in the second trunk and its leaf trees, and each partition tap has two delay buffers in front of it to match. The second trunk runs on M6 along its row and drops on M7 to its leaf buffers in the south band.
 
-The eight nets of the two trunks carry the rule ``clock_trunk``, 0.160 um wide at 0.064 um spacing on M6 and M7, and so do the short nets of the delay buffers in front of the partition taps and the leaf buffers. From each partition tap a few micrometres of wire at the default rule, on M2 to M5, reach the partition's pin and the always-enabled gate of its enable register. The trunk buffers are BUFx16f_ASAP7_75t_L, the tap and leaf buffers BUFx12f_ASAP7_75t_L and the delay buffers BUFx2_ASAP7_75t_L. The regional and always-enabled gates are ICGx1_ASAP7_75t_R. The SRAM gates of sites 0 to 2 are ICGx5_ASAP7_75t_L, as the clock stage sized them, and those of site 3 ICGx6p67DC_ASAP7_75t_L, which the routed ECO chose since the routed wires left two of them 0.4 ps after their leaves' latest registers (run R31).
+The eight nets of the two trunks carry the rule ``clock_trunk``, 0.160 um wide at 0.064 um spacing on M6 and M7, and so do the short nets of the delay buffers in front of the partition taps and the leaf buffers. From each partition tap a few micrometres of wire at the default rule, on M2 to M5, reach the partition's pin and the always-enabled gate of its enable register. The trunk buffers are BUFx16f_ASAP7_75t_L, the tap and leaf buffers BUFx12f_ASAP7_75t_L and the delay buffers BUFx2_ASAP7_75t_L. The regional and always-enabled gates are ICGx1_ASAP7_75t_R. Every SRAM gate is ICGx5_ASAP7_75t_L, as the clock stage sized them to lead their leaves by 4 ps at the placement estimate, and the routed ECO resized none.
 
 Positions are the lower left corners of the cells in the routed DEF, in um from the die's origin. The partitions stand at y = 90.432 and x = 51.840, 219.024, 386.640 and 554.256, and their ``core_clk`` pins at x = 128.364, 295.548, 463.164 and 630.780. The ``core_clk`` port is at x = 381.372 on the south edge.
 
@@ -513,13 +513,13 @@ Positions are the lower left corners of the cells in the routed DEF, in um from 
      - 381.402, 2.700
      - above the ``core_clk`` pin
    * - ``clock_trunk_middle``
-     - 379.458, 88.290
+     - 379.620, 88.020
      - centre point
    * - ``clock_trunk_west``, ``clock_trunk_east``
-     - (211.950, 88.560), (546.966, 88.290)
+     - (211.896, 88.290), (546.966, 88.290)
      - branch points
    * - ``clock_tap_site0`` to ``clock_tap_site3``
-     - x = 128.088, 295.812, 463.374 and 630.774, y = 88.020 to 88.290
+     - x = 128.088, 295.650, 463.428 and 630.774, y = 87.750 to 88.830
      - partition taps, two delay buffers each
    * - ``clock_tap_centre``
      - 379.458, 88.560
@@ -531,29 +531,29 @@ Positions are the lower left corners of the cells in the routed DEF, in um from 
      - partition origin + (77.004, 0.540)
      - always enabled, behind the tree's buffers
    * - ``u_top_gate.u_icg``
-     - 379.458, 88.830
+     - 379.458, 89.100
      - top gate
    * - ``u_master_gate.u_icg``
-     - 382.752, 89.100
+     - 382.806, 89.370
      - always enabled, for ``ring_master``'s ``core_clk`` registers, behind 10 delay buffers
    * - ``u_enable_gate_site0`` to ``u_enable_gate_site3``
-     - x = 129.654, 296.838, 464.400 and 632.070, y = 88.290 to 88.560
+     - x = 129.654, 297.324, 464.454 and 632.070, y = 88.020 to 88.290
      - always enabled, on the partition taps
    * - ``u_enable_gate_top``
      - 380.970, 88.830
      - always enabled, on the centre tap
    * - ``site_gate[0].enable`` to ``site_gate[3].enable``
-     - x = 131.652, 299.862, 466.614 and 634.068, y = 87.210 to 88.290
+     - x = 131.760, 299.268, 466.992 and 634.068, y = 87.750 to 88.290
      - gate enable registers, 11 delay buffers each
    * - ``top_gate_enable``
-     - 383.184, 88.560
+     - 383.292, 88.560
      - gate enable register, 16 delay buffers
    * - ``clock_second_root``, ``clock_second_west``, ``clock_second_east``, ``clock_second_centre``
-     - x = 379.458, 231.660, 529.470 and 379.458, y = 86.940 to 87.210
+     - x = 379.458, 231.012, 528.066 and 379.458, y = 86.940 to 87.210
      - second trunk
    * - ``clock_leaf_group0`` to ``clock_leaf_group3``, ``clock_leaf_centre``
-     - (157.356, 42.930), (305.748, 47.520), (454.410, 46.980), (599.508, 33.210), (379.836, 41.580)
-     - leaf taps at the centre of the registers that each serves, with none, one, none, none and three delay buffers
+     - (157.356, 44.010), (305.748, 47.250), (453.384, 47.250), (599.508, 37.260), (378.756, 41.310)
+     - leaf taps at the centre of the registers that each serves, with none, one, one, none and three delay buffers
    * - SRAMs of sites 0 and 1 (MY), estimate, even and odd
      - x = 70.308, 104.868, 139.428 and 238.788, 273.348, 307.908, y = 2.160
      - two west of the partition's clock pin and one east of it
@@ -576,63 +576,65 @@ Insertion delay and skew per region, from the trunk plan report. Figures in ps a
      - Trunk, SS / FF
      - Gate and tree, SS / FF
    * - ``u_site0``
-     - 5,252
-     - 475.2 / 289.8
-     - 22.2 / 14.8
-     - 232.9 / 149.6
-     - 242.3 / 140.2
+     - 5,266
+     - 476.3 / 291.8
+     - 27.2 / 16.7
+     - 233.8 / 150.2
+     - 242.4 / 141.6
    * - ``u_site1``
-     - 5,252
-     - 475.6 / 290.2
-     - 22.2 / 14.8
-     - 233.3 / 150.0
-     - 242.3 / 140.2
+     - 5,266
+     - 475.3 / 290.8
+     - 27.2 / 16.7
+     - 232.7 / 149.1
+     - 242.6 / 141.7
    * - ``u_site2``
-     - 5,252
-     - 475.4 / 290.6
-     - 22.2 / 14.8
-     - 233.1 / 150.4
-     - 242.3 / 140.2
+     - 5,266
+     - 476.1 / 291.9
+     - 27.2 / 16.7
+     - 233.6 / 150.2
+     - 242.5 / 141.7
    * - ``u_site3``
-     - 5,252
-     - 473.1 / 288.6
-     - 22.2 / 14.8
-     - 230.9 / 148.4
-     - 242.3 / 140.2
+     - 5,266
+     - 476.0 / 291.7
+     - 27.2 / 16.7
+     - 233.5 / 150.0
+     - 242.5 / 141.7
    * - top, behind the top gate
-     - 7,497
-     - 461.8 / 282.7
-     - 59.0 / 54.6
-     - 103.6 / 60.2
-     - 358.2 / 222.4
+     - 7,570
+     - 457.5 / 280.1
+     - 63.3 / 56.9
+     - 104.4 / 60.7
+     - 353.1 / 219.4
    * - top, ``ring_master``'s always-enabled registers
-     - 64
-     - 427.9 / 242.5
-     - 1.3 / 1.0
-     - 103.7 / 60.3
-     - 324.2 / 182.2
+     - 66
+     - 426.3 / 242.2
+     - 2.3 / 2.6
+     - 104.4 / 60.8
+     - 321.9 / 181.4
    * - gate enable registers
      - 5
-     - 463.7 / 276.2
-     - 36.3 / 38.2
-     - 233.0 / 150.0
-     - 323.7 / 177.7
+     - 464.2 / 275.9
+     - 35.6 / 37.3
+     - 233.6 / 149.9
+     - 324.2 / 177.8
    * - SRAM clock pins
      - 12
-     - 448.1 / 278.4
-     - 35.2 / 27.5
-     - 103.6 / 60.2
-     - 344.5 / 218.2
+     - 445.9 / 269.4
+     - 37.9 / 20.4
+     - 104.4 / 60.7
+     - 341.5 / 208.7
    * - block
-     - 28,586
-     - 475.6 / 290.6
-     - 72.7 / 62.5
+     - 28,717
+     - 476.3 / 291.9
+     - 82.1 / 68.7
      - 
      - 
 
-A partition's row covers its gated flops and its ring node, with the worse of the two in the trunk and tree columns. Every partition is inside its budgets at both corners, with at most 233.3 ps of trunk against 250, 242.3 ps of gate and tree against 300 and 22.2 ps of skew against 80. The latest sink of the block, a register of ``u_site1``, sees 475.6 ps against the 600 ps insertion limit, and the block-wide skew is 72.7 ps against 100.
+A partition's row covers its gated flops and its ring node, with the worse of the two in the trunk and tree columns. Every partition is inside its budgets at both corners, with at most 233.8 ps of trunk against 250, 242.6 ps of gate and tree against 300 and 27.2 ps of skew against 80. The latest sink of the block, a register of ``u_site0``, sees 476.3 ps against the 600 ps insertion limit, and the block-wide skew is 82.1 ps against 100.
 
-Every SRAM clock pin arrives ahead of the latest register of the leaf whose buffer its gate replaced, by 8.2 to 29.1 ps at SS and 4.3 to 19.6 ps at FF. The top's regions do not follow the partition's split. Their trunk ends at the centre tap after 103.6 ps, and their gate and tree takes the rest, up to 358.2 ps behind the top gate and 344.5 ps at the SRAM clock pins. The plan gives the top no gate and tree budget of its own, and these paths stay within the insertion limit. The spread behind the top gate (59.0 ps) is most of the block-wide skew.
+Every SRAM clock pin arrives ahead of the latest register of the leaf whose buffer its gate replaced, by 7.0 to 24.6 ps at SS and 6.1 to 18.1 ps at FF. The top's regions do not follow the partition's split. Their trunk ends at the centre tap after 104.4 ps, and their gate and tree takes the rest, up to 353.1 ps behind the top gate and 341.5 ps at the SRAM clock pins. The plan gives the top no gate and tree budget of its own, and these paths stay within the insertion limit. The spread behind the top gate (63.3 ps) is most of the block-wide skew, and the partitions' latest sinks stand 19 ps after the top's.
+
+The clock budget holds at 833.3 ps as written, because its limits are insertion and skew in ps and do not scale with the period. The period enters through the gate enables, whose hop is derived above, and through on-chip variation, which charges about 5% of the 476 ps insertion on every path, the same as at 888.9 ps. No useful skew is applied: the tree builder balances every region, and the skew above is what remains.
 
 Power
 -----

@@ -469,3 +469,58 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 9,173 and 116,358
+   * - R41
+     - both
+     - R40's layouts, unchanged, timed at 833.3 ps (release 2.0 baseline)
+     - timing by class, partition, top and flat
+     - 32,642 / 36,223
+     - -26.5 / -28.7, -28.7 flat
+     - every core_clk class 55.6 ps less
+     - +10.0 / +15.0, +10.0 flat
+     - 
+     - 
+     - die 9,173 and 116,358
+   * - R42
+     - both
+     - full rebuild of the 2.0 sources at 833.3 ps, four threads
+     - routed and ECO; sign-off timing groups of both levels passed; timing by class
+     - 32,085 / 37,309
+     - +22.5 / +25.8 (sign-off timing), +22.5 flat
+     - 0
+     - +10.0 / +14.9, +10.0 flat
+     - 0
+     - 0 after the ECO's reroute round (5 shorts before)
+     - die 9,173 and 116,358
+   * - R43
+     - top
+     - R42 with spare clusters of their own beside the least-slack registers
+     - routed ECO, dropped
+     - 37,309
+     - -21.9 (router extraction)
+     - -170 at the ECO's repair
+     - +14.9
+     - 0
+     - 0
+     - die 116,358
+   * - R44
+     - top
+     - R42 with LVT two-input spares in the old clusters, SRAM gates leading by 4 ps
+     - routed ECO
+     - 37,309
+     - +25.5 (router extraction)
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - die 116,358
+   * - R45
+     - both
+     - R44 with the partition budgets split again at 833.3 ps
+     - routed and ECO; sign-off timing of the partition passed and the top's slack groups passed; hand-off SDC regenerated, read-back 14 of 14
+     - 32,085 / 37,309
+     - +23.2 / +21.9 (partition sign-off timing, top router extraction)
+     - 0
+     - +10.0 / +14.8
+     - 0
+     - 0
+     - die 9,173 and 116,358

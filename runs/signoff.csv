@@ -1,31 +1,31 @@
 name,figure,value
 dpc_site,bench_loop_latency_cycles,25
 dpc_site,bench_re_interval_cycles,3
-dpc_site,cell_area_um2,5887.51
+dpc_site,cell_area_um2,5917.51
 dpc_site,core_area_um2,8942.26
 dpc_site,die_area_um2,9172.98
 dpc_site,excepted_endpoints,776
 dpc_site,exceptions,30
-dpc_site,hold_slack_ns,0.010041
-dpc_site,max_delays_ns,13.4489
-dpc_site,period_ns,0.888888
-dpc_site,power_mw,9.69436
-dpc_site,setup_slack_ns,0.029099
-dpc_site,synth_cells,32642
+dpc_site,hold_slack_ns,0.010012
+dpc_site,max_delays_ns,13.3933
+dpc_site,period_ns,0.833333
+dpc_site,power_mw,10.4167
+dpc_site,setup_slack_ns,0.023204
+dpc_site,synth_cells,32085
 dpc_site,timed_endpoints,27268
-dpc_site,wire_length_um,153114
+dpc_site,wire_length_um,154506
 dpc_top,bench_combine_latency_cycles,14
 dpc_top,bench_out_interval_cycles,12
-dpc_top,cell_area_um2,9015.83
+dpc_top,cell_area_um2,9210.05
 dpc_top,core_area_um2,112422
 dpc_top,die_area_um2,116358
 dpc_top,excepted_endpoints,264
 dpc_top,exceptions,22
-dpc_top,hold_slack_ns,0.014964
-dpc_top,max_delays_ns,13.4489
-dpc_top,period_ns,0.888888
-dpc_top,power_mw,101.179
-dpc_top,setup_slack_ns,0.026944
-dpc_top,synth_cells,36223
+dpc_top,hold_slack_ns,0.014779
+dpc_top,max_delays_ns,13.3933
+dpc_top,period_ns,0.833333
+dpc_top,power_mw,106.4
+dpc_top,setup_slack_ns,0.023492
+dpc_top,synth_cells,37293
 dpc_top,timed_endpoints,35342
-dpc_top,wire_length_um,705300
+dpc_top,wire_length_um,705974
