@@ -203,6 +203,8 @@ What changes for the chip:
 - The outline. Each level keeps release 1.3's outline while its 2.0 netlist fills it within the floorplan check's tolerance, so that the block stays a drop-in for the chip's floorplan. Otherwise the outline is derived again by the specification's rule, and the pins keep their edges and their order.
 - The views. Liberty, SPEF and the hand-off SDC are written from the release layout.
 
+In release run R46 the partition's netlist fills 57.87% of release 1.3's core and the top's 52.99%, so both outlines stay (die 762.750 x 152.550 um, partitions 155.844 x 58.860 um) and no pin moves. The chip sees the block at 833.3 ps with the same footprint, pins and supply connections as release 1.3. The top's sign-off reads +23.5 ps setup and +14.8 ps hold, flat timing +20.4 ps and +10.0 ps, and flat timing on the 1.125 GHz plan +76.0 ps and +10.0 ps. The ``core_clk`` insertion delay is 476.3 ps at SS and the block-wide skew 82.1 ps (specification, section "As built").
+
 The constraint bounds of one ``core_clk`` period:
 
 .. list-table::

@@ -524,3 +524,14 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 9,173 and 116,358
+   * - R46
+     - both
+     - clean checkout of 1046b39, --record, six sign-off jobs (release 2.0)
+     - whole sign-off of both levels at 833.3 ps, PASS; every own check passed; hand-off 14 of 14; databases equal R45's
+     - 32,085 / 37,293
+     - +23.2 / +23.5, +20.4 flat
+     - 0
+     - +10.0 / +14.8, +10.0 flat
+     - 0
+     - 0
+     - die 9,173 and 116,358
