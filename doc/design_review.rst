@@ -256,12 +256,12 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - Starting utilization cannot hold on release 1.3's outline. The top fills 52.89% of its core (run R34) with about 680 um2 left inside the floorplan check's tolerance of 0.5 points, and the partition 58.0% with about 45 um2 left, while a faster clock usually costs area and every um2 that the partition grows is four at the top.
      - serious
      - Each level's outline follows the requirements' rule on the 2.0 netlist within the locked die-area goals. The outline stays release 1.3's only where the netlist fills it within the tolerance. Otherwise the outline is derived again, with the pins on the same edges in the same order, and the integration notes list it. Area spent for speed is counted per class against the baseline.
-     - floorplan checks of both levels and the sign-off's die-area goals in R46 (57.87% and 52.99% on release 1.3's outlines, a drop-in), and the area by unit against R40 (runs/R42_R45_closure.rst)
+     - floorplan checks of both levels and the sign-off's die-area goals in R46 (57.87% and 52.99% on release 1.3's outlines, a drop-in), and the area by unit against R40 in the closure record of runs R42 to R45
    * - R10-3
      - ECO readiness was judged by a spare's distance at the old period. The 5 um rule came from ``LATE_COUNT``'s +70.4 ps at 888.9 ps (run R40). At 833.3 ps that pin keeps about +15 ps and ``MISMATCH_COUNT``'s +41.5 ps becomes about -14 ps, so no spare at any distance closes them.
      - serious
      - Readiness is measured on the release layout by the patch slack tool, with a one-gate insertion of the nearest free spare of each flavour on every register D pin of the control units (``site_ctrl``, ``ring_node``, ``sbuf_ctrl``, ``align_ctrl``, ``out_if``). The record lists the pins that cannot take one, and the spare mix follows that table.
-     - ``make eco-readiness`` in R46's own checks: 64 of 3,779 top D pins cannot take one, the partition's none (runs/R46_release.rst)
+     - ``make eco-readiness`` in R46's own checks: 64 of 3,779 top D pins cannot take one, the partition's none (record of run R46)
    * - R10-4
      - Thirteen bounds in the partition's, the top's, the flat and the hand-off SDC were literal 888.888 (the crossings and ``core_rst_n``), and the partition's port budgets split 888.9 ps. The sign-off's period check does not see them, so they would sign off 55.6 ps looser than one period.
      - serious
