@@ -50,9 +50,13 @@ module combiner (
     end
   end
 
+  // Each stage's data loads only with its valid, which is all the next stage reads, so that the
+  // pipeline takes clock gates.
   always_ff @(posedge clk) begin
-    select_first <= step_first;
-    select_last <= step_last;
+    if (step_valid) begin
+      select_first <= step_first;
+      select_last <= step_last;
+    end
     if (step_valid && step_first) begin
       select_sites <= re_sites;
       select_tag <= re_tag;
@@ -63,10 +67,12 @@ module combiner (
 
   for (genvar a = 0; a < 4; a++) begin : selection
     always_ff @(posedge clk) begin
-      select_y_i[a] <= step_include ? step_word[32*a +: 16] : 16'sd0;
-      select_y_q[a] <= step_include ? step_word[32*a+16 +: 16] : 16'sd0;
-      select_h_i[a] <= step_include ? step_estimate[32*a +: 16] : 16'sd0;
-      select_h_q[a] <= step_include ? step_estimate[32*a+16 +: 16] : 16'sd0;
+      if (step_valid) begin
+        select_y_i[a] <= step_include ? step_word[32*a +: 16] : 16'sd0;
+        select_y_q[a] <= step_include ? step_word[32*a+16 +: 16] : 16'sd0;
+        select_h_i[a] <= step_include ? step_estimate[32*a +: 16] : 16'sd0;
+        select_h_q[a] <= step_include ? step_estimate[32*a+16 +: 16] : 16'sd0;
+      end
     end
   end
 
@@ -95,8 +101,10 @@ module combiner (
   end
 
   always_ff @(posedge clk) begin
-    operand_first <= select_first;
-    operand_last <= select_last;
+    if (select_valid) begin
+      operand_first <= select_first;
+      operand_last <= select_last;
+    end
     if (select_valid && select_first) begin
       operand_sites <= select_sites;
       operand_tag <= select_tag;
@@ -107,12 +115,14 @@ module combiner (
 
   for (genvar a = 0; a < 4; a++) begin : operand
     always_ff @(posedge clk) begin
-      operand_y_i[a] <= select_y_i[a];
-      operand_h_i[a] <= select_h_i[a];
-      operand_h_q[a] <= select_h_q[a];
-      operand_h_difference[a] <= 17'(select_h_i[a]) - 17'(select_h_q[a]);
-      operand_y_difference[a] <= 17'(select_y_q[a]) - 17'(select_y_i[a]);
-      operand_y_sum[a] <= 17'(select_y_i[a]) + 17'(select_y_q[a]);
+      if (select_valid) begin
+        operand_y_i[a] <= select_y_i[a];
+        operand_h_i[a] <= select_h_i[a];
+        operand_h_q[a] <= select_h_q[a];
+        operand_h_difference[a] <= 17'(select_h_i[a]) - 17'(select_h_q[a]);
+        operand_y_difference[a] <= 17'(select_y_q[a]) - 17'(select_y_i[a]);
+        operand_y_sum[a] <= 17'(select_y_i[a]) + 17'(select_y_q[a]);
+      end
     end
   end
 
@@ -139,8 +149,10 @@ module combiner (
   end
 
   always_ff @(posedge clk) begin
-    product_first <= operand_first;
-    product_last <= operand_last;
+    if (operand_valid) begin
+      product_first <= operand_first;
+      product_last <= operand_last;
+    end
     if (operand_valid && operand_first) begin
       product_sites <= operand_sites;
       product_tag <= operand_tag;
@@ -151,11 +163,13 @@ module combiner (
 
   for (genvar a = 0; a < 4; a++) begin : product
     always_ff @(posedge clk) begin
-      product_k1[a] <= 33'(operand_y_i[a]) * 33'(operand_h_difference[a]);
-      product_k2[a] <= 33'(operand_h_i[a]) * 33'(operand_y_difference[a]);
-      product_k3[a] <= 33'(operand_h_q[a]) * 33'(operand_y_sum[a]);
-      product_square_i[a] <= 31'(32'(operand_h_i[a]) * 32'(operand_h_i[a]));
-      product_square_q[a] <= 31'(32'(operand_h_q[a]) * 32'(operand_h_q[a]));
+      if (operand_valid) begin
+        product_k1[a] <= 33'(operand_y_i[a]) * 33'(operand_h_difference[a]);
+        product_k2[a] <= 33'(operand_h_i[a]) * 33'(operand_y_difference[a]);
+        product_k3[a] <= 33'(operand_h_q[a]) * 33'(operand_y_sum[a]);
+        product_square_i[a] <= 31'(32'(operand_h_i[a]) * 32'(operand_h_i[a]));
+        product_square_q[a] <= 31'(32'(operand_h_q[a]) * 32'(operand_h_q[a]));
+      end
     end
   end
 
@@ -206,11 +220,13 @@ module combiner (
   end
 
   always_ff @(posedge clk) begin
-    site_first <= product_first;
-    site_last <= product_last;
-    site_sum_real <= site_real;
-    site_sum_imag <= site_imag;
-    site_sum_gain <= site_gain;
+    if (product_valid) begin
+      site_first <= product_first;
+      site_last <= product_last;
+      site_sum_real <= site_real;
+      site_sum_imag <= site_imag;
+      site_sum_gain <= site_gain;
+    end
     if (product_valid && product_first) begin
       site_sites <= product_sites;
       site_tag <= product_tag;

@@ -35,13 +35,17 @@ module transport_stage (
     end
   end
 
+  // TRANSPORT WORD
+  // Loaded only with a valid word, which is all the centre reads, so that the stage takes a clock gate.
   always_ff @(posedge clk) begin
-    word_out <= word_in;
-    estimate_out <= estimate_in;
-    stale_out <= stale_in;
-    tag_out <= tag_in;
-    age_out <= age_in == 8'd255 ? age_in : age_in + 8'd1;
-    direct_out <= direct_in;
+    if (word_valid_in) begin
+      word_out <= word_in;
+      estimate_out <= estimate_in;
+      stale_out <= stale_in;
+      tag_out <= tag_in;
+      age_out <= age_in == 8'd255 ? age_in : age_in + 8'd1;
+      direct_out <= direct_in;
+    end
   end
 
 endmodule
