@@ -57,11 +57,13 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # FINE CLOCK GATES
 # Register groups of eight bits or more that share an enable get a clock gate of the kit below the
-# partition's gate, up to 64 bits behind one gate, and the layout builds the tree behind each. The ring
-# node stays on its always-enabled branch. The top builds its trees net by net below its own trunk, where
-# the tree builder does not balance gated branches against the rest, so its registers keep their enables.
+# level's own gate, up to 64 bits behind one gate, and the layout builds the tree behind each. The ring
+# node and the ring master stay on their always-enabled branches. An enable that synthesis finds late
+# (in the top, those from the partitions' sb_ and ce_ pins) keeps its multiplexer.
 if {$top eq "dpc_site"} {
     set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 64 -except {u_ring_node.*}
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 64 -except {u_ring_master.*}
 }
 
 # SYNTHESIS
