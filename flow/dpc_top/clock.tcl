@@ -18,6 +18,15 @@ proc find_icg {prefix} {
     error "no clock gate under $prefix"
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 proc make_net {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
@@ -97,6 +106,18 @@ foreach sram $srams {
     set sram_gate([$sram getName]) $gate
     lappend sram_gate_names [$gate getName]
 }
+
+# FINE CLOCK GATES
+# The gates that synthesis put in below the top gate. Each joins a leaf tree as a sink, gets a tree of its
+# own behind it, and is fed higher in its leaf tree after both are built.
+set fine_gates {}
+foreach iterm [$top_clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend fine_gates $inst
+    }
+}
+puts "fine gates: [llength $fine_gates] behind the top gate"
 
 # CORE_CLK TRUNK
 # The west and east branch points sit halfway between their two partition pins and the centre point
@@ -266,6 +287,10 @@ foreach iterm [$master_net getITerms] {
         lappend master_registers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
 }
+set fine_nets [lmap gate $fine_gates { [$gate findITerm GCLK] getNet }]
+foreach net $fine_nets {
+    $net setSigType CLOCK
+}
 set tree_nets [concat $leaf_nets [list $master_net]]
 foreach port {ring_clk fh_clk0 fh_clk1 fh_clk2 fh_clk3} {
     lappend tree_nets [[$block findBTerm $port] getNet]
@@ -283,9 +308,17 @@ foreach net $trunk_nets {
 # LOCAL TREES
 # The trees take no spacing rule of their own. With it, the fronthaul clock's root net overflowed the
 # gcell at its partition pin, among the fronthaul data pins.
+#
+# The trees behind the fine gates are built first. The leaf trees then count the time behind each gate
+# when they balance their sinks, and leave the gated trees as they stand. Without -no_tree_balance the
+# builder held every leaf tree back to the latest gated one (88 ps, CTS-0957), which put the top's
+# registers 105 ps after the partitions' that the trunk can reach. The hold misses that it would spare
+# are left to hold repair.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \
-    -clk_nets [lmap net $tree_nets { $net getName }]
+    -clk_nets [lmap net $fine_nets { $net getName }]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \
+    -clk_nets [lmap net $tree_nets { $net getName }] -no_tree_balance
 
 # BALANCE
 # The trees below the taps are built apart, so the branches are evened out afterwards by delay buffers at
@@ -299,7 +332,7 @@ proc arrival {pin} {
 }
 
 # Register clock pins at the end of a net, through the tree's buffers and the fine gates
-proc register_pins {net limit} {
+proc register_pins {net limit {through_gates 1}} {
     set pins {}
     set frontier [list $net]
     while {[llength $frontier] > 0 && [llength $pins] < $limit} {
@@ -311,7 +344,8 @@ proc register_pins {net limit} {
                 set master_name [[$inst getMaster] getName]
                 if {[string match SDFH* $master_name] || [string match DFF* $master_name]} {
                     lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-                } elseif {[regexp {^(BUF|ICG)} $master_name] && [[$iterm getMTerm] getName] in {A CLK}} {
+                } elseif {[regexp [expr {$through_gates ? {^(BUF|ICG)} : {^BUF}}] $master_name] \
+                          && [[$iterm getMTerm] getName] in {A CLK}} {
                     lappend next [[$inst findITerm [expr {[string match ICG* $master_name] ? "GCLK" : "Y"}]] getNet]
                 }
             }
@@ -376,6 +410,37 @@ proc delay_branch {load_pin measure offset target {limit_pin ""} {limit 0}} {
         incr added
     }
     puts [format "balance: %s at %.1f ps against %.1f after %d buffers" $load_pin [mean_arrival $measure $offset] $target $added]
+}
+
+# FINE GATE REPORT
+# Each gate's registers against the plain registers of its leaf tree, for the clock stage's record
+set leaf_names [lmap net $leaf_nets { $net getName }]
+foreach net $leaf_nets {
+    set plain [register_pins $net $balance_sample 0]
+    if {[llength $plain] == 0} {
+        error "leaf net [$net getName] reaches no plain register"
+    }
+    set plain_mean([$net getName]) [mean_arrival $plain 0]
+}
+foreach gate $fine_gates {
+    set gate_name [$gate getName]
+    set registers [register_pins [[$gate findITerm GCLK] getNet] 100000]
+    if {[llength $registers] == 0} {
+        error "fine gate $gate_name clocks no register"
+    }
+    set feed [[$gate findITerm CLK] getNet]
+    set depth 0
+    while {[$feed getName] ni $leaf_names} {
+        set driver [driver_of $feed]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            error "fine gate $gate_name: its feed [$feed getName] is not below a leaf buffer"
+        }
+        set feed [[[$driver getInst] findITerm A] getNet]
+        incr depth
+    }
+    set mean [mean_arrival $registers 0]
+    puts [format "fine gate %s: %d registers at %.1f ps, %.1f ps behind the gate, %d levels below %s, whose plain registers are at %.1f ps" \
+        $gate_name [llength $registers] $mean [expr {$mean - [arrival $gate_name/CLK]}] $depth [$feed getName] $plain_mean([$feed getName])]
 }
 
 # SRAM CLOCKS

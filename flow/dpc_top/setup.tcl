@@ -155,9 +155,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
-# The trunk is held 35 ps inside its budget of 250 ps. Flat timing of the routed trunk read up to 25 ps
-# more than the placement estimate that the balance uses.
-set trunk_limit 215
+# The partition taps are delayed to the registers behind the top gate, which the fine gates' trees made
+# later (run R47). The trunk is held 40 ps inside its budget of 340 ps, since flat timing of the routed
+# trunk read up to 25 ps more than the placement estimate that the balance uses.
+set trunk_limit 300
 set balance_step 15
 set balance_limit 16
 set balance_sample 300
