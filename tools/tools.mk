@@ -8,6 +8,10 @@ ROUTER = laypnr -exit
 # SIMULATION
 SIMULATOR = poppy
 
+# Two-state build of a bench, as the sign-off's activity run makes it
+TWO_STATE_BUILD = $(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique
+
 # EQUIVALENCE
 EQUIVALENCE = tools/eqcheck_job.sh
 
