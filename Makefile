@@ -148,4 +148,4 @@ clean-site:
 
 # CONTINUOUS INTEGRATION
 -include flow/dpc_top.mk ci.mk signoff.mk tests/checks.mk tests/spares/spares.mk tests/proofs/proofs.mk scripts/timing_classes.mk
--include eco/eco.mk flow/eco/base.mk flow/eco/eco_stage.mk tests/eco/eco.mk tests/eco/slack.mk tests/eco/readiness.mk scripts/port_shares.mk scripts/area_by_unit.mk tests/bench/bench.mk
+-include eco/eco.mk flow/eco/base.mk flow/eco/eco_stage.mk tests/eco/eco.mk tests/eco/slack.mk tests/eco/readiness.mk scripts/port_shares.mk scripts/area_by_unit.mk scripts/enable_table.mk tests/bench/bench.mk
