@@ -6,7 +6,7 @@ shift
 root=$(cd "$(dirname "$0")/.." && pwd)
 bench=$root/tests/xprop/${level}_xprop_tb.sv
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-out=$root/build/xprop/$level
+out=${XPROP_OUT:-$root/build/xprop/$level}
 
 for file in "$bench" "$cells"; do
   if [ ! -f "$file" ]; then
@@ -23,11 +23,12 @@ fi
 
 # Sources after the level's name replace the library units of the same name
 status=0
-timeout 600 poppy sim --timescale 1ns/1ps -nospecify +libext+.sv $libraries -v "$cells" \
-  "$@" "$bench" --top "${level}_xprop_tb" > "$out/poppy.log" 2>&1 || status=$?
-cat "$out/poppy.log"
+timeout 600 poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify +libext+.sv $libraries -v "$cells" \
+  "$@" "$bench" --top "${level}_xprop_tb" > "$out/sim.log" 2>&1 || status=$?
+# A netlist monitor's lines stay in the log
+grep -v '^FINE ' "$out/sim.log" || true
 
-if [ "$status" -ne 0 ] || ! grep -q "^control outputs known in all" "$out/poppy.log"; then
+if [ "$status" -ne 0 ] || ! grep -q "^control outputs known in all" "$out/sim.log"; then
   echo "XPROP FAIL: $level (simulator exit $status)"
   exit 1
 fi
