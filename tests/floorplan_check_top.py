@@ -17,6 +17,8 @@ CHAIN_LIMIT = 600
 TOP_CHAINS = {64: "ring_clk", **{bit: "core_clk" for bit in range(65, 80)}}
 PARTITION_CHAINS = {0: "ring_clk", **{bit: "fh_clk" for bit in range(1, 4)}, **{bit: "core_clk" for bit in range(4, 16)}}
 SRAM = "fakeram_256x128"
+# The floorplan stage reserves room for this many hold buffers of this cell on each SRAM input.
+HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
 # The trunk tap and the gate enable register stand beside the partition's clock pin, this far from any SRAM.
 CLOCK_PIN_CLEARANCE = 4.32
 PARTITION = "dpc_site"
@@ -220,6 +222,7 @@ def check(args):
     core_y1 = max(row[1] for row in floorplan.rows) + ROW_HEIGHT
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
     area = 0.0
+    gates = [0, 0.0]
     for name, component in floorplan.components.items():
         master = component["master"]
         if master.startswith("TAPCELL"):
@@ -229,11 +232,57 @@ def check(args):
             continue
         width, height = lef.size[master]
         area += width * height
+        if master.startswith("ICG"):
+            gates[0] += 1
+            gates[1] += width * height
     utilization = area / core_area
+
+    # Fine gates sit below another gate and clock no SRAM.
+    plan = Netlist(floorplan, lef)
+    fine = 0
+    for name, component in floorplan.components.items():
+        if not component["master"].startswith("ICG"):
+            continue
+        driver = plan.driver.get(plan.net_of.get((name, "CLK")))
+        while driver and driver[0] != "PIN" and plan.is_repeater(driver[0]):
+            driver = plan.driver.get(plan.net_of.get((driver[0], "A")))
+        below_gate = driver and driver[0] != "PIN" and floorplan.components[driver[0]]["master"].startswith("ICG")
+        loads = plan.loads(plan.net_of.get((name, "GCLK")))
+        if below_gate and not any(floorplan.components.get(load, {}).get("master") == SRAM for load, _ in loads):
+            fine += 1
     print(f"outline: die {die_width:.3f} x {die_height:.3f} um, core {core_x1 - core_x0:.3f} x {core_y1 - core_y0:.3f} um")
-    print(f"utilization: {100 * utilization:.2f}% ({area:.1f} of {core_area:.1f} um2)")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.append(f"starting utilization {100 * utilization:.2f}%, not {100 * UTILIZATION:.0f}%")
+    print(f"utilization: {100 * utilization:.2f}% ({area:.1f} of {core_area:.1f} um2), "
+          f"with the netlist's {gates[0]} clock gates ({gates[1]:.1f} um2, {fine} of them fine gates) counted")
+
+    # The hold buffers come with the clock tree, after this figure is set. They are counted as the floorplan
+    # stage reserves them and, where a routed layout is given, as repair placed them.
+    per_input = re.search(r"^set hold_buffers_per_input (\d+)", setup, re.M)
+    if not per_input or HOLD_BUFFER not in lef.size:
+        raise ValueError("no hold_buffers_per_input in the flow's settings or no LEF size for " + HOLD_BUFFER)
+    sram_inputs = sum(1 for pin, direction in lef.directions[SRAM].items() if direction == "INPUT")
+    sram_inputs *= sum(1 for component in floorplan.components.values() if component["master"] == SRAM)
+    expected = int(per_input.group(1)) * sram_inputs
+    expected_area = expected * lef.size[HOLD_BUFFER][0] * lef.size[HOLD_BUFFER][1]
+    print(f"utilization with the reserved hold buffers: {100 * (area + expected_area) / core_area:.2f}% "
+          f"({expected} buffers of {expected_area:.1f} um2 for {sram_inputs} SRAM inputs)")
+    if args.routed:
+        routed = Def(args.routed)
+        holds = [component["master"] for name, component in routed.components.items() if name.startswith("hold")]
+        missing = sorted({master for master in holds if master not in lef.size})
+        if missing:
+            raise ValueError("no LEF size for " + " ".join(missing))
+        routed_area = sum(lef.size[master][0] * lef.size[master][1] for master in holds)
+        print(f"utilization with the routed hold buffers: {100 * (area + routed_area) / core_area:.2f}% "
+              f"({len(holds)} buffers of {routed_area:.1f} um2 in {args.routed})")
+
+    floor = UTILIZATION - UTILIZATION_TOLERANCE
+    ceiling = UTILIZATION + UTILIZATION_TOLERANCE
+    if utilization < floor:
+        failures.append(f"starting utilization {100 * utilization:.2f}% with {gates[0]} clock gates counted, "
+                        f"below the floor of {100 * floor:.1f}% ({100 * UTILIZATION:.0f}% less the tolerance)")
+    elif utilization > ceiling:
+        failures.append(f"starting utilization {100 * utilization:.2f}%, above the ceiling of {100 * ceiling:.1f}% "
+                        f"({100 * UTILIZATION:.0f}% and the tolerance)")
     if abs(die_width / die_height - ASPECT) > 0.01:
         failures.append(f"outline is {die_width / die_height:.3f}:1, not 5:1")
 
@@ -426,6 +475,7 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--setup", required=True)
+    parser.add_argument("--routed", help="routed DEF whose hold buffers are also counted")
     args = parser.parse_args()
     try:
         failures = check(args)

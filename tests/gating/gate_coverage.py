@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--exempt", required=True, help="instance of the unit on always-enabled gates")
     parser.add_argument("--exempt-spare", action="append", default=[],
                         help="spare flops beside that unit, also on always-enabled gates (a name or a * pattern)")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="every spare flop (a name or a * pattern); the others sit behind no fine gate")
     parser.add_argument("--first", action="store_true", help="the region's gate must be the first cell on the clock port")
     parser.add_argument("--memory", action="append", default=[], help="SRAM cell, clocked on pin clk")
     args = parser.parse_args()
@@ -166,6 +168,15 @@ def main():
         if not good:
             through = " and ".join(path) if path else "no gate"
             failures.append("%s %s: clocked through %s" % (what, name, through))
+        if not is_memory and region in path and any(kind.get(gate) == "fine" for gate in path):
+            counts["behind fine"] += 1
+
+        # A spare flop takes its region's clock, not that of a register group whose gate a fix may not share.
+        if not is_memory and not spare and any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare):
+            counts["plain spare"] += 1
+            fine_gates = [gate for gate in path if kind.get(gate) == "fine"]
+            if fine_gates:
+                failures.append("spare flop %s: behind fine gate %s" % (name, " and ".join(fine_gates)))
 
     # SRAM GATES
     # A gate below the regional gate whose nearest sink is an SRAM clock pin takes the place of that
@@ -191,6 +202,9 @@ def main():
             rows.setdefault(key, collections.Counter())[gate_kind] += 1
     print("%s: %d %s flops and %d SRAM clock pins behind %s, %d flops of %s and %d spare flops on always-enabled gates" % (
         top, counts["gated"], args.clock, counts["memories"], region, counts["exempt"], args.exempt, counts["spare"]))
+    fine_gates = [name for name, gate_kind in kind.items() if gate_kind == "fine" and branch_of[name][1] == region]
+    print("%d fine gates below %s with %d flops behind them, %d spare flops below it behind no fine gate" % (
+        len(fine_gates), region, counts["behind fine"], counts["plain spare"]))
     print("")
     heading = "%-8s %-28s %-9s %7s %7s %6s %6s %6s %6s"
     print(heading % ("clock", "branch", "kind", "flops", "behind", "fine", "copies", "SRAM", "SRAM"))
@@ -205,6 +219,8 @@ def main():
         failures.append("no %s flop outside %s" % (args.clock, args.exempt))
     if counts["exempt"] == 0:
         failures.append("no %s flop in %s" % (args.clock, args.exempt))
+    if args.spare and counts["plain spare"] == 0:
+        failures.append("no %s flop matches %s outside the exemptions" % (args.clock, " or ".join(args.spare)))
     for pattern in args.exempt_spare:
         if pattern not in spares_seen:
             failures.append("no %s flop matches the spare exemption %s" % (args.clock, pattern))

@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--netlist", nargs="+", required=True, help="netlists whose cells need models")
+    parser.add_argument("--skip", nargs="+", default=[], help="cells that the simulation takes from models of its own")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -97,6 +98,7 @@ def main():
         used |= set(re.findall(r"^\s*\\?([A-Za-z]\w*) +\\?\S+ *\(", text, re.M))
     used -= {"module", "input", "output", "wire", "assign"}
     used -= defined_here
+    used -= set(args.skip)
 
     try:
         gates = clock_gate_models(args.liberty)

@@ -75,6 +75,8 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--clock", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="views of the cells that the RTL instantiates")
+    parser.add_argument("--region-gate", action="append", default=[],
+                        help="instance of a regional gate; the other live gates are fine gates")
     args = parser.parse_args()
 
     for path in [args.design, args.chains, args.log] + args.liberty:
@@ -101,11 +103,18 @@ def main():
     if not done:
         sys.exit("RESET FAIL: the simulation did not finish its unloads (%s)" % args.log)
 
+    def is_region(gate):
+        name = gate.split("/")[-1]
+        return any(name == region or name.startswith(region + ".") for region in args.region_gate)
+
     checked = 0
     kept = []
     datapath_kept = 0
+    # Fine gates and the flops behind them, of the top and of the partitions
+    fine_gates = {"top": set(), "partitions": set()}
+    fine_flops = {"top": [0, 0], "partitions": [0, 0]}
     for chain in chains["chains"]:
-        for position, (flop, clock, inversions) in enumerate(chain["cells"]):
+        for position, (flop, clock, inversions, gates) in enumerate(chain["cells"]):
             values = [unloaded.get((run, chain["index"], position)) for run in (1, 2)]
             if None in values:
                 sys.exit("RESET FAIL: no unloaded bit for chain %d position %d" % (chain["index"], position))
@@ -113,10 +122,16 @@ def main():
                 continue
             cleared = values[0] == values[1] and values[0] in "01"
             name = register_name(flop)
+            fine = [gate for gate in gates if not is_region(gate)]
+            level = "partitions" if "/" in flop else "top"
+            if fine:
+                fine_gates[level].update(fine)
+                fine_flops[level][0] += 1
             if name in control:
                 # A flop holds its D value, and the chain shows it through every inversion to scan_out.
                 expected = str(int(control[name]) ^ (inversions % 2)) if control[name] in "01" else None
                 checked += 1
+                fine_flops[level][1] += 1 if fine else 0
                 if not cleared or (expected is not None and values[0] != expected):
                     kept.append("%s (%s, reset value %s)" % (name, "".join(values), control[name]))
             elif not cleared:
@@ -124,6 +139,10 @@ def main():
 
     print("reset of %s: %d control flops checked, %d not at their reset value; %d other flops hold the loaded pattern" % (
         args.clock, checked, len(kept), datapath_kept))
+    for level, where in (("top", chains["top"] + " itself"), ("partitions", "its partitions")):
+        if level == "top" or fine_flops[level][0]:
+            print("fine gates on %s in %s: %d, with %d flops behind them, %d of them control flops" % (
+                args.clock, where, len(fine_gates[level]), fine_flops[level][0], fine_flops[level][1]))
     for name in kept[:20]:
         print("  not at reset value: %s" % name)
     if checked == 0:

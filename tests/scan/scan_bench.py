@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import json
 import os
 import sys
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+here = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, here)
+sys.path.insert(0, os.path.join(here, "..", "gating"))
 
 from chains import all_flops, bit_index, trace_all
+from gate_coverage import enable_constant
 from netlist import NetlistError, clock_path, load
 
 PERIOD_NS = 10
@@ -42,6 +46,24 @@ def top_clock(modules, top, flop, clock):
     if "/" in flop:
         return clock_path(modules[top], flop.split("/")[0], clock)[0]
     return clock
+
+
+@functools.lru_cache(maxsize=None)
+def is_live(module, gate):
+    return enable_constant(module, gate) != 1
+
+
+# Clock gates with a live enable between a flop and the top's clock port, named from the top
+def live_gates(modules, top, flop):
+    module = modules[top]
+    if "/" not in flop:
+        return [gate for gate in clock_path(module, flop)[1] if is_live(module, gate)]
+    instance, inner = flop.split("/", 1)
+    inner_module = modules[module.instances[instance][0]]
+    port, gates = clock_path(inner_module, inner)
+    inside = [instance + "/" + gate for gate in gates if is_live(inner_module, gate)]
+    outside = [gate for gate in clock_path(module, instance, port)[1] if is_live(module, gate)]
+    return inside + outside
 
 
 def declaration(module, name):
@@ -193,8 +215,9 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     summary = []
     for chain in chains:
-        cells = [[flop, top_clock(modules, top, flop, clock), inversions] for flop, clock, inversions in chain.cells]
-        domains = ",".join(sorted({str(clock) for _, clock, _ in cells}))
+        cells = [[flop, top_clock(modules, top, flop, clock), inversions, live_gates(modules, top, flop)]
+                 for flop, clock, inversions in chain.cells]
+        domains = ",".join(sorted({str(cell[1]) for cell in cells}))
         summary.append({"index": chain.index, "length": chain.length, "parity": chain.parity, "clock": domains,
                         "cells": cells})
         if not args.reset:
