@@ -10,6 +10,7 @@ CLASS_DIR ?= build/timing_classes
 CLASS_PERIOD ?=
 CLASS_JOBS ?= 4
 CLASS_LEVELS ?= site top flat
+CLASS_TOP_GATE ?= u_top_gate.u_icg
 CLASS_LIBERTY = $(CLASS_DIR)/liberty
 CLASS_SEQ_LIBS = $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT,$(CLASS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
@@ -36,7 +37,7 @@ class_level = $(word 1,$(subst _, ,$(1)))
 class_corner = $(word 2,$(subst _, ,$(1)))
 class_design = $(if $(filter site,$(call class_level,$(1))),dpc_site,dpc_top)
 class_env = CLASS_LEVEL=$(call class_level,$(1)) CLASS_CORNER=$(call class_corner,$(1)) CLASS_OUT=$(CLASS_DIR)/$(1) \
-    CLASS_PERIOD=$(CLASS_PERIOD) CLASS_LIBERTY=$(CLASS_LIBERTY) CLASS_PARASITICS=$(CLASS_PARASITICS) CLASS_CLOCKS=$(CLASS_CLOCKS) \
+    CLASS_PERIOD=$(CLASS_PERIOD) CLASS_TOP_GATE=$(CLASS_TOP_GATE) CLASS_LIBERTY=$(CLASS_LIBERTY) CLASS_PARASITICS=$(CLASS_PARASITICS) CLASS_CLOCKS=$(CLASS_CLOCKS) \
     CLASS_NETLIST=$(call class_netlist,$(call class_design,$(1))) \
     CLASS_SPEF=$(call class_spef,$(call class_design,$(1)),$(call class_corner,$(1))) \
     CLASS_DEF=$(call class_def,$(call class_design,$(1))) \
@@ -65,8 +66,10 @@ timing-classes: $(CLASS_SEQ_LIBS)
 	python3 scripts/timing_classes.py --dir $(CLASS_DIR) --levels $(CLASS_LEVELS) > $(CLASS_DIR)/classes.txt; \
 	    status=$$?; cat $(CLASS_DIR)/classes.txt; exit $$status
 
-# The partition's SS session on a SPEF with one loaded net taken out and on a missing netlist, and the
-# summary on a folder without the FF session. Each must fail.
+# The partition's SS session on a SPEF with one loaded net taken out and on a missing netlist, the
+# summary on a folder without the FF session, the top's SS session with a top gate that the netlist lacks,
+# and the summary on the top's tables of a timing-classes run without the SS hold row of the top fine gate
+# enables. Each must fail.
 CLASS_DEMO = $(CLASS_DIR)/fail_demo
 timing-classes-fail-demo: $(CLASS_SEQ_LIBS)
 	@mkdir -p $(CLASS_DEMO)
@@ -82,5 +85,15 @@ timing-classes-fail-demo: $(CLASS_SEQ_LIBS)
 	THREADS=1 $(call class_env,site_SS) CLASS_OUT=$(CLASS_DEMO)/site_SS $(ROUTER) scripts/timing_classes.tcl > $(CLASS_DEMO)/site_SS.log 2>&1 || status=1; \
 	python3 scripts/timing_classes.py --dir $(CLASS_DEMO) --levels site > $(CLASS_DEMO)/corner.txt 2>&1 && status=1; \
 	grep '^FAIL' $(CLASS_DEMO)/corner.txt || status=1; \
+	THREADS=1 $(call class_env,top_SS) CLASS_OUT=$(CLASS_DEMO)/top_gate CLASS_TOP_GATE=u_top_gates.u_icg \
+	    $(ROUTER) scripts/timing_classes.tcl > $(CLASS_DEMO)/top_gate.log 2>&1 && status=1; \
+	grep '^FAIL.*no top gate' $(CLASS_DEMO)/top_gate.log || status=1; \
+	mkdir -p $(CLASS_DEMO)/top_hold; \
+	if [ -f $(CLASS_DIR)/top_SS.tsv ] && [ -f $(CLASS_DIR)/top_FF.tsv ]; then \
+	    python3 scripts/timing_classes.py --drop-class $(CLASS_DIR)/top_SS.tsv $(CLASS_DEMO)/top_hold/top_SS.tsv gate_top hold && \
+	    cp $(CLASS_DIR)/top_FF.tsv $(CLASS_DEMO)/top_hold/top_FF.tsv && \
+	    { python3 scripts/timing_classes.py --dir $(CLASS_DEMO)/top_hold --levels top > $(CLASS_DEMO)/top_hold.txt 2>&1 && status=1; \
+	      grep '^FAIL.*no hold row of class gate_top' $(CLASS_DEMO)/top_hold.txt || status=1; } || status=1; \
+	else echo "FAIL timing classes fail demo: run timing-classes first, for the top's tables"; status=1; fi; \
 	if [ $$status = 0 ]; then echo "timing classes fail demo: every bad input failed"; else echo "FAIL timing classes fail demo: a bad input passed"; fi; \
 	exit $$status

@@ -79,6 +79,64 @@ if {$level eq "flat" && $parasitics ne "spef"} {
     fail "flat timing needs the extracted parasitics of both levels"
 }
 
+# TOP FINE GATES
+# The gates that take their clock through the top's regional gate, past buffers and other gates, and clock
+# no SRAM. Their enables are a class of their own, read at every corner.
+proc pin_of {cell name} {
+    get_pins -of_objects $cell -filter "name == $name"
+}
+
+proc clock_driver {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+        return ""
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {![get_property $driver is_hierarchical]} {
+            return $driver
+        }
+    }
+    return ""
+}
+
+proc behind_top_gate {gate} {
+    set driver [clock_driver [pin_of $gate CLK]]
+    for {set step 0} {$driver ne "" && $step < 64} {incr step} {
+        set cell [get_cells -of_objects $driver]
+        if {[get_full_name $cell] eq $::top_gate} {
+            return 1
+        }
+        set library_cell [get_property $cell liberty_cell]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            set driver [clock_driver [pin_of $cell CLK]]
+        } elseif {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+            set driver [clock_driver [get_pins -of_objects $cell -filter "direction == input"]]
+        } else {
+            return 0
+        }
+    }
+    return 0
+}
+
+set top_fine_gates {}
+set top_fine_pins {}
+if {$level ne "site"} {
+    set top_gate [expr {[info exists ::env(CLASS_TOP_GATE)] ? $::env(CLASS_TOP_GATE) : "u_top_gate.u_icg"}]
+    if {[get_cells -quiet [string map {[ \\[ ] \\]} $top_gate]] eq ""} {
+        fail "no top gate $top_gate"
+    }
+    foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+        set name [get_full_name $gate]
+        if {$name eq $top_gate || [string match *.u_gate.u_icg $name] || ![behind_top_gate $gate]} continue
+        dict set top_fine_gates $name 1
+        lappend top_fine_pins [pin_of $gate ENA]
+    }
+    if {[llength $top_fine_pins] == 0} {
+        fail "no fine gate takes its clock through $top_gate"
+    }
+    puts "timing classes $level $corner: [llength $top_fine_pins] fine gates behind $top_gate"
+}
+
 # PARASITICS
 proc read_parasitics {} {
     if {$::parasitics ne "spef"} {
@@ -218,6 +276,7 @@ set labels {
     port_other  "other ports"
     gate_region "regional clock gates"
     gate_fine   "fine clock gates"
+    gate_top    "top fine gate enables"
     gate_sram   "SRAM clock gates"
     crossing    "clock crossings"
     scan        "scan ports in func"
@@ -228,10 +287,10 @@ switch $level {
         set required {unit unit_unit sb_ready gate_en site_en core_out fronthaul ring reset gate_fine crossing scan}
     }
     top {
-        set required {unit unit_unit part_out part_in sram_out sram_in fronthaul demodulator ring reset gate_region gate_sram crossing scan}
+        set required {unit unit_unit part_out part_in sram_out sram_in fronthaul demodulator ring reset gate_region gate_top gate_sram crossing scan}
     }
     flat {
-        set required {unit unit_unit part_out part_in sram_out sram_in fronthaul demodulator ring reset gate_region gate_fine gate_sram crossing scan}
+        set required {unit unit_unit part_out part_in sram_out sram_in fronthaul demodulator ring reset gate_region gate_fine gate_top gate_sram crossing scan}
     }
 }
 # Crossings and resets are bounded for setup alone, with hold false.
@@ -272,6 +331,9 @@ proc port_class {name} {
 }
 
 proc gate_class {name} {
+    if {[dict exists $::top_fine_gates $name]} {
+        return gate_top
+    }
     set tail [lindex [split $name /] end]
     if {[string match {clockgate$*} $tail]} {
         return gate_fine
@@ -479,7 +541,7 @@ proc path_terms {path_end side} {
 }
 
 # DIRECTED CLASSES
-set directed {scan sb_ready gate_en site_en core_out fronthaul demodulator ring reset port_other gate_region gate_fine gate_sram sram_out sram_in}
+set directed {scan sb_ready gate_en site_en core_out fronthaul demodulator ring reset port_other gate_region gate_fine gate_top gate_sram sram_out sram_in}
 set queries [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]]
 set gate_pins {}
 foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
@@ -558,6 +620,16 @@ foreach {side check} {max setup min hold} {
                 [clock_name [get_property $path_end endpoint_clock]]]
             if {$key ni $directed} continue
             set id [list $key [get_full_name $end]]
+            if {![dict exists $found $id] || [$path_end slack] < [[dict get $found $id] slack]} {
+                dict set found $id $path_end
+            }
+        }
+    }
+    # Every path into a top fine gate's enable counts in that class, also one from a port, which keeps
+    # its place in the port's class too.
+    if {[llength $top_fine_pins]} {
+        foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 -to $top_fine_pins] {
+            set id [list gate_top [get_full_name [get_property $path_end endpoint]]]
             if {![dict exists $found $id] || [$path_end slack] < [[dict get $found $id] slack]} {
                 dict set found $id $path_end
             }

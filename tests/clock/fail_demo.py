@@ -198,6 +198,7 @@ def main():
             "report without a gate table": (lines[:start - 1] + lines[end + 1:], "no complete region and gate tables"),
             "gate row that cannot be read": (lines[:start + 1] + [lines[start + 1].replace(".", ",", 1)] + lines[start + 2:],
                                              "gate table line not understood"),
+            "gate table without rows": (lines[:start + 1] + lines[end:], "no gate row in any report"),
         }
         sram_start = next((number for number, line in enumerate(lines) if line.startswith("SRAM clock pins against")), None)
         if sram_start is None:
@@ -210,6 +211,18 @@ def main():
             broken["SRAM row that cannot be read"] = (lines[:sram_start + 2]
                                                       + [re.sub(r"(\d)\.(\d)", r"\1,\2", lines[sram_start + 2], count=1)]
                                                       + lines[sram_start + 3:], "SRAM table line not understood")
+        split_start = next((number for number, line in enumerate(lines)
+                            if line.startswith("Registers behind fine gates against")), None)
+        if split_start is None:
+            print("MISSED summary cases: the unchanged report has no table of fine-gated and plain registers")
+            missed += 1
+        else:
+            split_end = lines.index("", split_start)
+            broken["report without a fine-gated table"] = (lines[:split_start] + lines[split_end + 1:],
+                                                           "no complete table of fine-gated and plain registers")
+            broken["fine-gated row that cannot be read"] = (lines[:split_start + 2]
+                                                            + [lines[split_start + 2].replace(" ", "  x ", 1)]
+                                                            + lines[split_start + 3:], "fine-gated table line not understood")
         for title, (text, finding) in broken.items():
             path = os.path.join(args.work, "summary_%d.rpt" % summary_cases)
             write(path, "\n".join(text))

@@ -281,6 +281,13 @@ dict for {pin is_sram} $sink_pins {
         set region "$partition ring node"
     } else {
         set region "$partition gated"
+        set group plain
+        foreach gate [lrange $gates 0 end-1] {
+            if {[info exists kind($gate)] && $kind($gate) eq "fine"} {
+                set group fine-gated
+            }
+        }
+        lappend register_sets($partition,$group) $arrival
     }
     set sample [list $arrival $trunk]
     lappend sinks($region) $sample
@@ -511,6 +518,33 @@ foreach region [concat $partitions top] {
     }
 }
 
+# FINE-GATED AND PLAIN REGISTERS
+# The registers of each region's gated set, split by whether a fine gate stands on their clock path below
+# the regional gate. The rows carry no limit of their own, because the region's row judges the set whole.
+set split_rows {}
+foreach region [concat $partitions top] {
+    set figures {}
+    foreach group {fine-gated plain} {
+        set arrivals [expr {[info exists register_sets($region,$group)] ? $register_sets($region,$group) : {}}]
+        if {[llength $arrivals]} {
+            set least [tcl::mathfunc::min {*}$arrivals]
+            set most [tcl::mathfunc::max {*}$arrivals]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            dict set figures $group [list [llength $arrivals] $least $mean $most [expr {$most - $least}]]
+        } else {
+            dict set figures $group {0 - - - -}
+        }
+    }
+    set fine_mean [lindex [dict get $figures fine-gated] 2]
+    set plain_mean [lindex [dict get $figures plain] 2]
+    set offset [expr {$fine_mean eq "-" || $plain_mean eq "-" ? "-" : $fine_mean - $plain_mean}]
+    dict for {group values} $figures {
+        lassign $values pins least mean most spread
+        lappend split_rows [format "%-8s %-10s %6d %7s %7s %7s %7s %7s" $region $group $pins [figure $least] \
+            [figure $mean] [figure $most] [figure $spread] [figure [expr {$group eq "plain" ? "-" : $offset}]]]
+    }
+}
+
 # FIGURES
 # A region is judged on its insertion delay, its skew and the split at its tap. A partition as a whole
 # and the block are judged on insertion delay and skew alone.
@@ -605,6 +639,17 @@ puts $file "Pin is the late arrival at the SRAM's clock pin and register the lat
 puts $file "buffer's output net; late is the one less the other and may be at most the limit. Gate is the gate's"
 puts $file "stage, from its clock input to the pin, and buffer the leaf buffer's, from its input to that register."
 puts $file "Feed says whether the gate is fed beside the leaf buffer or one buffer above it."
+puts $file ""
+puts $file "Registers behind fine gates against the plain registers of their region"
+puts $file [format "%-8s %-10s %6s %7s %7s %7s %7s %7s" region set pins least mean most spread offset]
+foreach row $split_rows {
+    puts $file [string trimright $row]
+}
+puts $file ""
+puts $file "The registers of a region's gated set, without its SRAM clock pins, are fine-gated where a fine gate"
+puts $file "stands on their clock path below the regional gate and plain otherwise (spare flops included). Spread"
+puts $file "is most less least, and offset the fine-gated mean less the plain mean. The region's row above judges"
+puts $file "both sets together."
 puts $file "Parasitics: top $::env(FLAT_TOP_SPEF), partition $::env(FLAT_PARTITION_SPEF)"
 puts $file "[llength $regional_gates] regional gates: [join $regional_gates { }]"
 puts $file "$other_clock_gates clock gates on other clocks are not part of the trunk plan."

@@ -14,9 +14,11 @@ set split_pattern " +$number +$verdict +$number +$number +(PASS|FAIL|-)\$"
 set figure {(-?[0-9]+\.[0-9]|-)}
 set gate_pattern "^(.+?) +(\[0-9\]+) +(\[0-9\]+) +$figure +$figure +$figure +$figure +$figure +$figure +$figure +(PASS|FAIL|-)\$"
 set sram_pattern "^(\\S+) +(\\S+) +(\\S+) +(leaf|above) +$number +$number +$number +$number +$number +$number +$verdict\$"
+set split_pattern_row "^(\\S+) +(fine-gated|plain) +(\[0-9\]+) +$figure +$figure +$figure +$figure +$figure\$"
 set regions {}
 set classes {}
 set srams {}
+set split_regions {}
 set columns {}
 foreach path $reports {
     if {[catch {open $path} file]} {
@@ -55,6 +57,27 @@ foreach path $reports {
         }
         if {$section eq "sram_head"} {
             set section [expr {[regexp {^sram +gate +leaf buffer } $line] ? "srams" : "sram_broken"}]
+            continue
+        }
+        if {$section eq "done" && [regexp {^Registers behind fine gates against } $line]} {
+            set section split_head
+            continue
+        }
+        if {$section eq "split_head"} {
+            set section [expr {[regexp {^region +set +pins } $line] ? "split" : "split_broken"}]
+            continue
+        }
+        if {$section eq "split"} {
+            if {$line eq ""} {
+                set section complete
+            } elseif {[regexp $split_pattern_row $line -> region group pins least mean most spread offset]} {
+                set split_figures($column,$region,$group) [list $pins $mean $most $spread $offset]
+                if {$region ni $split_regions} {
+                    lappend split_regions $region
+                }
+            } else {
+                lappend failures "$path: fine-gated table line not understood: $line"
+            }
             continue
         }
         if {$section eq "srams"} {
@@ -112,10 +135,12 @@ foreach path $reports {
             set status($column) $result
         }
     }
-    if {$section ni {end sram_head sram_broken srams done}} {
+    if {$section ni {end sram_head sram_broken srams done split_head split_broken split complete}} {
         lappend failures "$path: no complete region and gate tables"
-    } elseif {$section ne "done"} {
+    } elseif {$section ni {done split_head split_broken split complete}} {
         lappend failures "$path: no complete table of SRAM clock pins"
+    } elseif {$section ne "complete"} {
+        lappend failures "$path: no complete table of fine-gated and plain registers"
     }
     if {$status($column) eq ""} {
         lappend failures "$path: no result line"
@@ -170,6 +195,39 @@ foreach region $regions {
 }
 puts $file ""
 
+# SPREAD BY REGION
+# The top's gated region beside the partitions' gated regions and the block, from the table above
+puts $file "Spread of the top's gated region beside the partitions'"
+puts $file [format "%-12s %9s %10s %10s %9s" report top partitions partitions block]
+puts $file [format "%-12s %9s %10s %10s %9s" "" gated least most skew]
+foreach column $columns {
+    set partition_skews {}
+    foreach region $regions {
+        if {[regexp {^(\S+) gated$} $region -> name] && $name ne "top" && [info exists figures($column,$region)]} {
+            set skew [lindex $figures($column,$region) 2]
+            if {$skew ne "-"} {
+                lappend partition_skews $skew
+            }
+        }
+    }
+    set top_skew -
+    set block_skew -
+    if {[info exists figures($column,top\ gated)]} {
+        set top_skew [lindex $figures($column,top\ gated) 2]
+    }
+    if {[info exists figures($column,block)]} {
+        set block_skew [lindex $figures($column,block) 2]
+    }
+    if {[llength $partition_skews] == 0 || $top_skew eq "-" || $block_skew eq "-"} {
+        lappend failures "$column: no gated spread of the top, a partition or the block"
+        puts $file [format "%-12s %9s %10s %10s %9s" $column $top_skew - - $block_skew]
+        continue
+    }
+    puts $file [format "%-12s %9s %10s %10s %9s" $column $top_skew [tcl::mathfunc::min {*}$partition_skews] \
+        [tcl::mathfunc::max {*}$partition_skews] $block_skew]
+}
+puts $file ""
+
 # GATES BELOW THE REGIONAL GATES
 set heading [format "%-30s" ""]
 set names [format "%-30s" class]
@@ -180,6 +238,9 @@ foreach column $columns {
 append names [format " %-4s" result]
 puts $file $heading
 puts $file $names
+if {[llength $classes] == 0} {
+    lappend failures "no gate row in any report"
+}
 foreach class $classes {
     set line [format "%-30s" $class]
     set result -
@@ -200,6 +261,48 @@ foreach class $classes {
     }
     append line [format " %-4s" $result]
     puts $file [string trimright $line]
+}
+puts $file ""
+
+# FINE-GATED AGAINST PLAIN REGISTERS
+set heading [format "%-19s" ""]
+set names [format "%-19s" "region and set"]
+foreach column $columns {
+    append heading [format " %-29s" $column]
+    append names [format " %5s %7s %7s %7s" pins mean most spread]
+}
+append names [format " %7s" offset]
+puts $file "Registers behind fine gates against the plain registers of their region"
+puts $file $heading
+puts $file $names
+if {[llength $split_regions] == 0} {
+    lappend failures "no row of fine-gated or plain registers in any report"
+}
+foreach region $split_regions {
+    foreach group {fine-gated plain} {
+        set line [format "%-19s" "$region $group"]
+        set offsets {}
+        foreach column $columns {
+            if {![info exists split_figures($column,$region,$group)]} {
+                append line [format " %5s %7s %7s %7s" - - - -]
+                lappend failures "$column: no $group row for $region"
+                continue
+            }
+            lassign $split_figures($column,$region,$group) pins mean most spread offset
+            append line [format " %5s %7s %7s %7s" $pins $mean $most $spread]
+            if {$offset ne "-"} {
+                lappend offsets $offset
+            }
+        }
+        set offset -
+        foreach value $offsets {
+            if {$offset eq "-" || abs($value) > abs($offset)} {
+                set offset $value
+            }
+        }
+        append line [format " %7s" $offset]
+        puts $file [string trimright $line]
+    }
 }
 puts $file ""
 
@@ -245,7 +348,9 @@ puts $file "fails where any report fails one of its figures. In the gate table, 
 puts $file "the outputs of the class's gates and sinks the latest arrival at the pins behind them, and the result"
 puts $file "is that of the reports that judge the class. In the SRAM table, pin is the arrival at the SRAM's"
 puts $file "clock pin and late that less the arrival at the latest register of its leaf, which the Clock plan"
-puts $file "allows to be 0.0 ps at most."
+puts $file "allows to be 0.0 ps at most. The fine-gated and plain registers are those of a region's gated set,"
+puts $file "split by whether a fine gate stands on their clock path. Offset is the fine-gated mean less the plain"
+puts $file "mean, the largest of any report, and the rows carry no limit of their own."
 puts $file ""
 foreach failure $failures {
     puts $file "FAIL $failure"

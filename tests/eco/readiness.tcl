@@ -47,6 +47,11 @@ proc read_table {file_name} {
     return [list $meta $rows]
 }
 
+proc register_base {pin} {
+    regsub {\$_[A-Z0-9_]+/D$} $pin {} base
+    return $base
+}
+
 proc worse {a b} {
     if {$a eq "-"} { return $b }
     if {$b eq "-"} { return $a }
@@ -67,7 +72,7 @@ if {$session eq "verdict"} {
         foreach row $rows {
             set key [list [dict get $row level] [dict get $row pin]]
             set check [dict get $row check]
-            foreach column {unit register x y} {
+            foreach column {unit register gate x y} {
                 dict set pins $key $column [dict get $row $column]
             }
             dict set pins $key $check base [dict get $row base]
@@ -85,10 +90,11 @@ if {$session eq "verdict"} {
     }
 
     set out [open $report w]
-    puts $out "# One-gate insertion on every register D pin of the control units, core_clk period $periods ps."
-    puts $out "# Written by tests/eco/readiness.tcl. Setup at SS, hold at FF, in ps, no offset credited; distance from"
-    puts $out "# the D pin to the spare's cell centre, manhattan, in um. beside: a new $beside as close as given."
-    set header [list level unit pin register x y setup_base hold_base]
+    puts $out "# One-gate insertion on every register D pin of the control units and every enable pin of the top's"
+    puts $out "# fine gates, core_clk period $periods ps. Written by tests/eco/readiness.tcl. Setup at SS, hold at FF,"
+    puts $out "# in ps, no offset credited; distance from the pin to the spare's cell centre, manhattan, in um."
+    puts $out "# beside: a new $beside as close as given. gate: the fine gate on the register's clock path."
+    set header [list level unit pin register gate x y setup_base hold_base]
     foreach flavour $flavours {
         lappend header ${flavour}_spare ${flavour}_um ${flavour}_setup ${flavour}_hold
     }
@@ -97,6 +103,7 @@ if {$session eq "verdict"} {
     set cannot {}
     set counts {}
     set problems {}
+    set outcome {}
     dict for {key entry} $pins {
         lassign $key level pin
         foreach check {setup hold} {
@@ -107,8 +114,8 @@ if {$session eq "verdict"} {
             }
         }
         set unit [dict get $entry unit]
-        set row [list $level $unit $pin [dict get $entry register] [dict get $entry x] [dict get $entry y] \
-            [dict get $entry setup base] [dict get $entry hold base]]
+        set row [list $level $unit $pin [dict get $entry register] [dict get $entry gate] [dict get $entry x] \
+            [dict get $entry y] [dict get $entry setup base] [dict get $entry hold base]]
         set takes {}
         set worst_after "-"
         foreach flavour $flavours {
@@ -145,6 +152,7 @@ if {$session eq "verdict"} {
         }
         lappend row $verdict
         puts $out [join $row \t]
+        dict set outcome $key [list $verdict $worst_after [dict get $entry gate]]
         dict incr counts "$level $unit pins"
         if {[string match cannot* $verdict]} {
             dict incr counts "$level $unit cannot"
@@ -162,24 +170,106 @@ if {$session eq "verdict"} {
     }
     set total 0
     set failing 0
+    set enable_total 0
+    set enable_failing 0
     dict for {name count} $counts {
         if {![string match "* pins" $name]} continue
         lassign $name level unit
         set misses [expr {[dict exists $counts "$level $unit cannot"] ? [dict get $counts "$level $unit cannot"] : 0}]
         set untimed [expr {[dict exists $counts "$level $unit untimed"] ? [dict get $counts "$level $unit untimed"] : 0}]
-        puts [format "eco readiness %-4s %-11s %5d D pins, %4d cannot take a one-gate insertion, %d untimed" $level $unit $count $misses $untimed]
-        incr total $count
-        incr failing $misses
+        set kind [expr {$unit eq "fine_gate" ? "enable pins" : "D pins"}]
+        puts [format "eco readiness %-4s %-11s %5d %s, %4d cannot take a one-gate insertion, %d untimed" $level $unit $count $kind $misses $untimed]
+        if {$unit eq "fine_gate"} {
+            incr enable_total $count
+            incr enable_failing $misses
+        } else {
+            incr total $count
+            incr failing $misses
+        }
     }
     puts "eco readiness: pins that cannot take a one-gate insertion with any free spare, worst first"
     foreach item [lsort -real -index 3 [lmap item $cannot { if {[lindex $item 3] eq "-"} { lset item 3 -1e9 }; set item }]] {
         lassign $item level unit pin worst verdict
         puts [format "  %-4s %-11s %-52s best %8s ps  %s" $level $unit $pin [expr {$worst < -1e8 ? "-" : $worst}] $verdict]
     }
+
+    # EARLIER RUN
+    # The D pins that could not take an insertion in a reference run, from that run's verdict log, found
+    # again by register name without the cell type that synthesis appends, since that changes where a
+    # register's enable moved into a fine gate. A pin that takes one now and sits behind a fine gate was
+    # freed by the multiplexer that went.
+    set reference [expr {[info exists ::env(READINESS_REFERENCE)] ? $::env(READINESS_REFERENCE) : ""}]
+    if {$reference ne ""} {
+        if {![file exists $reference]} {
+            stop "no reference verdict $reference"
+        }
+        set file [open $reference]
+        set reference_lines [split [read $file] \n]
+        close $file
+        set listed {}
+        set stated ""
+        foreach line $reference_lines {
+            if {[regexp {^  (site|top) +(\S+) +(\S+) +best +(\S+) ps +cannot} $line -> level unit pin best]} {
+                lappend listed [list $level $unit $pin $best]
+            } else {
+                regexp {^ECO READINESS: .* (\d+) cannot take a one-gate insertion} $line -> stated
+            }
+        }
+        if {$stated eq "" || [llength $listed] != $stated} {
+            stop "reference verdict $reference lists [llength $listed] pins against its count of '$stated'"
+        }
+        set by_base {}
+        dict for {key result} $outcome {
+            lassign $key level pin
+            dict set by_base [list $level [register_base $pin]] [list $pin {*}$result]
+        }
+        set freed_file [file rootname $report]_freed.tsv
+        set freed_out [open $freed_file w]
+        puts $freed_out "# The D pins that could not take a one-gate insertion in $reference, read again."
+        puts $freed_out "# Written by tests/eco/readiness.tcl. best: the best reading over the spares, in ps."
+        puts $freed_out [join {level unit reference_pin reference_best pin best gate verdict status} \t]
+        set statuses {}
+        set freed {}
+        foreach item $listed {
+            lassign $item level unit pin best
+            set key [list $level [register_base $pin]]
+            if {![dict exists $by_base $key]} {
+                set status gone
+                set row [list $level $unit $pin $best - - - - $status]
+            } else {
+                lassign [dict get $by_base $key] now verdict after gate
+                if {[string match cannot* $verdict] || $verdict eq "untimed"} {
+                    set status "still $verdict"
+                } elseif {$gate ne "-"} {
+                    set status "freed, multiplexer went"
+                    lappend freed [list $now $best $after $gate]
+                } else {
+                    set status "freed, no fine gate"
+                    lappend freed [list $now $best $after $gate]
+                }
+                set row [list $level $unit $pin $best $now $after $gate $verdict $status]
+            }
+            puts $freed_out [join $row \t]
+            dict incr statuses $status
+        }
+        puts $freed_out "# end"
+        close $freed_out
+        puts "eco readiness: the [llength $listed] D pins that could not take an insertion in $reference"
+        dict for {status count} $statuses {
+            puts [format "  %-26s %3d" $status $count]
+        }
+        puts "eco readiness: [llength $freed] of [llength $listed] now take one (table $freed_file)"
+        foreach item $freed {
+            lassign $item pin best after gate
+            puts [format "  %-60s was %8s ps, now %8s ps, behind %s" $pin $best $after $gate]
+        }
+    }
+
     if {[llength $problems]} {
         exit 1
     }
-    puts "ECO READINESS: $total D pins read at $periods ps, $failing cannot take a one-gate insertion (table $report)"
+    set enable_text [expr {$enable_total ? ", and $enable_total fine gate enable pins, $enable_failing of which cannot" : ""}]
+    puts "ECO READINESS: $total D pins read at $periods ps, $failing cannot take a one-gate insertion$enable_text (table $report)"
     exit 0
 }
 
@@ -412,6 +502,81 @@ dict for {unit pattern} $units {
     }
 }
 
+# FINE GATES
+# The gates that take their clock through the top's regional gate, past buffers and other gates, and
+# clock no SRAM. Their enable pins are read as the D pins are, and each register records the fine gate
+# nearest it on its clock path. An empty READINESS_TOP_GATE leaves the enables out, as the partition does.
+proc gate_on_clock {pin} {
+    if {$pin eq ""} {
+        return ""
+    }
+    set net [net_of $pin]
+    for {set step 0} {$net ne "" && $step < 64} {incr step} {
+        set driver [driver_of $net]
+        if {$driver eq "" || [string match *_p_Port $driver]} {
+            return ""
+        }
+        set inst [get_property $driver instance]
+        set master [get_property $inst ref_name]
+        if {[string match ICG* $master]} {
+            return $inst
+        }
+        set library_cell [get_property $inst liberty_cell]
+        if {![get_property $library_cell is_buffer] && ![get_property $library_cell is_inverter]} {
+            return ""
+        }
+        set net [net_of [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]]
+    }
+    return ""
+}
+
+proc clock_pin {inst} {
+    get_pins -of_objects $inst -filter "name == CLK"
+}
+
+set top_gate [expr {[info exists ::env(READINESS_TOP_GATE)] ? $::env(READINESS_TOP_GATE) : ""}]
+set fine_gates {}
+if {$top_gate ne ""} {
+    if {[get_cells -quiet $top_gate] eq ""} {
+        stop "$level: no top gate $top_gate"
+    }
+    foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+        if {[get_full_name $gate] eq $top_gate} continue
+        set above [gate_on_clock [clock_pin $gate]]
+        while {$above ne "" && [get_full_name $above] ne $top_gate} {
+            set above [gate_on_clock [clock_pin $above]]
+        }
+        if {$above eq ""} continue
+        set output_net [net_of [get_pins -of_objects $gate -filter "name == GCLK"]]
+        set memory 0
+        if {$output_net ne ""} {
+            foreach load [leaf_pins $output_net input] {
+                if {[get_property [get_property $load instance] ref_name] eq "fakeram_256x128"} {
+                    set memory 1
+                }
+            }
+        }
+        if {!$memory} {
+            dict set fine_gates [plain [get_full_name $gate]] $gate
+        }
+    }
+    if {[dict size $fine_gates] == 0} {
+        stop "$level: no fine gate takes its clock through $top_gate"
+    }
+    puts "eco readiness $level $corner: [dict size $fine_gates] fine gates behind $top_gate"
+}
+
+proc fine_gate_of {inst} {
+    set gate [gate_on_clock [clock_pin $inst]]
+    while {$gate ne ""} {
+        if {[dict exists $::fine_gates [plain [get_full_name $gate]]]} {
+            return [plain [get_full_name $gate]]
+        }
+        set gate [gate_on_clock [clock_pin $gate]]
+    }
+    return "-"
+}
+
 # BASE
 set pins {}
 set skipped {}
@@ -432,7 +597,7 @@ dict for {unit members} $registers {
         set net [net_of $data]
         set driver [expr {$net eq "" ? "" : [driver_of $net]}]
         set entry [dict create unit $unit register [get_property $inst ref_name] pin $data output $output \
-            net $net driver $driver centre [pin_centre $data] base [reading $data]]
+            net $net driver $driver centre [pin_centre $data] base [reading $data] gate [fine_gate_of $inst]]
         dict set pins [plain [get_full_name $data]] $entry
     }
 }
@@ -441,13 +606,28 @@ dict for {unit count} $skipped {
     puts "eco readiness $level $corner: $count registers of $unit without a D pin or an output left out"
 }
 
+# A gate enable has no register output beside it, so its insertion takes both inputs from the enable net.
+set enables 0
+dict for {name gate} $fine_gates {
+    set enable [get_pins -of_objects $gate -filter "name == ENA"]
+    set net [net_of $enable]
+    set driver [expr {$net eq "" ? "" : [driver_of $net]}]
+    dict set pins [plain [get_full_name $enable]] [dict create unit fine_gate register [get_property $gate ref_name] \
+        pin $enable output "" net $net driver $driver centre [pin_centre $enable] base [reading $enable] \
+        gate [fine_gate_of $gate]]
+    incr enables
+}
+if {$enables} {
+    puts "eco readiness $level $corner: $enables enable pins of the fine gates"
+}
+
 dict for {name entry} $pins {
     set driver [dict get $entry driver]
     if {$driver eq "" || [is_tie $driver]} continue
     if {![annotated $driver]} {
         lappend unannotated "[get_full_name $driver] (D net of $name)"
     }
-    if {[net_of [dict get $entry output]] ne "" && ![annotated [dict get $entry output]]} {
+    if {[dict get $entry output] ne "" && [net_of [dict get $entry output]] ne "" && ![annotated [dict get $entry output]]} {
         lappend unannotated "[get_full_name [dict get $entry output]] (output of $name)"
     }
 }
@@ -520,6 +700,7 @@ dict for {name entry} $pins {
     if {$driver eq "" || [is_tie $driver]} continue
     set reach {}
     foreach from [list $driver [dict get $entry output]] {
+        if {$from eq ""} continue
         foreach end [get_fanout -from $from -endpoints_only] {
             set end_name [plain [get_full_name $end]]
             if {$end_name ne $name && [dict exists $pins $end_name]} {
@@ -592,7 +773,8 @@ dict for {index batch} $batches {
         lassign $gate_output output_name gate_pin
 
         set made_output 0
-        set output_net [net_of $output]
+        set enable [expr {$output eq ""}]
+        set output_net [expr {$enable ? $net : [net_of $output]}]
         if {$output_net eq ""} {
             set output_net [make_net readiness_output_${index}_[llength $edits]]
             connect_pin $output_net $output
@@ -607,11 +789,11 @@ dict for {index batch} $batches {
 
         # Branch lengths
         set data_place [pin_centre $data]
-        set output_place [pin_centre $output]
         set driver_place [pin_centre $driver]
+        set output_place [expr {$enable ? $driver_place : [pin_centre $output]}]
         if {$kind eq "beside"} {
             set first_length [expr {[branch $driver_place $data_place] + $beside_length}]
-            set second_length $beside_length
+            set second_length [expr {$enable ? $first_length : $beside_length}]
             set gate_length $beside_length
         } else {
             set places [dict get $spares $kind $spare places]
@@ -622,17 +804,25 @@ dict for {index batch} $batches {
         }
         set lengths {}
         foreach load [leaf_pins $net input] {
-            dict set lengths $load [expr {$load eq $first ? $first_length : [branch $driver_place [pin_centre $load]]}]
+            if {$load eq $first} {
+                dict set lengths $load $first_length
+            } elseif {$enable && $load eq $second} {
+                dict set lengths $load $second_length
+            } else {
+                dict set lengths $load [branch $driver_place [pin_centre $load]]
+            }
         }
         dict set stars $driver $lengths
-        set lengths {}
-        foreach load [leaf_pins $output_net input] {
-            dict set lengths $load [expr {$load eq $second ? $second_length : [branch $output_place [pin_centre $load]]}]
-        }
-        if {$output eq $driver} {
-            dict set stars $driver [dict merge [dict get $stars $driver] $lengths]
-        } else {
-            dict set stars $output $lengths
+        if {!$enable} {
+            set lengths {}
+            foreach load [leaf_pins $output_net input] {
+                dict set lengths $load [expr {$load eq $second ? $second_length : [branch $output_place [pin_centre $load]]}]
+            }
+            if {$output eq $driver} {
+                dict set stars $driver [dict merge [dict get $stars $driver] $lengths]
+            } else {
+                dict set stars $output $lengths
+            }
         }
         dict set stars $gate_pin [dict create $data $gate_length]
         lappend edits [list $name $kind $spare $distance $data $net $first $second $gate_pin $gate_net $output $output_net $made_output]
@@ -680,12 +870,12 @@ if {[llength $leaks]} {
 
 # TABLE
 set out [open $report w]
-puts $out "# One-gate insertion on register D pins, session $level at $corner ($check), in ps."
+puts $out "# One-gate insertion on register D pins and fine gate enables, session $level at $corner ($check), in ps."
 puts $out "# Written by tests/eco/readiness.tcl."
 puts $out "# period $period"
 puts $out "# flavours $flavours"
 puts $out "# beside $beside_master at $beside_length um"
-set header [list level check unit pin register x y base]
+set header [list level check unit pin register gate x y base]
 foreach flavour $flavours {
     lappend header ${flavour}_spare ${flavour}_distance ${flavour}_after
 }
@@ -693,7 +883,7 @@ lappend header beside
 puts $out [join $header \t]
 dict for {name entry} $pins {
     lassign [dict get $entry centre] x y
-    set row [list $level $check [dict get $entry unit] $name [dict get $entry register] \
+    set row [list $level $check [dict get $entry unit] $name [dict get $entry register] [dict get $entry gate] \
         [format %.2f $x] [format %.2f $y] [dict get $entry base]]
     foreach kind [concat $flavours beside] {
         if {[dict exists $readings $name $kind]} {
@@ -712,4 +902,4 @@ dict for {name entry} $pins {
 }
 puts $out "# end"
 close $out
-puts "eco readiness $level $corner: [dict size $pins] D pins written in [expr {[clock seconds] - $start}] s, base readings unchanged after every batch"
+puts "eco readiness $level $corner: [dict size $pins] D and enable pins written in [expr {[clock seconds] - $start}] s, base readings unchanged after every batch"
