@@ -108,8 +108,8 @@ foreach sram $srams {
 }
 
 # FINE CLOCK GATES
-# The gates that synthesis put in below the top gate. Each joins a leaf tree as a sink, gets a tree of its
-# own behind it, and is fed higher in its leaf tree after both are built.
+# The gates that synthesis put in below the top gate. Each joins a leaf tree as a sink and gets a tree of
+# its own behind it.
 set fine_gates {}
 foreach iterm [$top_clock_net getITerms] {
     set inst [$iterm getInst]
@@ -118,6 +118,121 @@ foreach iterm [$top_clock_net getITerms] {
     }
 }
 puts "fine gates: [llength $fine_gates] behind the top gate"
+
+# Net that an enable comes from, through buffers
+proc enable_source {net} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+# Cuts a list of {x y iterm} into count parts of near-equal size, along the longer side each time.
+proc bisect {points count} {
+    if {$count <= 1} {
+        return [list $points]
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+    set low [expr {$count / 2}]
+    set cut [expr {round(double([llength $points]) * $low / $count)}]
+    return [concat [bisect [lrange $points 0 [expr {$cut - 1}]] $low] \
+                   [bisect [lrange $points $cut end] [expr {$count - $low}]]]
+}
+
+# REGROUPING
+# Synthesis splits the registers of one enable over its gates by bit, so a gate's registers can lie
+# 300 um apart (the centre registers of u_align_ctrl along the south edge), and the routed tree behind
+# such a gate came out up to 45 ps later than its estimate. Gates whose enables come from the same net,
+# with the same test enable, are interchangeable: their registers are cut into compact groups of the same
+# sizes, each gate takes one and stands at its centre.
+set classes {}
+foreach gate $fine_gates {
+    set key [list [[enable_source [[$gate findITerm ENA] getNet]] getName] [[[$gate findITerm SE] getNet] getName] \
+        [[$gate getMaster] getName]]
+    dict lappend classes $key $gate
+}
+set regrouped 0
+dict for {key gates} $classes {
+    if {[llength $gates] < 2} continue
+    set points {}
+    foreach gate $gates {
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend points [list [microns $x] [microns $y] $iterm]
+        }
+    }
+    set parts [bisect $points [llength $gates]]
+    set free $gates
+    foreach part $parts {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $part {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        set centre_x [expr {$sum_x / [llength $part]}]
+        set centre_y [expr {$sum_y / [llength $part]}]
+        set best ""
+        foreach gate $free {
+            lassign [$gate getLocation] x y
+            set distance [expr {abs([microns $x] - $centre_x) + abs([microns $y] - $centre_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $gate
+                set best_distance $distance
+            }
+        }
+        set free [lsearch -all -inline -not -exact $free $best]
+        set net [[$best findITerm GCLK] getNet]
+        foreach point $part {
+            set iterm [lindex $point 2]
+            if {[$iterm getNet] ne $net} {
+                $iterm disconnect
+                $iterm connect $net
+                incr regrouped
+            }
+        }
+        place_near $best $centre_x $centre_y
+    }
+    puts [format "regrouping: %d gates on the enable %s" [llength $gates] [lindex $key 0]]
+}
+puts "regrouping: $regrouped register clock pins moved to another gate of their enable"
+
+# The placer does not weigh clock nets, so it puts each gate by its enable logic, up to 180 um from its
+# registers. Each gate moves to the centre of its registers, so that its tree is short. Legalisation
+# follows with the tree.
+set moved 0
+foreach gate $fine_gates {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + [microns $x]}]
+        set sum_y [expr {$sum_y + [microns $y]}]
+        incr count
+    }
+    if {$count == 0} {
+        error "fine gate [$gate getName] clocks nothing"
+    }
+    lassign [$gate getLocation] x y
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    if {abs([microns $x] - $centre_x) + abs([microns $y] - $centre_y) > 5.0} {
+        incr moved
+    }
+    place_near $gate $centre_x $centre_y
+}
+puts "fine gates: $moved of [llength $fine_gates] moved more than 5 um, to the centre of their registers"
 
 # CORE_CLK TRUNK
 # The west and east branch points sit halfway between their two partition pins and the centre point
@@ -397,12 +512,15 @@ proc partition_tree_delay {k} {
 
 # Delays the branch into load_pin until the registers measured there arrive within half a step of target.
 # No buffer goes in once limit_pin, if given, would pass limit.
-proc delay_branch {load_pin measure offset target {limit_pin ""} {limit 0}} {
+proc delay_branch {load_pin measure offset target {limit_pin ""} {limit 0} {count ""}} {
+    if {$count eq ""} {
+        set count $::balance_limit
+    }
     set inst [[ord::get_db_block] findInst [file dirname $load_pin]]
     lassign [$inst getLocation] x y
     regsub -all {[^A-Za-z0-9_]} $load_pin _ name
     set added 0
-    while {[mean_arrival $measure $offset] < $target - $::balance_step / 2 && $added < $::balance_limit} {
+    while {[mean_arrival $measure $offset] < $target - $::balance_step / 2 && $added < $count} {
         if {$limit_pin ne "" && [arrival $limit_pin] + $::balance_step > $limit} break
         insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list $load_pin] \
             -location [list [microns $x] [microns $y]] -buffer_name ${name}_delay -net_name ${name}_delay
@@ -577,7 +695,7 @@ dict for {prefix net} $enable_nets {
             set register [[$iterm getInst] getName]/CLK
         }
     }
-    delay_branch $register [list $register] 0 $top_mean
+    delay_branch $register [list $register] 0 $top_mean "" 0 $enable_balance_limit
 }
 
 detailed_placement

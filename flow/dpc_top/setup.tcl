@@ -155,12 +155,14 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
-# The partition taps are delayed to the registers behind the top gate, which the fine gates' trees made
-# later (run R47). The trunk is held 40 ps inside its budget of 340 ps, since flat timing of the routed
-# trunk read up to 25 ps more than the placement estimate that the balance uses.
-set trunk_limit 300
+# The trunk is held 35 ps inside its budget of 250 ps. Flat timing of the routed trunk read up to 25 ps
+# more than the placement estimate that the balance uses.
+set trunk_limit 215
 set balance_step 15
 set balance_limit 16
+# The top gate's enable register stands on the centre tap, about 370 ps ahead of the registers behind the
+# top gate once their fine gates' trees are built, which takes more than 16 delay buffers.
+set enable_balance_limit 28
 set balance_sample 300
 
 # SRAM clock gates, smallest first, with how late after the latest register of its leaf buffer and at
