@@ -2,9 +2,9 @@
 PROOF_BUILD ?= build/proofs
 PROOF_TIMEOUT ?= 1800
 
-.PHONY: proofs proof-mutant-top-93 proof-mutant-top-6
+.PHONY: proofs proof-mutant-top-93 proof-mutant-top-6 proof-mutant-top-104 proof-mutant-site-106
 
-proofs: proof-mutant-top-93 proof-mutant-top-6
+proofs: proof-mutant-top-93 proof-mutant-top-6 proof-mutant-top-104 proof-mutant-site-106
 
 # Arguments: proof, task, status and exit code that pass
 # A time-out, an error or an undecided engine leaves another status, so the target fails.
@@ -22,10 +22,25 @@ define sby_task
 endef
 
 # Each proof generates its shadow module from the RTL, proves the mutant harmless and then shows on a
-# weakened assumption or property that the same setup finds a counterexample.
-proof-mutant-top-93 proof-mutant-top-6: proof-mutant-top-%:
+# weakened assumption or property, or on a faulty copy, that the same setup finds a counterexample.
+proof-mutant-top-93 proof-mutant-top-6 proof-mutant-top-104: proof-mutant-top-%:
 	rm -rf $(PROOF_BUILD)/mutant_top_$*
 	python3 tests/proofs/mutant_top_$*/shadow.py --rtl rtl --out $(PROOF_BUILD)/mutant_top_$*
 	cp tests/proofs/mutant_top_$*/mutant_top_$*.sby tests/proofs/mutant_top_$*/mutant_top_$*.sv $(PROOF_BUILD)/mutant_top_$*/
 	$(call sby_task,mutant_top_$*,prove,PASS,0)
 	$(call sby_task,mutant_top_$*,fail,FAIL,2)
+
+# The newer proofs finish in seconds, so a few minutes bound them.
+proof-mutant-top-104 proof-mutant-site-106: PROOF_TIMEOUT = 300
+
+# The spacing of peak readouts is proved on the correlator and loop together, then assumed where the
+# mutant's CORDIC is compared with the original's. Each has its failing task.
+proof-mutant-site-106:
+	rm -rf $(PROOF_BUILD)/mutant_site_106
+	python3 tests/proofs/mutant_site_106/shadow.py --rtl rtl --out $(PROOF_BUILD)/mutant_site_106
+	cp tests/proofs/mutant_site_106/mutant_site_106.sby tests/proofs/mutant_site_106/mutant_site_106.sv \
+	    tests/proofs/mutant_site_106/peak_spacing.sv $(PROOF_BUILD)/mutant_site_106/
+	$(call sby_task,mutant_site_106,spacing,PASS,0)
+	$(call sby_task,mutant_site_106,spacing_fail,FAIL,2)
+	$(call sby_task,mutant_site_106,prove,PASS,0)
+	$(call sby_task,mutant_site_106,fail,FAIL,2)

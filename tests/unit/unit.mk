@@ -5,9 +5,10 @@ UNIT_SIM ?= tools/unit_sim.sh
 # Release 1.2, whose counters wrap
 UNIT_EARLIER_COMMIT ?= e1a8c92
 
-.PHONY: unit-tests unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-fail-demo unit-fail-earlier
+.PHONY: unit-tests unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-fail-demo \
+    unit-fail-earlier unit-fail-mutant-104
 
-unit-tests: unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age
+unit-tests: unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable
 
 unit-site-ctrl:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/site_ctrl.f site_ctrl_tb $(UNIT_BUILD)/site_ctrl/sim.log
@@ -20,6 +21,9 @@ unit-late-timeout:
 
 unit-sbuf-age:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/sbuf_age.f sbuf_age_tb $(UNIT_BUILD)/sbuf_age/sim.log
+
+unit-ingress-disable:
+	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/ingress_disable.f ingress_disable_tb $(UNIT_BUILD)/ingress_disable/sim.log
 
 # FAIL DEMONSTRATION
 # Each faulty copy must fail its bench on a mismatch of every value named, not on a build error.
@@ -39,7 +43,7 @@ define unit_fail_case
 
 endef
 
-unit-fail-demo: unit-fail-earlier
+unit-fail-demo: unit-fail-earlier unit-fail-mutant-104
 	$(call unit_fail_case,site_ctrl_late_wraps,site_ctrl_tb,LATE_COUNT)
 	$(call unit_fail_case,site_ctrl_mismatch_wraps,site_ctrl_tb,MISMATCH_COUNT)
 	$(call unit_fail_case,site_ctrl_overrun_wraps,site_ctrl_tb,OVERRUN_COUNT)
@@ -59,3 +63,19 @@ unit-fail-earlier:
 	$(call unit_fail_case,site_ctrl_earlier,site_ctrl_tb,LATE_COUNT MISMATCH_COUNT OVERRUN_COUNT,--commit $(UNIT_EARLIER_COMMIT))
 	$(call unit_fail_case,ring_node_earlier,ring_node_tb,LOOP_LATE_COUNT ERROR_COUNT,--commit $(UNIT_EARLIER_COMMIT))
 	@echo "UNIT FAIL EARLIER PASS: release 1.2's counters fail the saturation tests"
+
+# dpc_top mutant 104 counts and writes a beat dropped in the first cycle of a disable, so its copy must fail
+# the ingress bench on both.
+MUTANT_104_DEMO = $(UNIT_BUILD)/fail_demo/ingress_mutant_104
+unit-fail-mutant-104:
+	python3 tests/unit/ingress_mutant.py --out $(MUTANT_104_DEMO)
+	@if SIMULATOR=$(SIMULATOR) $(UNIT_SIM) $(MUTANT_104_DEMO)/sources.f ingress_disable_tb $(MUTANT_104_DEMO)/sim.log \
+	    > $(MUTANT_104_DEMO)/result.txt; then \
+	    echo "UNIT FAIL DEMO FAIL: ingress_mutant_104 passed its bench"; exit 1; \
+	fi
+	@for counter in WRITE_POINTER ERROR_COUNT; do \
+	    grep -m 1 -w "$$counter mismatch" $(MUTANT_104_DEMO)/sim.log || \
+	    { cat $(MUTANT_104_DEMO)/result.txt; \
+	      echo "UNIT FAIL DEMO FAIL: ingress_mutant_104 failed without a $$counter mismatch"; exit 1; }; \
+	done
+	@echo "unit fail demo: ingress_mutant_104 caught"
