@@ -570,6 +570,21 @@ if {$level eq "top"} {
     lappend queries [list -from $partitions] [list -to [get_pins -of_objects $partitions -filter "direction == input"]]
     lappend directed part_out part_in part_part
 }
+# Flat, a partition's pins are hierarchical. The paths through them are read again for the same reason,
+# since a hold path from the top into a partition can lie behind a worse one inside it at every endpoint.
+if {$level eq "flat"} {
+    set inputs {}
+    set outputs {}
+    foreach partition {u_site0 u_site1 u_site2 u_site3} {
+        lappend inputs {*}[get_pins -quiet $partition/* -filter "direction == input"]
+        lappend outputs {*}[get_pins -quiet $partition/* -filter "direction == output"]
+    }
+    if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+        fail "no pins of the partitions found in the flat design"
+    }
+    lappend queries [list -through $inputs] [list -through $outputs]
+    lappend directed part_out part_in part_part
+}
 puts "timing classes $level $corner: [llength $gate_pins] clock gate enables"
 
 # TABLES
