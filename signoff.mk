@@ -15,7 +15,13 @@ SITE_FLOORPLAN = $(if $(filter eco,$(LAYOUT)),$(ECO_BASE)/dpc_site,build/dpc_sit
 
 .PHONY: release-digests signoff signoff-site signoff-top own-site own-top handoff
 
-signoff: signoff-site own-site signoff-top own-top handoff release-digests
+signoff: signoff-site own-site partition-unchanged signoff-top own-top handoff release-digests
+
+# Release 2.1 keeps release 2.0's partition: rebuilt from the same sources, it must equal run R46's digests.
+PARTITION_REFERENCE = flow/eco/R46_digests.txt
+.PHONY: partition-unchanged
+partition-unchanged: views
+	python3 flow/eco/digest.py --root build --compare $(PARTITION_REFERENCE) $(filter dpc_site/%,$(BASE_FILES))
 
 # Digests of the release's databases, for its record: each DEF's text, each GDS with its time stamps
 # cleared and layer by layer, the netlists and the partition's views.
@@ -44,21 +50,21 @@ signoff-top: views top-final top-routed-picture $(if $(filter eco,$(LAYOUT_TOP))
 	signoff run $(SIGNOFF_CONFIGS)/dpc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-top: views top-final
-	$(MAKE) checks-top CHECK_BUILD=build/checks/final CHECK_SITE_NETLIST=build/dpc_site/final/dpc_site.v \
+	$(MAKE) checks-top gating-fail-demo-top scan-reset-fail-demo-top xprop-top-fail-demo CHECK_BUILD=build/checks/final CHECK_SITE_NETLIST=build/dpc_site/final/dpc_site.v \
 	    CHECK_SITE_DEF=build/dpc_site/final/dpc_site.def \
 	    CHECK_TOP_NETLIST=build/dpc_top/final/dpc_top.v CHECK_TOP_DEF=build/dpc_top/final/dpc_top.def \
 	    CHECK_PARTITION_LEF=build/dpc_site/views/dpc_site.lef
-	$(MAKE) top-floorplan-check top-flat-timing top-trunk-report
+	$(MAKE) top-floorplan-check top-flat-timing top-trunk-report top-trunk-fail-demo top-scan-en-arrival
 ifeq ($(LAYOUT),eco)
 	$(MAKE) eco-checks-top
 else
 	$(MAKE) spares-top CHECK_BUILD=build/checks/final CHECK_TOP_DEF=build/dpc_top/final/dpc_top.def \
 	    SPARES_TOP_ROOM_NOTE="$(SPARES_ROOM_NOTE)"
-	$(MAKE) eco-readiness READINESS_ROOT=build READINESS_DIR=build/checks/final/readiness
+	$(MAKE) eco-readiness eco-readiness-fail-demo READINESS_ROOT=build READINESS_DIR=build/checks/final/readiness
 	$(MAKE) proofs PROOF_BUILD=build/checks/final/proofs
 endif
 	$(MAKE) top-flat-timing-slow-grade
-	$(MAKE) timing-classes CLASS_ROOT=build/signoff CLASS_STAGE=signoff CLASS_VIEWS=build/dpc_site/views \
+	$(MAKE) timing-classes timing-classes-fail-demo CLASS_ROOT=build/signoff CLASS_STAGE=signoff CLASS_VIEWS=build/dpc_site/views \
 	    CLASS_DIR=build/checks/final/timing_classes
 	python3 tests/ir/ir_share.py --site build/signoff/dpc_site/report.json --top build/signoff/dpc_top/report.json
 
