@@ -67,3 +67,54 @@ enable-table-fail-demo:
 	grep 'ENABLE TABLE FAIL: register .* missing from run R46' $(ENABLE_DEMO)/no_flop_power.out || \
 	    { cat $(ENABLE_DEMO)/no_flop_power.out; echo "enable table fail demo: the missing flop gave no failure"; status=1; }; \
 	test $$status = 0 && echo "ENABLE TABLE FAIL DEMO PASS: both damaged inputs failed"; exit $$status
+
+# MEASURED SAVING OF THE FINE GATES
+# Each gated group of the last make enable-table is looked up in a release's power table and set against
+# run R46's. Both layouts' netlists are read beside their tables, to give each fine gate its flops and to
+# find the clock buffers.
+GATING_SAVING ?= build/gating_saving.txt
+GATING_RELEASE_POWER ?= build/signoff/dpc_top/power/instances.tsv
+GATING_RELEASE_NETLIST ?= build/dpc_top/final/dpc_top.v
+GATING_RELEASE_NAME ?= release 2.1
+GATING_RELEASE_SHORT ?= release
+GATING_R46_POWER ?= $(ENABLE_R46_TOP_POWER)
+GATING_R46_NETLIST ?= $(ENABLE_R46)/dpc_top/final/dpc_top.v
+
+gating_saving_run = python3 scripts/enable_table.py measured --groups $(ENABLE_SIM)/groups.json --run-log $(ENABLE_SIM)/run.log \
+    --lef $(ENABLE_LEF) --sdc constraints/dpc_top_func.sdc --r46-power $(1) --r46-netlist $(GATING_R46_NETLIST) \
+    --r46-site-power $(ENABLE_R46_SITE_POWER) --release-power $(2) --release-netlist $(GATING_RELEASE_NETLIST) \
+    --name "$(GATING_RELEASE_NAME)" --short "$(GATING_RELEASE_SHORT)" --out $(3)
+
+.PHONY: gating-saving gating-saving-fail-demo
+
+gating-saving:
+	@test -f $(ENABLE_SIM)/run.log -a -f $(ENABLE_SIM)/groups.json || { echo "GATING SAVING FAIL: no enable table run in $(ENABLE_SIM) (run make enable-table first)"; exit 1; }
+	$(call gating_saving_run,$(GATING_R46_POWER),$(GATING_RELEASE_POWER),$(GATING_SAVING))
+
+# The measured saving is made again from copies of the power tables with one row taken out each, and must
+# fail on exactly that: one fine gate out of the release's table, and the same transport stage flop out of
+# the release's table and out of run R46's.
+GATING_DEMO = $(ENABLE_BUILD)/gating_demo
+
+gating-saving-fail-demo:
+	@test -f $(ENABLE_SIM)/run.log -a -f $(ENABLE_SIM)/groups.json || { echo "gating saving fail demo: run make enable-table first"; exit 1; }
+	@mkdir -p $(GATING_DEMO)
+	awk -F'\t' '!done && $$2 ~ /^ICG/ && $$1 !~ /u_icg$$/ { done = 1; next } { print }' $(GATING_RELEASE_POWER) > $(GATING_DEMO)/no_gate.tsv
+	awk -F'\t' '!done && index($$1, "$(ENABLE_DEMO_FLOP)") == 1 { done = 1; next } { print }' $(GATING_RELEASE_POWER) \
+	    > $(GATING_DEMO)/no_release_flop.tsv
+	awk -F'\t' '!done && index($$1, "$(ENABLE_DEMO_FLOP)") == 1 { done = 1; next } { print }' $(GATING_R46_POWER) \
+	    > $(GATING_DEMO)/no_r46_flop.tsv
+	@status=0; \
+	$(call gating_saving_run,$(GATING_R46_POWER),$(GATING_DEMO)/no_gate.tsv,$(GATING_DEMO)/no_gate.txt) \
+	    > $(GATING_DEMO)/no_gate.out 2>&1 && status=1; \
+	grep 'ENABLE TABLE FAIL: group .* of fine gate .* is missing from .* power table' $(GATING_DEMO)/no_gate.out || \
+	    { cat $(GATING_DEMO)/no_gate.out; echo "gating saving fail demo: the missing gate gave no failure"; status=1; }; \
+	$(call gating_saving_run,$(GATING_R46_POWER),$(GATING_DEMO)/no_release_flop.tsv,$(GATING_DEMO)/no_release_flop.txt) \
+	    > $(GATING_DEMO)/no_release_flop.out 2>&1 && status=1; \
+	grep "ENABLE TABLE FAIL: register .* has no flop in $(GATING_RELEASE_NAME)'s power table" $(GATING_DEMO)/no_release_flop.out || \
+	    { cat $(GATING_DEMO)/no_release_flop.out; echo "gating saving fail demo: the flop missing from the release gave no failure"; status=1; }; \
+	$(call gating_saving_run,$(GATING_DEMO)/no_r46_flop.tsv,$(GATING_RELEASE_POWER),$(GATING_DEMO)/no_r46_flop.txt) \
+	    > $(GATING_DEMO)/no_r46_flop.out 2>&1 && status=1; \
+	grep "ENABLE TABLE FAIL: register .* has no flop in run R46's power table" $(GATING_DEMO)/no_r46_flop.out || \
+	    { cat $(GATING_DEMO)/no_r46_flop.out; echo "gating saving fail demo: the flop missing from run R46 gave no failure"; status=1; }; \
+	test $$status = 0 && echo "GATING SAVING FAIL DEMO PASS: all three damaged tables failed"; exit $$status

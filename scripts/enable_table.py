@@ -7,11 +7,12 @@ import os
 import re
 import subprocess
 import sys
+import textwrap
 import tomllib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "scan"))
 
-from netlist import NetlistError, is_clock_gate, is_flop, load, read_text, through_pin
+from netlist import NetlistError, clock_path, is_clock_gate, is_flop, load, read_text, through_pin
 
 # The RTL's clock_gate wrapper names its kit cell u_icg, so every other gate was inserted by synthesis.
 WRAPPED_GATE = ".u_icg"
@@ -723,17 +724,27 @@ def gate_power(path, cell):
     return sum(values) / len(values), len(values)
 
 
-def row_for(registers, sources, duty, baseline, gate_watts, gates):
+# Unit and group name of a row, with names inside a single unit given without its path
+def group_label(registers):
     units = sorted({unit_of(name) for name in registers}, key=natural)
     if len(units) == 1:
         names = [name[len(units[0]) + 1:] for name in registers]
     else:
         names = registers
+    return units, " + ".join(units), shown(compress(names), 3)
+
+
+def expected_saving(flops_watts, duty, gate_watts, gates):
+    return flops_watts * (1.0 - duty) - gate_watts * gates
+
+
+def row_for(registers, sources, duty, baseline, gate_watts, gates):
+    units, unit, group = group_label(registers)
     flops_watts = sum(baseline.flop_power(name) for name in registers)
     area = sum(baseline.hold_area(name) for name in registers)
-    saving = flops_watts * (1.0 - duty) - gate_watts * gates
+    saving = expected_saving(flops_watts, duty, gate_watts, gates)
     enable = describe(sources, units[0] if len(units) == 1 else None)
-    return {"unit": " + ".join(units), "group": shown(compress(names), 3), "bits": len(registers),
+    return {"unit": unit, "group": group, "bits": len(registers),
             "enable": enable["meaning"], "duty": duty, "origin": enable["origin"], "known": enable["known"],
             "area": area, "power": flops_watts, "saving": saving, "pins": enable["pins"], "gates": gates}
 
@@ -760,11 +771,22 @@ def format_rows(rows, extra=None):
     return lines
 
 
-# Rows added up by the unit's module, the four sites' copies together
+# Module of a row's unit, the four sites' copies together
+def unit_module(unit):
+    if " + " in unit:
+        return "several units"
+    return re.sub(r"^(\w+\[\d+\]\.)+", "", unit).replace("u_", "", 1)
+
+
+def by_module(rows):
+    return sorted(rows, key=lambda row: natural(re.sub(r"\[\d+\]", "", row["unit"])))
+
+
+# Rows added up by the unit's module
 def unit_summary(rows):
     units = collections.OrderedDict()
-    for row in sorted(rows, key=lambda row: natural(re.sub(r"\[\d+\]", "", row["unit"]))):
-        name = re.sub(r"^(\w+\[\d+\]\.)+", "", row["unit"]).replace("u_", "", 1) if " + " not in row["unit"] else "several units"
+    for row in by_module(rows):
+        name = unit_module(row["unit"])
         found = units.setdefault(name, [0, 0, 0.0, 0.0])
         found[0] += 1
         found[1] += row["bits"]
@@ -776,6 +798,22 @@ def unit_summary(rows):
     return lines
 
 
+def top_cycles(record, duties, run_log):
+    top_gate = record["top_gate"]
+    if top_gate not in duties:
+        raise TableError("%s: no count of the top's gate %s" % (run_log, top_gate))
+    return duties[top_gate]
+
+
+def gate_duty(gate, duties, open_cycles, run_log):
+    if gate["gate"] not in duties:
+        raise TableError("gate %s: duty not measured (no count in %s)" % (gate["gate"], run_log))
+    clocks, pulses = duties[gate["gate"]]
+    if clocks != open_cycles:
+        raise TableError("gate %s saw %d clock edges, the top's gate passed %d" % (gate["gate"], clocks, open_cycles))
+    return pulses / clocks
+
+
 def table(args):
     with open(need(args.groups)) as handle:
         record = json.load(handle)
@@ -785,20 +823,13 @@ def table(args):
     gate_cell = record["gated"][0]["cell"] if record["gated"] else "ICGx1_ASAP7_75t_L"
     gate_watts, gate_count = gate_power(args.r46_site_power, gate_cell)
 
-    top_gate = record["top_gate"]
-    if top_gate not in duties:
-        raise TableError("%s: no count of the top's gate %s" % (args.run_log, top_gate))
-    core_cycles, open_cycles = duties[top_gate]
+    core_cycles, open_cycles = top_cycles(record, duties, args.run_log)
 
     # GATED GROUPS
     gated_rows = []
     for gate in record["gated"]:
-        if gate["gate"] not in duties:
-            raise TableError("gate %s: duty not measured (no count in %s)" % (gate["gate"], args.run_log))
-        clocks, pulses = duties[gate["gate"]]
-        if clocks != open_cycles:
-            raise TableError("gate %s saw %d clock edges, the top's gate passed %d" % (gate["gate"], clocks, open_cycles))
-        gated_rows.append(row_for(gate["registers"], gate["sources"], pulses / clocks, baseline, gate_watts, 1))
+        duty = gate_duty(gate, duties, open_cycles, args.run_log)
+        gated_rows.append(row_for(gate["registers"], gate["sources"], duty, baseline, gate_watts, 1))
 
     # GROUPS THAT KEEP THEIR MULTIPLEXERS
     # Bits of one register whose enables loaded in the same cycles count make a group. Bits left in groups
@@ -865,7 +896,7 @@ def table(args):
     out.append("Synthesis of the top with its fine gates, run at gate level with the partitions as RTL on the power")
     out.append("check's workload (%s), core_clk at %s." % (record["workload"], record["plusargs"][-1].split("=", 1)[1] + " ns"))
     out.append("The workload took %d core_clk cycles, %d of them (%.1f%%) with the top's gate %s open."
-               % (core_cycles, open_cycles, 100.0 * open_cycles / core_cycles, top_gate))
+               % (core_cycles, open_cycles, 100.0 * open_cycles / core_cycles, record["top_gate"]))
     out.append("")
     out.append("- duty: cycles in which the gate passes a clock edge, over the cycles with the top's gate open. Each")
     out.append("  register that keeps its multiplexer has a counter of the cycles in which its next value is not its")
@@ -929,6 +960,288 @@ def table(args):
              sum(row["bits"] for row in kept_rows), kept_saving * 1e3))
 
 
+# MEASURED SAVING
+# A layout is its power table with the netlist that the power check read. The netlist gives each fine gate
+# its flops and picks out the clock buffers: buffers and inverters that a clock port of the constraints
+# reaches through buffers, inverters and clock gates alone.
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+PHYSICAL_CELL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+CLASSES = ["flops", "clock gates", "clock buffers", "other logic", "fill and tap cells", "macros and partitions"]
+OWN_CLASSES = 4
+
+
+def clock_ports(paths):
+    ports = []
+    for path in paths:
+        for line in read_text(need(path)).splitlines():
+            if re.match(r"\s*create_clock\b", line):
+                match = re.search(r"\[get_ports \{?([\w\[\]]+)\}?\]", line)
+                if not match:
+                    raise TableError("%s: clock without a port: %s" % (path, line.strip()))
+                ports.append(match.group(1))
+    if not ports:
+        raise TableError("no create_clock in %s" % " ".join(paths))
+    return sorted(set(ports))
+
+
+class Layout:
+    def __init__(self, name, power_path, netlist_path, lefs, clocks):
+        self.name = name
+        self.power_path = power_path
+        self.power = read_power(power_path)
+        try:
+            modules, top = load([need(netlist_path)], [need(path) for path in lefs])
+        except NetlistError as error:
+            raise TableError(str(error))
+        self.netlist_path = netlist_path
+        self.module = modules[top]
+        self.registers = collections.defaultdict(list)
+        for instance, (cell, _) in self.power.items():
+            if is_flop(cell):
+                self.registers[register_name(instance)].append(instance)
+        self.behind = collections.defaultdict(list)
+        for instance, (cell, pins) in self.module.instances.items():
+            if is_flop(cell) and "CLK" in pins:
+                _, gates = clock_path(self.module, instance)
+                if gates and not gates[0].endswith(WRAPPED_GATE):
+                    self.behind[gates[0]].append(instance)
+        self.clock_buffers = self.clock_network(clocks)
+
+    def outputs(self, instance):
+        pins = self.module.instances[instance][1]
+        return [net for pin, net in pins.items() if self.module.drivers.get(net) == (instance, pin)]
+
+    # Clock buffers, each with the fine gate above it (None where there is none)
+    def clock_network(self, clocks):
+        for port in clocks:
+            if self.module.ports.get(port) != "input":
+                raise TableError("%s: clock %s is no input port" % (self.netlist_path, port))
+        buffers = {}
+        pending = [(port, None) for port in clocks]
+        seen = set()
+        while pending:
+            net, gate = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in self.module.loads.get(net, []):
+                if instance == "":
+                    continue
+                cell = self.module.instances[instance][0]
+                if through_pin(cell)[0] == pin:
+                    buffers[instance] = gate
+                    owner = gate
+                elif is_clock_gate(cell) and pin == "CLK":
+                    owner = gate if instance.endswith(WRAPPED_GATE) else instance
+                else:
+                    continue
+                pending += [(output, owner) for output in self.outputs(instance)]
+        return buffers
+
+    def flop(self, register):
+        found = self.registers.get(register, [])
+        if not found:
+            raise TableError("register %s has no flop in %s's power table %s" % (register, self.name, self.power_path))
+        if len(found) > 1:
+            raise TableError("register %s has %d flops in %s's power table (%s)" % (register, len(found), self.name, ", ".join(found)))
+        return found[0]
+
+    def flop_power(self, register):
+        return self.power[self.flop(register)][1]
+
+    def gate_power(self, gate, label):
+        if gate not in self.power:
+            raise TableError("group %s of fine gate %s is missing from %s's power table %s" % (label, gate, self.name, self.power_path))
+        cell, watts = self.power[gate]
+        if not is_clock_gate(cell):
+            raise TableError("%s's power table gives fine gate %s as %s" % (self.name, gate, cell))
+        return watts
+
+    def tree_power(self, gate):
+        return sum(self.power[instance][1] for instance, owner in self.clock_buffers.items() if owner == gate)
+
+    # Cells and power by class. Every cell of the netlist must be in the table with the same cell type, and
+    # the other way round, so that the classes come from the layout that the power check read.
+    def classes(self):
+        netlist = {name: cell for name, (cell, _) in self.module.instances.items() if cell != "assign"}
+        missing = sorted(set(netlist) - set(self.power), key=natural)
+        extra = sorted(set(self.power) - set(netlist), key=natural)
+        changed = sorted((name for name in netlist if name in self.power and self.power[name][0] != netlist[name]), key=natural)
+        for names, problem in ((missing, "missing from its power table"), (extra, "in its power table, not in its netlist"),
+                               (changed, "of another cell type in its power table")):
+            if names:
+                raise TableError("%s: %d cells %s (%s) against %s" % (self.name, len(names), problem, shown(names), self.netlist_path))
+        totals = collections.OrderedDict((name, [0, 0.0]) for name in CLASSES)
+        for instance, (cell, watts) in self.power.items():
+            if not STANDARD_CELL.search(cell):
+                kind = "macros and partitions"
+            elif PHYSICAL_CELL.match(cell):
+                kind = "fill and tap cells"
+            elif is_flop(cell):
+                kind = "flops"
+            elif is_clock_gate(cell):
+                kind = "clock gates"
+            elif instance in self.clock_buffers:
+                kind = "clock buffers"
+            else:
+                kind = "other logic"
+            totals[kind][0] += 1
+            totals[kind][1] += watts
+        return totals
+
+
+def text_table(titles, rows, numeric):
+    cells = [titles] + rows
+    widths = [max(len(line[index]) for line in cells) for index in range(len(titles))]
+    lines = []
+    for number, line in enumerate(cells):
+        lines.append("  ".join(value.rjust(widths[index]) if index >= numeric else value.ljust(widths[index])
+                               for index, value in enumerate(line)).rstrip())
+        if number == 0:
+            lines.append("  ".join("-" * width for width in widths))
+    return lines
+
+
+def wrapped(paragraph, bullet=""):
+    return textwrap.wrap(paragraph, 108, initial_indent=bullet, subsequent_indent=" " * len(bullet), break_on_hyphens=False)
+
+
+def class_line(name, before, after):
+    return [name, "%d" % before[0], "%.3f" % (before[1] * 1e3), "%d" % after[0], "%.3f" % (after[1] * 1e3),
+            "%+.3f" % ((after[1] - before[1]) * 1e3)]
+
+
+def measured(args):
+    with open(need(args.groups)) as handle:
+        record = json.load(handle)
+    if not record["gated"]:
+        raise TableError("%s: no fine gates" % args.groups)
+    duties, _ = read_run(args.run_log, record)
+    _, open_cycles = top_cycles(record, duties, args.run_log)
+    gate_watts, gate_count = gate_power(args.r46_site_power, record["gated"][0]["cell"])
+    clocks = clock_ports(args.sdc)
+    baseline = Layout("run R46", args.r46_power, args.r46_netlist, args.lef, clocks)
+    release = Layout(args.name, args.release_power, args.release_netlist, args.lef, clocks)
+
+    # GATED GROUPS
+    # A group is its registers as synthesis gated them, and its gate is found by instance name. The layout
+    # may hand registers between gates whose enables come from one net (the clock stage's regrouping), so
+    # each register must stand behind one of the known fine gates in the release's netlist, and the gates
+    # there must clock the table's registers and no others.
+    known = {gate["gate"] for gate in record["gated"]}
+    unknown = sorted(set(release.behind) - known, key=natural)
+    if unknown:
+        raise TableError("%s has fine gates that the enable table does not know: %s" % (args.name, shown(unknown)))
+    behind = {}
+    for gate_name, flops in release.behind.items():
+        for flop in flops:
+            behind[register_name(flop)] = gate_name
+    table_registers = {name for gate in record["gated"] for name in gate["registers"]}
+    if set(behind) != table_registers:
+        raise TableError("the fine gates of %s's netlist clock other registers than the enable table's: %s"
+                         % (args.name, shown(compress(sorted(set(behind) ^ table_registers, key=natural)))))
+    regrouped = 0
+    rows = []
+    renamed = 0
+    for gate in record["gated"]:
+        registers = gate["registers"]
+        _, unit, group = group_label(registers)
+        label = "%s %s" % (unit, group)
+        if gate["gate"] not in release.behind:
+            raise TableError("group %s of fine gate %s is missing from %s's netlist %s" % (label, gate["gate"], args.name, args.release_netlist))
+        regrouped += sum(1 for name in registers if behind[name] != gate["gate"])
+        duty = gate_duty(gate, duties, open_cycles, args.run_log)
+        before = sum(baseline.flop_power(name) for name in registers)
+        after = sum(release.flop_power(name) for name in registers)
+        own = release.gate_power(gate["gate"], label)
+        renamed += sum(1 for name in registers if baseline.flop(name) != release.flop(name))
+        expected = expected_saving(before, duty, gate_watts, 1)
+        saving = before - (after + own)
+        rows.append({"unit": unit, "group": group, "gate": gate["gate"], "bits": len(registers), "duty": duty,
+                     "expected": expected, "before": before, "after": after, "own": own, "measured": saving,
+                     "difference": saving - expected, "tree": release.tree_power(gate["gate"])})
+    rows.sort(key=lambda row: (natural(row["unit"]), natural(row["group"])))
+    baseline_classes = baseline.classes()
+    release_classes = release.classes()
+
+    # OUTPUT
+    total = {key: sum(row[key] for row in rows) for key in ("bits", "expected", "before", "after", "own", "measured", "difference", "tree")}
+    out = []
+    out.append("Measured saving of the top's fine clock gates, %s against run R46" % args.name)
+    out.append("Generated by scripts/enable_table.py (make gating-saving); do not edit by hand.")
+    out.append("")
+    out += wrapped("Both sides come from the sign-off's power check (per-instance table) on the same workload (%s), "
+                   "run R46's top without fine gates and %s with them. The registers that keep their multiplexers "
+                   "have no gate and are not measured here." % (record["workload"], args.name))
+    out.append("")
+    out += wrapped("duty and expected uW: as in the enable table, R46 flops uW x (1 - duty) - %.3f uW, the mean power "
+                   "of the partition's %d %s fine gates in run R46's power check."
+                   % (gate_watts * 1e6, gate_count, record["gated"][0]["cell"]), "- ")
+    out += wrapped("R46 flops uW, %s flops uW: the group's flops in each power table. A flop is found by its "
+                   "register's name, the instance name before the \"$\" that synthesis adds for the flop's kind. "
+                   "The kind changes where a register gained an enable (from $_DFF_P_ to $_DFFE_PP_, for example), "
+                   "which is so for %d of the %d bits here." % (args.short, renamed, sum(len(gate["registers"]) for gate in record["gated"])), "- ")
+    out += wrapped("gate uW: the fine gate's own power in %s's table, found by its instance name. The layout may "
+                   "hand registers between gates whose enables come from one net; here %d of the bits stand behind "
+                   "another gate of their enable than synthesis gave them, and every bit stands behind a fine gate "
+                   "of the table." % (args.short, regrouped), "- ")
+    out += wrapped("measured uW: R46 flops uW - (%s flops uW + gate uW). difference uW: measured - expected."
+                   % args.short, "- ")
+    out += wrapped("tree uW: buffers and inverters between the gate and its flops in %s's clock tree. They are not "
+                   "in the measured saving, and show in the clock buffers class below." % args.short, "- ")
+    out.append("")
+    out.append("GATED GROUPS (one row per fine gate)")
+    out.append("")
+    titles = ["unit", "group", "gate", "bits", "duty", "expected uW", "R46 flops uW", "%s flops uW" % args.short,
+              "gate uW", "measured uW", "difference uW", "tree uW"]
+    lines = [[row["unit"], row["group"], row["gate"], "%d" % row["bits"], "%.3f" % row["duty"]]
+             + ["%.1f" % (row[key] * 1e6) for key in ("expected", "before", "after", "own", "measured", "difference", "tree")]
+             for row in rows]
+    out += text_table(titles, lines, 3)
+    out.append("")
+    out.append("%d gates over %d bits: expected %.3f mW, measured %.3f mW (difference %+.3f mW). The flops drew %.3f mW"
+               % (len(rows), total["bits"], total["expected"] * 1e3, total["measured"] * 1e3, total["difference"] * 1e3,
+                  total["before"] * 1e3))
+    out.append("in run R46 and %.3f mW in %s, the gates %.3f mW, and the trees below the gates %.3f mW."
+               % (total["after"] * 1e3, args.short, total["own"] * 1e3, total["tree"] * 1e3))
+    out.append("")
+    units = collections.OrderedDict()
+    for row in by_module(rows):
+        found = units.setdefault(unit_module(row["unit"]), collections.Counter())
+        found["rows"] += 1
+        for key in ("bits", "expected", "measured", "difference", "tree"):
+            found[key] += row[key]
+    lines = [[name, "%d" % found["rows"], "%d" % found["bits"]] + ["%.3f" % (found[key] * 1e3) for key in ("expected", "measured", "difference", "tree")]
+             for name, found in units.items()]
+    lines.append(["all", "%d" % len(rows), "%d" % total["bits"]] + ["%.3f" % (total[key] * 1e3) for key in ("expected", "measured", "difference", "tree")])
+    out += text_table(["by unit", "rows", "bits", "expected mW", "measured mW", "difference mW", "tree mW"], lines, 1)
+    out.append("")
+    out.append("TOP'S OWN CELLS BY CLASS")
+    out.append("")
+    out += wrapped("Flops and clock gates are told by cell type. Clock buffers are the buffers and inverters that a "
+                   "clock port of the constraints (%s) reaches through buffers, inverters and clock gates alone, in "
+                   "each layout's netlist. Other logic is every other standard cell, tie, hold and spare cells "
+                   "included. The SRAMs and partitions are not the top's own cells, and their power is only what "
+                   "their Liberty views state." % ", ".join(clocks))
+    out.append("")
+    own_before = [sum(values[index] for values in list(baseline_classes.values())[:OWN_CLASSES]) for index in (0, 1)]
+    own_after = [sum(values[index] for values in list(release_classes.values())[:OWN_CLASSES]) for index in (0, 1)]
+    lines = [class_line(name, baseline_classes[name], release_classes[name]) for name in CLASSES[:OWN_CLASSES]]
+    lines.append(class_line("top's own cells", own_before, own_after))
+    lines += [class_line(name, baseline_classes[name], release_classes[name]) for name in CLASSES[OWN_CLASSES:]]
+    lines.append(class_line("whole table", [sum(values[index] for values in baseline_classes.values()) for index in (0, 1)],
+                            [sum(values[index] for values in release_classes.values()) for index in (0, 1)]))
+    out += text_table(["class", "R46 cells", "R46 mW", "%s cells" % args.short, "%s mW" % args.short, "change mW"], lines, 1)
+    out.append("")
+    out.append("The clock gates of %s include its %d fine gates, %.3f mW." % (args.short, len(rows), total["own"] * 1e3))
+    os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    print("gating saving %s: %d gates over %d bits, expected %.3f mW, measured %.3f mW; top's own cells %+.3f mW against run R46"
+          % (args.out, len(rows), total["bits"], total["expected"] * 1e3, total["measured"] * 1e3,
+             (own_after[1] - own_before[1]) * 1e3))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -953,10 +1266,24 @@ def main():
     second.add_argument("--r46-site-power", required=True)
     second.add_argument("--target-mw", type=float, default=4.9)
     second.add_argument("--out", required=True)
+    third = commands.add_parser("measured", help="each fine gate's measured saving from a release's power table")
+    third.add_argument("--groups", required=True)
+    third.add_argument("--run-log", required=True)
+    third.add_argument("--lef", nargs="+", required=True)
+    third.add_argument("--sdc", nargs="+", required=True, help="constraints whose create_clock ports root the clock trees")
+    third.add_argument("--r46-power", required=True, help="run R46's per-instance power table of the top")
+    third.add_argument("--r46-netlist", required=True, help="the netlist of run R46's layout that its power check read")
+    third.add_argument("--r46-site-power", required=True)
+    third.add_argument("--release-power", required=True)
+    third.add_argument("--release-netlist", required=True)
+    third.add_argument("--name", default="release 2.1")
+    third.add_argument("--short", default="release", help="the release's name in column titles")
+    third.add_argument("--out", required=True)
     args = parser.parse_args()
     sys.setrecursionlimit(20000)
+    steps = {"prepare": prepare, "table": table, "measured": measured}
     try:
-        prepare(args) if args.command == "prepare" else table(args)
+        steps[args.command](args)
     except (TableError, NetlistError, OSError, KeyError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
         fail(str(error))
 
