@@ -345,6 +345,8 @@ Combining latency. It is counted from the cycle in which the top takes the last 
 
 The selection and the sum over the antennas each got a register stage of their own after the top's first sign-off timing (run R08) missed setup at SS by 17.7 ps from the centre registers into the operand adders and by 3.9 ps in the site sum, which took two of the four spare cycles.
 
+From release 2.1 the data registers of the transport stages and of every combiner stage load only in a cycle in which their stage's valid is set, which is all that the next stage reads, so that they take fine clock gates. No stage and no latency changes.
+
 ``ring_master`` records the most recent interval in ``COMBINE_LATENCY``, and an RTL assertion fails above 16 cycles.
 
 Alignment
@@ -377,7 +379,7 @@ Every ``core_clk`` flop of a region is behind its gate, except the ring node's, 
 
 Below the regional gates there are two more kinds of gate, both the kit's integrated clock gate with ``scan_en`` as test enable, so that shift runs with every gate open:
 
-- Fine gates, in the partition only. Synthesis gives each group of 8 to 64 flops that share an enable a gate of its own, below the partition's gate and outside the ring node. Synthesis derives a group's enable from the flops' own next-state logic, so the gate opens in every cycle in which one of them can change, synchronous resets and restarts included, and a gated flop still clears in the cycle that a site disable, a core reset or an ingress restart asks for. The equivalence check of the netlist against the RTL proves it. The top's registers keep their enables (see Power).
+- Fine gates, in the partition and, from release 2.1, in the top. Synthesis gives each group of 8 to 64 flops that share an enable a gate of its own, below the level's regional gate. The partition's ring node and the top's ``ring_master`` stay on their always-enabled branches and take none. Synthesis derives a group's enable from the flops' own next-state logic, so the gate opens in every cycle in which one of them can change, synchronous resets and restarts included, and a gated flop still clears in the cycle that a site disable, a core reset or an ingress restart asks for. The equivalence check of the netlist against the RTL proves it. An enable that synthesis finds late keeps its multiplexer: in the top these are the symbol and estimate records of ``sbuf_ctrl`` and ``cest_ctrl``, whose enables come from the partitions' ``sb_`` and ``ce_`` pins (see Gating plan).
 - SRAM gates, one in each SRAM's wrapper. Its enable is the SRAM's chip enable, so the SRAM sees a clock edge only in a cycle that reads or writes it.
 
 The requirement that a gate's enable is a registered output of ``ring_master`` binds the five regional gates. A fine gate's enable is logic of its own unit, and an SRAM gate's is the access request.
@@ -464,6 +466,8 @@ One design serves both clock plans. Every ``core_clk`` path is single-cycle or b
 
 Inside the partition the pin drives the partition's gate directly, so the gate is the first cell on the net. Beside it an always-enabled copy of the gate cell, behind the tree's buffers, clocks the ring node's ``core_clk`` registers, so that they are balanced with the gated flops. Below the partition's gate the tree builder builds one tree over the fine gates and the ungated flops, and balances the branches behind the fine gates against the rest, so the sinks below a regional gate do not all pass the same number of gates. The trunk plan report shows the balance per region at SS and FF. The five gate enable registers of ``ring_master`` sit on always-enabled branches beside their gates, four at the partitions' pins and one at the top gate. Each is balanced to the registers behind the top gate, which launch the long paths into it.
 
+Below the top gate the top builds its trees net by net, because its second trunk and leaf buffers are placed by the clock script. From release 2.1 the top's fine gates are sinks of those leaf trees. The clock stage builds the tree behind every fine gate first, and the leaf trees after, so that the tree builder counts the time behind each gate when it balances a leaf tree and leaves the gated trees as they stand (run R47). Before that, the gates whose enables come from one net share their registers out again in compact groups of the same count, and each gate is placed at the centre of its registers. Synthesis splits one enable's registers over its gates by bit, and the placer, which does not weigh clock nets, leaves each gate beside its enable logic, so that a gate's registers lay along up to 300 um of the south edge, 180 um from the gate. The routed trees behind such gates came out up to 45 ps from the builder's estimate. The ring master's registers, the gate enable registers and the spare flops beside ``ring_master`` keep their always-enabled branches above the top gate, and the other spare flops sit behind the top gate and behind no fine gate.
+
 .. list-table::
    :header-rows: 1
 
@@ -487,6 +491,28 @@ Inside the partition the pin drives the partition's gate directly, so the gate i
      - 100, 80
 
 The partition's 300 ps of gate and tree now hold a fine-gate stage. Release 1.0 spent 208.7 ps there at SS (run R13), with the regional gate at the pin and about 170 ps of buffers. A fine gate drives at most 64 flops, so its own tree is one or two buffers, and the gate itself (ICGx1 of the kit with its tree's input as load) takes 30 to 70 ps at SS. The fine stage therefore gets 70 ps, and the tree's buffers keep 190 ps, as in 1.0 with some margin. The ungated branches are delayed by the tree builder to match.
+
+The top region has a split of its own. Its trunk ends at the centre tap, and its gate and tree holds the top gate, the second trunk, the leaf trees and, from release 2.1, the fine gates with their trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top region budget
+     - Limit (ps)
+   * - trunk, pin to the centre tap
+     - 150
+   * - top gate, second trunk and leaf trees
+     - 250
+   * - of which the top gate
+     - 40
+   * - a fine gate and the tree behind it
+     - 150
+   * - spare
+     - 50
+   * - insertion delay
+     - 600
+
+A fine gate of the top drives up to 64 flops that may stand tens of micrometres apart, so its own tree is one to three buffers, and the gate with its tree took 46.5 to 147.4 ps at the clock stage's estimate in the release layout. The leaf trees of the registers without a fine gate are delayed by the tree builder to match, and the partition taps by delay buffers as far as the partitions' trunk budget allows.
 
 An SRAM gate takes the place of a leaf buffer of the top's tree and so adds no stage: it drives its SRAM's clock pin alone and is fed from the input net of the buffer that it replaces, or from the net one buffer above it. A gate is slower than a buffer of its drive, so the bound is on the arrival rather than on the cell: the SRAM's clock pin arrives no later than the latest register on the leaf net that the replaced buffer drives, at SS and at FF with the sign-off's parasitics. The clock stage records which buffer each gate replaced, and the trunk plan report prints every SRAM's arrival against that leaf. A pin that misses is mended in the flow, by the gate's feed or size, and not in the bound.
 
@@ -722,7 +748,52 @@ The gating plan comes from the activity of the partition's workload. Synthesis g
 
 The flops left ungated are single bits and small groups, registers whose value changes every cycle (pipelines of the derotator and loop), the ring node, and the synchronizers. The ingress FIFO's storage sits on ``fh_clk``, below no regional gate, and takes fine gates of its own.
 
-The top's registers keep their enables. The top builds its trees net by net below its own trunk, and the tree builder does not balance gated branches against the rest there: with fine gates the top's first layout clocked the gated flops at 474 to 687 ps and the others at 415 to 490 ps (run R19). The partitions alone meet the top's target.
+Release 1.1 left the top's registers on their enables, because its clock stage did not balance gated branches against the rest (run R19 clocked the gated flops at 474 to 687 ps and the others at 415 to 490 ps). Release 2.1 gives the top fine gates as well, with the clock stage of the section "Clock plan". Its target is the top's own cells at most 19.4 mW on the full-slot workload at 1.2 GHz, 20% below release 2.0's 24.3 mW (run R46).
+
+The top's enable table (``make enable-table``, committed as runs/excerpts/enable_table.txt with its generator) lists every group, its enable, where the enable comes from, its duty on the power check's full-slot workload and its expected saving. The duty is the share of cycles with the top gate open in which the gate passes an edge, counted on the synthesized netlist in simulation. The expected saving is the group's flop power in R46 times one less the duty, less 0.512 uW for the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bits behind fine gates
+     - Gates
+     - Enable and duty
+     - Expected saving (mW)
+   * - ``combiner``
+     - 1,792
+     - 35
+     - each stage's valid, 0.289; RE information with the first step, 0.072
+     - 2.33
+   * - transport stages
+     - 1,148
+     - 20
+     - the buffer's word valid, 0.083
+     - 1.58
+   * - ``align_ctrl``
+     - 1,144
+     - 24
+     - the arriving word's valid, 0.083; the centre ages, 0.998
+     - 1.52
+   * - ``out_if``
+     - 195
+     - 5
+     - the result's valid, 0.072; the output register's free slot, 1.0 on the workload
+     - 0.12
+   * - ``sbuf_ctrl`` and ``site_ctrl``
+     - 68
+     - 5
+     - the head index, 0.083; the reset, 1.0
+     - 0.06
+   * - top
+     - 4,347 of 7,724
+     - 89
+     - 
+     - 5.61 against the 4.9 needed
+
+The transport stages and the combiner's pipeline load their data only with their valid from release 2.1, without which they would have no enable at all. ``out_if``'s output register takes its enable from ``dmd_tready``, a port, and passes an edge in every cycle on the workload, whose demodulator never stalls. Its gate saves nothing there, but shuts the register while the demodulator holds the stream.
+
+About 2,760 bits keep their multiplexers, because synthesis finds their enables late: the records, lanes and write data of ``sbuf_ctrl`` and the lanes and bank state of ``cest_ctrl``, whose enables come from the partitions' ``sb_`` and ``ce_`` pins in the same cycle. The partition is release 2.0's and its pins cannot be registered without a combining cycle, so these groups stay outside the saving. Gated, they would save about 3.65 mW more by the table. The top's share of the tree that feeds the partition taps is not counted as recoverable.
 
 Each SRAM gets a gate in its wrapper, enabled by its access. On the release 1.0 workload the symbol SRAMs are accessed in 4 to 8% of cycles and the estimate SRAMs in 8%, so the gates remove about 33.5 mW of the view's clock-pin energy from the SRAM estimate. That figure is a property of the view, not of the design.
 
