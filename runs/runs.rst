@@ -535,3 +535,26 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 9,173 and 116,358
+   * - R47a to R47h
+     - dpc_top
+     - 097fc25 to 644daa9 with the clock script changed per variant (runs/R47_top_clock_trials.rst)
+     - clock stage, global route or routed ECO; trunk plan report and parts of the sign-off on R47d and R47g
+     - 36,640
+     - +24.2 to +25.1 at the routed ECO (router extraction); R47g +24.5 in the sign-off's timing
+     - 0
+     - +13.4 to +15.1
+     - 0
+     - 0 (router)
+     - die 116,358
+   * - R48
+     - both
+     - clean checkout of 1b6cdb5, --record, six sign-off jobs (release 2.1)
+     - whole sign-off of both levels at 833.3 ps, PASS; every own check passed; hand-off read back; partition equal to R46, top equal to R47g
+     - 32,085 / 36,640
+     - +23.2 / +24.5, +23.1 flat
+     - 0
+     - +10.0 / +15.1, +7.2 flat
+     - 0
+     - 0
+     - die 9,173 and 116,358
+

@@ -16,16 +16,16 @@ dpc_site,timed_endpoints,27268
 dpc_site,wire_length_um,154506
 dpc_top,bench_combine_latency_cycles,14
 dpc_top,bench_out_interval_cycles,12
-dpc_top,cell_area_um2,9210.05
+dpc_top,cell_area_um2,9291.31
 dpc_top,core_area_um2,112422
 dpc_top,die_area_um2,116358
 dpc_top,excepted_endpoints,264
 dpc_top,exceptions,22
-dpc_top,hold_slack_ns,0.014779
+dpc_top,hold_slack_ns,0.015087
 dpc_top,max_delays_ns,13.3933
 dpc_top,period_ns,0.833333
-dpc_top,power_mw,106.4
-dpc_top,setup_slack_ns,0.023492
-dpc_top,synth_cells,37293
-dpc_top,timed_endpoints,35342
-dpc_top,wire_length_um,705974
+dpc_top,power_mw,99.5648
+dpc_top,setup_slack_ns,0.024498
+dpc_top,synth_cells,36640
+dpc_top,timed_endpoints,35498
+dpc_top,wire_length_um,712767
