@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviews that had only the requirements and the plan, each working concrete cases through it. A second review of the plan added cases R2-1 to R2-4. Every finding below is fixed in the specification. The last column names the test or run that covers it, and its state at the commit that carries this file. Later work added cases found while building the design (R3-1 to R3-3) and cases from a review of the first routed and signed-off design (R4-1 to R4-3). Release 1.1 added the findings of a review of its power plan against the requirements (R5-1 to R5-5) and of a reading of release 1.0 as landed (R6-1 to R6-4). Its closing added the findings of a reading of release 1.1's first release run, R29 (R7-1 to R7-4). Release 1.2 added the findings of a review of the plan for its spare cells and for release 1.3's metal-only counter fix (R8-1 to R8-5). Release 1.3 added the findings of a reading of that plan against release 1.2's records (R9-1 to R9-5). Release 2.0 added the findings of a review of its plan for the 1.2 GHz grade against release 1.3's records, RTL and constraints (R10-1 to R10-5), whose covering runs belong to release run R46.
+The plan was reviewed before design work by reviews that had only the requirements and the plan, each working concrete cases through it. A second review of the plan added cases R2-1 to R2-4. Every finding below is fixed in the specification. The last column names the test or run that covers it, and its state at the commit that carries this file. Later work added cases found while building the design (R3-1 to R3-3) and cases from a review of the first routed and signed-off design (R4-1 to R4-3). Release 1.1 added the findings of a review of its power plan against the requirements (R5-1 to R5-5) and of a reading of release 1.0 as landed (R6-1 to R6-4). Its closing added the findings of a reading of release 1.1's first release run, R29 (R7-1 to R7-4). Release 1.2 added the findings of a review of the plan for its spare cells and for release 1.3's metal-only counter fix (R8-1 to R8-5). Release 1.3 added the findings of a reading of that plan against release 1.2's records (R9-1 to R9-5). Release 2.0 added the findings of a review of its plan for the 1.2 GHz grade against release 1.3's records, RTL and constraints (R10-1 to R10-5), whose covering runs belong to release run R46. Release 2.1 added the findings of a review of its plan for fine clock gates at the top against release 2.0's records (R46), release 1.1's attempt at the top (R19), the specification and the top's RTL (R11-1 to R11-4), whose covering runs belong to release run R48.
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +272,23 @@ The plan was reviewed before design work by reviews that had only the requiremen
      - serious
      - Release 2.0 serves both clock plans. Every ``core_clk`` path is single-cycle or bounded by one period, and flat timing is also reported at 888.9 ps. Releases 1.0 to 1.3 stay buildable at their commits, and a later fix on that line first locks its own grade's limits under a name of its own.
      - flat timing at 888.9 ps in R46 (+76.0 ps setup, +10.0 ps hold)
+   * - R11-1
+     - The 20% target needs 4.9 mW from the top's own cells. The registers that have enables give about 5.0 mW at a duty near 1/12 and release 1.1's groups about 2.6 mW, while the largest low-duty groups, the transport stages and the combiner's pipeline, load every cycle and had no enable at all.
+     - serious
+     - Such registers load only with their valid, and are gated by it. The enable table gives every group's duty on the full-slot workload and its expected saving against 4.9 mW before layout, and the tree's share that feeds the partition taps is not counted as recoverable.
+     - the enable table (``make enable-table``: 89 gates over 4,347 bits, 5.61 mW expected), and the power check and measured saving per group in R48
+   * - R11-2
+     - About 2,000 bits in ``sbuf_ctrl``, ``cest_ctrl`` and ``out_if`` take their enables from partition pins or a port in the same cycle, the top's least-slack paths. A fine gate captures its enable earlier than its flops are clocked, and the partition, being unchanged, cannot register them a cycle earlier.
+     - serious
+     - The table marks pin-enabled groups. Those that synthesis finds late (``sbuf_ctrl``'s and ``cest_ctrl``'s, about 2,760 bits) keep their multiplexers outside the saving; ``out_if``'s output register, enabled from ``dmd_tready``, takes a gate, and its enable is timed in the class of the top's fine-gate enables.
+     - the enable table's groups that keep their multiplexers, and the timing table by class in R48 (the fine-gate enables' class at every corner, worst setup ``dmd_tready`` into ``out_if``'s gate)
+   * - R11-3
+     - A smaller outline cannot hold the top's stack of SRAMs, trunk, partitions and port strip, and removing the enable multiplexers frees about 500 um2 against the floorplan check's floor 550 um2 away.
+     - serious
+     - The outline and pins stay release 2.0's. The gates are chosen for power, and the floorplan check reports utilization with gates and hold buffers, a drop below the floor being listed with that reason and never padded.
+     - the top's floorplan check in R48 (judged on the synthesized netlist with its gates, hold buffers reported beside it)
+   * - R11-4
+     - With every spare flop below the top gate, a later fix to the gate enables or the ring crossing would use a flop that stops when no site is enabled, the state from which the gates must reopen, and scan shift with every gate open would not show it.
+     - serious
+     - Release 1.2's rule stands: the spare flops beside ``ring_master`` and the enable registers stay on the always-enabled branch, exempted by name in the gate coverage check, and the others stay below the top gate and behind no fine gate.
+     - the gate coverage check in R48 (spare-flop rule and its fail cases) and the spare cell report

@@ -7,7 +7,7 @@ Release 1.1 cuts the block's power with clock gates below the five regional gate
 
 Release 1.3 makes the five event counters saturate at 255 (see "Counter fix"). Each partition takes the fix on its spare cells by connections alone, and the top was rebuilt from the patched RTL with its pins where release 1.2 placed them. Outline, pins, power grid and partition abstract pins are unchanged. The figures of release 1.3 are in the README and the run records of R40. The paragraphs below keep the runs they name.
 
-Release 2.0 is the 1.2 GHz grade of the block, with release 1.3's function (see "Release 2.0"). Every figure in the other sections comes from a run of release 1.3 or earlier, at 1.125 GHz.
+Release 2.0 is the 1.2 GHz grade of the block, with release 1.3's function (see "Release 2.0"). Release 2.1 gives the top's own registers fine clock gates, with release 2.0's function, partition, pins and outline (see "Release 2.1"). Every figure in the other sections comes from a run of release 1.3 or earlier, at 1.125 GHz.
 
 Placement in the SoC
 --------------------
@@ -291,6 +291,19 @@ The partition's port budgets (``sb_ready``, ``core_gate_en``, ``core_site_en``, 
      - 603.6
      - 495
 
+Release 2.1
+-----------
+
+Release 2.1 recovers power in the top's own cells at 1.2 GHz. Synthesis gives the top's registers fine clock gates below the top gate, as release 1.1 gave the partition's, and the transport stages and the combiner's pipeline load their data only with a valid word. Function, ports, registers, latencies and the partition are release 2.0's: the partition is rebuilt from the same sources and equals run R46's databases, and the top reads its views as before. The release run is R48.
+
+What changes for the chip:
+
+- Clock gates. The top has 89 fine gates (ICGx1_ASAP7_75t_L) over 4,347 of its 7,724 flops, each with ``scan_en`` on its test enable, so shift runs with every gate open. The ring master, the gate enable registers and the spare flops beside ``ring_master`` keep their always-enabled branches. The gates' enables come from registers of the top, except ``out_if``'s output register, whose enable is ``dmd_tready``. The SoC's own scan and clock-gating checks must count the gates of both levels (specification, section "Gating plan").
+- Power. The top's own cells take 17.4 mW on the workload at 1.2 GHz in place of 24.3 mW, and the top's own cells and partitions together about 59 mW in place of 65.9 mW. The SRAM term and the total stay estimates.
+- Clock. The insertion delay from the ``core_clk`` pin rises from 476.3 ps to about 531 ps at SS, because the top's leaf trees are delayed to match the trees behind its fine gates, and the latest sinks are now registers of the top. The SoC's tree must take the block's pin with the new insertion delay, which the Liberty views carry. The block-wide skew is about 82 ps at SS.
+- Timing. The port budgets and bounds are release 2.0's. The hand-off SDC was written again, because its reference registers nearest the mean arrival moved. 
+- Pins, outline, power grid and supply connections are unchanged: the block is a drop-in for release 2.0.
+
 Resets and bring-up
 -------------------
 
@@ -329,7 +342,7 @@ Scan
 
 In the functional mode ``scan_en`` must be held at 0, and the SoC holds the scan inputs static. Those ports carry no data there, and both the sign-off and the layout flow time them with at most 1 ps outside the block and a minimum of 0. Each ``scan_out`` follows the last flop of its chain, so the SoC leaves it to its test logic and times nothing from it.
 
-The Liberty views carry the setup and hold of ``scan_en`` against each clock, and the SoC must meet them where it switches ``scan_en``. Against ``core_clk`` the setup is close to one period or longer, 879.7 to 965.2 ps in R34's slow view, and falls below the period (888.9 ps) only at the table's largest clock slew of 319 ps. The layout flow times ``scan_en`` against two ``core_clk`` periods. Measured flat on R34's layout with its sign-off parasitics (``make top-scan-en-arrival``, excerpt in the run records), ``scan_en`` reaches the 28,849 scan flops and clock gates of ``core_clk`` between 259.9 and 1,231.7 ps after the port at SS, and between 146.0 and 642.1 ps at FF; the latest SS arrival is at a top register of site 3's buffer, behind a chain of 28 buffers. The SoC must therefore switch ``scan_en`` at least the view's setup time before the first ``core_clk`` edge that must see the new value.
+The Liberty views carry the setup and hold of ``scan_en`` against each clock, and the SoC must meet them where it switches ``scan_en``. In release 2.1's slow view (run R48) the setup against ``core_clk`` is 686.9 to 791.1 ps, less than one period, where R34's was 879.7 to 965.2 ps and R46's 826.5 to 957.1 ps. Against R46 the latest ``scan_en`` arrival came 148 ps earlier and the ``core_clk`` insertion delay 54 ps later. The layout flow times ``scan_en`` against two ``core_clk`` periods. Measured flat on R48's layout with its sign-off parasitics (``make top-scan-en-arrival``, part of the top's own checks from release 2.1), ``scan_en`` reaches the 29,069 scan flops and clock gates of ``core_clk`` between 218.3 and 1,086.8 ps after the port at SS, and between 126.3 and 698.0 ps at FF (R46: 28,980 sinks, 249.1 to 1,235.2 ps and 125.3 to 632.8 ps; R34: 28,849 sinks, 259.9 to 1,231.7 ps and 146.0 to 642.1 ps). The latest SS arrival is at a register of ``u_site1``'s correlator, the earliest at ``buffers[0].u_sbuf_ctrl``. The SoC must therefore switch ``scan_en`` at least the view's setup time before the first ``core_clk`` edge that must see the new value.
 
 The chains of run R38, as the layout stitched them and as traced in its routed netlists, spare flops included. In R38 the shift simulation passed on every chain of both levels (16 in the partition and 80 at the top), and so did the reset after shift in each clock domain.
 

@@ -521,11 +521,11 @@ The enable of each gate is registered in the top and captured by the gate's latc
 As built
 ~~~~~~~~
 
-Figures in this section come from release 2.0's release run R46, a clean checkout of the release commit: positions from its routed DEF, arrivals from its trunk plan report with the sign-off's parasitics, at 833.3 ps.
+Figures in this section come from release 2.1's release run R48, a clean checkout of the release commit: positions from its routed DEF, arrivals from its trunk plan report with the sign-off's parasitics, at 833.3 ps.
 
-The H is laid flat in the rows at y = 88.020 and 88.290 um, in the 4.27 um between the SRAM band (up to y = 86.160 um) and the partitions (from y = 90.432 um), and the second trunk runs below it, at y = 86.940 and 87.210 um. From the entry buffer at the pin the trunk rises on M7 to the centre point, then runs on M6 to a branch point halfway between each pair of partition pins and on to the four partition taps, which the clock script places at 251.100 um (west) and 251.316 um (east) of wire from the centre point. The centre tap stands at the centre point itself. The registers behind the top gate are the reference of the balance, so the top's path spends little on the trunk and more in the second trunk and its leaf trees, and each partition tap has two delay buffers in front of it to match. The second trunk runs on M6 along its row and drops on M7 to its leaf buffers in the south band.
+The H is laid flat in the rows at y = 88.020 and 88.290 um, in the 4.27 um between the SRAM band (up to y = 86.160 um) and the partitions (from y = 90.432 um), and the second trunk runs below it, at y = 86.670 to 87.750 um. From the entry buffer at the pin the trunk rises on M7 to the centre point, then runs on M6 to a branch point halfway between each pair of partition pins and on to the four partition taps, which the clock script places at 251.100 um (west) and 251.316 um (east) of wire from the centre point. The centre tap stands at the centre point itself. The registers behind the top gate are the reference of the balance, so the top's path spends little on the trunk and more in the second trunk and its leaf trees, and each partition tap has two delay buffers in front of it to match. The second trunk runs on M6 along its row and drops on M7 to its leaf buffers in the south band.
 
-The eight nets of the two trunks carry the rule ``clock_trunk``, 0.160 um wide at 0.064 um spacing on M6 and M7, and so do the short nets of the delay buffers in front of the partition taps and the leaf buffers. From each partition tap a few micrometres of wire at the default rule, on M2 to M5, reach the partition's pin and the always-enabled gate of its enable register. The trunk buffers are BUFx16f_ASAP7_75t_L, the tap and leaf buffers BUFx12f_ASAP7_75t_L and the delay buffers BUFx2_ASAP7_75t_L. The regional and always-enabled gates are ICGx1_ASAP7_75t_R. Every SRAM gate is ICGx5_ASAP7_75t_L, as the clock stage sized them to lead their leaves by 4 ps at the placement estimate, and the routed ECO resized none.
+The eight nets of the two trunks carry the rule ``clock_trunk``, 0.160 um wide at 0.064 um spacing on M6 and M7, and so do the short nets of the delay buffers in front of the partition taps and the leaf buffers. From each partition tap a few micrometres of wire at the default rule, on M2 to M5, reach the partition's pin and the always-enabled gate of its enable register. The trunk buffers are BUFx16f_ASAP7_75t_L, the tap and leaf buffers BUFx12f_ASAP7_75t_L and the delay buffers BUFx2_ASAP7_75t_L. The regional and always-enabled gates are ICGx1_ASAP7_75t_R. Every SRAM gate is ICGx5_ASAP7_75t_L but site 0's even one, ICGx8DC_ASAP7_75t_L, as the clock stage sized them to lead their leaves by 4 ps at the placement estimate, and the routed ECO resized none. The top's 89 fine gates are ICGx1_ASAP7_75t_L, each at the centre of its registers.
 
 Positions are the lower left corners of the cells in the routed DEF, in um from the die's origin. The partitions stand at y = 90.432 and x = 51.840, 219.024, 386.640 and 554.256, and their ``core_clk`` pins at x = 128.364, 295.548, 463.164 and 630.780. The ``core_clk`` port is at x = 381.372 on the south edge.
 
@@ -539,13 +539,13 @@ Positions are the lower left corners of the cells in the routed DEF, in um from 
      - 381.402, 2.700
      - above the ``core_clk`` pin
    * - ``clock_trunk_middle``
-     - 379.620, 88.020
+     - 379.458, 88.290
      - centre point
    * - ``clock_trunk_west``, ``clock_trunk_east``
-     - (211.896, 88.290), (546.966, 88.290)
+     - (211.950, 88.290), (547.020, 88.290)
      - branch points
    * - ``clock_tap_site0`` to ``clock_tap_site3``
-     - x = 128.088, 295.650, 463.428 and 630.774, y = 87.750 to 88.830
+     - x = 128.628, 295.542, 463.482 and 630.774, y = 88.020 to 88.830
      - partition taps, two delay buffers each
    * - ``clock_tap_centre``
      - 379.458, 88.560
@@ -557,29 +557,29 @@ Positions are the lower left corners of the cells in the routed DEF, in um from 
      - partition origin + (77.004, 0.540)
      - always enabled, behind the tree's buffers
    * - ``u_top_gate.u_icg``
-     - 379.458, 89.100
+     - 379.458, 88.830
      - top gate
    * - ``u_master_gate.u_icg``
-     - 382.806, 89.370
-     - always enabled, for ``ring_master``'s ``core_clk`` registers, behind 10 delay buffers
+     - 382.806, 88.560
+     - always enabled, for ``ring_master``'s ``core_clk`` registers, behind 13 delay buffers
    * - ``u_enable_gate_site0`` to ``u_enable_gate_site3``
-     - x = 129.654, 297.324, 464.454 and 632.070, y = 88.020 to 88.290
+     - x = 129.654, 296.838, 464.724 and 632.070, y = 88.020 to 88.830
      - always enabled, on the partition taps
    * - ``u_enable_gate_top``
-     - 380.970, 88.830
+     - 380.862, 88.830
      - always enabled, on the centre tap
    * - ``site_gate[0].enable`` to ``site_gate[3].enable``
-     - x = 131.760, 299.268, 466.992 and 634.068, y = 87.750 to 88.290
-     - gate enable registers, 11 delay buffers each
+     - x = 132.084, 299.268, 466.992 and 634.068, y = 87.750 to 89.640
+     - gate enable registers, 14 delay buffers each
    * - ``top_gate_enable``
-     - 383.292, 88.560
-     - gate enable register, 16 delay buffers
+     - 383.778, 88.560
+     - gate enable register, 19 delay buffers
    * - ``clock_second_root``, ``clock_second_west``, ``clock_second_east``, ``clock_second_centre``
-     - x = 379.458, 231.012, 528.066 and 379.458, y = 86.940 to 87.210
+     - x = 379.512, 217.836, 533.358 and 379.458, y = 86.670 to 87.750
      - second trunk
    * - ``clock_leaf_group0`` to ``clock_leaf_group3``, ``clock_leaf_centre``
-     - (157.356, 44.010), (305.748, 47.250), (453.384, 47.250), (599.508, 37.260), (378.756, 41.310)
-     - leaf taps at the centre of the registers that each serves, with none, one, one, none and three delay buffers
+     - (137.268, 62.910), (293.922, 65.070), (462.996, 65.340), (599.508, 65.340), (372.006, 54.810)
+     - leaf taps at the centre of the registers that each serves, with two, one, one, none and five delay buffers
    * - SRAMs of sites 0 and 1 (MY), estimate, even and odd
      - x = 70.308, 104.868, 139.428 and 238.788, 273.348, 307.908, y = 2.160
      - two west of the partition's clock pin and one east of it
@@ -587,10 +587,10 @@ Positions are the lower left corners of the cells in the routed DEF, in um from 
      - x = 502.308, 467.748, 433.188 and 670.788, 636.228, 601.668, y = 2.160
      - two east of the partition's clock pin and one west of it
    * - SRAM gates ``buffers[k].u_sram_*.u_gate.u_icg``
-     - beside each SRAM's clock pin, y = 85.860 (sites 0 and 1) and 86.670 (sites 2 and 3)
-     - each fed one buffer above the leaf buffer whose place it took
+     - beside each SRAM's clock pin, y = 85.860 (sites 0 and 1, site 0's even gate at 86.670) and 86.670 (sites 2 and 3)
+     - fed one buffer above the leaf buffer whose place it took, site 0's even gate from the leaf's own input
 
-Insertion delay and skew per region, from the trunk plan report. Figures in ps are late rising arrivals with the constraints' derates and without uncertainty, at SS and FF. The trunk ends at the tap, and gate and tree is the rest of the insertion delay. Both modes give the same figures.
+Insertion delay and skew per region, from the trunk plan report of release 2.1's release run R48, whose top equals the layout of trial R47g. Figures in ps are late rising arrivals with the constraints' derates and without uncertainty, at SS and FF. The trunk ends at the tap, and gate and tree is the rest of the insertion delay. Both modes give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -603,64 +603,72 @@ Insertion delay and skew per region, from the trunk plan report. Figures in ps a
      - Gate and tree, SS / FF
    * - ``u_site0``
      - 5,266
-     - 476.3 / 291.8
+     - 479.6 / 295.1
      - 27.2 / 16.7
-     - 233.8 / 150.2
+     - 237.2 / 153.4
      - 242.4 / 141.6
    * - ``u_site1``
      - 5,266
-     - 475.3 / 290.8
+     - 479.4 / 294.9
      - 27.2 / 16.7
-     - 232.7 / 149.1
-     - 242.6 / 141.7
+     - 236.9 / 153.2
+     - 242.5 / 141.7
    * - ``u_site2``
      - 5,266
-     - 476.1 / 291.9
+     - 476.9 / 292.2
      - 27.2 / 16.7
-     - 233.6 / 150.2
+     - 234.4 / 150.5
      - 242.5 / 141.7
    * - ``u_site3``
      - 5,266
-     - 476.0 / 291.7
+     - 475.9 / 291.3
      - 27.2 / 16.7
-     - 233.5 / 150.0
+     - 233.5 / 149.6
      - 242.5 / 141.7
    * - top, behind the top gate
      - 7,570
-     - 457.5 / 280.1
-     - 63.3 / 56.9
-     - 104.4 / 60.7
-     - 353.1 / 219.4
+     - 530.7 / 323.4
+     - 59.7 / 55.1
+     - 106.6 / 63.0
+     - 424.1 / 260.4
+   * - of which behind the top's 89 fine gates
+     - 4,347
+     - 530.7 / 323.4
+     - 58.0 / 54.1
+     - 106.6 / 63.0
+     - 
    * - top, ``ring_master``'s always-enabled registers
      - 66
-     - 426.3 / 242.2
-     - 2.3 / 2.6
-     - 104.4 / 60.8
-     - 321.9 / 181.4
+     - 486.0 / 276.8
+     - 1.8 / 2.0
+     - 106.6 / 63.0
+     - 379.3 / 213.7
    * - gate enable registers
      - 5
-     - 464.2 / 275.9
-     - 35.6 / 37.3
-     - 233.6 / 149.9
-     - 324.2 / 177.8
+     - 526.3 / 311.5
+     - 34.7 / 37.3
+     - 236.8 / 153.0
+     - 385.0 / 211.1
    * - SRAM clock pins
      - 12
-     - 445.9 / 269.4
-     - 37.9 / 20.4
-     - 104.4 / 60.7
-     - 341.5 / 208.7
+     - 513.7 / 311.3
+     - 38.3 / 25.2
+     - 106.6 / 63.0
+     - 407.2 / 248.3
    * - block
      - 28,717
-     - 476.3 / 291.9
-     - 82.1 / 68.7
+     - 530.7 / 323.4
+     - 81.9 / 55.1
      - 
      - 
 
-A partition's row covers its gated flops and its ring node, with the worse of the two in the trunk and tree columns. Every partition is inside its budgets at both corners, with at most 233.8 ps of trunk against 250, 242.6 ps of gate and tree against 300 and 27.2 ps of skew against 80. The latest sink of the block, a register of ``u_site0``, sees 476.3 ps against the 600 ps insertion limit, and the block-wide skew is 82.1 ps against 100.
+A partition's row covers its gated flops and its ring node, with the worse of the two in the trunk and tree columns. Every partition is inside its budgets at both corners, with at most 237.2 ps of trunk against 250, 242.5 ps of gate and tree against 300 and 27.2 ps of skew against 80. The latest sink of the block is now a register of the top behind a fine gate, at 530.7 ps against the 600 ps insertion limit, and the block-wide skew is 81.9 ps against 100. In release 2.0 (run R46) the latest sink was a partition register at 476.3 ps and the block skew 82.1 ps.
 
-Every SRAM clock pin arrives ahead of the latest register of the leaf whose buffer its gate replaced, by 7.0 to 24.6 ps at SS and 6.1 to 18.1 ps at FF. The top's regions do not follow the partition's split. Their trunk ends at the centre tap after 104.4 ps, and their gate and tree takes the rest, up to 353.1 ps behind the top gate and 341.5 ps at the SRAM clock pins. The plan gives the top no gate and tree budget of its own, and these paths stay within the insertion limit. The spread behind the top gate (63.3 ps) is most of the block-wide skew, and the partitions' latest sinks stand 19 ps after the top's.
+The top region follows its own split. Its trunk ends at the centre tap after 106.6 ps against 150. The gates of the top's fine gates put out their edges at 379.8 to 500.7 ps at SS, and the registers behind them arrive 54.6 ps after the latest gate output at most, inside the fine stage's 150 ps, at 472.6 to 530.7 ps, within 7.8 ps of the plain registers' mean (495.5 against 500.9 ps at SS). The whole top region spreads 59.7 ps at SS, against 63.3 ps in R46, and a partition 27.2 ps. The partition taps keep two delay buffers each, as many as the partitions' 250 ps of trunk allow, so the partitions' latest sinks stand 51 ps ahead of the top's.
 
-The clock budget holds at 833.3 ps as written, because its limits are insertion and skew in ps and do not scale with the period. The period enters through the gate enables, whose hop is derived above, and through on-chip variation, which charges about 5% of the 476 ps insertion on every path, the same as at 888.9 ps. No useful skew is applied: the tree builder balances every region, and the skew above is what remains.
+Every SRAM clock pin arrives ahead of the latest register of the leaf whose buffer its gate replaced, by 4.5 to 20.9 ps at SS and 5.9 to 16.9 ps at FF.
+
+The clock budget holds at 833.3 ps as written, because its limits are insertion and skew in ps and do not scale with the period. The period enters through the gate enables, whose hop is derived above, and through on-chip variation, which charges about 5% of the 531 ps insertion on every path. No useful skew is applied: the tree builder balances every region, and the skew above is what remains.
 
 Power
 -----
@@ -687,7 +695,7 @@ Release 1.1 targets, on the same workloads and with every requirement kept:
      - 73.8 mW, 161.5 mW
      - reported as estimates
 
-Release 2.0 keeps these targets at 1.2 GHz.
+Release 2.0 keeps these targets at 1.2 GHz. Release 2.1 adds one for the top's own cells, at most 19.4 mW on the workload at 1.2 GHz, 20% below release 2.0's 24.3 mW (run R46), with every other target kept (see Gating plan).
 
 Gating plan
 ~~~~~~~~~~~
@@ -794,6 +802,8 @@ The top's enable table (``make enable-table``, committed as runs/excerpts/enable
 The transport stages and the combiner's pipeline load their data only with their valid from release 2.1, without which they would have no enable at all. ``out_if``'s output register takes its enable from ``dmd_tready``, a port, and passes an edge in every cycle on the workload, whose demodulator never stalls. Its gate saves nothing there, but shuts the register while the demodulator holds the stream.
 
 About 2,760 bits keep their multiplexers, because synthesis finds their enables late: the records, lanes and write data of ``sbuf_ctrl`` and the lanes and bank state of ``cest_ctrl``, whose enables come from the partitions' ``sb_`` and ``ce_`` pins in the same cycle. The partition is release 2.0's and its pins cannot be registered without a combining cycle, so these groups stay outside the saving. Gated, they would save about 3.65 mW more by the table. The top's share of the tree that feeds the partition taps is not counted as recoverable.
+
+Measured by the sign-off's power check in release run R48, the top's own cells take 17.44 mW, 6.84 mW below R46: the flip-flops 6.81 mW (11.88), the clock gates 0.14 mW, the clock buffers 5.53 mW (6.63) and the other logic 4.96 mW (5.72). The gated groups saved 4.97 mW of the 5.61 mW expected. The combiner's groups saved 1.87 mW of 2.33, because their flops switch data in the cycles in which they are clocked, and the transport stages and the centre registers came within 6% of it (runs/excerpts/R48_gating_saving.txt).
 
 Each SRAM gets a gate in its wrapper, enabled by its access. On the release 1.0 workload the symbol SRAMs are accessed in 4 to 8% of cycles and the estimate SRAMs in 8%, so the gates remove about 33.5 mW of the view's clock-pin energy from the SRAM estimate. That figure is a property of the view, not of the design.
 
