@@ -299,9 +299,9 @@ Release 2.1 recovers power in the top's own cells at 1.2 GHz. Synthesis gives th
 What changes for the chip:
 
 - Clock gates. The top has 89 fine gates (ICGx1_ASAP7_75t_L) over 4,347 of its 7,724 flops, each with ``scan_en`` on its test enable, so shift runs with every gate open. The ring master, the gate enable registers and the spare flops beside ``ring_master`` keep their always-enabled branches. The gates' enables come from registers of the top, except ``out_if``'s output register, whose enable is ``dmd_tready``. The SoC's own scan and clock-gating checks must count the gates of both levels (specification, section "Gating plan").
-- Power. The top's own cells take 17.4 mW on the workload at 1.2 GHz in place of 24.3 mW, and the top's own cells and partitions together about 59 mW in place of 65.9 mW. The SRAM term and the total stay estimates.
-- Clock. The insertion delay from the ``core_clk`` pin rises from 476.3 ps to about 531 ps at SS, because the top's leaf trees are delayed to match the trees behind its fine gates, and the latest sinks are now registers of the top. The SoC's tree must take the block's pin with the new insertion delay, which the Liberty views carry. The block-wide skew is about 82 ps at SS.
-- Timing. The port budgets and bounds are release 2.0's. The hand-off SDC was written again, because its reference registers nearest the mean arrival moved. 
+- Power. The top's own cells take 17.44 mW on the workload at 1.2 GHz in place of 24.3 mW, and the top's own cells and partitions together 59.1 mW in place of 65.9 mW. The block with its SRAMs is estimated at 99.6 mW (R46 106.4).
+- Clock. The insertion delay from the ``core_clk`` pin rises from 476.3 ps to 530.7 ps at SS (291.9 to 323.4 ps at FF), because the top's leaf trees are delayed to match the trees behind its fine gates, and the latest sinks are now registers of the top. The SoC's tree must take the block's pin with the new insertion delay, which the Liberty views carry. The block-wide skew is 81.9 ps at SS (R46 82.1).
+- Timing. The port budgets and bounds are release 2.0's. The top's sign-off reads +24.5 ps setup and +15.1 ps hold, flat timing +23.1 ps and +7.2 ps, and flat timing on the 1.125 GHz plan +78.7 ps and +7.2 ps. The hand-off SDC was written again, because the registers nearest the mean arrival, from which its port budgets count, are now ``buffers[1].u_sbuf_ctrl.u_write_buffer.write_data[66]`` for ``core_clk`` and ``u_ring_master.u_snapshot.ring_values[35]`` for ``ring_clk``.
 - Pins, outline, power grid and supply connections are unchanged: the block is a drop-in for release 2.0.
 
 Resets and bring-up
