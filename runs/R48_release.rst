@@ -4,7 +4,7 @@ R48: release 2.1, fine clock gates at the top
 R48 is the release run of release 2.1: a clean checkout of commit 1b6cdb5 beside the project, an empty build
 folder, and ``make -k signoff THREADS=4 SIGNOFF_FLAGS=--record`` with the sign-off's default of six jobs. It
 ran from 10:56 to 13:20 and exited with no failure. Nothing else ran on the machine while it ran but the writing of
-documents and four short single-core Python scripts that read finished files (the area by unit, the measured
+documents and a few short single-core Python scripts that read finished files (the area by unit, the measured
 saving per group and the as-built positions, the last two after the power check had finished). The partition was rebuilt from release 2.0's sources and equals R46's digests in all ten
 partition files (``make partition-unchanged``), and the top's routed DEF equals that of trial R47g, which
 was built from commit 644daa9 with the same flow.
