@@ -79,3 +79,26 @@ unit-fail-mutant-104:
 	      echo "UNIT FAIL DEMO FAIL: ingress_mutant_104 failed without a $$counter mismatch"; exit 1; }; \
 	done
 	@echo "unit fail demo: ingress_mutant_104 caught"
+
+# RELEASE 2.1 FAIL DEMONSTRATION
+# Each port-level test of a release 2.2 mend must fail on release 2.1's RTL, on a mismatch of every value named.
+# Arguments: bench top, file list, values expected to mismatch
+UNIT_RELEASE_COMMIT ?= 1b6cdb5
+define unit_fail_release
+	python3 tests/unit/release_copy.py --commit $(UNIT_RELEASE_COMMIT) --list $(2) --out $(UNIT_BUILD)/fail_release/$(1)
+	@if SIMULATOR=$(SIMULATOR) $(UNIT_SIM) $(UNIT_BUILD)/fail_release/$(1)/sources.f $(1) \
+	    $(UNIT_BUILD)/fail_release/$(1)/sim.log > $(UNIT_BUILD)/fail_release/$(1)/result.txt; then \
+	    echo "UNIT FAIL RELEASE FAIL: $(1) passed on release 2.1"; exit 1; \
+	fi
+	@for value in $(3); do \
+	    grep -m 1 -w "$$value mismatch" $(UNIT_BUILD)/fail_release/$(1)/sim.log || \
+	    { cat $(UNIT_BUILD)/fail_release/$(1)/result.txt; \
+	      echo "UNIT FAIL RELEASE FAIL: $(1) failed on release 2.1 without a $$value mismatch"; exit 1; }; \
+	done
+	@echo "unit fail release: $(1) fails on release 2.1"
+
+endef
+
+.PHONY: unit-fail-release
+unit-fail-release:
+	@echo "UNIT FAIL RELEASE PASS: every test of a release 2.2 mend fails on release 2.1"
