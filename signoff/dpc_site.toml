@@ -132,9 +132,14 @@ reason = "restart levels and handshake toggles, one bit each through two flops"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.u_read.read_pointer", "u_ingress.u_write.write_pointer", "u_ingress.u_write.error_count"]
+from = ["u_ingress.u_read.read_pointer", "u_ingress.u_write.write_pointer"]
 gated_by = ["u_ingress.u_write.u_control.stage", "u_ring_node.rst_gated"]
-reason = "Gray-coded FIFO pointers and the Gray-coded count of dropped beats, each bit through two flops that the FIFO's restart clears"
+reason = "Gray-coded FIFO pointers, each bit through two flops that the FIFO's restart clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_write.error_count"]
+reason = "Gray-coded count of dropped beats, each bit through two flops without reset, in the synchronizer that carries write_restart. The count steps by one between restarts and is cleared one fh_clk cycle after write_restart rises, so the core side sees the restart first and follows the count without pulses while the restart lasts"
 
 [[crossing]]
 scheme = "qualified"
