@@ -15,9 +15,10 @@ SITE_FLOORPLAN = $(if $(filter eco,$(LAYOUT)),$(ECO_BASE)/dpc_site,build/dpc_sit
 
 .PHONY: release-digests signoff signoff-site signoff-top own-site own-top handoff
 
-signoff: signoff-site own-site partition-unchanged signoff-top own-top handoff release-digests
+signoff: signoff-site own-site signoff-top own-top handoff release-digests
 
-# Release 2.1 keeps release 2.0's partition: rebuilt from the same sources, it must equal run R46's digests.
+# Release 2.1's partition (commit 1b6cdb5), rebuilt from the same sources, equals run R46's digests. Release
+# 2.2 changes the partition, so the comparison is outside its sign-off run.
 PARTITION_REFERENCE = flow/eco/R46_digests.txt
 .PHONY: partition-unchanged
 partition-unchanged: views
