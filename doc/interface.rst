@@ -327,7 +327,7 @@ Each site sends the REs of one slot in symbol order, and within a symbol in incr
 
 The ingress counts subcarriers and checks every beat against the expected order: the pair alternates, the PRB is the subcarrier count divided by 12, and the symbol and slot stay constant within a symbol. A beat that fails the check, and every later beat up to the next slot start, is accepted and dropped, and ``st_error`` pulses once for each dropped beat, the failing one included. A slot start is a beat with symbol 0, PRB 0, pair 0 that directly follows a beat with ``tlast``. The tags carry no subcarrier within a PRB, so a later beat of PRB 0 could otherwise be taken for subcarrier 0. After a restart the ingress therefore sees one ``tlast`` before it can start.
 
-``fh_tready`` is low while the fronthaul domain or the ingress FIFO's restart is in reset. Otherwise it is high while the site is disabled or waiting for a slot start (beats are dropped), and equals "FIFO not full" while the site passes beats.
+``fh_tready`` is low while the fronthaul domain or the ingress FIFO's restart is in reset. Otherwise it is high while the site is disabled, and while the site waits for a slot start and the last beat taken had no ``tlast`` (beats are dropped). It equals "FIFO not full" while the site passes beats, and for a beat that directly follows a ``tlast`` while the site waits, because that beat may be a slot start.
 
 Symbol buffer stream
 --------------------
@@ -351,7 +351,7 @@ The partition sends one antenna RE at a time, the four antennas of a subcarrier 
 Estimate stream
 ---------------
 
-For each DMRS symbol (symbols 2 and 11), after the last pilot of each group of 4 PRBs, the partition sends four estimates, antennas 0 to 3, one per cycle at most. There is no ready. Group g covers subcarriers 48g to 48g + 47. With 273 PRBs there are 69 groups, and the last covers one PRB.
+For each DMRS symbol (symbols 2 and 11), after the last pilot of each group of 4 PRBs, the partition sends four estimates, antennas 0 to 3, one per cycle at most. There is no ready. Group g covers subcarriers 48g to 48g + 47. With 273 PRBs there are 69 groups, and the last covers one PRB. A last group shorter than 4 PRBs is sent after the symbol's last subcarrier, because only ``tlast`` shows where it ends, so a tag error on that subcarrier loses it.
 
 .. list-table::
    :header-rows: 1

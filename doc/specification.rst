@@ -257,7 +257,7 @@ For each DMRS symbol, antenna a and group g (subcarriers 48g to 48g + 47), the e
 
   h = sat_16((Σ z · 965 + 16384) >>> 15)
 
-on ``ce_`` after the group's last pilot, antennas 0 to 3 on consecutive cycles. The factor 965 / 32768 is 1 / (24 √2), which makes h the channel for a full group of unit-power pilots.
+on ``ce_`` after antenna 3 of the group's last pilot (subcarrier 48g + 46), antennas 0 to 3 on consecutive cycles. A shorter last group is sent as the interface note's section "Estimate stream" gives. The factor 965 / 32768 is 1 / (24 √2), which makes h the channel for a full group of unit-power pilots.
 
 Ring node
 ~~~~~~~~~
@@ -906,6 +906,8 @@ Each level has a self-checking testbench written from this specification and the
      - a core reset at each length and phase, and at its minimum length the site held in restart until the ring side has left its reset
    * - errors
      - partition
-     - tag errors, one error and 257 dropped beats taking ``ERROR_COUNT`` to 255 and holding it there, and a core reset after activity
+     - tag errors, one error and 257 dropped beats taking ``ERROR_COUNT`` to 255 and holding it there, an error on a slot's last beat right before the next slot start, errors on subcarrier 47 of both DMRS symbols after group 0's last pilot, and a core reset after activity
 
 The benches keep small counts of the top's event counters, because ``LATE_COUNT`` past 256 would take about 585,000 cycles and ``LOOP_LATE_COUNT`` counts only updates that the loop's latency assertion forbids. Unit testbenches of ``site_ctrl`` and ``ring_node`` drive the event inputs directly and run every counter to 255 and past it, where it must hold (release 1.2's modules, which wrap, fail them), with several events in one cycle and the 27 and 28-cycle loop updates at the boundary, and read the ring node's counters over the ring. Every bench takes its expected count from one function, so a change of the counting rule changes one line.
+
+A unit testbench of the partition at its ports (``tag_error_tb``) checks tag errors against the interface note's rules with a saturated fronthaul: a failing last beat of a slot, a slot start that meets a FIFO held full by ``sb_ready``, and failing beats around group 0's last pilot. It checks every ``sb_`` tag, ``st_error``, ``ERROR_COUNT``, ``fh_tready`` while beats are dropped, and every estimate against the sums of the ``sb_`` REs.

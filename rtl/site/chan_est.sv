@@ -106,7 +106,8 @@ module chan_est (
     z_q <= signed_q - (pilot_q_1 ? -x_i : x_i);
     pilot_2 <= dmrs_1 && !subcarrier_1[0];
     first_2 <= position == 6'd0;
-    emit_2 <= dmrs_1 && antenna_1 == 2'd3 && (position == 6'd47 || last_1);
+    // Sent after the last pilot (position 46), or after the last subcarrier of a shorter last group
+    emit_2 <= dmrs_1 && antenna_1 == 2'd3 && (position == 6'd46 || (last_1 && position != 6'd47));
     antenna_2 <= antenna_1;
     tag_2 <= {slot_1, symbol_1 == 4'd11, group};
   end

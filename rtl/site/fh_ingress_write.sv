@@ -104,7 +104,6 @@ module fh_ingress_write #(
   logic [3:0]  symbol;
   logic [4:0]  slot;
 
-  logic dropping;
   logic take;
   logic check_ok;
   logic slot_start_fields;
@@ -115,8 +114,9 @@ module fh_ingress_write #(
   logic accept_beat;
   logic error_beat;
 
-  assign dropping = waiting || !enable_sync;
-  assign fh_tready = !in_restart && (dropping || !full);
+  // A beat right after a tlast may be a slot start, which needs a free entry, so it waits for one even while
+  // the ingress drops beats.
+  assign fh_tready = !in_restart && (!enable_sync || (waiting && !after_last) || !full);
   assign take = fh_tvalid && fh_tready;
 
   assign check_ok = beat_pair == expected_pair
@@ -124,8 +124,7 @@ module fh_ingress_write #(
                  && (symbol_start || (beat_symbol == symbol && beat_slot == slot));
   assign slot_start_fields = beat_symbol == 4'd0 && beat_prb == 9'd0 && !beat_pair;
 
-  // A slot start that meets a full FIFO is dropped, and the ingress waits for the next one.
-  assign start_beat = take && enable_sync && waiting && slot_start_fields && after_last && !full;
+  assign start_beat = take && enable_sync && waiting && slot_start_fields && after_last;
   assign pass_beat = take && enable_sync && !waiting && check_ok;
   assign fail_beat = take && enable_sync && !waiting && !check_ok;
   assign accept_beat = start_beat || pass_beat;

@@ -9,6 +9,8 @@ import sys
 SITE_CTRL = "rtl/top/site_ctrl.sv"
 RING_NODE = "rtl/site/ring_node.sv"
 SBUF_CTRL = "rtl/top/sbuf_ctrl.sv"
+INGRESS_WRITE = "rtl/site/fh_ingress_write.sv"
+CHAN_EST = "rtl/site/chan_est.sv"
 
 
 def wrapping_sum(name):
@@ -55,6 +57,11 @@ SUBSTITUTIONS = {
          "  assign age_last = age_last_register | 8'd1;\n", 1),
         (re.compile(r"^(      )age_last <= ", re.MULTILINE), r"\1age_last_register <= ", 2),
     ]),
+    # fh_tready follows the full flag while the ingress drops beats
+    "ingress_ready_full_while_waiting": (INGRESS_WRITE, "tests/unit/tag_error.f",
+                                         re.compile(r"\(waiting && !after_last\) \|\| !full\)"), "!full)"),
+    # Estimates scaled by 964 / 32768
+    "chan_est_scale_964": (CHAN_EST, "tests/unit/tag_error.f", [(re.compile(r"\* 32'sd965;"), "* 32'sd964;", 2)]),
 }
 
 # The module as an earlier commit holds it, in place of the committed one

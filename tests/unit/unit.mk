@@ -5,10 +5,10 @@ UNIT_SIM ?= tools/unit_sim.sh
 # Release 1.2, whose counters wrap
 UNIT_EARLIER_COMMIT ?= e1a8c92
 
-.PHONY: unit-tests unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-fail-demo \
-    unit-fail-earlier unit-fail-mutant-104
+.PHONY: unit-tests unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-tag-error \
+    unit-fail-demo unit-fail-earlier unit-fail-mutant-104
 
-unit-tests: unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable
+unit-tests: unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-tag-error
 
 unit-site-ctrl:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/site_ctrl.f site_ctrl_tb $(UNIT_BUILD)/site_ctrl/sim.log
@@ -24,6 +24,9 @@ unit-sbuf-age:
 
 unit-ingress-disable:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/ingress_disable.f ingress_disable_tb $(UNIT_BUILD)/ingress_disable/sim.log
+
+unit-tag-error:
+	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/tag_error.f tag_error_tb $(UNIT_BUILD)/tag_error/sim.log
 
 # FAIL DEMONSTRATION
 # Each faulty copy must fail its bench on a mismatch of every value named, not on a build error.
@@ -56,6 +59,8 @@ unit-fail-demo: unit-fail-earlier unit-fail-mutant-104
 	$(call unit_fail_case,ring_node_loop_late_bit5,ring_node_tb,LOOP_LATE_COUNT)
 	$(call unit_fail_case,site_ctrl_timer2_bit3,late_timeout_tb,SITE_ACTIVE LATE_COUNT)
 	$(call unit_fail_case,sbuf_ctrl_age_last_bit0,sbuf_age_tb,AGE)
+	$(call unit_fail_case,ingress_ready_full_while_waiting,tag_error_tb,TREADY)
+	$(call unit_fail_case,chan_est_scale_964,tag_error_tb,ESTIMATE_DATA)
 	@echo "UNIT FAIL DEMO PASS: every faulty copy failed its bench"
 
 # Release 1.2's modules must fail the saturation tests on every counter.
@@ -101,4 +106,5 @@ endef
 
 .PHONY: unit-fail-release
 unit-fail-release:
+	$(call unit_fail_release,tag_error_tb,tests/unit/tag_error.f,ESTIMATE_TAG ESTIMATE_COUNT RE ERROR_PULSES ERROR_COUNT)
 	@echo "UNIT FAIL RELEASE PASS: every test of a release 2.2 mend fails on release 2.1"
