@@ -352,16 +352,16 @@ From release 2.1 the data registers of the transport stages and of every combine
 Alignment
 ~~~~~~~~~
 
-``align_ctrl`` starts a combined RE when every active site's centre register holds a word and the combiner can take one. The words must carry equal tags. A site whose tag differs from the oldest of the others is dropped as mismatched (``MISMATCH_COUNT``) and rejoins as below.
+``align_ctrl`` starts a combined RE when every active site's centre register holds a word and the combiner can take one, at least 12 cycles after the previous start. The words must carry equal tags. A site whose tag differs from the oldest of the others is dropped as mismatched (``MISMATCH_COUNT``) and rejoins as below.
 
-Late site. When at least one active site has a word waiting and another active site has had none for 6,800 cycles, that site is dropped (``LATE_COUNT``). The limit covers 5.5 us of arrival skew, the loop hold and the ingress and derotator latency at 833.3 ps, as derived under "Times counted in cycles".
+Late site. When at least one active site has a word waiting, or a joining site holds the word at which it may join, and another active site has had none for 6,800 cycles, that site is dropped (``LATE_COUNT``). The limit covers 5.5 us of arrival skew, the loop hold and the ingress and derotator latency at 833.3 ps, as derived under "Times counted in cycles". The sites that waited keep most of the lead that they built, because the output drains it only as fast as their arrival interval exceeds 12 cycles. A lead of more than two symbols ends in an estimate overrun.
 
 Site enable and joining
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Enabling site K opens its gate at once, releases the partition's restart, restarts both sides of its ingress FIFO and loads the NCO from the seed. The ingress drops beats until a slot start. The top's ``sbuf_ctrl``, ``cest_ctrl`` and centre register of site K start empty.
 
-A site that is not active (newly enabled, dropped as late, mismatched or on an estimate overrun, or restarted by a fronthaul reset) joins as follows. Its words are discarded as they reach the head of its buffer, except a word tagged symbol 0, subcarrier 0 of a slot in which it may join. It may join once it has written both DMRS symbols of one slot's estimates; it joins in the next slot. If no site is active, the joining site becomes active at that word. Otherwise ``align_ctrl``, on reaching the first RE of that slot, waits for the joining site's matching word, under the late-site timeout, and the site is active from that RE. A held word of a later slot waits until ``align_ctrl`` reaches that slot. Slots are compared modulo 20, a slot up to 9 ahead counting as later.
+A site that is not active (newly enabled, dropped as late, mismatched or on an estimate overrun, or restarted by a fronthaul reset) joins as follows. Its words are discarded as they reach the head of its buffer, except a word tagged symbol 0, subcarrier 0 of a slot in which it may join. It may join once it has written both DMRS symbols of one slot's estimates; it joins in the next slot. If no site is active, the joining site becomes active at that word when its slot is later than that of the last RE started, and otherwise discards the word and joins at a later slot. If a site is active, ``align_ctrl``, on reaching the first RE of that slot, waits for the joining site's matching word, under the late-site timeout, and the site is active from that RE. A held word of a later slot waits until ``align_ctrl`` reaches that slot. Slots are compared modulo 20, a slot up to 9 ahead counting as later. The last RE started is forgotten while every site is disabled or in restart.
 
 Disabling site K makes it inactive at once: every RE that ``align_ctrl`` has not yet started leaves it out, and an RE already started keeps it. The partition is restarted, which discards its REs in flight. Its buffers are cleared, a partial word included. The gate of ``u_siteK`` closes once the partition reports idle.
 
@@ -885,10 +885,10 @@ Each level has a self-checking testbench written from this specification and the
      - arrival skew swept up to 512 REs, and cycle by cycle across one RE interval between two sites
    * - late
      - top
-     - a 10 us outage of one site, drop and rejoin at the next slot
+     - a 10 us outage of one site, drop, a pause of every stream that lets the backlog drain, and rejoin at the next slot
    * - overrun
      - top
-     - 10 PRBs with sites at the full lead, stale estimate banks, drop, ``OVERRUN_COUNT`` and rejoin, every site overrunning at once with each drop 1 to 3 REs after the stall, then streams that end on a held RE and its ``COMBINE_LATENCY``
+     - 10 PRBs with sites at the full lead, stale estimate banks, drop, ``OVERRUN_COUNT`` and rejoin, every site overrunning at once with each drop 1 to 3 REs after the stall and a pause of every stream after it, then streams that end on a held RE and its ``COMBINE_LATENCY``
    * - mismatch
      - top
      - tag mismatches and ``MISMATCH_COUNT``, a weak-pilot slot whose peak lies at Doppler point 1, and a slot without its first DMRS symbol

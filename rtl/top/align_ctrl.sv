@@ -110,13 +110,17 @@ module align_ctrl (
   logic [3:0] joiner;
   logic [3:0] discard;
   logic [3:0] join_alone;
+  logic [3:0] behind_sent;
   logic [3:0] required;
+  logic       sent_valid;
 
   for (genvar k = 0; k < 4; k++) begin : site
     logic [4:0] next_slot;
     logic [4:0] slot;
     logic [5:0] slot_difference;
     logic [4:0] slot_distance;
+    logic [5:0] sent_difference;
+    logic [4:0] sent_distance;
 
     assign next_slot = ready_slot[k] == 5'd19 ? 5'd0 : ready_slot[k] + 5'd1;
     assign slot = centre_tag[k][20:16];
@@ -126,14 +130,18 @@ module align_ctrl (
     assign equal[k] = centre_tag[k][20:0] == reference_tag;
     assign joinable[k] = centre_tag[k][15:0] == 16'd0 && ready_valid[k] && slot == next_slot && !join_blocked[k];
     assign ahead[k] = slot_distance >= 5'd1 && slot_distance <= 5'd9;
+    assign sent_difference = {1'b0, slot} - {1'b0, re_tag[20:16]};
+    assign sent_distance = sent_difference[5] ? sent_difference[4:0] + 5'd20 : sent_difference[4:0];
+    assign behind_sent[k] = sent_valid && !(sent_distance >= 5'd1 && sent_distance <= 5'd9);
     assign may_join_reference[k] = ready_valid[k] && next_slot == reference_tag[20:16] && !join_blocked[k];
 
     assign expected[k] = joining[k] && reference_valid && opens_slot && may_join_reference[k]
                       && !(present[k] && ahead[k]);
     assign joiner[k] = joining[k] && present[k] && joinable[k] && reference_valid && equal[k];
     assign discard[k] = joining[k] && present[k]
-                     && (!joinable[k] || (reference_valid && !equal[k] && !ahead[k]));
-    assign join_alone[k] = joining[k] && present[k] && joinable[k] && active == 4'd0;
+                     && (!joinable[k] || (reference_valid && !equal[k] && !ahead[k])
+                         || (active == 4'd0 && behind_sent[k]));
+    assign join_alone[k] = joining[k] && present[k] && joinable[k] && active == 4'd0 && !behind_sent[k];
   end
 
   assign required = active | expected;
@@ -148,12 +156,15 @@ module align_ctrl (
   logic       sequencer_busy;
   logic [1:0] step;
   logic       sequencer_free;
+  logic       spacing_done;
+  logic [3:0] spacing_count;
 
   assign all_present = (active & ~present) == 4'd0;
   assign all_equal = (candidate & ~equal) == 4'd0;
   assign expected_in = (expected & ~(present & equal)) == 4'd0;
   assign sequencer_free = !sequencer_busy || step == 2'd3;
-  assign start = reference_valid && all_present && all_equal && expected_in && credits != 2'd0 && sequencer_free;
+  assign start = reference_valid && all_present && all_equal && expected_in && credits != 2'd0 && sequencer_free
+              && spacing_done;
   assign mismatch = reference_valid && all_present && !all_equal;
 
   assign consume_now = (start ? (active | joiner) : 4'd0) | discard;
@@ -167,8 +178,40 @@ module align_ctrl (
     end
   end
 
+  // START SPACING
+  // Starts are kept 12 cycles apart, so a backlog in the buffers never leaves faster than the
+  // demodulator stream's rate. The count is loaded with 10 because done is registered.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spacing_done <= 1'b1;
+      spacing_count <= '0;
+    end else if (start) begin
+      spacing_done <= 1'b0;
+      spacing_count <= 4'd10;
+    end else if (!spacing_done) begin
+      spacing_done <= spacing_count == 4'd0;
+      spacing_count <= spacing_count - 4'd1;
+    end
+  end
+
+  // LAST RE STARTED
+  // A site joining alone must not take the stream back to a slot already started, whose slot re_tag
+  // still holds. It is forgotten once every site is cleared.
+  always_ff @(posedge clk) begin
+    if (rst || clear == 4'hF) begin
+      sent_valid <= 1'b0;
+    end else if (start) begin
+      sent_valid <= 1'b1;
+    end
+  end
+
   // LATE WAIT
-  assign waiting = required & ~present & {4{(required & present) != 4'd0}};
+  // A joining site's held word that it may join at counts as a word waiting, so that a silent active
+  // site cannot hold it up.
+  logic [3:0] held_join;
+
+  assign held_join = joining & present & joinable;
+  assign waiting = required & ~present & {4{((required & present) | held_join) != 4'd0}};
 
   // MISMATCH
   // The oldest tag of the active sites stays, and every active site with a newer one is dropped a cycle later.

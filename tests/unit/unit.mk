@@ -6,9 +6,10 @@ UNIT_SIM ?= tools/unit_sim.sh
 UNIT_EARLIER_COMMIT ?= e1a8c92
 
 .PHONY: unit-tests unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-fail-demo \
-    unit-fail-earlier unit-fail-mutant-104
+    unit-fail-earlier unit-fail-mutant-104 unit-out-spacing unit-late-join unit-join-order
 
-unit-tests: unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable
+unit-tests: unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-out-spacing \
+    unit-late-join unit-join-order
 
 unit-site-ctrl:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/site_ctrl.f site_ctrl_tb $(UNIT_BUILD)/site_ctrl/sim.log
@@ -24,6 +25,15 @@ unit-sbuf-age:
 
 unit-ingress-disable:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/ingress_disable.f ingress_disable_tb $(UNIT_BUILD)/ingress_disable/sim.log
+
+unit-out-spacing:
+	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/out_spacing.f out_spacing_tb $(UNIT_BUILD)/out_spacing/sim.log
+
+unit-late-join:
+	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/late_join.f late_join_tb $(UNIT_BUILD)/late_join/sim.log
+
+unit-join-order:
+	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/join_order.f join_order_tb $(UNIT_BUILD)/join_order/sim.log
 
 # FAIL DEMONSTRATION
 # Each faulty copy must fail its bench on a mismatch of every value named, not on a build error.
@@ -101,4 +111,7 @@ endef
 
 .PHONY: unit-fail-release
 unit-fail-release:
+	$(call unit_fail_release,out_spacing_tb,tests/unit/out_spacing.f,SPACING)
+	$(call unit_fail_release,late_join_tb,tests/unit/late_join.f,LATE_COUNT SITE_ACTIVE OUTPUT)
+	$(call unit_fail_release,join_order_tb,tests/unit/join_order.f,ORDER)
 	@echo "UNIT FAIL RELEASE PASS: every test of a release 2.2 mend fails on release 2.1"
