@@ -465,7 +465,7 @@ Registers of ring_master (position 0)
      - ``OVERRUN_COUNT``
      - RO
      - 0x00
-     - number of times a site was dropped because its estimate bank held a newer slot, saturated at 255
+     - number of times a site was dropped because its estimate bank did not hold the complete previous slot, saturated at 255
 
 Registers of each site (positions 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

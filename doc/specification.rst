@@ -290,7 +290,7 @@ Top
 Symbol buffer
 ~~~~~~~~~~~~~
 
-``sbuf_ctrl`` assembles the four antenna REs of a subcarrier into one 128-bit word, antenna a in bits 32a + 31 to 32a. It keeps its site's two SRAMs as one circular buffer of 512 words, even addresses in the first and odd in the second. The SRAM word holds no tag. Tags are rebuilt from a queue of up to 8 symbol records (slot, symbol, number of words once the symbol's last word is written), so a word's tag is its record's slot and symbol and its count of words since the symbol started. ``sb_ready`` is low while 512 words are unread, or while the queue is full and the next RE starts a new symbol. No word is overwritten.
+``sbuf_ctrl`` assembles the four antenna REs of a subcarrier into one 128-bit word, antenna a in bits 32a + 31 to 32a. It keeps its site's two SRAMs as one circular buffer of 512 words, even addresses in the first and odd in the second. The SRAM word holds no tag. Tags are rebuilt from a queue of up to 8 symbol records (slot, symbol, number of words once the symbol's last word is written), so a word's tag is its record's slot and symbol and its count of words since the symbol started. A symbol cut short by an ingress drop is closed by the next symbol's first RE, and none of its words is flagged as the symbol's last. ``sb_ready`` is low while 512 words are unread, or while the queue is full and the next RE starts a new symbol. No word is overwritten.
 
 Each site's oldest unread word waits in its centre register in ``align_ctrl``, with its tag and its estimates. When a word is completed and the site has no unread word, the word goes straight to the centre register (one register stage halfway) and is also written to the SRAM. Otherwise it waits in the SRAM, and the centre register is refilled from the SRAM as soon as its word is used.
 
@@ -303,7 +303,7 @@ Estimates
 
 A site that runs W words ahead of ``align_ctrl`` writes the symbol 2 estimates of slot n + 1 into the bank that slot n still reads, unless the first two symbols of the slot (24 words per PRB) outlast the lead. With the full 512-word lead this happens for allocations of 21 PRBs or fewer. The carrier's 273 PRBs leave a wide margin, but shorter allocations are allowed, so the case has a defined outcome.
 
-Estimate overrun. A bank belongs to the slot whose first estimate word it took last. Every combining read compares that slot with the slot of the word being read. If the bank holds a slot 1 to 9 slots newer than n − 1, modulo 20, the estimates are stale. They travel with the word to the centre register as a stale flag. An active site whose word arrives with the flag is dropped in that cycle, before the word can start an RE, and ``OVERRUN_COUNT`` counts the drop. The RE is combined from the other active sites. The dropped site rejoins as described under Site enable and joining, and is dropped again if its lead persists. A joining site never joins on stale estimates, because its complete slot is withdrawn as soon as a newer slot starts to overwrite that bank. A bank counts as overwritten from the newer slot's first word on, so a read of a group that is not yet overwritten is also marked stale.
+Stale estimates. A bank holds a slot once it has taken both DMRS symbols of that slot since the site's restart, every group in order from group 0. It holds no slot after the restart, and none from the first estimate word that the bank takes of a later slot. Every combining read of a word of slot n checks that bank (n − 1) mod 2 holds slot n − 1, modulo 20, and otherwise the estimates are stale. This covers a site that runs ahead, whose slot n + 1 is overwriting the bank, and a site whose stream skipped part of slot n − 1, whose bank holds an older slot, part of slot n − 1 or nothing written since the restart. Such a site is never combined with that bank. Stale estimates travel with the word to the centre register as a stale flag. An active site whose word arrives with the flag is dropped in that cycle, before the word can start an RE, and ``OVERRUN_COUNT`` counts the drop. The RE is combined from the other active sites. The dropped site rejoins as described under Site enable and joining, and is dropped again if its lead persists. A joining site never joins on stale estimates, because its complete slot is withdrawn as soon as a newer slot starts to overwrite that bank. A bank counts as overwritten from the newer slot's first word on, so a read of a group that is not yet overwritten is also marked stale.
 
 Combiner
 ~~~~~~~~

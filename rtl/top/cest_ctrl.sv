@@ -24,7 +24,7 @@ module cest_ctrl (
   input  logic [4:0]   read_slot_direct,    // slot of the word whose estimates are read
   input  logic [4:0]   read_slot_refill,
   output logic [127:0] read_data,
-  output logic         read_stale,          // the bank already holds a newer slot
+  output logic         read_stale,          // the bank does not hold the complete previous slot
 
   // newest slot whose bank holds both DMRS symbols
   output logic         ready_valid,
@@ -45,6 +45,12 @@ module cest_ctrl (
   logic [6:0]        word_group;
   logic [4:0]        word_slot;
   logic [127:0]      average;
+
+  logic              track_valid;
+  logic [4:0]        track_slot;
+  logic [6:0]        track_first_count;
+  logic [6:0]        track_second_count;
+  logic              track_complete;
 
   logic              any_read;
   logic [7:0]        any_read_address;
@@ -114,32 +120,31 @@ module cest_ctrl (
   assign read_data = read_hit ? lane : sram_read_data;
 
   // BANK OWNERS
-  // A bank belongs to the slot whose first estimate word it took last. A read for slot n expects slot
-  // n - 1 there, and a slot 1 to 9 slots newer means the site ran ahead of the combining by more than
-  // the bank's reuse distance, so the estimates read are marked stale.
-  logic [1:0]      bank_taken;
-  logic [1:0][4:0] bank_slot;
-  logic [1:0]      owner_taken;
-  logic [1:0][4:0] owner_slot;
+  // A read for slot n expects bank (n - 1) mod 2 to hold the complete estimates of slot n - 1, written since
+  // the restart. Anything else, a newer slot that the site ran ahead to, an older one left by a skipped slot
+  // or estimates never written, marks the estimates read as stale.
+  logic [1:0]      bank_complete;
+  logic [1:0][4:0] bank_reader;          // slot whose REs read the bank
+  logic [1:0]      owner_complete;
   logic [1:0][4:0] candidate_slot;
   logic [1:0]      candidate_stale;
 
   always_ff @(posedge clk) begin
     if (restart) begin
-      bank_taken <= '0;
+      bank_complete <= '0;
     end else if (first_symbol_word) begin
-      bank_taken[ce_tag[8]] <= 1'b1;
-      bank_slot[ce_tag[8]] <= ce_tag[12:8];
+      bank_complete[ce_tag[8]] <= 1'b0;
+    end else if (track_complete) begin
+      bank_complete[track_slot[0]] <= 1'b1;
+      bank_reader[track_slot[0]] <= track_slot == 5'd19 ? 5'd0 : track_slot + 5'd1;
     end
   end
 
   // A first word taken in the read's own cycle already counts, because the read can be answered from it.
   always_comb begin
-    owner_taken = bank_taken;
-    owner_slot = bank_slot;
+    owner_complete = bank_complete;
     if (first_symbol_word) begin
-      owner_taken[ce_tag[8]] = 1'b1;
-      owner_slot[ce_tag[8]] = ce_tag[12:8];
+      owner_complete[ce_tag[8]] = 1'b0;
     end
   end
 
@@ -149,14 +154,10 @@ module cest_ctrl (
   assign candidate_slot[1] = read_slot_refill;
 
   for (genvar r = 0; r < 2; r++) begin : candidate
-    logic       bank;
-    logic [5:0] difference;
-    logic [4:0] distance;
+    logic bank;
 
     assign bank = !candidate_slot[r][0];
-    assign difference = {1'b0, owner_slot[bank]} - {1'b0, candidate_slot[r]};
-    assign distance = difference[5] ? difference[4:0] + 5'd20 : difference[4:0];
-    assign candidate_stale[r] = owner_taken[bank] && distance <= 5'd8;
+    assign candidate_stale[r] = !owner_complete[bank] || bank_reader[bank] != candidate_slot[r];
   end
 
   always_ff @(posedge clk) begin
@@ -167,10 +168,8 @@ module cest_ctrl (
 
   // BANK COMPLETION
   // Groups must arrive in order from 0 in both DMRS symbols, or the slot is not offered for joining.
-  logic       track_valid;
-  logic [4:0] track_slot;
-  logic [6:0] track_first_count;
-  logic [6:0] track_second_count;
+  assign track_complete = update_reading && word_slot == track_slot && word_group == track_second_count
+                       && word_group == track_first_count - 7'd1 && track_valid;
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -194,7 +193,7 @@ module cest_ctrl (
       end else if (update_reading) begin
         if (word_slot == track_slot && word_group == track_second_count) begin
           track_second_count <= track_second_count + 7'd1;
-          if (word_group == track_first_count - 7'd1 && track_valid) begin
+          if (track_complete) begin
             track_valid <= 1'b0;
             ready_valid <= 1'b1;
             ready_slot <= track_slot;

@@ -35,6 +35,7 @@ module sbuf_ctrl (
 );
 
   localparam int RECORDS = 8;
+  localparam int AGE_WORDS = 22;
 
   logic              restart;
   logic              take;
@@ -60,8 +61,7 @@ module sbuf_ctrl (
   logic              refill_hit;
   logic [7:0]        head_age;
 
-  logic [7:0]        age_last;
-  logic [7:0]        age_previous;
+  logic [AGE_WORDS-1:0][7:0] newest_age;   // newest word first
 
   logic              buffer_read;
   logic              buffer_write;
@@ -104,14 +104,21 @@ module sbuf_ctrl (
     end
   end
 
-  // AGES OF THE TWO NEWEST WORDS
+  // AGES OF THE NEWEST WORDS
+  // Words complete at least 12 cycles apart, so a word with 22 newer ones behind it is at least 264 cycles
+  // old and needs no age of its own.
   always_ff @(posedge clk) begin
     if (complete) begin
-      age_previous <= age_last == 8'd255 ? age_last : age_last + 8'd1;
-      age_last <= 8'd1;
+      newest_age[0] <= 8'd1;
     end else begin
-      age_previous <= age_previous == 8'd255 ? age_previous : age_previous + 8'd1;
-      age_last <= age_last == 8'd255 ? age_last : age_last + 8'd1;
+      newest_age[0] <= newest_age[0] == 8'd255 ? newest_age[0] : newest_age[0] + 8'd1;
+    end
+    for (int i = 1; i < AGE_WORDS; i++) begin
+      if (complete) begin
+        newest_age[i] <= newest_age[i-1] == 8'd255 ? newest_age[i-1] : newest_age[i-1] + 8'd1;
+      end else begin
+        newest_age[i] <= newest_age[i] == 8'd255 ? newest_age[i] : newest_age[i] + 8'd1;
+      end
     end
   end
 
@@ -119,6 +126,7 @@ module sbuf_ctrl (
   logic [RECORDS-1:0][4:0]  record_slot;
   logic [RECORDS-1:0][3:0]  record_symbol;
   logic [RECORDS-1:0]       record_closed;
+  logic [RECORDS-1:0]       record_whole;     // closed by the symbol's last RE
   logic [RECORDS-1:0][11:0] record_length;
   logic [2:0]               record_head;
   logic [2:0]               record_tail;
@@ -137,7 +145,8 @@ module sbuf_ctrl (
   assign head_index_next = head_index + 12'(consume);
   assign pop = record_count != 4'd0 && record_closed[record_head] && head_index_next == record_length[record_head];
   assign record_count_next = record_count + 4'(symbol_start) - 4'(pop);
-  assign head_last = record_closed[record_head] && head_index == record_length[record_head] - 12'd1;
+  assign head_last = record_closed[record_head] && record_whole[record_head]
+                  && head_index == record_length[record_head] - 12'd1;
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -152,21 +161,25 @@ module sbuf_ctrl (
     end else begin
       record_count <= record_count_next;
 
-      // A symbol cut short by an ingress drop is closed by the next symbol's first RE.
+      // A symbol cut short by an ingress drop is closed by the next symbol's first RE, and its last word
+      // is not the symbol's last.
       if (symbol_start) begin
         if (record_count != 4'd0 && !record_closed[record_last]) begin
           record_closed[record_last] <= 1'b1;
+          record_whole[record_last] <= 1'b0;
           record_length[record_last] <= tail_words;
         end
         record_slot[record_tail] <= sb_tag[20:16];
         record_symbol[record_tail] <= sb_tag[15:12];
         record_closed[record_tail] <= 1'b0;
+        record_whole[record_tail] <= 1'b0;
         record_tail <= record_tail + 3'd1;
         tail_words <= '0;
       end else if (complete) begin
         tail_words <= tail_words + 12'd1;
         if (sb_tag[21]) begin
           record_closed[record_last] <= 1'b1;
+          record_whole[record_last] <= 1'b1;
           record_length[record_last] <= tail_words + 12'd1;
         end
       end
@@ -210,14 +223,12 @@ module sbuf_ctrl (
     end
   end
 
-  // Only the two newest words keep their age, and an older head reads as saturated.
   always_comb begin
-    if (unread == 10'd1) begin
-      head_age = age_last;
-    end else if (unread == 10'd2) begin
-      head_age = age_previous;
-    end else begin
-      head_age = 8'd255;
+    head_age = 8'd255;
+    for (int i = 0; i < AGE_WORDS; i++) begin
+      if (unread == 10'(i + 1)) begin
+        head_age = newest_age[i];
+      end
     end
   end
 
@@ -312,5 +323,22 @@ module sbuf_ctrl (
   one_sender: assert property (@(posedge clk) disable iff (restart !== 1'b0) !(direct_now && refill_now));
   no_overfill: assert property (@(posedge clk) disable iff (restart !== 1'b0) complete |-> unread != 10'd512);
   no_record_overflow: assert property (@(posedge clk) disable iff (restart !== 1'b0) symbol_start |-> record_count != 4'(RECORDS) || pop);
+
+`ifndef SYNTHESIS
+  // The ages of the newest words and the single write buffer need words at least 12 cycles apart.
+  logic [3:0] since_complete;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      since_complete <= 4'd15;
+    end else if (complete) begin
+      since_complete <= 4'd0;
+    end else if (since_complete != 4'd15) begin
+      since_complete <= since_complete + 4'd1;
+    end
+  end
+
+  words_apart: assert property (@(posedge clk) disable iff (restart !== 1'b0) complete |-> since_complete >= 4'd11);
+`endif
 
 endmodule

@@ -48,12 +48,13 @@ SUBSTITUTIONS = {
     "site_ctrl_timer2_bit3": (SITE_CTRL, "tests/unit/late_timeout.f",
                               re.compile(r"\bassign late_drop\[k\] = waiting\[k\] && waited == LATE_LIMIT - 13'd1;"),
                               "assign late_drop[k] = waiting[k] && (k == 2 ? waited ^ 13'd8 : waited) == LATE_LIMIT - 13'd1;"),
-    # dpc_top mutant 15: bit 0 of the age_last register's output held at 1 for every reader
+    # dpc_top mutant 15 of release 2.1, moved to the newest word's age: bit 0 of its register's output held
+    # at 1 for every reader
     "sbuf_ctrl_age_last_bit0": (SBUF_CTRL, "tests/unit/sbuf_age.f", [
-        (re.compile(r"^  logic \[7:0\]        age_last;\n", re.MULTILINE),
-         "  logic [7:0]        age_last_register;\n  logic [7:0]        age_last;\n\n"
-         "  assign age_last = age_last_register | 8'd1;\n", 1),
-        (re.compile(r"^(      )age_last <= ", re.MULTILINE), r"\1age_last_register <= ", 2),
+        (re.compile(r"^  logic \[AGE_WORDS-1:0\]\[7:0\] newest_age;.*\n", re.MULTILINE),
+         "  logic [AGE_WORDS-1:0][7:0] newest_age_register;\n  logic [AGE_WORDS-1:0][7:0] newest_age;\n\n"
+         "  assign newest_age = {newest_age_register[AGE_WORDS-1:1], newest_age_register[0] | 8'd1};\n", 1),
+        (re.compile(r"^(\s+)newest_age\[(\w+)\] <= ", re.MULTILINE), r"\1newest_age_register[\2] <= ", 4),
     ]),
 }
 

@@ -72,6 +72,7 @@ module sbuf_age_tb;
     logic [127:0] data;
     logic [21:0]  tag;
     longint       taken;           // cycle of the take of antenna 3
+    bit           cut_last;        // last word of a symbol cut short
   } word_t;
 
   word_t       completed[$];       // words not yet used by the centre, oldest first
@@ -81,10 +82,15 @@ module sbuf_age_tb;
   int          exact_refill = 0;   // of these, words that waited in the SRAMs
   int          saturated_seen = 0;
   int          deep = 0;           // words sent with two or more newer words behind them
+  int          deep_exact = 0;     // of these, words under the saturation
+  int          deepest = 0;        // most newer words behind a word under the saturation
+  int          cut = 0;            // symbols cut short
+  int          cut_closed = 0;     // their last words sent after the next symbol had begun
   int          checks = 0;
   int          errors = 0;
   bit          centre_full = 1'b0;
-  int          pace = 0;           // the centre's wait: short, about a word's time, or long stretches
+  int          pace = 0;           // the centre's wait: short, about a word's time, long stretches, or near the
+                                   // saturation while REs come every 3 cycles
 
   function automatic void fail(string message);
     errors++;
@@ -97,8 +103,7 @@ module sbuf_age_tb;
 
   // WORD CHECK
   // The age that goes with a word counts the cycles since its last antenna RE was taken, saturated at 255,
-  // as the combining interval does. Only the two newest words keep their age in the buffer, so a word sent
-  // with two or more newer words behind it must read at least its elapsed count.
+  // as the combining interval does, however many newer words wait behind it.
   always @(negedge clk) begin
     if (!rst && word_valid) begin
       word_t expected;
@@ -129,21 +134,24 @@ module sbuf_age_tb;
           fail($sformatf("TAG mismatch (cycle %0d, word %0d): read %h, expected %h", cycle, sent, word_tag,
                          expected.tag));
         checks++;
-        if (newer <= 1) begin
-          exact++;
-          if (!word_direct)
-            exact_refill++;
-          if (word_age !== 8'(elapsed))
-            fail($sformatf("AGE mismatch (cycle %0d, word %0d, %s, %0d newer): read %0d, expected %0d", cycle,
-                           sent, word_direct ? "direct" : "refilled", newer, word_age, elapsed));
-        end else begin
+        exact++;
+        if (!word_direct)
+          exact_refill++;
+        if (newer >= 2) begin
           deep++;
-          if (word_age < 8'(elapsed))
-            fail($sformatf("AGE mismatch (cycle %0d, word %0d, %0d newer): read %0d, under %0d", cycle, sent,
-                           newer, word_age, elapsed));
+          if (elapsed < SATURATED) begin
+            deep_exact++;
+            if (newer > deepest)
+              deepest = newer;
+          end
         end
+        if (word_age !== 8'(elapsed))
+          fail($sformatf("AGE mismatch (cycle %0d, word %0d, %s, %0d newer): read %0d, expected %0d", cycle,
+                         sent, word_direct ? "direct" : "refilled", newer, word_age, elapsed));
         if (elapsed == SATURATED && newer <= 1)
           saturated_seen++;
+        if (expected.cut_last && completed.size() > 1)
+          cut_closed++;
         sent++;
         centre_full = 1'b1;
       end
@@ -159,7 +167,12 @@ module sbuf_age_tb;
       consume = 1'b0;
       if (centre_full && !rst) begin
         int hold;
-        hold = pace == 2 ? $urandom_range(1, 300) : pace == 1 ? $urandom_range(5, 25) : $urandom_range(1, 4);
+        case (pace)
+          0: hold = $urandom_range(1, 4);
+          1: hold = $urandom_range(5, 25);
+          2: hold = $urandom_range(1, 300);
+          default: hold = $urandom_range(230, 270);
+        endcase
         repeat (hold) @(negedge clk);
         consume = 1'b1;
         completed.pop_front();
@@ -167,6 +180,10 @@ module sbuf_age_tb;
       end
     end
   end
+
+  // symbol being sent
+  bit cut_symbol = 1'b0;
+  int cut_length = 0;
 
   // take as the rising edge saw it
   logic sb_ready_seen;
@@ -193,15 +210,19 @@ module sbuf_age_tb;
       completed_word.data = {data, assembly[95:0]};
       completed_word.tag = tag;
       completed_word.taken = cycle - 1;
+      completed_word.cut_last = cut_symbol && tag[11:0] == cut_length - 1;
       completed.push_back(completed_word);
     end
-    repeat (pace == 2 ? $urandom_range(2, 12) : $urandom_range(2, 4)) @(negedge clk);
+    repeat (pace == 3 ? 2 : pace == 2 ? $urandom_range(2, 12) : $urandom_range(2, 4)) @(negedge clk);
   endtask
 
-  task automatic send_symbol(input logic [4:0] slot, input logic [3:0] symbol, input int subcarriers);
+  // A symbol cut short, as by an ingress drop, ends without its last RE, so no word of it is the symbol's last.
+  task automatic send_symbol(input logic [4:0] slot, input logic [3:0] symbol, input int subcarriers, input bit whole);
+    cut_symbol = !whole;
+    cut_length = subcarriers;
     for (int k = 0; k < subcarriers; k++)
       for (int a = 0; a < 4; a++)
-        send_re($urandom, 2'(a), {k == subcarriers - 1, slot, symbol, 12'(k)});
+        send_re($urandom, 2'(a), {whole && k == subcarriers - 1, slot, symbol, 12'(k)});
   endtask
 
   // RUN
@@ -227,9 +248,19 @@ module sbuf_age_tb;
     slot = 5'd0;
     symbol = 4'd0;
     while (sent < WORDS) begin
-      pace = $urandom_range(2);
-      send_symbol(slot, symbol, $urandom_range(24, 36));
-      while (completed.size() > 1)
+      bit whole;
+
+      pace = $urandom_range(3);
+      whole = $urandom_range(3) != 0;
+      if (whole) begin
+        send_symbol(slot, symbol, $urandom_range(24, 36), 1'b1);
+      end else begin
+        send_symbol(slot, symbol, $urandom_range(1, 20), 1'b0);
+        cut++;
+      end
+
+      // The next symbol of a cut one starts at once, so that it closes the cut record while words wait.
+      while (whole && completed.size() > 1)
         @(negedge clk);
       repeat ($urandom_range(20)) @(negedge clk);
       symbol = symbol == 4'd13 ? 4'd0 : symbol + 4'd1;
@@ -239,12 +270,13 @@ module sbuf_age_tb;
 
     // Coverage of the cases that the ages come from
     checks++;
-    if (exact_refill < 200 || saturated_seen < 5 || deep < 20)
-      fail($sformatf("too few cases: %0d refilled ages compared exactly, %0d saturated, %0d deep", exact_refill,
-                     saturated_seen, deep));
+    if (exact_refill < 200 || saturated_seen < 5 || deep < 20 || deep_exact < 20 || deepest < 20 ||
+        cut_closed < 10)
+      fail($sformatf("too few cases: %0d refilled ages compared exactly, %0d saturated, %0d deep, %0d of them unsaturated, up to %0d newer, %0d cut symbols closed by the next",
+                     exact_refill, saturated_seen, deep, deep_exact, deepest, cut_closed));
 
-    $display("symbol buffer ages: %0d words, %0d ages exact (%0d refilled, %0d saturated), %0d deep, %0d cycles",
-             sent, exact, exact_refill, saturated_seen, deep, cycle);
+    $display("symbol buffer ages: %0d words, %0d ages exact (%0d refilled, %0d saturated), %0d deep (%0d unsaturated, up to %0d newer), %0d symbols cut (%0d closed by the next), %0d cycles",
+             sent, exact, exact_refill, saturated_seen, deep, deep_exact, deepest, cut, cut_closed, cycle);
     if (errors == 0)
       $display("UNIT PASS: symbol buffer ages, %0d checks", checks);
     else

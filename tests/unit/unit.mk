@@ -5,10 +5,11 @@ UNIT_SIM ?= tools/unit_sim.sh
 # Release 1.2, whose counters wrap
 UNIT_EARLIER_COMMIT ?= e1a8c92
 
-.PHONY: unit-tests unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-fail-demo \
+.PHONY: unit-tests unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-stream-break \
+    unit-fail-demo \
     unit-fail-earlier unit-fail-mutant-104
 
-unit-tests: unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable
+unit-tests: unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-stream-break
 
 unit-site-ctrl:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/site_ctrl.f site_ctrl_tb $(UNIT_BUILD)/site_ctrl/sim.log
@@ -24,6 +25,9 @@ unit-sbuf-age:
 
 unit-ingress-disable:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/ingress_disable.f ingress_disable_tb $(UNIT_BUILD)/ingress_disable/sim.log
+
+unit-stream-break:
+	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/stream_break.f stream_break_tb $(UNIT_BUILD)/stream_break/sim.log
 
 # FAIL DEMONSTRATION
 # Each faulty copy must fail its bench on a mismatch of every value named, not on a build error.
@@ -101,4 +105,6 @@ endef
 
 .PHONY: unit-fail-release
 unit-fail-release:
+	$(call unit_fail_release,sbuf_age_tb,tests/unit/sbuf_age.f,AGE TAG)
+	$(call unit_fail_release,stream_break_tb,tests/unit/stream_break.f,SITES OVERRUN_COUNT TLAST)
 	@echo "UNIT FAIL RELEASE PASS: every test of a release 2.2 mend fails on release 2.1"

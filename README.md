@@ -62,7 +62,6 @@ Open:
 - ECO readiness: 37 control D pins of the top (34 in sbuf_ctrl, 3 in align_ctrl) and the enables of `out_if`'s two gates on `dmd_tready` cannot take a one-gate insertion; of R46's 64 pins only `buffers[1].u_sbuf_ctrl.sb_ready` still cannot.
 - The insertion delay rose to 530.7 ps at SS (476.3 in R46), because the top's leaf trees wait for the trees behind its fine gates; the partitions' latest sinks stand 51 ps ahead of the top's. The top's hold buffers grew by 196 um2 (the leaf trees are built without the tree builder's wait for hold) and its clock cells by 101 um2, so the routed top is 0.9% larger than R46's though synthesis is 3.3% smaller.
 - The clock-stage trials R47a to R47h ran before the enable table was committed; the table was committed before the release layout and decided nothing that the trials had fixed, since synthesis chooses the gates.
-- The symbol buffer keeps ages only for its two newest words, so a held RE with two newer words behind it reads `COMBINE_LATENCY` 255 where the interface defines the interval saturated at 255. `sbuf_age_tb` checks the exact age only where the buffer keeps it.
 - Flat hold inside the partitions was not compared term by term with the partition's sign-off; flat hold reads +7.2 ps (R46 +10.0).
 - The partition's budgets in three output groups leave the top's worst port above its budget, which closes in the top's own timing (integration notes, "Release 2.0").
 - Sizes exceed the plan, inside the locked size bars. fakeram_256x128 is typical-only and has no layout, so SRAM timing and power are estimates. ASAP7 has no LVS deck; sign-off traced metal to pins.
