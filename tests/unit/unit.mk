@@ -6,10 +6,10 @@ UNIT_SIM ?= tools/unit_sim.sh
 UNIT_EARLIER_COMMIT ?= e1a8c92
 
 .PHONY: unit-tests unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-tag-error \
-    unit-out-spacing unit-late-join unit-join-order unit-fail-demo unit-fail-earlier unit-fail-mutant-104
+    unit-out-spacing unit-late-join unit-join-order unit-stream-break unit-fail-demo unit-fail-earlier unit-fail-mutant-104
 
 unit-tests: unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-tag-error \
-    unit-out-spacing unit-late-join unit-join-order
+    unit-out-spacing unit-late-join unit-join-order unit-stream-break
 
 unit-site-ctrl:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/site_ctrl.f site_ctrl_tb $(UNIT_BUILD)/site_ctrl/sim.log
@@ -37,6 +37,9 @@ unit-late-join:
 
 unit-join-order:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/join_order.f join_order_tb $(UNIT_BUILD)/join_order/sim.log
+
+unit-stream-break:
+	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/stream_break.f stream_break_tb $(UNIT_BUILD)/stream_break/sim.log
 
 # FAIL DEMONSTRATION
 # Each faulty copy must fail its bench on a mismatch of every value named, not on a build error.
@@ -120,4 +123,6 @@ unit-fail-release:
 	$(call unit_fail_release,out_spacing_tb,tests/unit/out_spacing.f,SPACING)
 	$(call unit_fail_release,late_join_tb,tests/unit/late_join.f,LATE_COUNT SITE_ACTIVE OUTPUT)
 	$(call unit_fail_release,join_order_tb,tests/unit/join_order.f,ORDER)
+	$(call unit_fail_release,sbuf_age_tb,tests/unit/sbuf_age.f,AGE TAG)
+	$(call unit_fail_release,stream_break_tb,tests/unit/stream_break.f,SITES OVERRUN_COUNT TLAST)
 	@echo "UNIT FAIL RELEASE PASS: every test of a release 2.2 mend fails on release 2.1"
