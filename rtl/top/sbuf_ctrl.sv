@@ -106,18 +106,21 @@ module sbuf_ctrl (
 
   // AGES OF THE NEWEST WORDS
   // Words complete at least 12 cycles apart, so a word with 22 newer ones behind it is at least 264 cycles
-  // old and needs no age of its own.
+  // old and needs no age of its own. Only unread words' ages are read, so the others hold, which keeps
+  // most of the counters' clocks gated.
   always_ff @(posedge clk) begin
     if (complete) begin
       newest_age[0] <= 8'd1;
-    end else begin
-      newest_age[0] <= newest_age[0] == 8'd255 ? newest_age[0] : newest_age[0] + 8'd1;
+    end else if (unread != 10'd0 && newest_age[0] != 8'd255) begin
+      newest_age[0] <= newest_age[0] + 8'd1;
     end
     for (int i = 1; i < AGE_WORDS; i++) begin
       if (complete) begin
-        newest_age[i] <= newest_age[i-1] == 8'd255 ? newest_age[i-1] : newest_age[i-1] + 8'd1;
-      end else begin
-        newest_age[i] <= newest_age[i] == 8'd255 ? newest_age[i] : newest_age[i] + 8'd1;
+        if (unread > 10'(i - 1)) begin
+          newest_age[i] <= newest_age[i-1] == 8'd255 ? newest_age[i-1] : newest_age[i-1] + 8'd1;
+        end
+      end else if (unread > 10'(i) && newest_age[i] != 8'd255) begin
+        newest_age[i] <= newest_age[i] + 8'd1;
       end
     end
   end

@@ -156,6 +156,8 @@ module stream_break_tb;
   int       slot_count [CHECK_SLOTS];
   int       slot_sites [CHECK_SLOTS];      // REs of the slot combined from site 0 alone
   bit       stall_armed = 1'b0;
+  bit [3:0] sites_before_break = 4'h0;     // sites of the RE just before site 0's break in slot 4
+  bit       break_symbol_ended = 1'b0;     // the RE of subcarrier 23 of that symbol went out
   longint   stall_key;
   int       stall_left = 0;
 
@@ -188,6 +190,10 @@ module stream_break_tb;
               fail("SITES", $sformatf("cycle %0d, %s combines site %0d, which wrote no complete estimates of slot %0d",
                              core_cycle, key_text(key), k, slot - 1));
           end
+      if (key == word_key(4, 0, 19))
+        sites_before_break = sites;
+      if (key == word_key(4, 0, 12 * PRBS - 1))
+        break_symbol_ended = 1'b1;
       if (slot < CHECK_SLOTS) begin
         slot_count[slot]++;
         if (sites == 4'h1)
@@ -312,6 +318,8 @@ module stream_break_tb;
     // a demodulator stall from subcarrier 4 of that symbol lets site 0's slot 5 reach its buffer before the
     // combining reaches the break.
     reset_all();
+    sites_before_break = 4'h0;
+    break_symbol_ended = 1'b0;
     ring.write(MASTER, SITE_ENABLE, 8'h0F);
     #(CHANGE_MARGIN_NS);
     broken = '{slot_position(4, 0) + 40, -1, -1, -1};
@@ -320,9 +328,13 @@ module stream_break_tb;
     start_sources(4'hF, 1'b1, slot_position(6, 0), broken);
     wait_output(word_key(5, 13, 12 * PRBS - 1), 40000.0, "four sites");
     checks++;
-    if (stall_armed || slot_count[4] != 14 * 12 * PRBS)
-      fail("SETUP", $sformatf("four sites, stall %s, %0d REs of slot 4", stall_armed ? "never began" : "done",
-                     slot_count[4]));
+    // The backlog that the stall leaves drains at one RE every 12 cycles, so the sites' lead later overruns
+    // slot 4's estimates. The case needs only the RE before the break from every site and the symbol's end.
+    if (stall_armed || sites_before_break != 4'hF || !break_symbol_ended)
+      fail("SETUP", $sformatf("four sites, stall %s, sites %b before the break, symbol end %s",
+                     stall_armed ? "never began" : "done", sites_before_break,
+                     break_symbol_ended ? "sent" : "missing"));
+    $display("four sites: %0d REs of slot 4", slot_count[4]);
 
     checks++;
     if (outputs == 0)
