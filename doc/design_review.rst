@@ -115,7 +115,7 @@ The plan was reviewed before design work by reviews that had only the requiremen
    * - R3-3
      - A site that runs 512 words ahead writes slot n + 1's first estimates into the bank that slot n still reads, when the allocation is under 22 PRBs, and the combined REs are silently wrong.
      - serious
-     - Each bank records the slot that it holds. A combining read that finds a newer slot marks the estimates stale, and an active site is dropped on them and counted in ``OVERRUN_COUNT`` (specification, section "Estimates").
+     - Each bank records the slot whose complete estimates it holds since the site's restart. A combining read of slot n that does not find slot n − 1 in its bank marks the estimates stale, and an active site is dropped on them and counted in ``OVERRUN_COUNT`` (specification, section "Estimates").
      - top bench run ``overrun``: 10 PRBs at the full lead (failed on the design before the change, passes after it)
    * - R4-1
      - The scan ports have no outside delay in the functional mode, and ``scan_out[60]`` kept only 1.1 ps of slack there after a wire across the whole top (run R08).
