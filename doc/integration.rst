@@ -172,7 +172,7 @@ Release 1.2 adds spare cells for metal-only fixes: 480 spare gates in 14 cluster
 Counter fix
 -----------
 
-In release 1.3 ``ERROR_COUNT``, ``LOOP_LATE_COUNT``, ``LATE_COUNT``, ``MISMATCH_COUNT`` and ``OVERRUN_COUNT`` hold at 255 in place of wrapping, so a count read over the ring never understates.
+In release 1.3 ``ERROR_COUNT``, ``LOOP_LATE_COUNT``, ``LATE_COUNT``, ``MISMATCH_COUNT`` and ``OVERRUN_COUNT`` hold at 255 in place of wrapping, so a count never wraps.
 
 Each partition's layout is release 1.2's (run R38, equal to it in every digest) with 15 spare cells taken from the two clusters beside the ring node and two existing pins moved. No cell was added, moved or resized, and only the 37 patched nets were routed again:
 

@@ -194,7 +194,7 @@ Ports of dpc_site
      - 1
      - ``core_clk``
      - south, centre
-     - site enabled, registered in the top
+     - site enabled, registered in the top. After it falls, ``sb_`` and ``ce_`` may still transfer at the next three ``core_clk`` edges, never later. The top ignores them.
    * - ``sb_valid``
      - out
      - 1
@@ -266,7 +266,7 @@ Ports of dpc_site
      - 1
      - ``core_clk``
      - south
-     - one-cycle pulse for each fronthaul beat dropped on a tag error
+     - one-cycle pulse for each fronthaul beat dropped on a tag error, within 5 ``core_clk`` cycles of the beat. A beat dropped from 4 ``core_clk`` cycles before ``st_restart`` rises to 4 ``fh_clk`` cycles after may have no pulse.
    * - ``ring_clk``, ``ring_rst_n``
      - in
      - 1
@@ -332,7 +332,7 @@ The ingress counts subcarriers and checks every beat against the expected order:
 Symbol buffer stream
 --------------------
 
-The partition sends one antenna RE at a time, the four antennas of a subcarrier in order 0 to 3, at most one every 3 ``core_clk`` cycles. A transfer happens in a cycle with ``sb_valid`` and ``sb_ready`` both high. ``sb_valid`` stays high and the other ``sb_`` outputs hold until the transfer.
+The partition sends one antenna RE at a time, the four antennas of a subcarrier in order 0 to 3, at most one every 3 ``core_clk`` cycles. A subcarrier whose second beat fails the tag check sends antennas 0 and 1 alone. A transfer happens in a cycle with ``sb_valid`` and ``sb_ready`` both high. ``sb_valid`` stays high and the other ``sb_`` outputs hold until the transfer.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +368,7 @@ For each DMRS symbol (symbols 2 and 11), after the last pilot of each group of 4
 Demodulator stream
 ------------------
 
-The top sends one combined RE and its gain per subcarrier, at most one every 12 ``core_clk`` cycles, in the order of the input. ``dmd_tvalid`` stays high and the other outputs hold until ``dmd_tready`` is high.
+The top sends one combined RE and its gain per subcarrier, at most one every 12 ``core_clk`` cycles, in the order of the input. REs that the demodulator held back with ``dmd_tready`` low may follow each other in consecutive cycles. ``dmd_tvalid`` stays high and the other outputs hold until ``dmd_tready`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +445,7 @@ Registers of ring_master (position 0)
      - ``LATE_COUNT``
      - RO
      - 0x00
-     - number of times a site was dropped as late, saturated at 255
+     - number of times an active site was dropped as late or a joining site timed out, saturated at 255
    * - 0x04
      - ``COMBINE_LATENCY``
      - RO
@@ -517,7 +517,7 @@ Registers of each site (positions 1 to 4)
      - ``ERROR_COUNT``
      - RO
      - 0x00
-     - fronthaul beats dropped on a tag error, saturated at 255
+     - fronthaul beats dropped on a tag error, saturated at 255, counted from ``st_error`` (a beat dropped as the site enters restart may have no count)
    * - 0x0A, 0x0B
      - ``FREQ_MID``, ``FREQ_HI``
      - RO
@@ -536,7 +536,7 @@ Registers of each site (positions 1 to 4)
 
 Multi-byte values are written low byte first. ``SEED`` and ``SCRAMBLE_ID`` take effect as a pair when the high byte is written; a low byte written alone is held until then.
 
-Read-only registers show a snapshot of the ``core_clk`` value that is at most 16 ``ring_clk`` cycles old. A read returns either the value before or after a ``core_clk`` update that happens during the read; which one is free.
+Read-only registers show a snapshot of the ``core_clk`` value that is at most 16 ``ring_clk`` cycles old. After a ring reset they read their reset values until the first snapshot, at most 3 ``ring_clk`` cycles after the reset ends. A read returns either the value before or after a ``core_clk`` update that happens during the read; which one is free.
 
 Requests that meet
 ------------------
