@@ -54,7 +54,7 @@ text = drop_assertions(text, ["no_word_overrun"], "cest_ctrl")
 
 # NEIGHBOURS
 neighbours = {
-    "top/sbuf_ctrl.sv": ["no_lost_consume", "one_sender", "no_overfill", "no_record_overflow"],
+    "top/sbuf_ctrl.sv": ["no_lost_consume", "one_sender", "no_overfill", "no_record_overflow", "words_apart"],
     "top/sram_write_buffer.sv": ["no_overrun"],
     "top/transport_stage.sv": [],
 }
