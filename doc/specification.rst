@@ -347,7 +347,7 @@ The selection and the sum over the antennas each got a register stage of their o
 
 From release 2.1 the data registers of the transport stages and of every combiner stage load only in a cycle in which their stage's valid is set, which is all that the next stage reads, so that they take fine clock gates. No stage and no latency changes.
 
-``ring_master`` records the most recent interval in ``COMBINE_LATENCY``, and an RTL assertion fails above 16 cycles.
+``ring_master`` records the most recent interval in ``COMBINE_LATENCY``. An RTL assertion fails above 16 cycles for an RE whose completing word went straight to its centre register and started in the next cycle, and leaves out an RE held back in the buffer, at the centre (by another site, the start spacing or the credits) or at the output.
 
 Alignment
 ~~~~~~~~~
