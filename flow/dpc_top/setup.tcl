@@ -116,6 +116,7 @@ set spare_grid_branch top
 # own beside the symbol buffers, the output interface and the alignment's centre registers took room from
 # those registers' logic and cost the placed top 18 ps in a trial of the 2.0 netlist, so there are none.
 # The site controller's clusters keep the OR gates that release 1.3's counter fix planned.
+# Five gates a grid cluster keep the spares at about 1.5% of the synthesized cells.
 set spare_anchors {
     site_ctrl   {^u_site_ctrl\.}               4 top    counter
     ring_master {^u_ring_master\.}             2 master dense
@@ -127,7 +128,7 @@ set spare_anchors {
 }
 set spare_mixes {
     grid {
-        NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_R 1
+        NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AO21x1_ASAP7_75t_R 1
     }
     counter {
         NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 7 AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_R 14
