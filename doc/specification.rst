@@ -525,6 +525,8 @@ As built
 
 Figures in this section come from release 2.1's release run R48, a clean checkout of the release commit: positions from its routed DEF, arrivals from its trunk plan report with the sign-off's parasitics, at 833.3 ps.
 
+Release 2.2's run R50 builds the same plan around 704 more top flops, the symbol buffers' ages, which stand on the top gate's branch without fine gates. Its trunk plan report passes every region at both corners: the latest sink arrives at 511.9 ps at SS and 319.7 ps at FF, the block spreads 78.5 ps and 68.7 ps, the top region 73.4 ps and 68.7 ps, and a partition 19.6 ps and 15.0 ps, with at most 242.2 ps of partition trunk. The rest of this section gives R48's figures.
+
 The H is laid flat in the rows at y = 88.020 and 88.290 um, in the 4.27 um between the SRAM band (up to y = 86.160 um) and the partitions (from y = 90.432 um), and the second trunk runs below it, at y = 86.670 to 87.750 um. From the entry buffer at the pin the trunk rises on M7 to the centre point, then runs on M6 to a branch point halfway between each pair of partition pins and on to the four partition taps, which the clock script places at 251.100 um (west) and 251.316 um (east) of wire from the centre point. The centre tap stands at the centre point itself. The registers behind the top gate are the reference of the balance, so the top's path spends little on the trunk and more in the second trunk and its leaf trees, and each partition tap has two delay buffers in front of it to match. The second trunk runs on M6 along its row and drops on M7 to its leaf buffers in the south band.
 
 The eight nets of the two trunks carry the rule ``clock_trunk``, 0.160 um wide at 0.064 um spacing on M6 and M7, and so do the short nets of the delay buffers in front of the partition taps and the leaf buffers. From each partition tap a few micrometres of wire at the default rule, on M2 to M5, reach the partition's pin and the always-enabled gate of its enable register. The trunk buffers are BUFx16f_ASAP7_75t_L, the tap and leaf buffers BUFx12f_ASAP7_75t_L and the delay buffers BUFx2_ASAP7_75t_L. The regional and always-enabled gates are ICGx1_ASAP7_75t_R. Every SRAM gate is ICGx5_ASAP7_75t_L but site 0's even one, ICGx8DC_ASAP7_75t_L, as the clock stage sized them to lead their leaves by 4 ps at the placement estimate, and the routed ECO resized none. The top's 89 fine gates are ICGx1_ASAP7_75t_L, each at the centre of its registers.
