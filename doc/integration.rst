@@ -356,7 +356,7 @@ Scan
 
 In the functional mode ``scan_en`` must be held at 0, and the SoC holds the scan inputs static. Those ports carry no data there, and both the sign-off and the layout flow time them with at most 1 ps outside the block and a minimum of 0. Each ``scan_out`` follows the last flop of its chain, so the SoC leaves it to its test logic and times nothing from it.
 
-The Liberty views carry the setup and hold of ``scan_en`` against each clock, and the SoC must meet them where it switches ``scan_en``. In release 2.1's slow view (run R48) the setup against ``core_clk`` is 686.9 to 791.1 ps, less than one period, where R34's was 879.7 to 965.2 ps and R46's 826.5 to 957.1 ps. Against R46 the latest ``scan_en`` arrival came 148 ps earlier and the ``core_clk`` insertion delay 54 ps later. The layout flow times ``scan_en`` against two ``core_clk`` periods. Measured flat on R48's layout with its sign-off parasitics (``make top-scan-en-arrival``, part of the top's own checks from release 2.1), ``scan_en`` reaches the 29,069 scan flops and clock gates of ``core_clk`` between 218.3 and 1,086.8 ps after the port at SS, and between 126.3 and 698.0 ps at FF (R46: 28,980 sinks, 249.1 to 1,235.2 ps and 125.3 to 632.8 ps; R34: 28,849 sinks, 259.9 to 1,231.7 ps and 146.0 to 642.1 ps). The latest SS arrival is at a register of ``u_site1``'s correlator, the earliest at ``buffers[0].u_sbuf_ctrl``. The SoC must therefore switch ``scan_en`` at least the view's setup time before the first ``core_clk`` edge that must see the new value.
+The Liberty views carry the setup and hold of ``scan_en`` against each clock, and the SoC must meet them where it switches ``scan_en``. In release 2.1's slow view (run R48) the setup against ``core_clk`` is 686.9 to 791.1 ps, less than one period, where R34's was 879.7 to 965.2 ps and R46's 826.5 to 957.1 ps. Against R46 the latest ``scan_en`` arrival came 148 ps earlier and the ``core_clk`` insertion delay 54 ps later. The layout flow times ``scan_en`` against two ``core_clk`` periods. Measured flat on R48's layout with its sign-off parasitics (``make top-scan-en-arrival``, part of the top's own checks from release 2.1), ``scan_en`` reaches the 29,069 scan flops and clock gates of ``core_clk`` between 218.3 and 1,086.8 ps after the port at SS, and between 126.3 and 698.0 ps at FF (R46: 28,980 sinks, 249.1 to 1,235.2 ps and 125.3 to 632.8 ps; R34: 28,849 sinks, 259.9 to 1,231.7 ps and 146.0 to 642.1 ps). The latest SS arrival is at a register of ``u_site1``'s correlator, the earliest at ``buffers[0].u_sbuf_ctrl``. The SoC must therefore switch ``scan_en`` at least the view's setup time before the first ``core_clk`` edge that must see the new value. On release 2.2's layout (run R50) ``scan_en`` reaches its 29,747 sinks of ``core_clk`` between 320.1 and 998.2 ps after the port at SS and between 160.0 and 535.3 ps at FF, by the same command. The view's setup figures above are R48's and were not read again on R50's views.
 
 The chains of run R38, as the layout stitched them and as traced in its routed netlists, spare flops included. In R38 the shift simulation passed on every chain of both levels (16 in the partition and 80 at the top), and so did the reset after shift in each clock domain.
 

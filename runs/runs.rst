@@ -557,4 +557,25 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 9,173 and 116,358
-
+   * - R49
+     - both
+     - 3a7f726 to 92c50fe on this machine: release 2.1's partition rebuilt, partition trial, top trials T2 and T3, functional sign-off subsets, own checks on the trials, two stopped starts of the release run (runs/R49_R50_release.rst)
+     - routed and ECO at both levels; functional subsets passed; T2's spare share 1.26% failed the spare report, T3's 1.56% passed
+     - 32,634 / 41,637
+     - +19.6 / +25.0 (T2), +24.5 (T3), router extraction
+     - 0
+     - +10.1 / +15.0
+     - 0
+     - 0 (router)
+     - die 9,173 and 116,358
+   * - R50
+     - both
+     - clean checkout of 92c50fe, --record, six sign-off jobs (release 2.2)
+     - whole sign-off of both levels at 833.3 ps, PASS; every own check passed; hand-off read back
+     - 32,634 / 41,621
+     - +19.7 / +24.9, +19.7 flat
+     - 0
+     - +10.1 / +15.0, +10.1 flat
+     - 0
+     - 0
+     - die 9,173 and 116,358
