@@ -465,7 +465,7 @@ Registers of ring_master (position 0)
      - ``OVERRUN_COUNT``
      - RO
      - 0x00
-     - number of times a site was dropped because its estimate bank did not hold the complete previous slot, saturated at 255
+     - number of times a site was dropped because its estimate bank did not hold the complete previous slot or the word's group of it, saturated at 255
 
 Registers of each site (positions 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,6 +556,8 @@ Requests that meet
      - The combining read goes first. The write waits; a combining read of that word returns the new value.
    * - Estimate write of slot n + 1 into the bank that slot n still reads (a site running ahead by more than two symbols)
      - The site is dropped at its first word that reads the overwritten bank, and ``OVERRUN_COUNT`` counts it. No RE is combined with the newer slot's estimates. The site rejoins as in the specification, section "Site enable and joining".
+   * - A slot with more PRBs than the slot before it
+     - The site is dropped at its first word in a group that the slot before did not write, and ``OVERRUN_COUNT`` counts it. The rest of the slot is combined from the other active sites. The site rejoins as in the specification, section "Site enable and joining", at the next slot.
    * - ``SEED_HI`` write and a loop update in the same slot
      - At the next slot start the seed replaces the loop's frequency. The loop's phase correction is kept.
    * - Fronthaul reset of a site during traffic

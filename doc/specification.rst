@@ -303,7 +303,7 @@ Estimates
 
 A site that runs W words ahead of ``align_ctrl`` writes the symbol 2 estimates of slot n + 1 into the bank that slot n still reads, unless the first two symbols of the slot (24 words per PRB) outlast the lead. With the full 512-word lead this happens for allocations of 21 PRBs or fewer. The carrier's 273 PRBs leave a wide margin, but shorter allocations are allowed, so the case has a defined outcome.
 
-Stale estimates. A bank holds a slot once it has taken both DMRS symbols of that slot since the site's restart, every group in order from group 0. It holds no slot after the restart, and none from the first estimate word that the bank takes of a later slot. Every combining read of a word of slot n checks that bank (n − 1) mod 2 holds slot n − 1, modulo 20, and otherwise the estimates are stale. This covers a site that runs ahead, whose slot n + 1 is overwriting the bank, and a site whose stream skipped part of slot n − 1, whose bank holds an older slot, part of slot n − 1 or nothing written since the restart. Such a site is never combined with that bank. Stale estimates travel with the word to the centre register as a stale flag. An active site whose word arrives with the flag is dropped in that cycle, before the word can start an RE, and ``OVERRUN_COUNT`` counts the drop. The RE is combined from the other active sites. The dropped site rejoins as described under Site enable and joining, and is dropped again if its lead persists. A joining site never joins on stale estimates, because its complete slot is withdrawn as soon as a newer slot starts to overwrite that bank. A bank counts as overwritten from the newer slot's first word on, so a read of a group that is not yet overwritten is also marked stale.
+Stale estimates. A bank holds a slot once it has taken both DMRS symbols of that slot since the site's restart, every group in order from group 0. It holds no slot after the restart, and none from the first estimate word that the bank takes of a later slot. Every combining read of a word of slot n in group g checks that bank (n − 1) mod 2 holds slot n − 1, modulo 20, and that slot n − 1 wrote group g, and otherwise the estimates are stale. This covers a site that runs ahead, whose slot n + 1 is overwriting the bank, a site whose stream skipped part of slot n − 1, whose bank holds an older slot, part of slot n − 1 or nothing written since the restart, and a slot with more PRBs than slot n − 1, whose groups beyond those of slot n − 1 have no estimates of that slot. Such a site is never combined with that bank. Stale estimates travel with the word to the centre register as a stale flag. An active site whose word arrives with the flag is dropped in that cycle, before the word can start an RE, and ``OVERRUN_COUNT`` counts the drop. The RE is combined from the other active sites. The dropped site rejoins as described under Site enable and joining, and is dropped again if its lead persists. A joining site never joins on stale estimates, because its complete slot is withdrawn as soon as a newer slot starts to overwrite that bank. A bank counts as overwritten from the newer slot's first word on, so a read of a group that is not yet overwritten is also marked stale.
 
 Combiner
 ~~~~~~~~
@@ -361,7 +361,7 @@ Site enable and joining
 
 Enabling site K opens its gate at once, releases the partition's restart, restarts both sides of its ingress FIFO and loads the NCO from the seed. The ingress drops beats until a slot start. The top's ``sbuf_ctrl``, ``cest_ctrl`` and centre register of site K start empty.
 
-A site that is not active (newly enabled, dropped as late, mismatched or on an estimate overrun, or restarted by a fronthaul reset) joins as follows. Its words are discarded as they reach the head of its buffer, except a word tagged symbol 0, subcarrier 0 of a slot in which it may join. It may join once it has written both DMRS symbols of one slot's estimates; it joins in the next slot. If no site is active, the joining site becomes active at that word when its slot is later than that of the last RE started, and otherwise discards the word and joins at a later slot. If a site is active, ``align_ctrl``, on reaching the first RE of that slot, waits for the joining site's matching word for at most the late-site limit of 6,800 cycles, and the site is active from that RE. A joining site that times out counts in ``LATE_COUNT`` and waits again only once it has the complete estimates of a newer slot. A held word of a later slot waits until ``align_ctrl`` reaches that slot. Slots are compared modulo 20, a slot up to 9 ahead counting as later. The last RE started is forgotten while every site is disabled or in restart. A joining site that lags the active sites by more than the words of symbols 12 and 13 (24 per PRB) has not finished its estimates when ``align_ctrl`` reaches the next slot's first RE, so it stays out while the lag lasts. A site delivers at most one word every 12 cycles, so within the late-site limit such a lag needs fewer than 24 PRBs and a fronthaul faster than the symbol rate.
+A site that is not active (newly enabled, dropped as late, mismatched or on an estimate overrun, or restarted by a fronthaul reset) joins as follows. Its words are discarded as they reach the head of its buffer, except a word tagged symbol 0, subcarrier 0 of a slot in which it may join. It may join once it has written both DMRS symbols of one slot's estimates; it joins in the next slot. If no site is active, the joining site becomes active at that word when its slot is later than that of the last RE started, and otherwise discards the word and joins at a later slot. This keeps the stream from going back to an RE already sent. If a site is active, ``align_ctrl``, on reaching the first RE of that slot, waits for the joining site's matching word for at most the late-site limit of 6,800 cycles, and the site is active from that RE. A joining site that times out counts in ``LATE_COUNT`` and waits again only once it has the complete estimates of a newer slot. A held word of a later slot waits until ``align_ctrl`` reaches that slot. Slots are compared modulo 20, a slot up to 9 ahead counting as later. The last RE started is forgotten while every site is disabled or in restart, and once no RE has started for the late-site limit, since slots compared modulo 20 cannot order an RE of any age. A site that comes back after an outage then joins alone at the first slot in which it may join. A joining site's words reach the head of its buffer within the late-site limit of the matching words of the active sites, so by then it has discarded every word up to the last RE started. A joining site that lags the active sites by more than the words of symbols 12 and 13 (24 per PRB) has not finished its estimates when ``align_ctrl`` reaches the next slot's first RE, so it stays out while the lag lasts. A site delivers at most one word every 12 cycles, so within the late-site limit such a lag needs fewer than 24 PRBs and a fronthaul faster than the symbol rate.
 
 Disabling site K makes it inactive at once: every RE that ``align_ctrl`` has not yet started leaves it out, and an RE already started keeps it. The partition is restarted, which discards its REs in flight. Its buffers are cleared, a partial word included. The gate of ``u_siteK`` closes once the partition reports idle.
 

@@ -196,12 +196,28 @@ module align_ctrl (
 
   // LAST RE STARTED
   // A site joining alone must not take the stream back to a slot already started, whose slot re_tag
-  // still holds. It is forgotten once every site is cleared.
+  // still holds. It is forgotten once every site is cleared, and once no RE has started for the late-site
+  // limit, because slots compared modulo 20 cannot order an RE of any age. A joiner lagging by less than
+  // the limit has discarded every word up to that RE by then.
+  localparam logic [12:0] SENT_LIMIT = 13'd6800;
+
+  logic [12:0] sent_idle;
+
   always_ff @(posedge clk) begin
     if (rst || clear == 4'hF) begin
       sent_valid <= 1'b0;
     end else if (start) begin
       sent_valid <= 1'b1;
+    end else if (sent_idle == SENT_LIMIT - 13'd1) begin
+      sent_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start || !sent_valid) begin
+      sent_idle <= '0;
+    end else begin
+      sent_idle <= sent_idle + 13'd1;
     end
   end
 

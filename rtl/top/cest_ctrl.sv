@@ -23,8 +23,10 @@ module cest_ctrl (
   input  logic         read_direct,         // the read is for a direct word, else for a refill
   input  logic [4:0]   read_slot_direct,    // slot of the word whose estimates are read
   input  logic [4:0]   read_slot_refill,
+  input  logic [6:0]   read_group_direct,   // group of the word whose estimates are read
+  input  logic [6:0]   read_group_refill,
   output logic [127:0] read_data,
-  output logic         read_stale,          // the bank does not hold the complete previous slot
+  output logic         read_stale,          // the bank does not hold the group of the complete previous slot
 
   // newest slot whose bank holds both DMRS symbols
   output logic         ready_valid,
@@ -120,13 +122,16 @@ module cest_ctrl (
   assign read_data = read_hit ? lane : sram_read_data;
 
   // BANK OWNERS
-  // A read for slot n expects bank (n - 1) mod 2 to hold the complete estimates of slot n - 1, written since
-  // the restart. Anything else, a newer slot that the site ran ahead to, an older one left by a skipped slot
-  // or estimates never written, marks the estimates read as stale.
+  // A read of group g for slot n expects bank (n - 1) mod 2 to hold the complete estimates of slot n - 1,
+  // written since the restart, with at least g + 1 groups. Anything else, a newer slot that the site ran ahead
+  // to, an older one left by a skipped slot, estimates never written or a slot with fewer PRBs, marks the
+  // estimates read as stale.
   logic [1:0]      bank_complete;
   logic [1:0][4:0] bank_reader;          // slot whose REs read the bank
+  logic [1:0][6:0] bank_groups;
   logic [1:0]      owner_complete;
   logic [1:0][4:0] candidate_slot;
+  logic [1:0][6:0] candidate_group;
   logic [1:0]      candidate_stale;
 
   always_ff @(posedge clk) begin
@@ -137,6 +142,7 @@ module cest_ctrl (
     end else if (track_complete) begin
       bank_complete[track_slot[0]] <= 1'b1;
       bank_reader[track_slot[0]] <= track_slot == 5'd19 ? 5'd0 : track_slot + 5'd1;
+      bank_groups[track_slot[0]] <= track_first_count;
     end
   end
 
@@ -152,12 +158,15 @@ module cest_ctrl (
   // refill only selects the result. Slot n reads bank (n - 1) mod 2.
   assign candidate_slot[0] = read_slot_direct;
   assign candidate_slot[1] = read_slot_refill;
+  assign candidate_group[0] = read_group_direct;
+  assign candidate_group[1] = read_group_refill;
 
   for (genvar r = 0; r < 2; r++) begin : candidate
     logic bank;
 
     assign bank = !candidate_slot[r][0];
-    assign candidate_stale[r] = !owner_complete[bank] || bank_reader[bank] != candidate_slot[r];
+    assign candidate_stale[r] = !owner_complete[bank] || bank_reader[bank] != candidate_slot[r]
+                             || candidate_group[r] >= bank_groups[bank];
   end
 
   always_ff @(posedge clk) begin

@@ -355,6 +355,8 @@ module dpc_top (
     logic               estimate_read_direct;
     logic [4:0]         estimate_read_slot_direct;
     logic [4:0]         estimate_read_slot_refill;
+    logic [6:0]         estimate_read_group_direct;
+    logic [6:0]         estimate_read_group_refill;
     logic               estimate_stale;
     logic [127:0]       estimate;
     logic               word_valid;
@@ -383,6 +385,8 @@ module dpc_top (
       .estimate_direct      (estimate_read_direct),
       .estimate_slot_direct (estimate_read_slot_direct),
       .estimate_slot_refill (estimate_read_slot_refill),
+      .estimate_group_direct (estimate_read_group_direct),
+      .estimate_group_refill (estimate_read_group_refill),
       .word_valid       (word_valid),
       .word             (word),
       .word_tag         (word_tag),
@@ -429,6 +433,8 @@ module dpc_top (
       .read_direct      (estimate_read_direct),
       .read_slot_direct (estimate_read_slot_direct),
       .read_slot_refill (estimate_read_slot_refill),
+      .read_group_direct (estimate_read_group_direct),
+      .read_group_refill (estimate_read_group_refill),
       .read_data       (estimate),
       .read_stale      (estimate_stale),
       .ready_valid     (ready_valid[k]),

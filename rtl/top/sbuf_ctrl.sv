@@ -24,6 +24,8 @@ module sbuf_ctrl (
   output logic               estimate_direct,
   output logic [4:0]         estimate_slot_direct,
   output logic [4:0]         estimate_slot_refill,
+  output logic [6:0]         estimate_group_direct,
+  output logic [6:0]         estimate_group_refill,
 
   // word to the centre and the notice that the centre used it
   output logic               word_valid,
@@ -261,6 +263,8 @@ module sbuf_ctrl (
   assign estimate_direct = direct_now;
   assign estimate_slot_direct = first_slot;
   assign estimate_slot_refill = record_slot[record_head];
+  assign estimate_group_direct = first_group;
+  assign estimate_group_refill = head_group;
 
   // WRITE BUFFER AND SRAM PORTS
   // Words complete at most once in 12 cycles, so one buffer serves both SRAMs.

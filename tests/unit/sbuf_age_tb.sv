@@ -27,6 +27,8 @@ module sbuf_age_tb;
   logic               estimate_direct;
   logic [4:0]         estimate_slot_direct;
   logic [4:0]         estimate_slot_refill;
+  logic [6:0]         estimate_group_direct;
+  logic [6:0]         estimate_group_refill;
   logic               word_valid;
   logic [127:0]       word;
   logic [21:0]        word_tag;

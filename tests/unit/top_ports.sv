@@ -1,4 +1,6 @@
-module top_ports;
+module top_ports #(
+  parameter real CORE_PERIOD_NS = 0.888888
+);
 
   timeunit 1ns;
   timeprecision 1fs;
@@ -6,7 +8,6 @@ module top_ports;
   import dpc_model_pkg::*;
   import top_bench_pkg::*;
 
-  localparam real CORE_PERIOD_NS = 0.888888;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real FH_PERIOD_NS = 2.56;
   localparam real RESET_NS = 40.0;

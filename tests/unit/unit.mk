@@ -6,10 +6,10 @@ UNIT_SIM ?= tools/unit_sim.sh
 UNIT_EARLIER_COMMIT ?= e1a8c92
 
 .PHONY: unit-tests unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-tag-error \
-    unit-out-spacing unit-late-join unit-join-order unit-stream-break unit-fail-demo unit-fail-earlier unit-fail-mutant-104
+    unit-out-spacing unit-late-join unit-join-order unit-stream-break unit-outage-join unit-group-stale unit-fail-demo unit-fail-earlier unit-fail-mutant-104
 
 unit-tests: unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-tag-error \
-    unit-out-spacing unit-late-join unit-join-order unit-stream-break
+    unit-out-spacing unit-late-join unit-join-order unit-stream-break unit-outage-join unit-group-stale
 
 unit-site-ctrl:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/site_ctrl.f site_ctrl_tb $(UNIT_BUILD)/site_ctrl/sim.log
@@ -41,6 +41,12 @@ unit-join-order:
 unit-stream-break:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/stream_break.f stream_break_tb $(UNIT_BUILD)/stream_break/sim.log
 
+unit-outage-join:
+	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/outage_join.f outage_join_tb $(UNIT_BUILD)/outage_join/sim.log
+
+unit-group-stale:
+	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/group_stale.f group_stale_tb $(UNIT_BUILD)/group_stale/sim.log
+
 # FAIL DEMONSTRATION
 # Each faulty copy must fail its bench on a mismatch of every value named, not on a build error.
 # Arguments: case, bench top, values expected to mismatch, options of the copy
@@ -59,7 +65,7 @@ define unit_fail_case
 
 endef
 
-unit-fail-demo: unit-fail-earlier unit-fail-mutant-104 unit-fail-release
+unit-fail-demo: unit-fail-earlier unit-fail-mutant-104 unit-fail-release unit-fail-release-22
 	$(call unit_fail_case,site_ctrl_late_wraps,site_ctrl_tb,LATE_COUNT)
 	$(call unit_fail_case,site_ctrl_mismatch_wraps,site_ctrl_tb,MISMATCH_COUNT)
 	$(call unit_fail_case,site_ctrl_overrun_wraps,site_ctrl_tb,OVERRUN_COUNT)
@@ -98,24 +104,28 @@ unit-fail-mutant-104:
 	done
 	@echo "unit fail demo: ingress_mutant_104 caught"
 
-# RELEASE 2.1 FAIL DEMONSTRATION
-# Each port-level test of a release 2.2 mend must fail on release 2.1's RTL, on a mismatch of every value named.
-# Arguments: bench top, file list, values expected to mismatch
+# EARLIER RELEASE FAIL DEMONSTRATION
+# Each port-level test of a mend must fail on the RTL of the release before it, on a mismatch of every value
+# named. Release 2.1 (1b6cdb5) is the base of release 2.2's mends, release 2.2 (bb1bb0d) that of release 2.3's.
+# Arguments: commit, release, bench top, file list, values expected to mismatch
 UNIT_RELEASE_COMMIT ?= 1b6cdb5
-define unit_fail_release
-	python3 tests/unit/release_copy.py --commit $(UNIT_RELEASE_COMMIT) --list $(2) --out $(UNIT_BUILD)/fail_release/$(1)
-	@if SIMULATOR=$(SIMULATOR) $(UNIT_SIM) $(UNIT_BUILD)/fail_release/$(1)/sources.f $(1) \
-	    $(UNIT_BUILD)/fail_release/$(1)/sim.log > $(UNIT_BUILD)/fail_release/$(1)/result.txt; then \
-	    echo "UNIT FAIL RELEASE FAIL: $(1) passed on release 2.1"; exit 1; \
+UNIT_RELEASE_22_COMMIT ?= bb1bb0d
+define unit_fail_release_at
+	python3 tests/unit/release_copy.py --commit $(1) --list $(4) --out $(UNIT_BUILD)/fail_release_$(2)/$(3)
+	@if SIMULATOR=$(SIMULATOR) $(UNIT_SIM) $(UNIT_BUILD)/fail_release_$(2)/$(3)/sources.f $(3) \
+	    $(UNIT_BUILD)/fail_release_$(2)/$(3)/sim.log > $(UNIT_BUILD)/fail_release_$(2)/$(3)/result.txt; then \
+	    echo "UNIT FAIL RELEASE FAIL: $(3) passed on release $(2)"; exit 1; \
 	fi
-	@for value in $(3); do \
-	    grep -m 1 -w "$$value mismatch" $(UNIT_BUILD)/fail_release/$(1)/sim.log || \
-	    { cat $(UNIT_BUILD)/fail_release/$(1)/result.txt; \
-	      echo "UNIT FAIL RELEASE FAIL: $(1) failed on release 2.1 without a $$value mismatch"; exit 1; }; \
+	@for value in $(5); do \
+	    grep -m 1 -w "$$value mismatch" $(UNIT_BUILD)/fail_release_$(2)/$(3)/sim.log || \
+	    { cat $(UNIT_BUILD)/fail_release_$(2)/$(3)/result.txt; \
+	      echo "UNIT FAIL RELEASE FAIL: $(3) failed on release $(2) without a $$value mismatch"; exit 1; }; \
 	done
-	@echo "unit fail release: $(1) fails on release 2.1"
+	@echo "unit fail release: $(3) fails on release $(2)"
 
 endef
+
+unit_fail_release = $(call unit_fail_release_at,$(UNIT_RELEASE_COMMIT),2.1,$(1),$(2),$(3))
 
 .PHONY: unit-fail-release
 unit-fail-release:
@@ -126,3 +136,9 @@ unit-fail-release:
 	$(call unit_fail_release,sbuf_age_tb,tests/unit/sbuf_age.f,AGE TAG)
 	$(call unit_fail_release,stream_break_tb,tests/unit/stream_break.f,SITES OVERRUN_COUNT TLAST)
 	@echo "UNIT FAIL RELEASE PASS: every test of a release 2.2 mend fails on release 2.1"
+
+.PHONY: unit-fail-release-22
+unit-fail-release-22:
+	$(call unit_fail_release_at,$(UNIT_RELEASE_22_COMMIT),2.2,group_stale_tb,tests/unit/group_stale.f,SITES OVERRUN_COUNT)
+	$(call unit_fail_release_at,$(UNIT_RELEASE_22_COMMIT),2.2,outage_join_tb,tests/unit/outage_join.f,JOIN SLOT SITE_ACTIVE)
+	@echo "UNIT FAIL RELEASE PASS: every test of a release 2.3 mend fails on release 2.2"
