@@ -11,6 +11,8 @@ RING_NODE = "rtl/site/ring_node.sv"
 SBUF_CTRL = "rtl/top/sbuf_ctrl.sv"
 INGRESS_WRITE = "rtl/site/fh_ingress_write.sv"
 CHAN_EST = "rtl/site/chan_est.sv"
+CEST_CTRL = "rtl/top/cest_ctrl.sv"
+ALIGN_CTRL = "rtl/top/align_ctrl.sv"
 
 
 def wrapping_sum(name):
@@ -63,6 +65,17 @@ SUBSTITUTIONS = {
                                          re.compile(r"\(waiting && !after_last\) \|\| !full\)"), "!full)"),
     # Estimates scaled by 964 / 32768
     "chan_est_scale_964": (CHAN_EST, "tests/unit/tag_error.f", [(re.compile(r"\* 32'sd965;"), "* 32'sd964;", 2)]),
+    # A read of the first group beyond the bank's group count taken as fresh
+    "cest_ctrl_group_at_count": (CEST_CTRL, "tests/unit/group_stale.f",
+                                 re.compile(r"\bcandidate_group\[r\] >= bank_groups\[bank\]"),
+                                 "candidate_group[r] > bank_groups[bank]"),
+    # The last RE started forgotten after 6,000 cycles without a start, short of the late-site limit
+    "align_sent_forget_early": (ALIGN_CTRL, "tests/unit/outage_join.f",
+                                re.compile(r"\bsent_idle == SENT_LIMIT - 13'd1\)"), "sent_idle == 13'd5999)"),
+    # A joiner's word of the reference's own slot counted as ahead, so it is held in place of discarded
+    "align_same_slot_ahead": (ALIGN_CTRL, "tests/unit/outage_join.f",
+                              re.compile(r"\bassign ahead\[k\] = slot_distance >= 5'd1 && "),
+                              "assign ahead[k] = "),
 }
 
 # The module as an earlier commit holds it, in place of the committed one

@@ -28,6 +28,10 @@ module outage_join_tb;
   localparam real    SITE1_LAG_NS = 5400.0;           // near the 5.5 us of arrival skew
   localparam longint SETUP_MIN_CYCLES = 6000;         // the case must come this close to the late-site limit
 
+  // Demodulator stall case
+  localparam longint STALL_CYCLES = 10_000;           // dmd_tready low, past the late-site limit
+  localparam longint STALL_RESET_CYCLES = 7500;       // site 0's fronthaul reset, counted from the stall
+
   top_ports #(.CORE_PERIOD_NS (0.833333)) top ();
 
   // BENCH STATE
@@ -90,16 +94,20 @@ module outage_join_tb;
   end
 
   // SITE 1 SLOT START
-  // Cycle in which site 1's fronthaul port takes the second beat of subcarrier 0 of the reset slot, which
-  // completes the word at which site 1 could join.
+  // Cycle in which site 1's fronthaul port takes the second beat of subcarrier 0 of a slot, which completes
+  // the word at which site 1 could join, by slot tag.
   bit     watch_site1 = 1'b0;
-  longint site1_word_cycle = -1;
+  longint site1_slot_cycle [int];
 
   always @(posedge top.fh_clk1)
-    if (watch_site1 && site1_word_cycle < 0 && top.fh_tvalid[1] && top.fh_tready[1] &&
-        top.fh_tuser[1][18:14] == 5'(slot_tag(RESET_SLOT)) && top.fh_tuser[1][3:0] == 4'd0 &&
-        top.fh_tuser[1][12:4] == 9'd0 && top.fh_tuser[1][13])
-      site1_word_cycle = top.core_cycle;
+    if (watch_site1 && top.fh_tvalid[1] && top.fh_tready[1] && top.fh_tuser[1][3:0] == 4'd0 &&
+        top.fh_tuser[1][12:4] == 9'd0 && top.fh_tuser[1][13] &&
+        !site1_slot_cycle.exists(top.fh_tuser[1][18:14]))
+      site1_slot_cycle[top.fh_tuser[1][18:14]] = top.core_cycle;
+
+  function automatic longint site1_start(longint slot);
+    return site1_slot_cycle.exists(slot_tag(slot)) ? site1_slot_cycle[slot_tag(slot)] : -1;
+  endfunction
 
   // WATCHDOG
   always @(posedge top.core_clk)
@@ -276,6 +284,7 @@ module outage_join_tb;
     top.power_up(PRBS, start);
     top.set_enable(4'h3);
     #900;
+    site1_slot_cycle.delete();
     watch_site1 = 1'b1;
     source_start(0, 1'b0, 0.0);
     start_cycle = top.core_cycle;
@@ -324,12 +333,13 @@ module outage_join_tb;
 
     // How close the discarded word came to the late-site limit. The port figure leaves out the ingress and
     // buffer latency before the word reaches the head (under 100 cycles) and the start-to-output latency.
-    last = last_output_before(site1_word_cycle, 0);
-    port_gap = last.key < 0 || site1_word_cycle < 0 ? -1 : site1_word_cycle - last.cycle;
+    last = last_output_before(site1_start(RESET_SLOT), 0);
+    port_gap = last.key < 0 || site1_start(RESET_SLOT) < 0 ? -1 : site1_start(RESET_SLOT) - last.cycle;
     $display("lagging joiner: reset at cycle %0d, last RE with site 0 %s sites %b at cycle %0d", reset_cycle,
              last.key < 0 ? "none" : key_text(last.key), last.sites, last.cycle);
     $display("lagging joiner: site 1 word of slot %0d symbol 0 subcarrier 0 taken at its port at cycle %0d,",
-             RESET_SLOT, site1_word_cycle, " %0d cycles after that RE left (limit %0d)", port_gap, LATE_LIMIT);
+             RESET_SLOT, site1_start(RESET_SLOT), " %0d cycles after that RE left (limit %0d)", port_gap,
+             LATE_LIMIT);
     $display("lagging joiner: first RE after slot %0d %s with sites %b at cycle %0d", RESET_SLOT,
              first.key < 0 ? "none" : key_text(first.key), first.sites, first.cycle);
     checks++;
@@ -340,12 +350,138 @@ module outage_join_tb;
     $display("lagging joiner: LATE_COUNT %0d", value);
     top.read_master(top.OVERRUN_COUNT, value);
     $display("lagging joiner: OVERRUN_COUNT %0d", value);
+
+    // The source stops before the next case resets the block, so that no beat is left offered.
+    source_control[1].running = 0;
+    wait (!top.fh_tvalid[1]);
+  endtask
+
+  // DEMODULATOR STALL
+  // The lagging joiner of the previous case, but the demodulator holds dmd_tready low for 10,000 cycles from
+  // site 0's RE of slot 42, symbol 0, subcarrier 0, so no RE starts for longer than the late-site limit and
+  // the last RE started is forgotten while site 0 is still active. Site 0's fronthaul is reset, and its
+  // stream stops, 7,500 cycles into the stall. Site 1's word of slot 42 reaches the head of its buffer while
+  // site 0 still holds a later word of slot 42 in its centre register, so it is discarded. Site 1 then has
+  // the complete estimates of slot 42 and joins alone at slot 43, symbol 0, subcarrier 0, which is later
+  // than the last RE sent. The beat held at the port must not change while the stall lasts.
+  task automatic demodulator_stall_case();
+    longint start [4];
+    longint start_cycle;
+    longint stall_cycle;
+    longint reset_cycle = -1;
+    longint release_cycle;
+    bit held = 1'b0;
+    bit [63:0] held_data;
+    bit [24:0] held_user;
+    bit held_last;
+    output_t first = '{-1, 4'h0, -1};
+    output_t last = '{-1, 4'h0, -1};
+    int held_over = 0;
+    bit [7:0] value;
+
+    allocation_prbs = PRBS;
+    start[0] = slot_position(FIRST_SLOT) - 2;
+    start[1] = slot_position(FIRST_SLOT) - 2;
+    start[2] = -2;
+    start[3] = -2;
+    top.power_up(PRBS, start);
+    clear_outputs(FIRST_SLOT);
+    top.set_enable(4'h3);
+    #900;
+    site1_slot_cycle.delete();
+    watch_site1 = 1'b1;
+    source_start(0, 1'b0, 0.0);
+    start_cycle = top.core_cycle;
+    #(SITE1_LAG_NS);
+    source_start(1, 1'b0, 0.0);
+
+    wait_output(word_key(RESET_SLOT, 0, 0), start_cycle + 4 * SLOT_CYCLES);
+    @(negedge top.core_clk);
+    top.dmd_tready = 1'b0;
+    stall_cycle = top.core_cycle;
+    checks++;
+    if (previous_key != word_key(RESET_SLOT, 0, 0))
+      fail("SETUP", $sformatf("stall at cycle %0d after %s, expected %s", stall_cycle,
+                              previous_key < 0 ? "no RE" : key_text(previous_key),
+                              key_text(word_key(RESET_SLOT, 0, 0))));
+
+    // Stall, with site 0's fronthaul reset inside it
+    while (top.core_cycle < stall_cycle + STALL_CYCLES) begin
+      @(posedge top.core_clk);
+      if (held) begin
+        checks++;
+        if (top.dmd_tvalid !== 1'b1 || top.dmd_tdata !== held_data || top.dmd_tuser !== held_user ||
+            top.dmd_tlast !== held_last)
+          fail("HOLD", $sformatf("cycle %0d, dmd_tvalid %b tuser %h, held beat tuser %h", top.core_cycle,
+                                 top.dmd_tvalid, top.dmd_tuser, held_user));
+      end else if (top.dmd_tvalid === 1'b1) begin
+        held = 1'b1;
+        held_data = top.dmd_tdata;
+        held_user = top.dmd_tuser;
+        held_last = top.dmd_tlast;
+      end
+      if (reset_cycle < 0 && top.core_cycle >= stall_cycle + STALL_RESET_CYCLES) begin
+        source_control[0].running = 0;
+        fork
+          top.fh_reset_pulse(0);
+        join_none
+        reset_cycle = top.core_cycle;
+      end
+    end
+    @(negedge top.core_clk);
+    top.dmd_tready = 1'b1;
+    release_cycle = top.core_cycle;
+
+    wait_output(word_key(RESET_SLOT + 2, 1, 0), release_cycle + 4 * SLOT_CYCLES);
+
+    // Before the stall only site 0 is combined, from slot 41 on.
+    expect_silent_slot("SITES", FIRST_SLOT, "before the stall");
+    expect_slot("SITES", FIRST_SLOT + 1, 4'h1, "before the stall");
+
+    // Site 1 joins alone after the last RE of site 0, at a later slot.
+    foreach (sent_order[k])
+      if (sent_order[k].sites != 4'h1) begin
+        first = sent_order[k];
+        break;
+      end else begin
+        last = sent_order[k];
+        if (last.cycle > stall_cycle)
+          held_over++;
+      end
+    checks++;
+    if (first.key < 0 || last.key < 0)
+      fail("JOIN", $sformatf("no RE of site 1 after one of site 0 alone by cycle %0d", top.core_cycle));
+    else if (first.key != word_key(RESET_SLOT + 1, 0, 0) || first.sites != 4'h2 ||
+             key_slot(first.key) <= key_slot(last.key))
+      fail("JOIN", $sformatf("first RE after %s is %s with sites %b, expected %s with 0010", key_text(last.key),
+                             key_text(first.key), first.sites, key_text(word_key(RESET_SLOT + 1, 0, 0))));
+    expect_slot("SLOT", RESET_SLOT + 1, 4'h2, "after the stall");
+    checks++;
+    if (previous_key < word_key(RESET_SLOT + 2, 1, 0))
+      fail("OUTPUT", $sformatf("REs stop at %s, expected them to reach %s", previous_key < 0 ? "none" :
+                               key_text(previous_key), key_text(word_key(RESET_SLOT + 2, 1, 0))));
+    expect_register(top.SITE_ACTIVE, 8'h02, "SITE_ACTIVE", "after the stall");
+
+    $display("demodulator stall: dmd_tready low from cycle %0d to %0d, site 0's fronthaul reset at cycle %0d",
+             stall_cycle, release_cycle, reset_cycle);
+    $display("demodulator stall: %0d REs with site 0 alone held over the stall, the last %s sent at cycle %0d",
+             held_over, last.key < 0 ? "none" : key_text(last.key), last.cycle);
+    $display("demodulator stall: site 1 words of symbol 0 subcarrier 0 taken at its port, slot %0d at cycle %0d,",
+             RESET_SLOT, site1_start(RESET_SLOT), " slot %0d at cycle %0d", RESET_SLOT + 1,
+             site1_start(RESET_SLOT + 1));
+    $display("demodulator stall: first RE with site 1 %s with sites %b at cycle %0d",
+             first.key < 0 ? "none" : key_text(first.key), first.sites, first.cycle);
+    top.read_master(top.LATE_COUNT, value);
+    $display("demodulator stall: LATE_COUNT %0d", value);
+    top.read_master(top.OVERRUN_COUNT, value);
+    $display("demodulator stall: OVERRUN_COUNT %0d", value);
   endtask
 
   // RUN
   initial begin
     outage_case();
     lagging_joiner_case();
+    demodulator_stall_case();
 
     checks++;
     if (sent_order.size() == 0)

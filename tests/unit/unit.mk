@@ -80,6 +80,9 @@ unit-fail-demo: unit-fail-earlier unit-fail-mutant-104 unit-fail-release unit-fa
 	$(call unit_fail_case,sbuf_ctrl_age_last_bit0,sbuf_age_tb,AGE)
 	$(call unit_fail_case,ingress_ready_full_while_waiting,tag_error_tb,TREADY)
 	$(call unit_fail_case,chan_est_scale_964,tag_error_tb,ESTIMATE_DATA)
+	$(call unit_fail_case,cest_ctrl_group_at_count,group_stale_tb,SITES SITE_ACTIVE OVERRUN_COUNT OUTPUT)
+	$(call unit_fail_case,align_sent_forget_early,outage_join_tb,ORDER SITES)
+	$(call unit_fail_case,align_same_slot_ahead,outage_join_tb,ORDER JOIN SLOT)
 	@echo "UNIT FAIL DEMO PASS: every faulty copy failed its bench"
 
 # Release 1.2's modules must fail the saturation tests on every counter.
