@@ -71,9 +71,74 @@ foreach entry [sram_lateness] {
     }
 }
 
+# PORT REGISTERS
+# Sign-off holds every core_clk register (clock gates aside) at a port within 5% of the period of the mean arrival of all
+# of them, since the port budgets count from one reference. Scan stitching starts chains in the south band,
+# where align_ctrl's centre registers hang on the latest gated trees, so a chain's first or last register
+# can come out late (run R51: two chain heads 46.2 ps after the mean at SS). A port register later than
+# port_register_spread after the mean on the routed wires moves from its leaf buffer to the net that feeds
+# that buffer, behind the same gate, which brings it one buffer stage earlier. The limit leaves room for
+# sign-off's extraction, which read those two 3.8 ps later against the mean than this one.
+set port_register_spread 30.0
+set port_register_limit [expr {0.05 * [get_property [get_clocks core_clk] period]}]
+set port_skip {core_clk ring_clk fh_clk* *rst* scan_en}
+
+proc skipped_port {name} {
+    foreach pattern $::port_skip {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc port_register_arrivals {} {
+    set registers {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {[skipped_port $name]} continue
+        if {[get_property $port direction] eq "input"} {
+            set pins [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set pins [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $pins {
+            if {[catch {get_cells -of_objects $pin} inst] || ![get_property $inst is_sequential]} continue
+            if {[string match ICG* [get_property $inst ref_name]]} continue
+            set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+            if {$clock_pin eq ""} continue
+            if {"core_clk" ni [lmap clock [get_property $clock_pin clocks] { get_full_name $clock }]} continue
+            dict set registers [get_full_name $inst] [get_property $clock_pin arrival_max_rise]
+        }
+    }
+    if {[dict size $registers] == 0} {
+        error "no core_clk register found at a port"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+    return [list $mean $registers]
+}
+
+proc late_port_registers {} {
+    lassign [port_register_arrivals] mean registers
+    set late {}
+    dict for {name arrival} $registers {
+        if {$arrival - $mean > $::port_register_spread} {
+            lappend late [list $name [expr {$arrival - $mean}]]
+        }
+    }
+    puts [format "port registers: %d at core_clk ports, mean arrival %.1f ps, %d later than %.1f ps after it" \
+        [dict size $registers] $mean [llength $late] $::port_register_spread]
+    return $late
+}
+
+set late_ports [late_port_registers]
+foreach entry $late_ports {
+    puts [format "port register: %s %.1f ps after the mean" {*}$entry]
+}
+
 # TIMING ECO
 # The routed top is repaired only where extraction shows setup or hold inside its margin, or the router
-# left violations, or an SRAM gate is resized.
+# left violations, or an SRAM gate is resized, or a port register moves.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 
@@ -81,7 +146,8 @@ set hold_slack [sta::worst_slack -min]
 set eco_hold_margin [expr {$hold_margin + 5}]
 set drc_count [llength [split [string trim [exec cat $build/route.drc.rpt]] \n]]
 puts "eco: extracted setup slack $setup_slack, hold slack $hold_slack, router report lines $drc_count"
-if {$setup_slack < $setup_margin || $hold_slack < $eco_hold_margin || $drc_count > 0 || [llength $late_gates]} {
+if {$setup_slack < $setup_margin || $hold_slack < $eco_hold_margin || $drc_count > 0 || [llength $late_gates]
+        || [llength $late_ports]} {
     remove_fillers
     global_route -start_incremental
     # A larger gate loads its feed, which can delay a neighbour's gate on the same net, so every SRAM is
@@ -105,6 +171,24 @@ if {$setup_slack < $setup_margin || $hold_slack < $eco_hold_margin || $drc_count
                 lappend late_now $entry
             }
         }
+    }
+    foreach entry $late_ports {
+        set name [lindex $entry 0]
+        set clock_pin [$block findITerm $name/CLK]
+        set leaf_net [$clock_pin getNet]
+        set leaf ""
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf [$iterm getInst]
+            }
+        }
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+            error "port register $name: its clock net [$leaf_net getName] is not driven by a buffer"
+        }
+        set feed [[$leaf findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $feed
+        puts "port register: $name moved from [$leaf_net getName] to [$feed getName]"
     }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $eco_hold_margin
@@ -155,6 +239,14 @@ foreach entry [sram_lateness] {
         error "$sram_name: its clock pin still arrives after the latest register of its leaf"
     }
 }
+
+lassign [port_register_arrivals] mean registers
+dict for {name arrival} $registers {
+    if {abs($arrival - $mean) > $port_register_limit} {
+        error [format "port register %s: %.1f ps from the mean arrival after the ECO" $name [expr {$arrival - $mean}]]
+    }
+}
+set late_after [late_port_registers]
 
 # REPORTS
 foreach corner {slow fast} {
