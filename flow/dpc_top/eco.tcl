@@ -72,14 +72,16 @@ foreach entry [sram_lateness] {
 }
 
 # PORT REGISTERS
-# Sign-off holds every core_clk register (clock gates aside) at a port within 5% of the period of the mean arrival of all
-# of them, since the port budgets count from one reference. Scan stitching starts chains in the south band,
-# where align_ctrl's centre registers hang on the latest gated trees, so a chain's first or last register
-# can come out late (run R51: two chain heads 46.2 ps after the mean at SS). A port register later than
-# port_register_spread after the mean on the routed wires moves from its leaf buffer to the net that feeds
-# that buffer, behind the same gate, which brings it one buffer stage earlier. The limit leaves room for
-# sign-off's extraction, which read those two 3.8 ps later against the mean than this one.
+# Sign-off holds every core_clk register (clock gates aside) at a port within 5% of the period of the mean
+# arrival of all of them, since the port budgets count from one reference. Scan stitching starts chains in
+# the south band, where align_ctrl's centre registers hang on the latest gated trees, so a chain's first
+# register can come out late (run R51: two chain heads 46.2 ps after the mean at SS). Such a head trades
+# places with the first register further down its chain whose clock arrives within port_register_target
+# of the mean, and only scan inputs are reconnected. Moving the head's clock pin instead would hang it on a
+# trunk wire whose slew breaks the clock pin limit (run R52: 102 ps), and a buffer of its own behind that
+# wire made it later still.
 set port_register_spread 30.0
+set port_register_target 20.0
 set port_register_limit [expr {0.05 * [get_property [get_clocks core_clk] period]}]
 set port_skip {core_clk ring_clk fh_clk* *rst* scan_en}
 
@@ -131,6 +133,72 @@ proc late_port_registers {} {
     return $late
 }
 
+# The register whose scan input the scan output of inst drives, through hold buffers, or "" at a chain's end
+proc scan_successor {inst} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set reader [$iterm getInst]
+            set master [[$reader getMaster] getName]
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+                return $reader
+            }
+            if {[string match BUF* $master] || [string match HB* $master]} {
+                lappend nets [[$reader findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+proc reorder_chain_head {name} {
+    set block [ord::get_db_block]
+    set head [$block findInst $name]
+    set net [[$head findITerm SI] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || !([string match BUF* [[$driver getMaster] getName]] || [string match HB* [[$driver getMaster] getName]])} {
+            error "port register $name is late, and is no chain head"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    lassign [port_register_arrivals] mean registers
+    set places 1
+    set target ""
+    for {set inst [scan_successor $head]} {$inst ne ""} {set inst [scan_successor $inst]} {
+        if {[scan_successor $inst] ne "" && [get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean < $::port_register_target} {
+            set target $inst
+            break
+        }
+        incr places
+    }
+    if {$target eq ""} {
+        error "port register $name: no register of its chain arrives within $::port_register_target ps of the mean"
+    }
+
+    # The three scan inputs trade nets: the target takes the head's, the head the target's successor's, and
+    # that successor the target's, so the chain runs target, head, ..., the successor.
+    set after [scan_successor $target]
+    set head_net [[$head findITerm SI] getNet]
+    set target_net [[$target findITerm SI] getNet]
+    set after_net [[$after findITerm SI] getNet]
+    foreach inst [list $head $target $after] {
+        [$inst findITerm SI] disconnect
+    }
+    [$target findITerm SI] connect $head_net
+    [$head findITerm SI] connect $after_net
+    [$after findITerm SI] connect $target_net
+    puts [format "port register: %s gives the head of its chain to %s, %d places down" $name [$target getName] $places]
+}
+
 set late_ports [late_port_registers]
 foreach entry $late_ports {
     puts [format "port register: %s %.1f ps after the mean" {*}$entry]
@@ -173,22 +241,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $eco_hold_margin || $drc_count
         }
     }
     foreach entry $late_ports {
-        set name [lindex $entry 0]
-        set clock_pin [$block findITerm $name/CLK]
-        set leaf_net [$clock_pin getNet]
-        set leaf ""
-        foreach iterm [$leaf_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set leaf [$iterm getInst]
-            }
-        }
-        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
-            error "port register $name: its clock net [$leaf_net getName] is not driven by a buffer"
-        }
-        set feed [[$leaf findITerm A] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $feed
-        puts "port register: $name moved from [$leaf_net getName] to [$feed getName]"
+        reorder_chain_head [lindex $entry 0]
     }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $eco_hold_margin
