@@ -7,7 +7,7 @@ Release 1.1 cuts the block's power with clock gates below the five regional gate
 
 Release 1.3 makes the five event counters saturate at 255 (see "Counter fix"). Each partition takes the fix on its spare cells by connections alone, and the top was rebuilt from the patched RTL with its pins where release 1.2 placed them. Outline, pins, power grid and partition abstract pins are unchanged. The figures of release 1.3 are in the README and the run records of R40. The paragraphs below keep the runs they name.
 
-Release 2.0 is the 1.2 GHz grade of the block, with release 1.3's function (see "Release 2.0"). Release 2.1 gives the top's own registers fine clock gates, with release 2.0's function, partition, pins and outline (see "Release 2.1"). Release 2.2 mends function faults at the ports of both levels, with release 2.1's pins and outlines (see "Release 2.2"). Every figure in the other sections comes from a run of release 1.3 or earlier, at 1.125 GHz.
+Release 2.0 is the 1.2 GHz grade of the block, with release 1.3's function (see "Release 2.0"). Release 2.1 gives the top's own registers fine clock gates, with release 2.0's function, partition, pins and outline (see "Release 2.1"). Release 2.2 mends function faults at the ports of both levels, with release 2.1's pins and outlines (see "Release 2.2"). Release 2.3 mends two faults of the top's joining and estimate rules, with release 2.2's pins, outlines and partition (see "Release 2.3"). Every figure in the other sections comes from a run of release 1.3 or earlier, at 1.125 GHz.
 
 Placement in the SoC
 --------------------
@@ -314,9 +314,21 @@ What changes for the chip:
 - Fronthaul. While a site waits for a slot start, ``fh_tready`` is low for a beat right after a ``tlast`` until the ingress FIFO has a free entry, because that beat may be a slot start. Otherwise it is high while the site waits, as before (interface note, "Fronthaul stream").
 - Demodulator stream. No two REs leave less than 12 ``core_clk`` cycles apart while ``dmd_tready`` stays high, also after a late wait or a drop. REs that the demodulator held back with ``dmd_tready`` low may still follow each other in consecutive cycles. ``dmd_tlast`` marks only a symbol's last subcarrier.
 - Sites. A silent active site is dropped as late against a joining site's held word, a site whose stream skipped a slot is dropped on stale estimates (``OVERRUN_COUNT``) and rejoins, and a site joining with no site active never takes the stream back to a slot already sent. Software that counted drops should expect these.
-- Timing. The top's sign-off reads +24.9 ps setup and +15.0 ps hold, the partition's +19.7 ps and +10.1 ps, flat timing +19.7 ps and +10.1 ps. The hand-off SDC was written again, because the registers nearest the mean arrival, from which its port budgets count, are now ``buffers[1].u_sbuf_ctrl.newest_age[113]`` for ``core_clk`` and ``u_ring_master.u_settings.u_to_ring.stage[1][0]`` for ``ring_clk``; the budgets are unchanged.
+- Timing. The top's sign-off reads +24.9 ps setup and +15.0 ps hold, the partition's +19.7 ps and +10.1 ps, flat timing +19.7 ps and +10.1 ps. The hand-off SDC was written again, because the sequential pins nearest the mean arrival, from which its port budgets count, are now the clock pin of ``buffers[1].u_sram_estimate.u_ram`` for ``core_clk`` and ``u_ring_master.u_snapshot.ring_values[35]`` for ``ring_clk``. The budgets are unchanged.
 - Power. The top's own cells take 19.70 mW on the workload at 1.2 GHz (release 2.1 17.44 mW), the top's own cells and partitions 61.0 mW, and the block with its SRAMs an estimated 101.5 mW. Each partition takes 10.32 mW.
 - Spares. The top carries 651 spare gates (release 2.1 525) in the same 75 clusters, each grid cluster with an AND2 and an OR2 more.
+
+Release 2.3
+-----------
+
+Release 2.3 mends two faults at the top's ports (README, "What is closed and what is open"). The partition is release 2.2's, rebuilt from the same sources and equal to run R50's databases. Pins, outlines, power grid, supply connections, clocks, resets, scan ports and registers are release 2.2's, so the block is a drop-in for it. Both levels were rebuilt and signed off in run R51.
+
+What changes for the chip:
+
+- Allocations. A slot with more PRBs than the slot before it has no estimates of that slot for its higher groups. A site is dropped at its first word in such a group, ``OVERRUN_COUNT`` counts it, the rest of the slot is combined from the other active sites, and the site rejoins at the next slot (interface note, "Requests that meet"). A scheduler that widens the allocation from one slot to the next should expect one such drop for each combined site.
+- Joining. Once no RE has started for the late-site limit, the block forgets the last RE started, so a site that comes back alone after an outage joins at its first complete slot.
+- Scan. The layout's ECO stage reorders the start of two chains of the top, so that every register at a ``core_clk`` port stays within the sign-off's spread of their mean arrival. The chains on ``scan_in[72]`` and ``scan_in[78]`` start at ``u_align_ctrl.centre_estimate[363]`` and ``centre_estimate[457]``, and the registers that stitching had put first come second. Chain lengths and ports are unchanged, and the SoC's patterns follow the netlist's order, as for every release.
+- Timing. The port budgets and bounds are release 2.2's. The figures of the top come from run R53 (README, "Targets and results").
 
 Resets and bring-up
 -------------------

@@ -53,6 +53,12 @@ Some constants are counted in cycles but stand for a time, and were derived at 8
      - 6,400, against 6,188 + 27 + under 100
      - 6,600 + 27 + under 100, so 6,727 covers it
      - changed to 6,800, which the 13-bit timer holds (5.67 us at 833.3 ps, 6.04 us at 888.9 ps)
+   * - age of the last RE started, ``SENT_LIMIT``
+     - ``align_ctrl``, "Site enable and joining"
+     - the late-site limit, within which a joining site's words follow the matching words of the active sites
+     - 6,800
+     - 6,800
+     - equal to ``LATE_LIMIT``
    * - ingress and derotator latency, under 100 cycles
      - part of the late-site limit
      - one ``fh_clk`` edge for the FIFO write, two synchronizer flops, the read register, the derotator's five stages and its output queue

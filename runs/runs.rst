@@ -579,3 +579,25 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 9,173 and 116,358
+   * - R51
+     - both
+     - clean checkout of 9e87858, --record, six sign-off jobs (release 2.3's mends)
+     - partition sign-off PASS and its own checks passed, partition equal to R50's digests; top sign-off FAIL on one item (port skew of core_clk, 46.2 ps against 41.7); stopped in the top's own checks (runs/R51_R53_release.rst)
+     - 32,634 / 41,874
+     - +19.7 / +24.7
+     - 0
+     - +10.1 / +14.8
+     - 0
+     - 0
+     - die 9,173 and 116,358
+   * - R52
+     - dpc_top
+     - 8fca3c5 in R51's build folder, the top from its ECO stage (chain heads moved onto their leaves' feed)
+     - stopped during the top's sign-off after 20 checks passed; a clocks-only sign-off of the same layout failed on 102.4 ps of clock slew at TT at one moved head
+     - 41,874
+     - +24.65 (router extraction)
+     - 0
+     - +14.81 (router extraction)
+     - 0
+     - 0
+     - die 116,358
