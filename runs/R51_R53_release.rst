@@ -107,4 +107,33 @@ flow's extraction stay +24.65 and +14.81 ps. R53 ran in the same build folder at
 the command of R52 and 13 sign-off jobs, then the unit testbenches and their fail demonstrations at that
 commit.
 
-R53 had not finished when this record was written; its results follow in the next revision of this record.
+R53's top signed off::
+
+    SIGNOFF PASS dpc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +24.7 ps at SS, hold +14.8 ps, port skew of ``core_clk`` 30.3 ps (R51 46.2, limit 41.7), block
+skew 83.2 ps, 101.4 mW on the workload (own cells 19.66 mW, against release 2.1's 19.4 mW target), static IR
+drop 0.553%, 10,053.0 um2 of standard cells and mutants 28 of 30 and 18 of 20. Mutant 19 hung past the
+check's CPU limit under 13 jobs, where R51 caught it by a failing run at six; the survivors are 6, 15, 92 and
+105, which is R51's 104 (the same change of ``fh_ingress_write``). runs/excerpts/R53_signoff_summary.txt holds
+R51's partition summary and R53's top summary, and R51_top_signoff_summary.txt R51's failed one.
+
+The sign-off ended at 11:37, past the point at which the session had to land. To land, R53's own run of the
+top's checks was stopped at its start, and the checks were run in the development folder on the same routed
+top (the same DEF, byte for byte), with R53's sign-off folder linked there, from 11:08. These passed: scan
+shift (80 chains, 19,581 bits), reset after shift on every clock, gate coverage, the fine gates, the
+four-state run, their fail demonstrations, the SLVT share (10.6% own cells, 16.5% block), the floorplan check
+(53.46%), flat timing at 833.3 ps (setup +19.72 ps, hold +10.05 ps), the trunk plan report and its fail
+demonstration (insertion 519.5 ps at SS and 322.1 ps at FF, block 84.4 ps, top region 83.4 ps, partitions
+19.6 ps), the ``scan_en`` arrival (29,816 sinks, 265.0 to 917.1 ps at SS) and the spare cell report (651
+gates, 1.55%). The ECO readiness check was stopped unfinished. The proofs, flat timing at 888.9 ps, the timing
+table by class, the IR share check, the hand-off and the release's digests were not run on release 2.3's
+top, and the base stage of a metal-only ECO still defaults to release 2.2 and R50's digests.
+
+Not run or not met
+------------------
+
+- The items just listed, for lack of time in the session.
+- The top's own power misses release 2.1's 19.4 mW target by 0.26 mW.
+- The bench CPU tables were not timed again.
+- Release 2.3 was not built in one run from an empty folder (R51, then R53 from the top's ECO stage).

@@ -601,3 +601,14 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 116,358
+   * - R53
+     - dpc_top
+     - c1af1b0 in R51's build folder, the top from its ECO stage (late chain heads reordered), 13 sign-off jobs, --record (release 2.3)
+     - top sign-off at 833.3 ps PASS (port skew 30.3 ps); own checks of the top run in part on the same DEF in the development folder; readiness, proofs, flat timing at 888.9 ps, timing classes, IR share, hand-off and digests not run
+     - 41,874
+     - +24.7, +19.7 flat
+     - 0
+     - +14.8, +10.1 flat
+     - 0
+     - 0
+     - die 116,358
