@@ -139,8 +139,7 @@ module align_ctrl (
                       && !(present[k] && ahead[k]);
     assign joiner[k] = joining[k] && present[k] && joinable[k] && reference_valid && equal[k];
     assign discard[k] = joining[k] && present[k]
-                     && (!joinable[k] || (reference_valid && !equal[k] && !ahead[k])
-                         || (active == 4'd0 && behind_sent[k]));
+                     && (!joinable[k] || (reference_valid && !equal[k] && !ahead[k]) || behind_sent[k]);
     assign join_alone[k] = joining[k] && present[k] && joinable[k] && active == 4'd0 && !behind_sent[k];
   end
 
@@ -195,26 +194,30 @@ module align_ctrl (
   end
 
   // LAST RE STARTED
-  // A site joining alone must not take the stream back to a slot already started, whose slot re_tag
-  // still holds. It is forgotten once every site is cleared, and once no RE has started for the late-site
-  // limit, because slots compared modulo 20 cannot order an RE of any age. A joiner lagging by less than
-  // the limit has discarded every word up to that RE by then.
+  // A joining site never joins at a word of a slot that is not later than the slot of the last RE started,
+  // which re_tag holds, and discards such a word whether or not a site is active. The last RE started is
+  // forgotten once every site is cleared, and once no RE has started and no centre register has held a word
+  // for the late-site limit: every buffer has then been empty that long, so every site's stream has passed
+  // the last RE started (see the specification, section "Site enable and joining").
   localparam logic [12:0] SENT_LIMIT = 13'd6800;
 
   logic [12:0] sent_idle;
+  logic        sent_quiet;
+
+  assign sent_quiet = !start && present == 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst || clear == 4'hF) begin
       sent_valid <= 1'b0;
     end else if (start) begin
       sent_valid <= 1'b1;
-    end else if (sent_idle == SENT_LIMIT - 13'd1) begin
+    end else if (sent_quiet && sent_idle == SENT_LIMIT - 13'd1) begin
       sent_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start || !sent_valid) begin
+    if (!sent_quiet || !sent_valid) begin
       sent_idle <= '0;
     end else begin
       sent_idle <= sent_idle + 13'd1;
@@ -223,10 +226,10 @@ module align_ctrl (
 
   // LATE WAIT
   // A joining site's held word that it may join at counts as a word waiting, so that a silent active
-  // site cannot hold it up.
+  // site cannot hold it up. A word behind the last RE started is discarded, and does not count.
   logic [3:0] held_join;
 
-  assign held_join = joining & present & joinable;
+  assign held_join = joining & present & joinable & ~behind_sent;
   assign waiting = required & ~present & {4{((required & present) | held_join) != 4'd0}};
 
   // MISMATCH

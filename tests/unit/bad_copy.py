@@ -69,13 +69,13 @@ SUBSTITUTIONS = {
     "cest_ctrl_group_at_count": (CEST_CTRL, "tests/unit/group_stale.f",
                                  re.compile(r"\bcandidate_group\[r\] >= bank_groups\[bank\]"),
                                  "candidate_group[r] > bank_groups[bank]"),
-    # The last RE started forgotten after 6,000 cycles without a start, short of the late-site limit
-    "align_sent_forget_early": (ALIGN_CTRL, "tests/unit/outage_join.f",
-                                re.compile(r"\bsent_idle == SENT_LIMIT - 13'd1\)"), "sent_idle == 13'd5999)"),
-    # A joiner's word of the reference's own slot counted as ahead, so it is held in place of discarded
-    "align_same_slot_ahead": (ALIGN_CTRL, "tests/unit/outage_join.f",
-                              re.compile(r"\bassign ahead\[k\] = slot_distance >= 5'd1 && "),
-                              "assign ahead[k] = "),
+    # The last RE started forgotten after the late-site limit without a start, while words still reach a buffer
+    "align_sent_forget_unquiet": (ALIGN_CTRL, "tests/unit/held_join.f",
+                                  re.compile(r"\bassign sent_quiet = !start && present == 4'd0;"),
+                                  "assign sent_quiet = !start;"),
+    # A joining word behind the last RE started discarded only while no site is active, and held otherwise
+    "align_hold_behind_sent": (ALIGN_CTRL, "tests/unit/held_join.f",
+                               re.compile(r"\|\| behind_sent\[k\]\);"), "|| (active == 4'd0 && behind_sent[k]));"),
 }
 
 # The module as an earlier commit holds it, in place of the committed one

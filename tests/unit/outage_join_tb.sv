@@ -17,9 +17,10 @@ module outage_join_tb;
   localparam longint RETURN_SLOT = OUTAGE_SLOT + 14;  // first slot after the outage
   localparam longint RETURN_LIMIT_CYCLES = 9 * SLOT_CYCLES / 2;
 
-  // The block keeps no time, so an outage of any length is seen only as a pause longer than the late-site
-  // limit, after which the last RE started is forgotten. A pause of 12,000 cycles, well past that limit,
-  // stands for the radio head's outage of a few milliseconds and keeps the run short.
+  // The block keeps no time, so an outage of any length is seen only as a pause in which no word reaches a
+  // centre register for longer than the late-site limit, after which the last RE started is forgotten. A
+  // pause of 12,000 cycles, well past that limit, stands for the radio head's outage of a few milliseconds
+  // and keeps the run short.
   localparam longint GAP_CYCLES = 12_000;
 
   // Lagging joiner case
@@ -358,8 +359,8 @@ module outage_join_tb;
 
   // DEMODULATOR STALL
   // The lagging joiner of the previous case, but the demodulator holds dmd_tready low for 10,000 cycles from
-  // site 0's RE of slot 42, symbol 0, subcarrier 0, so no RE starts for longer than the late-site limit and
-  // the last RE started is forgotten while site 0 is still active. Site 0's fronthaul is reset, and its
+  // site 0's RE of slot 42, symbol 0, subcarrier 0, so no RE starts for longer than the late-site limit
+  // while site 0 is still active. Site 0's fronthaul is reset, and its
   // stream stops, 7,500 cycles into the stall. Site 1's word of slot 42 reaches the head of its buffer while
   // site 0 still holds a later word of slot 42 in its centre register, so it is discarded. Site 1 then has
   // the complete estimates of slot 42 and joins alone at slot 43, symbol 0, subcarrier 0, which is later

@@ -6,10 +6,10 @@ UNIT_SIM ?= tools/unit_sim.sh
 UNIT_EARLIER_COMMIT ?= e1a8c92
 
 .PHONY: unit-tests unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-tag-error \
-    unit-out-spacing unit-late-join unit-join-order unit-stream-break unit-outage-join unit-group-stale unit-fail-demo unit-fail-earlier unit-fail-mutant-104
+    unit-out-spacing unit-late-join unit-join-order unit-stream-break unit-outage-join unit-group-stale unit-held-join unit-fail-demo unit-fail-earlier unit-fail-mutant-104
 
 unit-tests: unit-site-ctrl unit-ring-node unit-late-timeout unit-sbuf-age unit-ingress-disable unit-tag-error \
-    unit-out-spacing unit-late-join unit-join-order unit-stream-break unit-outage-join unit-group-stale
+    unit-out-spacing unit-late-join unit-join-order unit-stream-break unit-outage-join unit-group-stale unit-held-join
 
 unit-site-ctrl:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/site_ctrl.f site_ctrl_tb $(UNIT_BUILD)/site_ctrl/sim.log
@@ -47,6 +47,9 @@ unit-outage-join:
 unit-group-stale:
 	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/group_stale.f group_stale_tb $(UNIT_BUILD)/group_stale/sim.log
 
+unit-held-join:
+	SIMULATOR=$(SIMULATOR) $(UNIT_SIM) tests/unit/held_join.f held_join_tb $(UNIT_BUILD)/held_join/sim.log
+
 # FAIL DEMONSTRATION
 # Each faulty copy must fail its bench on a mismatch of every value named, not on a build error.
 # Arguments: case, bench top, values expected to mismatch, options of the copy
@@ -65,7 +68,7 @@ define unit_fail_case
 
 endef
 
-unit-fail-demo: unit-fail-earlier unit-fail-mutant-104 unit-fail-release unit-fail-release-22
+unit-fail-demo: unit-fail-earlier unit-fail-mutant-104 unit-fail-release unit-fail-release-22 unit-fail-release-23
 	$(call unit_fail_case,site_ctrl_late_wraps,site_ctrl_tb,LATE_COUNT)
 	$(call unit_fail_case,site_ctrl_mismatch_wraps,site_ctrl_tb,MISMATCH_COUNT)
 	$(call unit_fail_case,site_ctrl_overrun_wraps,site_ctrl_tb,OVERRUN_COUNT)
@@ -81,8 +84,8 @@ unit-fail-demo: unit-fail-earlier unit-fail-mutant-104 unit-fail-release unit-fa
 	$(call unit_fail_case,ingress_ready_full_while_waiting,tag_error_tb,TREADY)
 	$(call unit_fail_case,chan_est_scale_964,tag_error_tb,ESTIMATE_DATA)
 	$(call unit_fail_case,cest_ctrl_group_at_count,group_stale_tb,SITES SITE_ACTIVE OVERRUN_COUNT OUTPUT)
-	$(call unit_fail_case,align_sent_forget_early,outage_join_tb,ORDER SITES)
-	$(call unit_fail_case,align_same_slot_ahead,outage_join_tb,ORDER JOIN SLOT)
+	$(call unit_fail_case,align_sent_forget_unquiet,held_join_tb,ORDER JOIN)
+	$(call unit_fail_case,align_hold_behind_sent,held_join_tb,JOIN)
 	@echo "UNIT FAIL DEMO PASS: every faulty copy failed its bench"
 
 # Release 1.2's modules must fail the saturation tests on every counter.
@@ -109,10 +112,12 @@ unit-fail-mutant-104:
 
 # EARLIER RELEASE FAIL DEMONSTRATION
 # Each port-level test of a mend must fail on the RTL of the release before it, on a mismatch of every value
-# named. Release 2.1 (1b6cdb5) is the base of release 2.2's mends, release 2.2 (bb1bb0d) that of release 2.3's.
+# named. Release 2.1 (1b6cdb5) is the base of release 2.2's mends, release 2.2 (bb1bb0d) that of release 2.3's,
+# and release 2.3 (c1af1b0) that of release 2.4's.
 # Arguments: commit, release, bench top, file list, values expected to mismatch
 UNIT_RELEASE_COMMIT ?= 1b6cdb5
 UNIT_RELEASE_22_COMMIT ?= bb1bb0d
+UNIT_RELEASE_23_COMMIT ?= c1af1b0
 define unit_fail_release_at
 	python3 tests/unit/release_copy.py --commit $(1) --list $(4) --out $(UNIT_BUILD)/fail_release_$(2)/$(3)
 	@if SIMULATOR=$(SIMULATOR) $(UNIT_SIM) $(UNIT_BUILD)/fail_release_$(2)/$(3)/sources.f $(3) \
@@ -145,3 +150,8 @@ unit-fail-release-22:
 	$(call unit_fail_release_at,$(UNIT_RELEASE_22_COMMIT),2.2,group_stale_tb,tests/unit/group_stale.f,SITES OVERRUN_COUNT)
 	$(call unit_fail_release_at,$(UNIT_RELEASE_22_COMMIT),2.2,outage_join_tb,tests/unit/outage_join.f,JOIN SLOT SITE_ACTIVE)
 	@echo "UNIT FAIL RELEASE PASS: every test of a release 2.3 mend fails on release 2.2"
+
+.PHONY: unit-fail-release-23
+unit-fail-release-23:
+	$(call unit_fail_release_at,$(UNIT_RELEASE_23_COMMIT),2.3,held_join_tb,tests/unit/held_join.f,ORDER JOIN)
+	@echo "UNIT FAIL RELEASE PASS: every test of a release 2.4 mend fails on release 2.3"

@@ -1,0 +1,376 @@
+// A joining site whose slot start reaches the head of its buffer while the active sites are silent, at the
+// ports of dpc_top. The specification, section "Site enable and joining": a joining site becomes active
+// alone only at a slot later than that of the last RE started, so the stream never goes back to an RE
+// already sent, and a silent active site is dropped as late against a joining site's held word
+// (section "Alignment", Late site).
+module held_join_tb;
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import dpc_model_pkg::*;
+  import top_bench_pkg::*;
+
+  localparam real    CORE_PERIOD_NS = 0.833333;
+  localparam int     REPORTS_PER_VALUE = 5;
+  localparam longint WATCHDOG_CYCLES = 200_000;
+  localparam longint LAST_SLOT = 43;                   // slot s of every case
+
+  // Case A: two sites at 2 PRBs, one beat every 6.5 cycles, site 1 the same stream 5,606 cycles later
+  localparam int     A_PRBS = 2;
+  localparam real    A_BEAT_CYCLES = 6.5;
+  localparam longint A_LAG_CYCLES = 5606;
+
+  // Case B: four sites at 2 PRBs, one beat every 6.5 cycles, site 0 2.3 us behind sites 1 to 3, whose
+  // radio heads send nothing for 9,500 cycles after slot s, symbol 2, subcarrier 18
+  localparam int     B_PRBS = 2;
+  localparam real    B_BEAT_CYCLES = 6.5;
+  localparam real    B_LAG_NS = 2300.0;
+  localparam longint B_SILENCE_CYCLES = 9500;
+
+  // Case C: two sites at 3 PRBs, saturated, site 1 9.1 us behind site 0
+  localparam int     C_PRBS = 3;
+  localparam real    C_LAG_NS = 9100.0;
+
+  // Case D: two sites at 2 PRBs, saturated, site 1 10.5 us behind site 0, so that its word of slot s, symbol
+  // 0, subcarrier 0 reaches the head of its buffer more than the late-site limit after the last RE started
+  localparam int     D_PRBS = 2;
+  localparam real    D_LAG_NS = 10500.0;
+
+  top_ports #(.CORE_PERIOD_NS (CORE_PERIOD_NS)) top ();
+
+  // BENCH STATE
+  typedef struct {
+    longint   key;
+    bit [3:0] sites;
+    longint   cycle;
+  } output_t;
+
+  int      checks = 0;
+  int      errors = 0;
+  int      reports [string];
+  output_t sent [longint];                 // latest output of each key
+  output_t sent_order [$];                 // every output in the order sent
+  longint  slot_hint = 0;                  // an output's tag is resolved to the slot nearest this one
+  longint  previous_key = -1;
+  string   case_name = "";
+
+  // A failing value is reported a few times only, so that one value cannot hide the others.
+  function automatic void fail(string value, string message);
+    errors++;
+    if (!reports.exists(value))
+      reports[value] = 0;
+    if (reports[value] < REPORTS_PER_VALUE)
+      $error("%s mismatch: %s, %s", value, case_name, message);
+    reports[value]++;
+  endfunction
+
+  function automatic void clear_outputs(longint first_slot);
+    sent.delete();
+    sent_order.delete();
+    slot_hint = first_slot;
+    previous_key = -1;
+  endfunction
+
+  // OUTPUTS
+  // The stream never goes back to an RE already sent.
+  always @(posedge top.core_clk) begin
+    if (top.dmd_tvalid && top.dmd_tready) begin
+      automatic longint slot = slot_hint - 10;
+      longint key;
+      output_t record;
+
+      while (slot_tag(slot) != int'(top.dmd_tuser[20:16]))
+        slot++;
+      key = word_key(slot, int'(top.dmd_tuser[15:12]), int'(top.dmd_tuser[11:0]));
+      checks++;
+      if (key <= previous_key)
+        fail("ORDER", $sformatf("cycle %0d, %s sites %b after %s", top.core_cycle, key_text(key),
+                                top.dmd_tuser[24:21], key_text(previous_key)));
+      else begin
+        previous_key = key;
+        slot_hint = slot;
+      end
+      record.key = key;
+      record.sites = top.dmd_tuser[24:21];
+      record.cycle = top.core_cycle;
+      sent[key] = record;
+      sent_order.push_back(record);
+    end
+  end
+
+  // WATCHDOG
+  always @(posedge top.core_clk)
+    if (top.core_cycle == WATCHDOG_CYCLES) begin
+      $error("watchdog: bench still running after %0d cycles", WATCHDOG_CYCLES);
+      $display("UNIT FAIL: held join, watchdog");
+      $finish;
+    end
+
+  // HELPERS
+  function automatic int slot_words();
+    return 14 * 12 * allocation_prbs;
+  endfunction
+
+  // REs of a slot that were sent, with the given sites or with any
+  function automatic int slot_outputs(longint slot, bit [3:0] sites, bit any_sites);
+    int found = 0;
+    for (int symbol = 0; symbol < 14; symbol++)
+      for (int subcarrier = 0; subcarrier < 12 * allocation_prbs; subcarrier++) begin
+        longint key = word_key(slot, symbol, subcarrier);
+        if (sent.exists(key) && (any_sites || sent[key].sites == sites))
+          found++;
+      end
+    return found;
+  endfunction
+
+  // First output sent after the output of a key, with key -1 if none
+  function automatic output_t output_after(longint key);
+    output_t none = '{-1, 4'h0, -1};
+    bit seen = 1'b0;
+    foreach (sent_order[k]) begin
+      if (seen)
+        return sent_order[k];
+      seen = sent_order[k].key == key;
+    end
+    return none;
+  endfunction
+
+  function automatic void expect_slot(string value, longint slot, bit [3:0] sites, string what);
+    int total = slot_outputs(slot, 4'h0, 1'b1);
+    int matching = slot_outputs(slot, sites, 1'b0);
+    checks++;
+    if (total != slot_words() || matching != slot_words())
+      fail(value, $sformatf("%s, slot %0d has %0d of %0d REs, %0d of them with sites %b", what, slot, total,
+                            slot_words(), matching, sites));
+  endfunction
+
+  // The RE of a key was sent with the given sites, and the next RE sent is the expected one.
+  function automatic void expect_next(longint key, bit [3:0] sites, longint next_key, bit [3:0] next_sites);
+    output_t next = output_after(key);
+    checks++;
+    if (!sent.exists(key) || sent[key].sites != sites)
+      fail("SETUP", $sformatf("%s %s, expected it with sites %b", key_text(key),
+                              sent.exists(key) ? $sformatf("sent with sites %b", sent[key].sites) : "not sent",
+                              sites));
+    checks++;
+    if (next.key != next_key || next.sites != next_sites)
+      fail("JOIN", $sformatf("RE after %s is %s with sites %b at cycle %0d, expected %s with %b", key_text(key),
+                             next.key < 0 ? "none" : key_text(next.key), next.sites, next.cycle,
+                             key_text(next_key), next_sites));
+    $display("%s: RE after %s is %s with sites %b at cycle %0d", case_name, key_text(key),
+             next.key < 0 ? "none" : key_text(next.key), next.sites, next.cycle);
+  endfunction
+
+  // Every RE sent after the RE of a key carries the given sites, and the REs reach a later key.
+  function automatic void expect_after(longint key, bit [3:0] sites, longint reach_key);
+    bit seen = 1'b0;
+    int count = 0;
+    foreach (sent_order[k]) begin
+      if (seen) begin
+        count++;
+        checks++;
+        if (sent_order[k].sites != sites)
+          fail("SITES", $sformatf("%s sent with sites %b, expected %b", key_text(sent_order[k].key),
+                                  sent_order[k].sites, sites));
+      end
+      seen = seen || sent_order[k].key == key;
+    end
+    checks++;
+    if (previous_key < reach_key)
+      fail("OUTPUT", $sformatf("REs stop at %s, expected them to reach %s", previous_key < 0 ? "none" :
+                               key_text(previous_key), key_text(reach_key)));
+    $display("%s: %0d REs after %s", case_name, count, key_text(key));
+  endfunction
+
+  task automatic expect_register(input bit [7:0] address, input bit [7:0] expected, input string value,
+                                 input string what);
+    bit [7:0] read_value;
+    top.read_master(address, read_value);
+    checks++;
+    if (read_value !== expected)
+      fail(value, $sformatf("%s, read %0d at cycle %0d, expected %0d", what, read_value, top.core_cycle, expected));
+  endtask
+
+  task automatic wait_output(input longint key, input longint cycle_limit);
+    while (previous_key < key && top.core_cycle < cycle_limit)
+      @(posedge top.core_clk);
+  endtask
+
+  // The sources stop before the next case resets the block, so that no beat is left offered.
+  task automatic stop_sources();
+    for (int k = 0; k < 4; k++)
+      source_control[k].running = 0;
+    wait (!top.fh_tvalid[0] && !top.fh_tvalid[1] && !top.fh_tvalid[2] && !top.fh_tvalid[3]);
+  endtask
+
+  // Every source stands at symbol 13 of slot s - 3, so that slot s - 2 is the first whole slot.
+  task automatic set_up(input int prbs, input bit [3:0] sites);
+    longint start [4];
+    allocation_prbs = prbs;
+    for (int k = 0; k < 4; k++)
+      start[k] = sites[k] ? slot_position(LAST_SLOT - 3, 13) : -2;
+    top.power_up(prbs, start);
+    clear_outputs(LAST_SLOT - 3);
+    top.set_enable(sites);
+    #900;
+  endtask
+
+  // CASE A
+  // Site 0 is combined alone from slot s - 1. Site 1 lags by more than the words of symbols 12 and 13, so it
+  // stays out. Site 0's radio head stops after slot s, symbol 6, subcarrier 23; site 1's stream goes on.
+  // Site 1's word of slot s, symbol 0, subcarrier 0 is not later than the last RE started, so it is
+  // discarded with the rest of slot s, and site 1 joins alone at slot s + 1. Site 0 is dropped as late
+  // against site 1's held word of slot s + 1. Site 1's buffer fills while its word is held, and a lead of more
+  // than two symbols ends in an estimate overrun (section "Alignment", Late site), so only the site and the
+  // order of what follows are checked, not whole slots.
+  task automatic case_a();
+    longint last_key = word_key(LAST_SLOT, 6, 12 * A_PRBS - 1);
+    longint start_cycle;
+
+    case_name = "case A";
+    set_up(A_PRBS, 4'h3);
+    for (int k = 0; k < 2; k++)
+      source_control[k].beat_ns = A_BEAT_CYCLES * CORE_PERIOD_NS;
+    source_control[0].stop_position = slot_position(LAST_SLOT, 7);
+    source_start(0, 1'b1, 0.0);
+    source_start(1, 1'b1, A_LAG_CYCLES * CORE_PERIOD_NS);
+    start_cycle = top.core_cycle;
+
+    wait_output(word_key(LAST_SLOT + 2, 1, 0), start_cycle + 14 * slot_words() * 13);
+    expect_slot("SITES", LAST_SLOT - 1, 4'h1, "before site 0 stops");
+    expect_next(last_key, 4'h1, word_key(LAST_SLOT + 1, 0, 0), 4'h2);
+    expect_after(last_key, 4'h2, word_key(LAST_SLOT + 2, 1, 0));
+    expect_register(top.SITE_ACTIVE, 8'h02, "SITE_ACTIVE", "after site 0 stops");
+    expect_register(top.LATE_COUNT, 8'd1, "LATE_COUNT", "after site 0 stops");
+    stop_sources();
+  endtask
+
+  // CASE B
+  // Sites 1 to 3 are combined from slot s - 1. Site 0 lags by more than the words of symbols 12 and 13, so
+  // it stays out. The radio heads of sites 1 to 3 send nothing for 9,500 cycles after slot s, symbol 2,
+  // subcarrier 18. Site 0 discards its words of slot s, which are not later than the last RE started, and
+  // holds its word of slot s + 1, symbol 0, subcarrier 0, which reaches the head of its buffer about 6,300
+  // cycles after the silence began. Sites 1 to 3 come back inside the late-site limit of that word, so none
+  // is dropped as late: the next RE is slot s, symbol 2, subcarrier 19 with sites 1 to 3.
+  task automatic case_b();
+    longint last_key = word_key(LAST_SLOT, 2, 18);
+    longint start_cycle;
+    longint silence_cycle;
+
+    case_name = "case B";
+    set_up(B_PRBS, 4'hF);
+    for (int k = 0; k < 4; k++)
+      source_control[k].beat_ns = B_BEAT_CYCLES * CORE_PERIOD_NS;
+    for (int k = 1; k < 4; k++) begin
+      source_control[k].stop_position = slot_position(LAST_SLOT, 2) + 2 * 19;
+      source_start(k, 1'b1, 0.0);
+    end
+    source_start(0, 1'b1, B_LAG_NS);
+    start_cycle = top.core_cycle;
+
+    // The silence counts from the last beat of the three sites.
+    wait (source_position[1] >= slot_position(LAST_SLOT, 2) + 2 * 19 &&
+          source_position[2] >= slot_position(LAST_SLOT, 2) + 2 * 19 &&
+          source_position[3] >= slot_position(LAST_SLOT, 2) + 2 * 19 && !top.fh_tvalid[1] &&
+          !top.fh_tvalid[2] && !top.fh_tvalid[3]);
+    silence_cycle = top.core_cycle;
+    wait (top.core_cycle >= silence_cycle + B_SILENCE_CYCLES);
+    for (int k = 1; k < 4; k++) begin
+      source_control[k].stop_position = -1;
+      source_start(k, 1'b1, 0.0);
+    end
+    $display("case B: sites 1 to 3 silent from cycle %0d to %0d", silence_cycle, top.core_cycle);
+
+    wait_output(word_key(LAST_SLOT + 2, 1, 0), top.core_cycle + 4 * slot_words() * 13);
+    expect_slot("SITES", LAST_SLOT - 1, 4'hE, "before the silence");
+    expect_next(last_key, 4'hE, word_key(LAST_SLOT, 2, 19), 4'hE);
+    checks++;
+    if (previous_key < word_key(LAST_SLOT + 2, 1, 0))
+      fail("OUTPUT", $sformatf("REs stop at %s, expected them to reach %s", previous_key < 0 ? "none" :
+                               key_text(previous_key), key_text(word_key(LAST_SLOT + 2, 1, 0))));
+    // The rest of slot s comes from sites 1 to 3.
+    for (int k = 0; k < 12 * 12 * B_PRBS - 19; k++) begin
+      longint key = word_key(LAST_SLOT, 2 + (19 + k) / (12 * B_PRBS), (19 + k) % (12 * B_PRBS));
+      checks++;
+      if (!sent.exists(key) || sent[key].sites != 4'hE)
+        fail("SITES", $sformatf("%s %s, expected it with sites 1110", key_text(key),
+                                sent.exists(key) ? $sformatf("sent with sites %b", sent[key].sites) : "not sent"));
+    end
+    expect_register(top.LATE_COUNT, 8'd0, "LATE_COUNT", "after the silence");
+    stop_sources();
+  endtask
+
+  // CASE C
+  // Site 0 is combined alone from slot s - 1. Site 1 runs 9.1 us behind it, longer than the late-site limit,
+  // as the block's hold-off of a site's fronthaul can leave it; here its radio head starts that much later.
+  // Site 0's stream ends with slot s, and site 1's goes on. Site 1 discards its words of slot s and joins
+  // alone at slot s + 1, and site 0 is dropped as late against site 1's held word. As in case A, only the
+  // site and the order of what follows are checked.
+  task automatic case_c();
+    longint last_key = word_key(LAST_SLOT, 13, 12 * C_PRBS - 1);
+    longint start_cycle;
+
+    case_name = "case C";
+    set_up(C_PRBS, 4'h3);
+    source_control[0].stop_position = slot_position(LAST_SLOT + 1);
+    source_start(0, 1'b0, 0.0);
+    start_cycle = top.core_cycle;
+    #(C_LAG_NS);
+    source_start(1, 1'b0, 0.0);
+
+    wait_output(word_key(LAST_SLOT + 2, 1, 0), start_cycle + 9 * slot_words() * 12);
+    expect_slot("SITES", LAST_SLOT - 1, 4'h1, "before site 0's stream ends");
+    expect_slot("SITES", LAST_SLOT, 4'h1, "before site 0's stream ends");
+    expect_next(last_key, 4'h1, word_key(LAST_SLOT + 1, 0, 0), 4'h2);
+    expect_after(last_key, 4'h2, word_key(LAST_SLOT + 2, 1, 0));
+    expect_register(top.SITE_ACTIVE, 8'h02, "SITE_ACTIVE", "after site 0's stream ends");
+    expect_register(top.LATE_COUNT, 8'd1, "LATE_COUNT", "after site 0's stream ends");
+    stop_sources();
+  endtask
+
+  // CASE D
+  // As case C at 2 PRBs, with site 1 10.5 us behind site 0. Site 1's word of slot s, symbol 0, subcarrier 0
+  // reaches the head of its buffer about 8,500 cycles after site 0's last RE started, past the late-site
+  // limit; site 1's words have reached its buffer all the while, so the last RE started is still known.
+  // Site 1 discards its words of slot s and joins alone at slot s + 1.
+  task automatic case_d();
+    longint last_key = word_key(LAST_SLOT, 13, 12 * D_PRBS - 1);
+    longint start_cycle;
+
+    case_name = "case D";
+    set_up(D_PRBS, 4'h3);
+    source_control[0].stop_position = slot_position(LAST_SLOT + 1);
+    source_start(0, 1'b0, 0.0);
+    start_cycle = top.core_cycle;
+    #(D_LAG_NS);
+    source_start(1, 1'b0, 0.0);
+
+    wait_output(word_key(LAST_SLOT + 2, 1, 0), start_cycle + 10 * slot_words() * 12);
+    expect_slot("SITES", LAST_SLOT - 1, 4'h1, "before site 0's stream ends");
+    expect_slot("SITES", LAST_SLOT, 4'h1, "before site 0's stream ends");
+    expect_next(last_key, 4'h1, word_key(LAST_SLOT + 1, 0, 0), 4'h2);
+    expect_after(last_key, 4'h2, word_key(LAST_SLOT + 2, 1, 0));
+    expect_register(top.SITE_ACTIVE, 8'h02, "SITE_ACTIVE", "after site 0's stream ends");
+    expect_register(top.LATE_COUNT, 8'd1, "LATE_COUNT", "after site 0's stream ends");
+    stop_sources();
+  endtask
+
+  // RUN
+  initial begin
+    case_a();
+    case_b();
+    case_c();
+    case_d();
+
+    checks++;
+    if (sent_order.size() == 0)
+      fail("OUTPUT", "no RE checked");
+    if (errors == 0)
+      $display("UNIT PASS: held join, %0d checks", checks);
+    else
+      $display("UNIT FAIL: held join, %0d checks, %0d errors", checks, errors);
+    top.stop();
+    $finish;
+  end
+
+endmodule
