@@ -321,7 +321,7 @@ What changes for the chip:
 Release 2.3
 -----------
 
-Release 2.3 mends two faults at the top's ports (README, "What is closed and what is open"). The partition is release 2.2's, rebuilt from the same sources and equal to run R50's databases. Pins, outlines, power grid, supply connections, clocks, resets, scan ports and registers are release 2.2's, so the block is a drop-in for it. Both levels were rebuilt and signed off in run R51.
+Release 2.3 mends two faults at the top's ports (README, "What is closed and what is open"). The partition is release 2.2's, rebuilt from the same sources and equal to run R50's databases. Pins, outlines, power grid, supply connections, clocks, resets, scan ports and registers are release 2.2's, so the block is a drop-in for it. Run R51 rebuilt both levels from an empty build folder and signed off the partition; its top failed the sign-off's port skew. Run R53 rebuilt the top from its ECO stage in R51's build folder, with the ECO stage's chain head step added, and signed it off.
 
 What changes for the chip:
 

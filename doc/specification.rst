@@ -53,9 +53,9 @@ Some constants are counted in cycles but stand for a time, and were derived at 8
      - 6,400, against 6,188 + 27 + under 100
      - 6,600 + 27 + under 100, so 6,727 covers it
      - changed to 6,800, which the 13-bit timer holds (5.67 us at 833.3 ps, 6.04 us at 888.9 ps)
-   * - age of the last RE started, ``SENT_LIMIT``
+   * - quiet time that forgets the last RE started, ``SENT_LIMIT``
      - ``align_ctrl``, "Site enable and joining"
-     - the late-site limit, within which a joining site's words follow the matching words of the active sites
+     - cycles with no RE started and no word in any centre register, longer than the arrival skew, so that every site's stream has passed the last RE started
      - 6,800
      - 6,800
      - equal to ``LATE_LIMIT``
@@ -367,7 +367,7 @@ Site enable and joining
 
 Enabling site K opens its gate at once, releases the partition's restart, restarts both sides of its ingress FIFO and loads the NCO from the seed. The ingress drops beats until a slot start. The top's ``sbuf_ctrl``, ``cest_ctrl`` and centre register of site K start empty.
 
-A site that is not active (newly enabled, dropped as late, mismatched or on an estimate overrun, or restarted by a fronthaul reset) joins as follows. Its words are discarded as they reach the head of its buffer, except a word tagged symbol 0, subcarrier 0 of a slot in which it may join. It may join once it has written both DMRS symbols of one slot's estimates; it joins in the next slot. If no site is active, the joining site becomes active at that word when its slot is later than that of the last RE started, and otherwise discards the word and joins at a later slot. This keeps the stream from going back to an RE already sent. If a site is active, ``align_ctrl``, on reaching the first RE of that slot, waits for the joining site's matching word for at most the late-site limit of 6,800 cycles, and the site is active from that RE. A joining site that times out counts in ``LATE_COUNT`` and waits again only once it has the complete estimates of a newer slot. A held word of a later slot waits until ``align_ctrl`` reaches that slot. Slots are compared modulo 20, a slot up to 9 ahead counting as later. The last RE started is forgotten while every site is disabled or in restart, and once no RE has started for the late-site limit, since slots compared modulo 20 cannot order an RE of any age. A site that comes back after an outage then joins alone at the first slot in which it may join. A joining site's words reach the head of its buffer within the late-site limit of the matching words of the active sites, so by then it has discarded every word up to the last RE started. A joining site that lags the active sites by more than the words of symbols 12 and 13 (24 per PRB) has not finished its estimates when ``align_ctrl`` reaches the next slot's first RE, so it stays out while the lag lasts. A site delivers at most one word every 12 cycles, so within the late-site limit such a lag needs fewer than 24 PRBs and a fronthaul faster than the symbol rate.
+A site that is not active (newly enabled, dropped as late, mismatched or on an estimate overrun, or restarted by a fronthaul reset) joins as follows. Its words are discarded as they reach the head of its buffer, except a word tagged symbol 0, subcarrier 0 of a slot in which it may join. It may join once it has written both DMRS symbols of one slot's estimates; it joins in the next slot. A word whose slot is not later than that of the last RE started is discarded too, whether or not a site is active, so a joining site never holds a word of a slot already sent. If no site is active, the joining site becomes active at the word at which it may join. This keeps the stream from going back to an RE already sent. If a site is active, ``align_ctrl``, on reaching the first RE of that slot, waits for the joining site's matching word for at most the late-site limit of 6,800 cycles, and the site is active from that RE. A joining site that times out counts in ``LATE_COUNT`` and waits again only once it has the complete estimates of a newer slot. A held word of a later slot waits until ``align_ctrl`` reaches that slot. Slots are compared modulo 20, a slot up to 9 ahead counting as later, so a joining site is ordered correctly while it lags the last RE started by fewer than 10 slots. The last RE started is forgotten while every site is disabled or in restart, and once no RE has started and no centre register has held a word for 6,800 cycles (``SENT_LIMIT``), since slots compared modulo 20 cannot order an RE of any age. A site that comes back after an outage then joins alone at the first slot in which it may join. A centre register is refilled as soon as its word is used, so such a quiet time means that every site's buffer has been empty, and no word has arrived, for 6,800 cycles. A site whose fronthaul the block holds off (a held word, a demodulator stall) has words in its buffer, or arriving in it without such a pause, until its radio head's backlog is delivered, however far behind that leaves it, and a site whose radio head has no backlog delivers each word within the arrival skew (5.5 us, under the 6,800 cycles) of the matching word of the active sites. So when the last RE started is forgotten, every site has already discarded every word up to it, and no later word can go back. A joining site that lags the active sites by more than the words of symbols 12 and 13 (24 per PRB) has not finished its estimates when ``align_ctrl`` reaches the next slot's first RE, so it stays out while the lag lasts. A site delivers at most one word every 12 cycles, so within the late-site limit such a lag needs fewer than 24 PRBs and a fronthaul faster than the symbol rate.
 
 Disabling site K makes it inactive at once: every RE that ``align_ctrl`` has not yet started leaves it out, and an RE already started keeps it. The partition is restarted, which discards its REs in flight. Its buffers are cleared, a partial word included. The gate of ``u_siteK`` closes once the partition reports idle.
 

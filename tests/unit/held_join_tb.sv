@@ -12,7 +12,7 @@ module held_join_tb;
 
   localparam real    CORE_PERIOD_NS = 0.833333;
   localparam int     REPORTS_PER_VALUE = 5;
-  localparam longint WATCHDOG_CYCLES = 200_000;
+  localparam longint WATCHDOG_CYCLES = 400_000;
   localparam longint LAST_SLOT = 43;                   // slot s of every case
 
   // Case A: two sites at 2 PRBs, one beat every 6.5 cycles, site 1 the same stream 5,606 cycles later
@@ -35,6 +35,11 @@ module held_join_tb;
   // 0, subcarrier 0 reaches the head of its buffer more than the late-site limit after the last RE started
   localparam int     D_PRBS = 2;
   localparam real    D_LAG_NS = 10500.0;
+
+  // Case E: four sites at 3 PRBs, saturated; a demodulator stall that holds off the fronthaul of sites 0 to 2
+  // while site 3 is disabled and enabled again
+  localparam int     E_PRBS = 3;
+  localparam longint E_HOLD_CYCLES = 300;
 
   top_ports #(.CORE_PERIOD_NS (CORE_PERIOD_NS)) top ();
 
@@ -355,12 +360,78 @@ module held_join_tb;
     stop_sources();
   endtask
 
+  // CASE E
+  // Four sites at 3 PRBs with saturated fronthaul. The demodulator stalls until site 3's fronthaul has been
+  // held off for 300 cycles; site 3 is then disabled, the stall ends and site 3 is enabled again. Sites 0 to 2,
+  // whose fronthaul the stall held off, now run behind site 3 by about the stall. Once site 3 is combined
+  // alone, its stream ends with the slot after the next one sent, and the other sites' streams go on. Whatever
+  // the sites do then, no RE may go back, so the RE after site 3's last one must be of a later slot. This stall
+  // leaves sites 0 to 2 about 3.3 us behind site 3, not far enough for release 2.3's fault to show: the case
+  // passes on release 2.3 as well, and guards the stall's path, not the mend.
+  task automatic case_e();
+    longint start_cycle;
+    longint held = 0;
+    longint stall_cycle;
+    longint last_slot;
+    longint last_key;
+    bit [7:0] value = 8'h00;
+    output_t next;
+
+    case_name = "case E";
+    set_up(E_PRBS, 4'hF);
+    for (int k = 0; k < 4; k++)
+      source_start(k, 1'b0, 0.0);
+    start_cycle = top.core_cycle;
+    wait_output(word_key(LAST_SLOT - 2, 0, 0), start_cycle + 6 * slot_words() * 12);
+    @(negedge top.core_clk);
+    top.dmd_tready = 1'b0;
+    stall_cycle = top.core_cycle;
+    while (held < E_HOLD_CYCLES && top.core_cycle < stall_cycle + 20 * slot_words() * 12) begin
+      @(posedge top.core_clk);
+      held = top.fh_tvalid[3] && !top.fh_tready[3] ? held + 1 : 0;
+    end
+    top.set_enable(4'h7);
+    @(negedge top.core_clk);
+    top.dmd_tready = 1'b1;
+    $display("case E: stall from cycle %0d to %0d", stall_cycle, top.core_cycle);
+    top.set_enable(4'hF);
+
+    // Wait until site 3 is combined alone.
+    while (value != 8'h08 && top.core_cycle < stall_cycle + 40 * slot_words() * 12)
+      top.read_master(top.SITE_ACTIVE, value);
+    checks++;
+    if (value != 8'h08) begin
+      fail("SETUP", $sformatf("site 3 not combined alone by cycle %0d, SITE_ACTIVE %b", top.core_cycle, value));
+      stop_sources();
+      return;
+    end
+    last_slot = key_slot(previous_key) + 1;
+    last_key = word_key(last_slot, 13, 12 * E_PRBS - 1);
+    source_control[3].stop_position = slot_position(last_slot + 1);
+    $display("case E: site 3 alone at cycle %0d, after %s; its stream ends with slot %0d", top.core_cycle,
+             key_text(previous_key), last_slot);
+
+    wait_output(last_key, top.core_cycle + 4 * slot_words() * 12);
+    repeat (6 * slot_words() * 12) @(posedge top.core_clk);
+    next = output_after(last_key);
+    checks++;
+    if (!sent.exists(last_key))
+      fail("SETUP", $sformatf("%s not sent", key_text(last_key)));
+    else if (next.key >= 0 && key_slot(next.key) <= last_slot)
+      fail("JOIN", $sformatf("RE after %s is %s with sites %b at cycle %0d, expected a later slot",
+                             key_text(last_key), key_text(next.key), next.sites, next.cycle));
+    $display("case E: RE after %s is %s with sites %b at cycle %0d", key_text(last_key),
+             next.key < 0 ? "none" : key_text(next.key), next.sites, next.cycle);
+    stop_sources();
+  endtask
+
   // RUN
   initial begin
     case_a();
     case_b();
     case_c();
     case_d();
+    case_e();
 
     checks++;
     if (sent_order.size() == 0)
