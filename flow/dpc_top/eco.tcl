@@ -204,6 +204,46 @@ foreach entry $late_ports {
     puts [format "port register: %s %.1f ps after the mean" {*}$entry]
 }
 
+# A port register can also come out early: a chain's last register, or a register at a functional port,
+# on one of align_ctrl's ungated leaf trees, which are shorter than the gated trees of its centre registers
+# (release 2.4's first trial: u_align_ctrl.credits[0] at dmd_tready and the ends of the chains on
+# scan_out[71] to scan_out[73], 42.5 to 47.3 ps before the mean). Such a register gets clock delay buffers
+# of its own at its clock pin, one for each balance_step that it lies more than port_register_target before
+# the mean, as the clock stage delays a branch. A buffer that drives one clock pin beside it keeps the
+# pin's slew, and the repair below takes up the launch that comes later.
+proc early_port_registers {} {
+    lassign [port_register_arrivals] mean registers
+    set early {}
+    dict for {name arrival} $registers {
+        if {$mean - $arrival > $::port_register_spread} {
+            lappend early [list $name [expr {$arrival - $mean}]]
+        }
+    }
+    return $early
+}
+
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc delay_port_register {name offset} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    regsub -all {[^A-Za-z0-9_]} $name _ base
+    set count [expr {int(ceil((-$offset - $::port_register_target) / $::balance_step))}]
+    for {set k 0} {$k < $count} {incr k} {
+        insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list $name/CLK] \
+            -location [list [microns $x] [microns $y]] -buffer_name ${base}_port_delay -net_name ${base}_port_delay
+    }
+    puts [format "port register: %s %.1f ps before the mean takes %d clock delay buffers" $name [expr {-$offset}] $count]
+}
+
+set early_ports [early_port_registers]
+foreach entry $early_ports {
+    puts [format "port register: %s %.1f ps before the mean" [lindex $entry 0] [expr {-[lindex $entry 1]}]]
+}
+
 # TIMING ECO
 # The routed top is repaired only where extraction shows setup or hold inside its margin, or the router
 # left violations, or an SRAM gate is resized, or a port register moves.
@@ -215,7 +255,7 @@ set eco_hold_margin [expr {$hold_margin + 5}]
 set drc_count [llength [split [string trim [exec cat $build/route.drc.rpt]] \n]]
 puts "eco: extracted setup slack $setup_slack, hold slack $hold_slack, router report lines $drc_count"
 if {$setup_slack < $setup_margin || $hold_slack < $eco_hold_margin || $drc_count > 0 || [llength $late_gates]
-        || [llength $late_ports]} {
+        || [llength $late_ports] || [llength $early_ports]} {
     remove_fillers
     global_route -start_incremental
     # A larger gate loads its feed, which can delay a neighbour's gate on the same net, so every SRAM is
@@ -242,6 +282,9 @@ if {$setup_slack < $setup_margin || $hold_slack < $eco_hold_margin || $drc_count
     }
     foreach entry $late_ports {
         reorder_chain_head [lindex $entry 0]
+    }
+    foreach entry $early_ports {
+        delay_port_register {*}$entry
     }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $eco_hold_margin
