@@ -210,7 +210,9 @@ foreach entry $late_ports {
 # scan_out[71] to scan_out[73], 42.5 to 47.3 ps before the mean). Such a register gets clock delay buffers
 # of its own at its clock pin, one for each balance_step that it lies more than port_register_target before
 # the mean, as the clock stage delays a branch. A buffer that drives one clock pin beside it keeps the
-# pin's slew, and the repair below takes up the launch that comes later.
+# pin's slew, and the repair below takes up the launch that comes later. The buffers' names start with
+# port_delay_, since the spare cell report takes every name that starts with spare_ for a spare cell
+# (release 2.4's run R55 named them after the register, and the report failed on a spare flop's three).
 proc early_port_registers {} {
     lassign [port_register_arrivals] mean registers
     set early {}
@@ -234,7 +236,7 @@ proc delay_port_register {name offset} {
     set count [expr {int(ceil((-$offset - $::port_register_target) / $::balance_step))}]
     for {set k 0} {$k < $count} {incr k} {
         insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list $name/CLK] \
-            -location [list [microns $x] [microns $y]] -buffer_name ${base}_port_delay -net_name ${base}_port_delay
+            -location [list [microns $x] [microns $y]] -buffer_name port_delay_${base} -net_name port_delay_${base}
     }
     puts [format "port register: %s %.1f ps before the mean takes %d clock delay buffers" $name [expr {-$offset}] $count]
 }
