@@ -330,6 +330,17 @@ What changes for the chip:
 - Scan. The layout's ECO stage reorders the start of two chains of the top, so that every register at a ``core_clk`` port stays within the sign-off's spread of their mean arrival. The chains on ``scan_in[72]`` and ``scan_in[78]`` start at ``u_align_ctrl.centre_estimate[363]`` and ``centre_estimate[457]``, and the registers that stitching had put first come second. Chain lengths and ports are unchanged, and the SoC's patterns follow the netlist's order, as for every release.
 - Timing. The port budgets and bounds are release 2.2's. The figures of the top come from run R53 (README, "Targets and results").
 
+Release 2.4
+-----------
+
+Release 2.4 mends one fault at the top's ports, a joining site that could take the combined stream back to a slot already sent (README, "What is closed and what is open"). The partition is release 2.3's, rebuilt from the same sources and equal to run R50's databases. Pins, outlines, power grid, supply connections, clocks, resets, scan ports and registers are release 2.3's, so the block is a drop-in for it. Run R55 built both levels from an empty build folder and signed them off; in that run the top's spare cell report failed on the names of three clock delay buffers, and the checks after it in the recipe were run from R55's folder afterwards (README).
+
+What changes for the chip:
+
+- Joining. A joining site discards every word of a slot that is not later than the last RE started, whether or not a site is active, and the block forgets the last RE started only after 6,800 cycles in which no RE started and no site's buffer held a word. A site that comes back alone after an outage of every stream still joins at its first complete slot. Slots are compared modulo 20, so the order holds while a joining site lags the last RE started by fewer than 10 slots; a demodulator that holds ``dmd_tready`` low for that long while another site runs on can leave a larger lag.
+- Clock. The layout's ECO stage puts two ``BUFx2_ASAP7_75t_L`` clock delay buffers at the clock pin of ``u_align_ctrl.credits[0]`` (the register of ``dmd_tready``) and of the last registers of the chains on ``scan_out[71]`` to ``scan_out[73]``, and one at that of ``scan_out[66]``, so that every register at a ``core_clk`` port stays within 5% of the period of their mean arrival. Chain order and lengths are unchanged.
+- Timing. The port budgets and bounds are release 2.3's. The hand-off constraints now count the ``core_clk`` budgets from ``buffers[2].u_cest_ctrl.track_second_count[2]`` and the ``ring_clk`` budgets from ``u_ring_master.u_snapshot.ring_values[19]``, the sequential pins nearest each clock's mean arrival in R55's layout. The figures of both levels come from run R55 (README, "Targets and results").
+
 Resets and bring-up
 -------------------
 

@@ -612,3 +612,36 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 0
      - 0
      - die 116,358
+   * - R54
+     - dpc_top
+     - 58328d5, then 75a50a6's ECO stage, in the development folder with R51's partition (equal to R50's digests), 4 threads (release 2.4 trial)
+     - first trial stopped in the ECO stage (four port registers 42.5 to 47.3 ps before the mean, against 41.7); second trial routed, port registers within -26.8 and +23.4 ps of the mean at the flow's extraction; sign-off extraction only (for the hand-off constraints)
+     - 41,985
+     - +24.7 (flow)
+     - 0
+     - +15.0 (flow)
+     - 0
+     - 0
+     - die 116,358
+   * - R55
+     - dpc_site, dpc_top
+     - clean checkout of 75a50a6, empty build folder, make -k signoff THREADS=4 SIGNOFF_JOBS=10 --record (release 2.4)
+     - partition PASS (27) and its own checks passed; top PASS (29, port skew 37.7 ps); top's spare cell report failed on three delay buffer names, which stopped the rest of the top's own checks; hand-off and digests passed; readiness, proofs, flat timing at 888.9 ps, timing classes and IR share run afterwards from the same folder
+     - 32,634 / 41,985
+     - +19.7 / +25.0, +19.7 flat
+     - 0
+     - +10.1 / +15.0, +10.1 flat
+     - 0
+     - 0
+     - 10,155.9 (top cells)
+   * - R56
+     - dpc_top
+     - 30b6a48's ECO stage in the development folder, on R54's routed top
+     - delay buffers renamed port_delay_*; the same placements as R55, and the top's spare cell report passes; not signed off
+     - 41,985
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
