@@ -34,7 +34,7 @@ All figures come from run R55 (commit 75a50a6) unless the row names another. run
 | Spare gates | about 1.5% of the synthesized cells | 480 (1.47%) | 651 (1.55%) in 75 clusters, all free; the report failed on three buffer names | R55 spare cell reports |
 | ECO readiness: pins that cannot take a one-gate insertion | listed | 0 of 363 | 85 of 4,470 control D pins, 1 of 89 fine-gate enables (R50: 29 and 0) | R55's folder, after the run |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 30 of 30 and 18 of 20 | 28 of 30 and 18 of 20 | R55 mutants checks |
-| Bench CPU time with a mutant selected, worst passing run | under 10 s | not timed again (R50 5.12 s) | not timed again (R50 5.81 s) | R50's tables |
+| Bench CPU time with a mutant selected, worst passing run | under 10 s | 6.13 s (R50 5.12) | 7.47 s (R50 5.81) | R55's tables, timed four side by side on a busy machine after the run |
 | Sign-off verdict | SIGNOFF PASS | PASS (27 passed) | PASS (29 passed) | R55 |
 
 The power targets are release 1.1's, now at 1.2 GHz, and the top's own-cell target is release 2.1's. The SRAM view has a typical corner only, so the SRAM term and the total are estimates.
@@ -43,8 +43,8 @@ The power targets are release 1.1's, now at 1.2 GHz, and the top's own-cell targ
 
 Closed in release 2.4:
 
-- Joining without going back: a joining site discards every word of a slot that is not later than the slot of the last RE started, whether or not a site is active, and such a word no longer counts as a word waiting against a silent active site. `align_ctrl` forgets the last RE started only after 6,800 cycles in which no RE started and no centre register held a word, so a site whose words still arrive, however far behind the block's own hold-off has left it, keeps it known (specification, "Site enable and joining"). `held_join_tb` drives the ports: a joiner 4.67 us behind a site whose stream stops mid-slot, three sites silent for 9,500 cycles against a joiner 2.3 us behind, and joiners 9.1 us and 10.5 us behind a stream that ends; in each the RE after the last one sent is of the next slot, where release 2.3 went back to a slot already sent. A fifth case, a demodulator stall with a site disabled and enabled inside it, passes on release 2.3 too. `make unit-fail-release-23` shows the bench failing on release 2.3's RTL (ORDER, JOIN), and two faulty copies in `make unit-fail-demo` fail it (forgetting by time alone, holding a behind word while a site is active). Release 2.3's outage case still joins at the first complete slot. The bench is part of CI.
-- The top's ECO stage gives a port register more than 30 ps before the mean clock delay buffers at its own pin (run R54: `u_align_ctrl.credits[0]` and four chain ends up to 47.3 ps early).
+- Joining without going back: a joining site discards every word of a slot that is not later than the slot of the last RE started, whether or not a site is active, and such a word no longer counts as a word waiting against a silent active site. `align_ctrl` forgets the last RE started only after 6,800 cycles in which no RE started and no centre register held a word, so a site whose words still arrive, however far behind the block's own hold-off has left it, keeps it known (specification, "Site enable and joining"). `held_join_tb` drives the ports: a joiner 4.67 us behind a site whose stream stops mid-slot, three sites silent for 9,500 cycles against a joiner 2.3 us behind, and joiners 9.1 us and 10.5 us behind a stream that ends; in A, C and D the RE after the last one sent is the next slot's first, with the joiner, and in B the rest of the slot follows from the three sites, where release 2.3 went back to a slot already sent in all four. A fifth case, a demodulator stall with a site disabled and enabled inside it, passes on release 2.3 too. `make unit-fail-release-23` shows the bench failing on release 2.3's RTL (ORDER, JOIN), and two faulty copies in `make unit-fail-demo` fail it (forgetting by time alone, holding a behind word while a site is active). Release 2.3's outage case still joins at the first complete slot. The bench is part of CI.
+- The top's ECO stage gives a port register more than 30 ps before the mean clock delay buffers at its own pin (run R54: `u_align_ctrl.credits[0]` and four chain ends, 30.9 to 47.3 ps early).
 - Release 2.3's hand-off, proofs, flat timing at 888.9 ps, timing classes, IR share and readiness, which were not run on its top, were run on release 2.4's (R55, above).
 
 Closed in release 2.3 (commit c1af1b0, runs R51 and R53): estimates of a wider slot (a read of a group that slot n - 1 did not write is stale, `group_stale_tb`) and the join after an outage (`outage_join_tb`), each with a test that fails on release 2.2 (`make unit-fail-release-22`); the top's ECO stage reorders a late chain head.
@@ -62,7 +62,7 @@ Open:
 - A tag error on the last subcarrier of a last group shorter than 4 PRBs still loses that group's estimates, because only `tlast` shows where the group ends (interface note, "Estimate stream").
 - The insertion delay stands at 539.9 ps at SS (R46 476.3), since the top's leaf trees wait for the trees behind its fine gates, and the top region spreads 85.5 ps at SS (R48 59.7), with the 704 ungated age flops among its plain leaves.
 - Test weaknesses: the top bench's output check compares `dmd_tdata` with a two-valued inequality, so an unknown output value passes it (`group_stale_tb` checks for unknowns itself). `outage_join_tb`'s stall case passes on release 2.2 and 2.3 alike, and so does `held_join_tb`'s case E. The lagging joiner of `outage_join_tb` comes within 346 cycles of the late-site limit at 5.4 us of lag, not at the documents' 5.5 us. `held_join_tb` makes its joiners' lag by a later start of their radio heads, not by the block's hold-off, except in case E; the exact inputs of the cases with tag errors and stalls that first showed the fault were not rebuilt. The faulty copy that counted a joining word of the reference's own slot as ahead now passes every bench, since the new rule discards such a word first; by reasoning, not proof, it differs only in the cycle of a discard, and it was retired from the demonstration.
-- The bench CPU tables were not timed again for releases 2.3 and 2.4.
+- The bench CPU tables of R55 were timed four runs side by side with both tables at once, not one run at a time on an idle core as R50's, so their figures run higher (worst passing run 7.47 s at the top, 6.13 s in the partition; the worst caught run 13.01 s at the top, against R50's 10.04).
 - Flat hold inside the partitions was not compared term by term with the partition's sign-off.
 - The partition's budgets in three output groups leave the top's worst port above its budget, which closes in the top's own timing (integration notes, "Release 2.0").
 - Sizes exceed the plan, inside the locked size bars, and the partition's starting utilization (58.50%) stands at the edge of its 0.5-point band. fakeram_256x128 is typical-only and has no layout, so SRAM timing and power are estimates. ASAP7 has no LVS deck; sign-off traced metal to pins.
