@@ -153,4 +153,4 @@ Not run or not met
   for the same register; the ECO stage's triggers (30 ps) leave less margin than they seem to.
 - The top's own power is 19.91 mW on the workload (flops 8.010, gates 0.149, clock tree 6.464, logic 5.286),
   against release 2.1's target of 19.4 mW (R53 19.66 mW).
-- The bench CPU tables were timed after the run on R55's mutated netlists, four runs side by side per table and both tables at once: worst passing run with a mutant 7.47 s at the top and 6.13 s in the partition, under the 10 s limit (runs/excerpts/R55_bench_cpu_*_mutants.txt).
+- The bench CPU tables were timed after the run on R55's mutated netlists, four runs side by side per table and both tables at once: worst passing run with a mutant 7.47 s at the top and 6.13 s in the partition, under the 10 s limit (runs/excerpts/R55_bench_cpu_*_mutants.txt). Four runs of the top with mutant 29 selected took 10.95 to 13.01 s, over that limit (marked O), where R50's one-at-a-time table had them up to 10.04 s.

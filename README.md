@@ -62,7 +62,7 @@ Open:
 - A tag error on the last subcarrier of a last group shorter than 4 PRBs still loses that group's estimates, because only `tlast` shows where the group ends (interface note, "Estimate stream").
 - The insertion delay stands at 539.9 ps at SS (R46 476.3), since the top's leaf trees wait for the trees behind its fine gates, and the top region spreads 85.5 ps at SS (R48 59.7), with the 704 ungated age flops among its plain leaves.
 - Test weaknesses: the top bench's output check compares `dmd_tdata` with a two-valued inequality, so an unknown output value passes it (`group_stale_tb` checks for unknowns itself). `outage_join_tb`'s stall case passes on release 2.2 and 2.3 alike, and so does `held_join_tb`'s case E. The lagging joiner of `outage_join_tb` comes within 346 cycles of the late-site limit at 5.4 us of lag, not at the documents' 5.5 us. `held_join_tb` makes its joiners' lag by a later start of their radio heads, not by the block's hold-off, except in case E; the exact inputs of the cases with tag errors and stalls that first showed the fault were not rebuilt. The faulty copy that counted a joining word of the reference's own slot as ahead now passes every bench, since the new rule discards such a word first; by reasoning, not proof, it differs only in the cycle of a discard, and it was retired from the demonstration.
-- The bench CPU tables of R55 were timed four runs side by side with both tables at once, not one run at a time on an idle core as R50's, so their figures run higher (worst passing run 7.47 s at the top, 6.13 s in the partition; the worst caught run 13.01 s at the top, against R50's 10.04).
+- The bench CPU tables of R55 were timed four runs side by side with both tables at once, not one run at a time on an idle core as R50's, so their figures run higher (worst passing run 7.47 s at the top, 6.13 s in the partition). At the top four runs with mutant 29 selected took 10.95 to 13.01 s, over the check's 10 s limit, where R50's took up to 10.04 s; the sign-off's own mutants check, which runs them under its own CPU limit, counted 28 of 30 caught in R55.
 - Flat hold inside the partitions was not compared term by term with the partition's sign-off.
 - The partition's budgets in three output groups leave the top's worst port above its budget, which closes in the top's own timing (integration notes, "Release 2.0").
 - Sizes exceed the plan, inside the locked size bars, and the partition's starting utilization (58.50%) stands at the edge of its 0.5-point band. fakeram_256x128 is typical-only and has no layout, so SRAM timing and power are estimates. ASAP7 has no LVS deck; sign-off traced metal to pins.
