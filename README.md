@@ -45,7 +45,7 @@ Closed in release 2.4:
 
 - Joining without going back: a joining site discards every word of a slot that is not later than the slot of the last RE started, whether or not a site is active, and such a word no longer counts as a word waiting against a silent active site. `align_ctrl` forgets the last RE started only after 6,800 cycles in which no RE started and no centre register held a word, so a site whose words still arrive, however far behind the block's own hold-off has left it, keeps it known (specification, "Site enable and joining"). `held_join_tb` drives the ports: a joiner 4.67 us behind a site whose stream stops mid-slot, three sites silent for 9,500 cycles against a joiner 2.3 us behind, and joiners 9.1 us and 10.5 us behind a stream that ends; in A, C and D the RE after the last one sent is the next slot's first, with the joiner, and in B the rest of the slot follows from the three sites, where release 2.3 went back to a slot already sent in all four. A fifth case, a demodulator stall with a site disabled and enabled inside it, passes on release 2.3 too. `make unit-fail-release-23` shows the bench failing on release 2.3's RTL (ORDER, JOIN), and two faulty copies in `make unit-fail-demo` fail it (forgetting by time alone, holding a behind word while a site is active). Release 2.3's outage case still joins at the first complete slot. The bench is part of CI.
 - The top's ECO stage gives a port register more than 30 ps before the mean clock delay buffers at its own pin (run R54: `u_align_ctrl.credits[0]` and four chain ends, 30.9 to 47.3 ps early).
-- Release 2.3's hand-off, proofs, flat timing at 888.9 ps, timing classes, IR share and readiness, which were not run on its top, were run on release 2.4's (R55, above).
+- The checks that were not run on release 2.3's final top ran on release 2.4's: the hand-off and the release's digests in R55, and the proofs, flat timing at 888.9 ps, the timing table by class, the IR share check and the ECO readiness check from R55's folder after the run (above).
 
 Closed in release 2.3 (commit c1af1b0, runs R51 and R53): estimates of a wider slot (a read of a group that slot n - 1 did not write is stale, `group_stale_tb`) and the join after an outage (`outage_join_tb`), each with a test that fails on release 2.2 (`make unit-fail-release-22`); the top's ECO stage reorders a late chain head.
 Closed in release 2.2 (commit bb1bb0d, run R50): seven function mends at the ports and the exact `COMBINE_LATENCY` of held REs, each with a test that fails on release 2.1's RTL (`make unit-fail-release`), the ingress error count's crossing entry with its true reason, and ten rules that a reader had to guess, now stated in the specification and the interface note. Closed in release 2.1 (commit 1b6cdb5, run R48): fine clock gates on the top's own registers from an enable table committed before the layout, the transport stages and combiner pipeline loading data only with their valid, a clock stage that builds the trees behind the fine gates first and places each gate at the centre of its registers, and the project's checks extended to the top's fine gates. Closed in release 2.0 (commit 1046b39, run R46): the 1.2 GHz grade. Every bound of one core_clk period reads `core_period`, the late-site limit is 6,800 cycles, the partition's port budgets were split again from measured shares, synthesis and three flow fixes closed every class that the baseline R41 found 55.6 ps short with no RTL change, both outlines stayed release 1.3's, the ECO readiness check reads every control D pin, release 1.3's survivors 15 and 16 got unit testbenches, and flat timing is also reported at 888.9 ps. Closed in release 1.3 (commit 6f94675, run R40): the counters saturate at 255, the partition patched metal-only. Closed in release 1.2 (commit e1a8c92, run R38): spare cells at both levels, the spare cell report, unit testbenches of the event counters. Closed in release 1.1 (commit 655bfef, run R34): fine clock gates and SRAM gates, the gating plan and clock budget.
