@@ -73,6 +73,7 @@ module dpc_top (
 
   logic [3:0]           sb_valid;
   logic [3:0]           sb_ready;
+  logic [3:0]           held_off;
   logic [3:0][31:0]     sb_data;
   logic [3:0][1:0]      sb_antenna;
   logic [3:0][21:0]     sb_tag;
@@ -365,6 +366,19 @@ module dpc_top (
     logic [7:0]         word_age;
     logic               word_direct;
     logic               consume_far;
+    logic               held_off_near;
+
+    // The site's buffer is full while the partition offers an RE: the block holds off the site's stream. The
+    // flag is registered here, beside the buffer, and again in align_ctrl.
+    always_ff @(posedge top_clk) begin
+      if (rst) begin
+        held_off_near <= 1'b0;
+      end else begin
+        held_off_near <= sb_valid[k] && !sb_ready[k];
+      end
+    end
+
+    assign held_off[k] = held_off_near;
 
     sbuf_ctrl u_sbuf_ctrl (
       .clk              (top_clk),
@@ -512,6 +526,7 @@ module dpc_top (
     .arrive_tag      (arrive_tag),
     .arrive_age      (arrive_age),
     .arrive_direct   (arrive_direct),
+    .held_off        (held_off),
     .consume         (consume),
     .active          (active),
     .joining         (joining),

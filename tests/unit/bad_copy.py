@@ -75,7 +75,21 @@ SUBSTITUTIONS = {
                                   "assign sent_quiet = !start;"),
     # A joining word behind the last RE started discarded only while no site is active, and held otherwise
     "align_hold_behind_sent": (ALIGN_CTRL, "tests/unit/held_join.f",
-                               re.compile(r"\|\| behind_sent\[k\]\);"), "|| (active == 4'd0 && behind_sent[k]));"),
+                               re.compile(r"\|\| behind_sent\[k\]\)\);"), "|| (active == 4'd0 && behind_sent[k])));"),
+    # The block's hold-off of an active site never counted, so no lead is ever lost
+    "align_backlog_ignored": (ALIGN_CTRL, "tests/unit/held_join.f",
+                              re.compile(r"if \(\(held_in_period \|\| holding_active\) && hold_units != 7'h7F\) begin"),
+                              "if (1'b0) begin"),
+    # A site that restarts during a backlog keeps its lead known
+    "align_restart_keeps_lead": (ALIGN_CTRL, "tests/unit/held_join.f",
+                                 re.compile(r"assign lose\[k\] = clear\[k\] \|\| "), "assign lose[k] = "),
+    # No measurement of the slot length ever proves the hold-off harmless
+    "align_measure_never_proves": (ALIGN_CTRL, "tests/unit/held_join.f",
+                                   re.compile(r"hold_proved <= 1'b1;"), "hold_proved <= 1'b0;"),
+    # Every measurement of the slot length proves the hold-off harmless
+    "align_measure_always_proves": (ALIGN_CTRL, "tests/unit/held_join.f",
+                                    re.compile(r"\n\s*&& advanced \+ 3'\(slot_step\[measure_site\]\) <= MEASURE_SLOTS && advanced != 3'd7\)"),
+                                    ")"),
 }
 
 # The module as an earlier commit holds it, in place of the committed one

@@ -12,7 +12,7 @@ module held_join_tb;
 
   localparam real    CORE_PERIOD_NS = 0.833333;
   localparam int     REPORTS_PER_VALUE = 5;
-  localparam longint WATCHDOG_CYCLES = 400_000;
+  localparam longint WATCHDOG_CYCLES = 1_800_000;
   localparam longint LAST_SLOT = 43;                   // slot s of every case
 
   // Case A: two sites at 2 PRBs, one beat every 6.5 cycles, site 1 the same stream 5,606 cycles later
@@ -41,6 +41,28 @@ module held_join_tb;
   localparam int     E_PRBS = 3;
   localparam longint E_HOLD_CYCLES = 300;
 
+  // Case F: two sites at 2 PRBs with the same stream and no skew, one beat every 6.5 cycles, slot s = 20 so
+  // that the tag of slot s + k is k modulo 20; site 1 is enabled 12 slots into a demodulator stall that ends
+  // 2,989 cycles after site 1 took the first beat of slot s + 22
+  localparam int     F_PRBS = 2;
+  localparam real    F_BEAT_CYCLES = 6.5;
+  localparam longint F_SLOT = 20;
+  localparam longint F_ENABLE_SLOT = F_SLOT + 12;
+  localparam longint F_RISE_SLOT = F_SLOT + 22;
+  localparam longint F_RISE_CYCLES = 2989;
+  localparam longint F_LAST_SLOT = F_SLOT + 110;         // both radio heads stop after this slot
+  localparam longint F_REACH_SLOT = F_SLOT + 85;
+
+  // Case G: as case F with a stall of 12,000 cycles, and site 1 enabled 6,000 cycles into it
+  localparam longint G_STALL_CYCLES = 12000;
+  localparam longint G_ENABLE_CYCLES = 6000;
+
+  // Case H: as case F with one beat every 7 cycles, so that site 0's buffer drains after the stall, and the
+  // stall ending 2,989 cycles after site 1 took the first beat of slot s + 32
+  localparam real    H_BEAT_CYCLES = 7.0;
+  localparam longint H_RISE_SLOT = F_SLOT + 32;
+  localparam longint H_REACH_SLOT = F_SLOT + 60;
+
   top_ports #(.CORE_PERIOD_NS (CORE_PERIOD_NS)) top ();
 
   // BENCH STATE
@@ -48,6 +70,7 @@ module held_join_tb;
     longint   key;
     bit [3:0] sites;
     longint   cycle;
+    longint   position1;                   // site 1's source position when the RE was sent
   } output_t;
 
   int      checks = 0;
@@ -98,6 +121,7 @@ module held_join_tb;
       record.key = key;
       record.sites = top.dmd_tuser[24:21];
       record.cycle = top.core_cycle;
+      record.position1 = source_position[1];
       sent[key] = record;
       sent_order.push_back(record);
     end
@@ -130,7 +154,7 @@ module held_join_tb;
 
   // First output sent after the output of a key, with key -1 if none
   function automatic output_t output_after(longint key);
-    output_t none = '{-1, 4'h0, -1};
+    output_t none = '{-1, 4'h0, -1, -1};
     bit seen = 1'b0;
     foreach (sent_order[k]) begin
       if (seen)
@@ -425,6 +449,115 @@ module held_join_tb;
     stop_sources();
   endtask
 
+  // CASE F
+  // Sites 0 and 1 get the same stream with no skew; site 1 is disabled, so its beats are dropped, and site 0 is
+  // combined alone. The demodulator holds dmd_tready low from the cycle after it takes slot s + 1, symbol 1,
+  // subcarrier 0. Site 0's buffer fills and its radio head keeps the rest as a backlog. As site 1's radio head
+  // begins slot s + 12, site 1 is enabled; its first whole slot is s + 13. dmd_tready rises 2,989 cycles after
+  // site 1 took the first beat of slot s + 22. Site 1's lead over the last RE started is not known, and its
+  // own slot length shows that the hold-off may have put it 10 slots or more ahead, so it stays out while site
+  // 0 delivers its backlog. Every RE of slots s + 2 to s + 4 that is sent carries site 0 alone (SITES); no RE
+  // names site 1 once site 1's radio head has gone two slots past the RE's slot, since its words of that slot
+  // have then left its buffer (LAG); and the stream reaches slot s + 85 (OUTPUT), past the end of site 1's
+  // measurement of its slot length. Site 0 may be dropped on an estimate overrun on the way, as its backlog
+  // runs a slot ahead (section "Stale estimates"), so REs may be missing.
+  // Case G: as case F, with a stall of 12,000 cycles and site 1 enabled 6,000 cycles into it. The hold-off of
+  // site 0 is over the 4,096 cycles that need no measurement, and site 1's measurement of its slot length
+  // shows that it is fewer than 10 slots ahead, so it joins within eight slots of the stall (JOIN), and no RE
+  // names it with a word of another slot (LAG).
+  // Case H: as case F with one beat every 7 cycles and the stall ending 2,989 cycles after site 1 took the
+  // first beat of slot s + 32. Site 0's radio head delivers its backlog at the start rate, faster than its
+  // slots, so site 1's lead, about 31 slots when the stall ends, falls by about a quarter of a slot per slot,
+  // and site 1's measurement of its slot length ends inside the run while the lead is still above 20: the
+  // measurement shows more than 5 slots, so site 1 stays out (LAG, up to slot s + 60).
+  task automatic case_stall_join(input int kind);
+    bit long_stall = kind != 1;
+    longint start [4];
+    longint stall_cycle;
+    longint stall_end_slot;
+    longint reach_key;
+    bit     joined = 1'b0;
+
+    case_name = kind == 0 ? "case F" : kind == 1 ? "case G" : "case H";
+    allocation_prbs = F_PRBS;
+    for (int k = 0; k < 4; k++)
+      start[k] = k < 2 ? slot_position(F_SLOT - 1, 13) : -2;
+    top.power_up(F_PRBS, start);
+    clear_outputs(F_SLOT - 1);
+    top.set_enable(4'h1);
+    #900;
+    for (int k = 0; k < 2; k++) begin
+      source_control[k].beat_ns = (kind == 2 ? H_BEAT_CYCLES : F_BEAT_CYCLES) * CORE_PERIOD_NS;
+      source_control[k].stop_position = slot_position(F_LAST_SLOT + 1);
+      source_start(k, 1'b1, 0.0);
+    end
+
+    wait_output(word_key(F_SLOT + 1, 1, 0), top.core_cycle + 4 * slot_words() * 14);
+    checks++;
+    if (previous_key != word_key(F_SLOT + 1, 1, 0)) begin
+      fail("SETUP", $sformatf("stall set after %s, expected it after %s", key_text(previous_key),
+                              key_text(word_key(F_SLOT + 1, 1, 0))));
+      stop_sources();
+      return;
+    end
+    @(negedge top.core_clk);
+    top.dmd_tready = 1'b0;
+    stall_cycle = top.core_cycle;
+    if (long_stall) begin
+      wait (source_position[1] >= slot_position(F_ENABLE_SLOT));
+      top.set_enable(4'h3);
+      $display("%s: site 1 enabled %0d cycles into the stall", case_name, top.core_cycle - stall_cycle);
+      wait (source_position[1] > slot_position(kind == 2 ? H_RISE_SLOT : F_RISE_SLOT));
+      repeat (F_RISE_CYCLES) @(posedge top.core_clk);
+    end else begin
+      wait (top.core_cycle >= stall_cycle + G_ENABLE_CYCLES);
+      top.set_enable(4'h3);
+      $display("%s: site 1 enabled %0d cycles into the stall", case_name, top.core_cycle - stall_cycle);
+      wait (top.core_cycle >= stall_cycle + G_STALL_CYCLES);
+    end
+    @(negedge top.core_clk);
+    top.dmd_tready = 1'b1;
+    $display("%s: stall from cycle %0d to %0d (%0d cycles)", case_name, stall_cycle, top.core_cycle,
+             top.core_cycle - stall_cycle);
+
+    if (kind == 0)
+      reach_key = word_key(F_REACH_SLOT, 0, 0);
+    else if (kind == 2)
+      reach_key = word_key(H_REACH_SLOT, 0, 0);
+    else
+      reach_key = word_key(F_SLOT + 10, 0, 0);
+    wait_output(reach_key, top.core_cycle + (F_REACH_SLOT - F_SLOT + 4) * slot_words() * 14);
+    foreach (sent_order[k]) begin
+      longint slot = key_slot(sent_order[k].key);
+      if (sent_order[k].sites[1]) begin
+        joined = 1'b1;
+        checks++;
+        if (sent_order[k].position1 > slot_position(slot + 2))
+          fail("LAG", $sformatf("%s sent with sites %b at cycle %0d, with site 1's radio head at slot %0d",
+                                key_text(sent_order[k].key), sent_order[k].sites, sent_order[k].cycle,
+                                floor_divide(sent_order[k].position1, beats_per_slot())));
+      end
+      if (kind == 0 && slot >= F_SLOT + 2 && slot <= F_SLOT + 4) begin
+        checks++;
+        if (sent_order[k].sites != 4'h1)
+          fail("SITES", $sformatf("%s sent with sites %b at cycle %0d, expected site 0 alone",
+                                  key_text(sent_order[k].key), sent_order[k].sites, sent_order[k].cycle));
+      end
+    end
+    checks++;
+    if (previous_key < reach_key)
+      fail("OUTPUT", $sformatf("REs stop at %s, expected them to reach %s", previous_key < 0 ? "none" :
+                               key_text(previous_key), key_text(reach_key)));
+    if (!long_stall) begin
+      checks++;
+      if (!joined)
+        fail("JOIN", $sformatf("site 1 not named in any RE up to %s", key_text(previous_key)));
+    end
+    $display("%s: REs up to %s checked, site 1 %s", case_name, key_text(previous_key),
+             joined ? "named" : "never named");
+    stop_sources();
+  endtask
+
   // RUN
   initial begin
     case_a();
@@ -432,6 +565,9 @@ module held_join_tb;
     case_c();
     case_d();
     case_e();
+    case_stall_join(0);
+    case_stall_join(1);
+    case_stall_join(2);
 
     checks++;
     if (sent_order.size() == 0)

@@ -68,7 +68,8 @@ define unit_fail_case
 
 endef
 
-unit-fail-demo: unit-fail-earlier unit-fail-mutant-104 unit-fail-release unit-fail-release-22 unit-fail-release-23
+unit-fail-demo: unit-fail-earlier unit-fail-mutant-104 unit-fail-release unit-fail-release-22 unit-fail-release-23 \
+    unit-fail-release-24
 	$(call unit_fail_case,site_ctrl_late_wraps,site_ctrl_tb,LATE_COUNT)
 	$(call unit_fail_case,site_ctrl_mismatch_wraps,site_ctrl_tb,MISMATCH_COUNT)
 	$(call unit_fail_case,site_ctrl_overrun_wraps,site_ctrl_tb,OVERRUN_COUNT)
@@ -86,6 +87,10 @@ unit-fail-demo: unit-fail-earlier unit-fail-mutant-104 unit-fail-release unit-fa
 	$(call unit_fail_case,cest_ctrl_group_at_count,group_stale_tb,SITES SITE_ACTIVE OVERRUN_COUNT OUTPUT)
 	$(call unit_fail_case,align_sent_forget_unquiet,held_join_tb,ORDER JOIN)
 	$(call unit_fail_case,align_hold_behind_sent,held_join_tb,JOIN)
+	$(call unit_fail_case,align_backlog_ignored,held_join_tb,LAG SITES)
+	$(call unit_fail_case,align_restart_keeps_lead,held_join_tb,LAG SITES)
+	$(call unit_fail_case,align_measure_always_proves,held_join_tb,LAG)
+	$(call unit_fail_case,align_measure_never_proves,held_join_tb,JOIN)
 	@echo "UNIT FAIL DEMO PASS: every faulty copy failed its bench"
 
 # Release 1.2's modules must fail the saturation tests on every counter.
@@ -113,11 +118,12 @@ unit-fail-mutant-104:
 # EARLIER RELEASE FAIL DEMONSTRATION
 # Each port-level test of a mend must fail on the RTL of the release before it, on a mismatch of every value
 # named. Release 2.1 (1b6cdb5) is the base of release 2.2's mends, release 2.2 (bb1bb0d) that of release 2.3's,
-# and release 2.3 (c1af1b0) that of release 2.4's.
+# release 2.3 (c1af1b0) that of release 2.4's, and release 2.4 (75a50a6) that of release 2.5's.
 # Arguments: commit, release, bench top, file list, values expected to mismatch
 UNIT_RELEASE_COMMIT ?= 1b6cdb5
 UNIT_RELEASE_22_COMMIT ?= bb1bb0d
 UNIT_RELEASE_23_COMMIT ?= c1af1b0
+UNIT_RELEASE_24_COMMIT ?= 75a50a6
 define unit_fail_release_at
 	python3 tests/unit/release_copy.py --commit $(1) --list $(4) --out $(UNIT_BUILD)/fail_release_$(2)/$(3)
 	@if SIMULATOR=$(SIMULATOR) $(UNIT_SIM) $(UNIT_BUILD)/fail_release_$(2)/$(3)/sources.f $(3) \
@@ -155,3 +161,8 @@ unit-fail-release-22:
 unit-fail-release-23:
 	$(call unit_fail_release_at,$(UNIT_RELEASE_23_COMMIT),2.3,held_join_tb,tests/unit/held_join.f,ORDER JOIN)
 	@echo "UNIT FAIL RELEASE PASS: every test of a release 2.4 mend fails on release 2.3"
+
+.PHONY: unit-fail-release-24
+unit-fail-release-24:
+	$(call unit_fail_release_at,$(UNIT_RELEASE_24_COMMIT),2.4,held_join_tb,tests/unit/held_join.f,LAG SITES)
+	@echo "UNIT FAIL RELEASE PASS: every test of a release 2.5 mend fails on release 2.4"
