@@ -83,6 +83,10 @@ SUBSTITUTIONS = {
     # A site that restarts during a backlog keeps its lead known
     "align_restart_keeps_lead": (ALIGN_CTRL, "tests/unit/held_join.f",
                                  re.compile(r"assign lose\[k\] = clear\[k\] \|\| "), "assign lose[k] = "),
+    # A site without a word for 17 periods keeps its lead
+    "align_idle_keeps_lead": (ALIGN_CTRL, "tests/unit/held_join.f",
+                              re.compile(r"assign lose\[k\] = clear\[k\] \|\| idle == IDLE_TICKS \|\| "),
+                              "assign lose[k] = clear[k] || "),
     # No measurement of the slot length ever proves the hold-off harmless
     "align_measure_never_proves": (ALIGN_CTRL, "tests/unit/held_join.f",
                                    re.compile(r"hold_proved <= 1'b1;"), "hold_proved <= 1'b0;"),

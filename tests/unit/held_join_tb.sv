@@ -12,7 +12,7 @@ module held_join_tb;
 
   localparam real    CORE_PERIOD_NS = 0.833333;
   localparam int     REPORTS_PER_VALUE = 5;
-  localparam longint WATCHDOG_CYCLES = 1_800_000;
+  localparam longint WATCHDOG_CYCLES = 2_000_000;
   localparam longint LAST_SLOT = 43;                   // slot s of every case
 
   // Case A: two sites at 2 PRBs, one beat every 6.5 cycles, site 1 the same stream 5,606 cycles later
@@ -63,6 +63,12 @@ module held_join_tb;
   localparam longint H_RISE_SLOT = F_SLOT + 32;
   localparam longint H_REACH_SLOT = F_SLOT + 60;
 
+  // Case I: as case F with both sites enabled, site 0's radio head 1,200 cycles behind site 1's, and an outage
+  // of site 0's radio head from the start of the stall to its slot s + 21
+  localparam longint I_LAG_CYCLES = 1200;
+  localparam longint I_RESUME_SLOT = F_SLOT + 21;
+  localparam longint I_RISE_CYCLES = 500;
+
   top_ports #(.CORE_PERIOD_NS (CORE_PERIOD_NS)) top ();
 
   // BENCH STATE
@@ -70,6 +76,7 @@ module held_join_tb;
     longint   key;
     bit [3:0] sites;
     longint   cycle;
+    longint   position0;                   // site 0's source position when the RE was sent
     longint   position1;                   // site 1's source position when the RE was sent
   } output_t;
 
@@ -121,6 +128,7 @@ module held_join_tb;
       record.key = key;
       record.sites = top.dmd_tuser[24:21];
       record.cycle = top.core_cycle;
+      record.position0 = source_position[0];
       record.position1 = source_position[1];
       sent[key] = record;
       sent_order.push_back(record);
@@ -154,7 +162,7 @@ module held_join_tb;
 
   // First output sent after the output of a key, with key -1 if none
   function automatic output_t output_after(longint key);
-    output_t none = '{-1, 4'h0, -1, -1};
+    output_t none = '{-1, 4'h0, -1, -1, -1};
     bit seen = 1'b0;
     foreach (sent_order[k]) begin
       if (seen)
@@ -558,6 +566,87 @@ module held_join_tb;
     stop_sources();
   endtask
 
+  // CASE I
+  // Sites 0 and 1 get the same stream, site 0's radio head 1,200 cycles behind, more than the words of symbols
+  // 12 and 13, so site 1 is combined alone and site 0 stays out, discarding its words. The demodulator stalls
+  // from the cycle after it takes slot s + 1, symbol 1, subcarrier 0, and site 0's radio head sends nothing
+  // from its next symbol until its slot s + 21, 20 slots on, whose tag reads as the slot of the last RE
+  // started: the outage leaves no jump in site 0's tags. Site 0 holds its slot start of s + 22, tagged as the slot after
+  // the last RE started, and the stall ends 500 cycles after site 0's radio head passes slot s + 22, symbol 1.
+  // Site 0 had no word for far longer than 17 periods of 2,048 cycles while the block held off site 1, so its
+  // lead is lost, and its measurement of its slot length shows more than 5 slots: no RE names site 0 once
+  // its radio head has gone two slots past the RE's slot (LAG), and the stream reaches slot s + 8 (OUTPUT).
+  task automatic case_outage_lead();
+    longint start [4];
+    longint stall_cycle;
+    longint reach_key = word_key(F_SLOT + 8, 0, 0);
+    bit     named = 1'b0;
+
+    case_name = "case I";
+    allocation_prbs = F_PRBS;
+    for (int k = 0; k < 4; k++)
+      start[k] = k < 2 ? slot_position(F_SLOT - 1, 13) : -2;
+    top.power_up(F_PRBS, start);
+    clear_outputs(F_SLOT - 1);
+    top.set_enable(4'h3);
+    #900;
+    for (int k = 0; k < 2; k++) begin
+      source_control[k].beat_ns = F_BEAT_CYCLES * CORE_PERIOD_NS;
+      source_control[k].stop_position = slot_position(F_LAST_SLOT + 1);
+    end
+    source_start(1, 1'b1, 0.0);
+    source_start(0, 1'b1, I_LAG_CYCLES * CORE_PERIOD_NS);
+
+    wait_output(word_key(F_SLOT + 1, 1, 0), top.core_cycle + 4 * slot_words() * 14);
+    checks++;
+    if (previous_key != word_key(F_SLOT + 1, 1, 0) || sent[previous_key].sites != 4'h2) begin
+      fail("SETUP", $sformatf("stall set after %s, expected it after %s with site 1 alone", key_text(previous_key),
+                              key_text(word_key(F_SLOT + 1, 1, 0))));
+      stop_sources();
+      return;
+    end
+    @(negedge top.core_clk);
+    top.dmd_tready = 1'b0;
+    stall_cycle = top.core_cycle;
+    // The outage starts at site 0's next symbol, so that its last beat before it carries tlast and the slot
+    // start after it is taken as one.
+    begin
+      longint position = source_position[0];
+      longint slot = floor_divide(position, beats_per_slot());
+      longint symbol = (position - slot_position(slot)) / (2 * 12 * F_PRBS) + 1;
+      longint next = symbol == 14 ? slot_position(slot + 1) : slot_position(slot, int'(symbol));
+      source_control[0].outage_start = source_due(0, next) - 1.0;
+      source_control[0].outage_end = source_due(0, slot_position(I_RESUME_SLOT)) - 10.0;
+      source_control[0].outage_armed = 1;
+    end
+    wait (source_position[0] > slot_position(I_RESUME_SLOT + 1, 1));
+    repeat (I_RISE_CYCLES) @(posedge top.core_clk);
+    @(negedge top.core_clk);
+    top.dmd_tready = 1'b1;
+    $display("%s: stall from cycle %0d to %0d (%0d cycles)", case_name, stall_cycle, top.core_cycle,
+             top.core_cycle - stall_cycle);
+
+    wait_output(reach_key, top.core_cycle + 12 * slot_words() * 14);
+    foreach (sent_order[k]) begin
+      longint slot = key_slot(sent_order[k].key);
+      if (sent_order[k].sites[0]) begin
+        named = 1'b1;
+        checks++;
+        if (sent_order[k].position0 > slot_position(slot + 2))
+          fail("LAG", $sformatf("%s sent with sites %b at cycle %0d, with site 0's radio head at slot %0d",
+                                key_text(sent_order[k].key), sent_order[k].sites, sent_order[k].cycle,
+                                floor_divide(sent_order[k].position0, beats_per_slot())));
+      end
+    end
+    checks++;
+    if (previous_key < reach_key)
+      fail("OUTPUT", $sformatf("REs stop at %s, expected them to reach %s", previous_key < 0 ? "none" :
+                               key_text(previous_key), key_text(reach_key)));
+    $display("%s: REs up to %s checked, site 0 %s", case_name, key_text(previous_key),
+             named ? "named" : "never named");
+    stop_sources();
+  endtask
+
   // RUN
   initial begin
     case_a();
@@ -568,6 +657,7 @@ module held_join_tb;
     case_stall_join(0);
     case_stall_join(1);
     case_stall_join(2);
+    case_outage_lead();
 
     checks++;
     if (sent_order.size() == 0)

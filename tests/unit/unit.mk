@@ -91,6 +91,7 @@ unit-fail-demo: unit-fail-earlier unit-fail-mutant-104 unit-fail-release unit-fa
 	$(call unit_fail_case,align_restart_keeps_lead,held_join_tb,LAG SITES)
 	$(call unit_fail_case,align_measure_always_proves,held_join_tb,LAG)
 	$(call unit_fail_case,align_measure_never_proves,held_join_tb,JOIN)
+	$(call unit_fail_case,align_idle_keeps_lead,held_join_tb,LAG)
 	@echo "UNIT FAIL DEMO PASS: every faulty copy failed its bench"
 
 # Release 1.2's modules must fail the saturation tests on every counter.
