@@ -7,7 +7,7 @@ Release 1.1 cuts the block's power with clock gates below the five regional gate
 
 Release 1.3 makes the five event counters saturate at 255 (see "Counter fix"). Each partition takes the fix on its spare cells by connections alone, and the top was rebuilt from the patched RTL with its pins where release 1.2 placed them. Outline, pins, power grid and partition abstract pins are unchanged. The figures of release 1.3 are in the README and the run records of R40. The paragraphs below keep the runs they name.
 
-Release 2.0 is the 1.2 GHz grade of the block, with release 1.3's function (see "Release 2.0"). Release 2.1 gives the top's own registers fine clock gates, with release 2.0's function, partition, pins and outline (see "Release 2.1"). Release 2.2 mends function faults at the ports of both levels, with release 2.1's pins and outlines (see "Release 2.2"). Release 2.3 mends two faults of the top's joining and estimate rules, with release 2.2's pins, outlines and partition (see "Release 2.3"). Every figure in the other sections comes from a run of release 1.3 or earlier, at 1.125 GHz.
+Release 2.0 is the 1.2 GHz grade of the block, with release 1.3's function (see "Release 2.0"). Release 2.1 gives the top's own registers fine clock gates, with release 2.0's function, partition, pins and outline (see "Release 2.1"). Release 2.2 mends function faults at the ports of both levels, with release 2.1's pins and outlines (see "Release 2.2"). Release 2.3 mends two faults of the top's joining and estimate rules, with release 2.2's pins, outlines and partition (see "Release 2.3"). Releases 2.4 and 2.5 mend the joining rule again, with the same pins, outlines and partition (see "Release 2.4" and "Release 2.5"). Every figure in the other sections comes from a run of release 1.3 or earlier, at 1.125 GHz.
 
 Placement in the SoC
 --------------------
@@ -340,6 +340,17 @@ What changes for the chip:
 - Joining. A joining site discards every word of a slot that is not later than the last RE started, whether or not a site is active, and the block forgets the last RE started only after 6,800 cycles in which no RE started and no site's buffer held a word. A site that comes back alone after an outage of every stream still joins at its first complete slot. Slots are compared modulo 20, so the order holds while a joining site lags the last RE started by fewer than 10 slots; a demodulator that holds ``dmd_tready`` low for that long while another site runs on can leave a larger lag.
 - Clock. The layout's ECO stage puts two ``BUFx2_ASAP7_75t_L`` clock delay buffers at the clock pin of ``u_align_ctrl.credits[0]`` (the register of ``dmd_tready``) and of the last registers of the chains on ``scan_out[71]`` to ``scan_out[73]``, and one at that of ``scan_out[66]``, so that every register at a ``core_clk`` port stays within 5% of the period of their mean arrival. Chain order and lengths are unchanged.
 - Timing. The port budgets and bounds are release 2.3's. The hand-off constraints now count the ``core_clk`` budgets from ``buffers[2].u_cest_ctrl.track_second_count[2]`` and the ``ring_clk`` budgets from ``u_ring_master.u_snapshot.ring_values[19]``, the sequential pins nearest each clock's mean arrival in R55's layout. The figures of both levels come from run R55 (README, "Targets and results").
+
+Release 2.5
+-----------
+
+Release 2.5 mends one fault at the top's ports: a site that joined after a long demodulator stall could be combined with the active sites' words of another slot (README, "What is closed and what is open"). The partition is release 2.4's, rebuilt from the same sources. Pins, outline, power grid, supply connections, clocks, resets, scan ports and the ring's registers are release 2.4's, so the block is a drop-in for it. Run R58 built both levels from an empty build folder and signed them off (README).
+
+What changes for the chip:
+
+- Joining after a hold-off. The block counts, in periods of 1,024 cycles, the time for which it held off an active site's fronthaul (a full symbol buffer): a demodulator stall that outlasts the buffers, or the buffers filling behind a late site. Up to 4,096 cycles of it since the last pause of every stream change nothing. Beyond that a site that restarts, that has no word for about 33,000 cycles, whose stream jumps slots, or that passes a slot it could not join, stays out of the combination until its own stream shows that the slots are long enough for the counted hold-off (at most 5 slots in the counted time plus about 9,200 cycles), or until every stream has paused for 6,800 cycles. With the carrier's 0.5 ms slots this takes one measurement of about 10 us plus the counted time; with continuous traffic and a stall of many slots, a site enabled or reset during or after the stall does not join until the streams pause. ``SITE_ACTIVE`` shows which sites are combined.
+- Scan. The top's chains also hold the registers of the lead tracking in ``align_ctrl`` and a hold-off flag beside each site's buffer; ports and the number of chains are unchanged, and the SoC's patterns follow the netlist's order, as for every release.
+- Timing. The port budgets and bounds are release 2.4's. The hand-off constraints now count the ``core_clk`` budgets from ``buffers[2].u_transport.word_out[108]`` and the ``ring_clk`` budgets from ``u_ring_master.ring_site_enable[3]``, the sequential pins nearest each clock's mean arrival in this layout. The figures of both levels come from run R58 (README, "Targets and results").
 
 Resets and bring-up
 -------------------

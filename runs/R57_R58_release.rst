@@ -112,4 +112,29 @@ R58: release run
 ----------------
 
 R58 is the release run of release 2.5: a clean checkout of commit b53060f beside the project, an empty build
-folder, and ``make -k signoff THREADS=4 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10``, started at 23:06.
+folder, and ``make -k signoff THREADS=4 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10``, from 23:06 to 01:21
+(2 h 15 min). make ended with exit status 0: no target failed.
+
+- The partition was rebuilt equal to R55's digests (and so to R50's) in all ten files and signed off
+  (SIGNOFF PASS, 27 checks, setup +19.7 ps, hold +10.1 ps, 10.32 mW, IR 0.246%, mutants 30 of 30 and 18 of
+  20), and every one of its own checks passed, the unit testbenches and their fail demonstrations among them
+  (``held_join_tb`` with cases A to H, and ``unit-fail-release-24``).
+- The top's DEF equals R57's last trial. SIGNOFF PASS, 29 checks: setup +25.5 ps (``u_combiner`` operand to
+  product), hold +15.0 ps, port skew of ``core_clk`` 30.4 ps at SS against 41.7 ps (R55 37.7), IR 0.553%,
+  101.72 mW with the SRAMs, mutants 27 of 30 and 17 of 20 with the survivors of R57's draw.
+- The top's own checks all passed: scan shift (80 chains, 19,835 bits), reset after shift, gate coverage,
+  the four-state run, SLVT (13.6% own cells, 17.5% block), floorplan (53.49%), flat timing +19.72/+10.05 ps
+  at 833.3 ps and +75.28/+10.05 ps at 888.9 ps, the trunk report (insertion 522.2 ps at SS, block skew
+  82.1 ps, the top region 82.1 ps), ``scan_en`` arrival, the spare cell report (651 gates, 1.55%, all free),
+  ECO readiness (45 of 4,532 control D pins and 0 of 91 fine-gate enables cannot take a one-gate insertion,
+  against 85 and 1 in R55), the proofs, the timing table by class and the IR share (0.799%).
+- The hand-off passed: constraints equal to the committed ones (commit b53060f) and 14 view checks. The
+  release's digests are in flow/eco/R58_digests.txt (``make base-reference`` on R58's folder), and the ECO
+  base stage now defaults to release 2.5 and R58.
+- Power by class of the top (``scripts/gating_power.py``): flip-flops 8.035 mW, clock gates 0.156, clock
+  tree 6.429, logic 5.346, so the top's own cells take 19.97 mW against release 2.1's target of 19.4 mW
+  (R55 19.91).
+
+runs/excerpts/ holds R58's sign-off summaries, flat timing at both periods, the trunk summary, the power by
+class, the timing table by class, the readiness table, the top's spare cell report and the bench CPU
+tables (timed after the run, four runs side by side per table and both tables at once).

@@ -645,3 +645,25 @@ One row per run that decided something. Slack is at SS with 5% OCV and the speci
      - 
      - 0
      - 
+   * - R57
+     - dpc_site, dpc_top
+     - 561056a's partition and the working tree's top (release 2.5's RTL, commit 41532f7 for the last trial) in the development folder, 4 threads (release 2.5 trials)
+     - partition rebuilt; top: a first, unreleased rule routed; two floorplans stopped on the released outline (53.62% and 53.51% against 53.5%); the released RTL routed at 53.49%; sign-off extraction and hand-off constraints on it; functional sign-off subsets (bench 20 of 20, coverage, mutants 27 of 30 and 17 of 20)
+     - 41,892
+     - +25.25 (flow)
+     - 0
+     - +14.99 (flow)
+     - 0
+     - 0
+     - die 116,358
+   * - R58
+     - dpc_site, dpc_top
+     - clean checkout of b53060f, empty build folder, make -k signoff THREADS=4 SIGNOFF_JOBS=10 --record (release 2.5)
+     - partition PASS (27), equal to R55's digests; top PASS (29, port skew 30.4 ps); every own check of both levels, the hand-off and the digests passed; make exit status 0
+     - 32,634 / 41,876
+     - +19.7 / +25.5, +19.7 flat
+     - 0
+     - +10.1 / +15.0, +10.1 flat
+     - 0
+     - 0
+     - 10,215 (top cells)

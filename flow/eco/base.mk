@@ -3,12 +3,12 @@
 # and must equal the digests of the signed-off run. The partition goes to its final stage and views first,
 # because the top reads those views, and the top then goes to its final stage. A partition that differs
 # stops the stage before the top is built. The sign-off is not run.
-BASE_COMMIT ?= 75a50a6
+BASE_COMMIT ?= b53060f
 BASE_THREADS = 4
 BASE_DIR = build/base
 BASE_SRC = $(BASE_DIR)/src
 # The signed-off run whose digests the base must equal, and its build folder where one is read
-BASE_RUN ?= R55
+BASE_RUN ?= R58
 BASE_DIGESTS = flow/eco/$(BASE_RUN)_digests.txt
 BASE_ROOT ?= $(BASE_SRC)/build
 BASE_FILES = dpc_site/final/dpc_site.def dpc_site/final/dpc_site.gds dpc_site/final/dpc_site.v \

@@ -1,7 +1,8 @@
 # BENCH CPU TIME WITH MUTANTS
 # Every run of a level's bench is timed plain and with each mutant of the sample selected, on the
 # mutated netlist of a mutants folder of the sign-off. The samples are spread over the modules of the
-# draw; the top's holds 8, 17 and 105, and the partition's 17 and 109, which the benches must catch.
+# draw. In R58's draw the top's holds 6, 10 and 105, which survive the top bench, and 8 and 17, which it
+# catches; the partition's holds 17 and 109, which its bench catches.
 # Runs go one at a time on the core listed, or side by side with one on each of several cores.
 BENCH_CPU_OUT ?= build/bench_cpu
 BENCH_CPU_CORES ?= 1
