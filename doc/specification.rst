@@ -387,7 +387,7 @@ Enabling site K opens its gate at once, releases the partition's restart, restar
 
 A site that is not active (newly enabled, dropped as late, mismatched or on an estimate overrun, or restarted by a fronthaul reset) joins as follows. Its words are discarded as they reach the head of its buffer, except a word tagged symbol 0, subcarrier 0 of a slot in which it may join. It may join once it has written both DMRS symbols of one slot's estimates; it joins in the next slot. A word whose slot is not later than that of the last RE started is discarded too, whether or not a site is active, so a joining site never holds a word of a slot already sent. If no site is active, the joining site becomes active at the word at which it may join. This keeps the stream from going back to an RE already sent. If a site is active, ``align_ctrl``, on reaching the first RE of that slot, waits for the joining site's matching word for at most the late-site limit of 6,800 cycles, and the site is active from that RE. A joining site that times out counts in ``LATE_COUNT`` and waits again only once it has the complete estimates of a newer slot. A held word of a later slot waits until ``align_ctrl`` reaches that slot. Slots are compared modulo 20, a slot up to 9 ahead counting as later, which orders a joining site only while it lies fewer than 10 slots from the last RE started; the rest of this section keeps every joining decision within that range, for any lag that the block's hold-off can give a site. The last RE started is forgotten while every site is disabled or in restart, and once no RE has started and no centre register has held a word for 6,800 cycles (``SENT_LIMIT``), since slots compared modulo 20 cannot order an RE of any age. A site that comes back after an outage then joins alone at the first slot in which it may join. A centre register is refilled as soon as its word is used, so such a quiet time means that every site's buffer has been empty, and no word has arrived, for 6,800 cycles. A site whose fronthaul the block holds off (a held word, a demodulator stall) has words in its buffer, or arriving in it without such a pause, until its radio head's backlog is delivered, however far behind that leaves it, and a site whose radio head has no backlog delivers each word within the arrival skew (5.5 us, under the 6,800 cycles) of the matching word of the active sites. So when the last RE started is forgotten, every site has already discarded every word up to it, and no later word can go back. A joining site that lags the active sites by more than the words of symbols 12 and 13 (24 per PRB) has not finished its estimates when ``align_ctrl`` reaches the next slot's first RE, so it stays out while the lag lasts. A site delivers at most one word every 12 cycles, so within the late-site limit such a lag needs fewer than 24 PRBs and a fronthaul faster than the symbol rate.
 
-Lead of a site that is not active. A radio head's backlog grows only while the block holds off its fronthaul, and the last RE started falls behind the radio heads with the active sites' streams. The block counts, in periods of 1,024 cycles, the periods in which an active site's symbol buffer was full while its partition offered an RE: a demodulator stall, which may last any time, or the buffers of the active sites filling behind a late site. The count restarts when the last RE started is forgotten, since every backlog has then been delivered. The last RE started otherwise lags the radio heads by at most the counted periods, the arrival skew and a symbol buffer (512 words, at most 1.53 slots of 2 PRBs). While the count is at most 4 periods (4,096 cycles), no site can lie 10 slots from the last RE started even at the shortest slot that the ports allow (2 PRBs at one beat per ``fh_clk`` cycle, 1,935 cycles), and every joining decision is ordered. Beyond that a site's lead over the last RE started is known only while it is tracked from a point at which it was small. A site that was already joining, or that leaves the active set, keeps its lead known while at each of its slot starts it either holds the word at which it may join or reads a slot not later than the last RE started, since between two slot starts its lead grows by at most one slot. Its lead is lost when it restarts (enabled, or after a fronthaul reset), when it discards the first word of a later slot, since nothing then holds it back, when no word reaches its centre register for 16 to 17 periods of 2,048 cycles (an outage: fewer than 19 of the shortest slots, so that the slot of its next word is read correctly), or when its own words or the starts of the combined REs jump by more than one slot. A site whose lead is lost is never combined with an active site: it discards every word, holds none and never counts as waiting. While the block holds off no active site, the lowest joining site whose lead is lost measures the slot length on its own stream, which the block does not hold off: if its words advance by at most 5 slots in the counted periods plus 9 (at least the counted cycles plus 8,192), the slots are long enough that the count cannot put any site 10 slots from the last RE started, and every lead is known again until the block next holds off an active site. A measurement that shows more slots, or that cannot end, leaves the lead lost until the last RE started is forgotten. A site whose lead is lost may join alone only while no site is active and no joining site's lead is known, at a word at which it may join and of a slot that reads as later than the last RE started, and only the lowest such site in a cycle; that slot is truly later, because such a site is not behind the last RE started. A site enabled during a long demodulator stall therefore stays out while the active sites deliver their backlog, however far ahead of them it runs, and is never combined with a word of another slot. The cost is that a site whose lead is lost after a hold-off of more than about 5 of its slots stays out until the last RE started is forgotten, even once the backlog has been delivered: with continuous traffic, until every site has paused for 6,800 cycles. The same bound holds where active sites are compared with each other (the mismatch order under "Alignment") and where a site's words are checked against its own estimates (below, "Stale estimates"): every active site joined at the slot of an RE with its lead known, and a site's estimates lead its own words by less than two slots.
+Lead of a site that is not active. A radio head's backlog grows only while the block holds off its fronthaul, and the last RE started falls behind the radio heads with the active sites' streams. The block counts, in periods of 1,024 cycles, the periods in which an active site's symbol buffer was full while its partition offered an RE: a demodulator stall, which may last any time, or the buffers of the active sites filling behind a late site. The count restarts when the last RE started is forgotten, since every backlog has then been delivered. The last RE started otherwise lags the radio heads by at most the counted periods, the arrival skew and a symbol buffer (512 words, at most 1.53 slots of 2 PRBs). While the count is at most 4 periods (4,096 cycles), no site can lie 10 slots from the last RE started even at the shortest slot that the ports allow (2 PRBs at one beat per ``fh_clk`` cycle, 1,935 cycles), and every joining decision is ordered. Beyond that a site's lead over the last RE started is known only while it is tracked from a point at which it was small. A site that was already joining, or that leaves the active set, keeps its lead known while at each of its slot starts it either holds the word at which it may join or reads a slot not later than the last RE started, since between two slot starts its lead grows by at most one slot. Its lead is lost when it restarts (enabled, or after a fronthaul reset), when it discards the first word of a later slot, since nothing then holds it back, when no word reaches its centre register for 16 to 17 periods of 2,048 cycles (an outage: fewer than 19 of the shortest slots, so that the slot of its next word is read correctly), or when its own words or the starts of the combined REs jump by more than one slot. The same events mark an active site, whose lead then counts as lost once it leaves the active set; a site's lead is known again when it joins. A site whose lead is lost is never combined with an active site: it discards every word, holds none and never counts as waiting. While the block holds off no active site, the lowest joining site whose lead is lost measures the slot length on its own stream, which the block does not hold off: if its words advance by at most 5 slots in the counted periods plus 9 (at least the counted cycles plus 8,192), the slots are long enough that the count cannot put any site 10 slots from the last RE started, and every lead is known again until the block next holds off an active site. A measurement that shows more slots, or that cannot end, leaves the lead lost until the last RE started is forgotten. A site whose lead is lost may join alone only while no site is active and no joining site's lead is known, at a word at which it may join and of a slot that reads as later than the last RE started, and only the lowest such site in a cycle; that slot is truly later, because such a site is not behind the last RE started. A site enabled during a long demodulator stall therefore stays out while the active sites deliver their backlog, however far ahead of them it runs, and is never combined with a word of another slot. The cost is that a site whose lead is lost after a hold-off of more than about 5 of its slots stays out until the last RE started is forgotten, even once the backlog has been delivered: with continuous traffic, until every site has paused for 6,800 cycles. The same bound holds where active sites are compared with each other (the mismatch order under "Alignment") and where a site's words are checked against its own estimates (below, "Stale estimates"): every active site joined at the slot of an RE with its lead known, and a site's estimates lead its own words by less than two slots.
 
 Disabling site K makes it inactive at once: every RE that ``align_ctrl`` has not yet started leaves it out, and an RE already started keeps it. The partition is restarted, which discards its REs in flight. Its buffers are cleared, a partial word included. The gate of ``u_siteK`` closes once the partition reports idle.
 
